@@ -1,0 +1,226 @@
+Soracte-BFA interface
+=====================
+
+This note gives what is seen at the ports and registers of ``soracte_bfa``:
+the port list, the transfer rules, the register map, the reset behaviour of
+each clock domain, and the outcome wherever two requests meet on one address
+or resource. Data formats and arithmetic are in the specification.
+
+Ports
+-----
+
+All inputs are registered at the port and all outputs come from registers,
+except ``out_ready`` (see `Aligned output`_).
+
+=================== ===== ===== ======== ============================================
+port                dir   width clock    use
+=================== ===== ===== ======== ============================================
+``core_clk``        in    1              core clock, 709 ps
+``core_rst_n``      in    1     core_clk core reset, active low, synchronous
+``axi_clk``         in    1              register clock, 1,418 ps, edge-aligned
+``s_axi_aresetn``   in    1     axi_clk  register reset, active low, synchronous
+``prior_valid``     in    1     core_clk prior stream
+``prior_ready``     out   1     core_clk
+``prior_data``      in    320   core_clk features 255:0, embedding 319:256
+``cur_valid``       in    1     core_clk current stream
+``cur_ready``       out   1     core_clk
+``cur_data``        in    128   core_clk header or cell pair
+``out_valid``       out   1     core_clk aligned output
+``out_ready``       in    1     core_clk
+``out_feat``        out   256   core_clk
+``out_offset``      out   16    core_clk ``{res_y, res_x}``
+``out_cost``        out   16    core_clk
+``s_axi_awvalid``   in    1     axi_clk  AXI4-Lite write address
+``s_axi_awready``   out   1     axi_clk
+``s_axi_awaddr``    in    12    axi_clk
+``s_axi_wvalid``    in    1     axi_clk  AXI4-Lite write data
+``s_axi_wready``    out   1     axi_clk
+``s_axi_wdata``     in    32    axi_clk
+``s_axi_wstrb``     in    4     axi_clk
+``s_axi_bvalid``    out   1     axi_clk  AXI4-Lite write response
+``s_axi_bready``    in    1     axi_clk
+``s_axi_bresp``     out   2     axi_clk  always OKAY
+``s_axi_arvalid``   in    1     axi_clk  AXI4-Lite read address
+``s_axi_arready``   out   1     axi_clk
+``s_axi_araddr``    in    12    axi_clk
+``s_axi_rvalid``    out   1     axi_clk  AXI4-Lite read data
+``s_axi_rready``    in    1     axi_clk
+``s_axi_rdata``     out   32    axi_clk
+``s_axi_rresp``     out   2     axi_clk  always OKAY
+``scan_en``         in    1              scan shift enable
+``scan_in``         in    16             scan chain inputs
+``scan_out``        out   16             scan chain outputs
+=================== ===== ===== ======== ============================================
+
+``s_axi_awprot`` and ``s_axi_arprot`` are not ports; the block ignores
+protection. In functional use ``scan_en`` is low.
+
+Streams
+-------
+
+The three streams use valid/ready: a beat moves at a rising ``core_clk`` edge
+where both are high. A source must hold ``valid`` and its data until the beat
+moves; the block may raise and drop ``ready`` at will.
+
+Prior stream
+~~~~~~~~~~~~
+
+``prior_ready`` is high while the loader has room. The loader may run one
+region ahead of the tile being processed and holds ``prior_ready`` low while
+region ``k + 2`` would overwrite a region whose tile has not finished its
+gathers. A region arriving while the block is idle is stored and used by the
+next tile.
+
+Current stream
+~~~~~~~~~~~~~~
+
+While a header is expected, ``cur_ready`` may be high in any cycle. During a
+tile's cell beats, ``cur_ready`` is high only in the cycle before a dispatch
+slot; if ``cur_valid`` is low then, the slot passes and a later one is
+offered. The first cell beat of tile ``k`` is not accepted before region
+``k`` has been fully written to both rings.
+
+Aligned output
+~~~~~~~~~~~~~~
+
+``out_valid`` and the data come from the output register. ``out_ready`` is
+read in the same cycle to advance the queue. Beats leave in the order of the
+cells on the current stream, one per cell, dropped tiles included.
+
+Latency: with the prior region loaded and ``out_ready`` held high, every cell
+leaves at most 25 cycles after the edge that accepted its beat (21 for the
+first cell of a beat and 22 for the second, by design).
+
+Registers
+---------
+
+The register file is on ``axi_clk`` with a 12-bit byte address. Only aligned
+32-bit words are decoded (``awaddr[1:0]`` and ``araddr[1:0]`` are ignored).
+
+====== ================ ====== ========== ===================================================
+offset name             access reset      fields
+====== ================ ====== ========== ===================================================
+0x000  ``ID``           RO     0x5BFA0102 block identity; bits 3:0 give ``LANES``
+0x004  ``CTRL``         RW     0x00000001 bit 0 ``enable``
+0x008  ``GRID``         RW     0x00000F0F bits 3:0 ``tiles_x - 1``, bits 11:8 ``tiles_y - 1``
+0x00C  ``STATUS``       RW1C   0x00000000 bit 0 ``done``, bit 1 ``sync_error``, bit 2 ``overrun``
+0x010  ``CELLS_OUT``    RO     0          output beats handed over since the core reset,
+                                          modulo 2^32
+0x014  ``STALL_CYCLES`` RO     0          ``core_clk`` cycles with ``out_valid`` high and
+                                          ``out_ready`` low since the core reset, modulo 2^32
+====== ================ ====== ========== ===================================================
+
+Other offsets read as 0 and ignore writes. Bits not listed read as 0 and
+ignore writes. Every response is OKAY.
+
+- ``enable`` low holds ``cur_ready`` and ``prior_ready`` low after the beats
+  already accepted. Beats in flight still leave. It takes effect within two
+  ``core_clk`` cycles of the write.
+- ``GRID`` is copied into the core at each first-tile header. A write in the
+  middle of a frame takes effect at the next first-tile header.
+- ``STATUS`` bits are sticky. Writing 1 to a bit clears it; writing 0 leaves
+  it.
+- ``CELLS_OUT`` and ``STALL_CYCLES`` are counted in the core and read as
+  they stand at the edge that accepts the read.
+
+Write strobes
+~~~~~~~~~~~~~
+
+A write changes only the byte lanes whose ``s_axi_wstrb`` bit is 1. This
+holds for ``STATUS`` too: a 1 in a lane whose strobe is 0 clears nothing.
+
+Handshakes
+~~~~~~~~~~
+
+- A write is accepted when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both
+  high and no write response is waiting: ``s_axi_awready`` and
+  ``s_axi_wready`` are high together for that one cycle. The response comes
+  in the next cycle and is held until ``s_axi_bready``.
+- A read is accepted when ``s_axi_arvalid`` is high and no read response is
+  waiting. The data are taken at the accepting edge and ``s_axi_rvalid`` rises
+  in the next cycle, held until ``s_axi_rready``.
+- The ready outputs are registers, so a request waits at least one cycle.
+
+Requests that meet
+------------------
+
+================================================ =========================================================
+case                                             outcome
+================================================ =========================================================
+read and write of one register accepted at the   the read returns the value before the write
+same edge
+write of 1 to a ``STATUS`` bit at the edge where the bit stays set (a set wins over a clear)
+the core's event sets it
+core event while the AXI side is in reset        lost; the bit stays clear
+two core events before the next ``axi_clk`` edge one set
+``GRID`` written during a frame                  the running frame keeps its copy; the next first-tile
+                                                 header takes the new value
+``enable`` cleared in the middle of a tile       inputs stop; accepted beats finish and leave; setting it
+                                                 again resumes where the streams stopped
+loader write and a read on one bank in one cycle the read goes first and the write waits; invisible
+                                                 at the ports but for ``prior_ready``
+header with a wrong sync word                    the tile is dropped as the specification says;
+                                                 ``sync_error`` is set
+================================================ =========================================================
+
+Resets
+------
+
+Both resets are active low and synchronous to their own clock. Each is
+registered at its port and spread by a three-stage register tree.
+
+======================= ========================= ===================================
+reset                   minimum length            clears
+======================= ========================= ===================================
+``core_rst_n``          8 ``core_clk`` cycles     all core state: streams, window,
+                                                  lanes, gathers, queue, credits,
+                                                  tile and frame counts, shadow
+                                                  configuration, counters
+``s_axi_aresetn``       4 ``axi_clk`` cycles      the register file and the AXI
+                                                  channels
+======================= ========================= ===================================
+
+The lengths cover the three tree stages, one cycle of reset at the logic, and
+for the core reset two ``axi_clk`` edges at which the AXI side sees the
+core-ready flag low. The SRAM contents are not cleared; they are never read
+before they are written again.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+- From the first ``core_clk`` edge after ``core_rst_n`` is sampled low, the
+  core-ready flag is low. ``s_axi_awready``, ``s_axi_wready`` and
+  ``s_axi_arready`` are low from the next ``axi_clk`` edge on, which comes
+  before the core logic enters reset, so an AXI access accepted up to then has
+  finished with the core logic still running. A write or read response that
+  is waiting is still given.
+- While the core logic is in reset, ``prior_ready``, ``cur_ready`` and
+  ``out_valid`` are low. Cells in flight and queued beats are discarded.
+- A core reset aborts both streams. After it ends, the sources must restart:
+  the current stream with a first-tile header, the prior stream with region 0
+  of that frame. A beat that a source was holding when the reset came is not
+  part of the new frame.
+- The register file keeps its contents. ``CELLS_OUT`` and ``STALL_CYCLES``
+  restart from 0.
+- The AXI readies rise again at the first ``axi_clk`` edge after the core
+  logic has left reset; an access in that first cycle is accepted as usual.
+- The stream readies may rise from the first ``core_clk`` cycle after the
+  core logic has left reset.
+
+AXI reset alone
+~~~~~~~~~~~~~~~
+
+- While the AXI logic is in reset, no AXI channel accepts a transfer and
+  ``s_axi_bvalid`` and ``s_axi_rvalid`` are low. A response that was waiting
+  is lost.
+- The registers take their reset values. ``enable`` resets to 1, so the core
+  keeps running; the core keeps its shadow copy of ``GRID`` until the next
+  first-tile header, which then takes the reset value (16 x 16) unless
+  software has written ``GRID`` again.
+- Sticky status bits are cleared, and core events during the reset are lost.
+- An access in the first cycle after the reset ends is accepted as usual.
+
+Both resets together
+~~~~~~~~~~~~~~~~~~~~
+
+Both domains clear as above; the block behaves as after power-up.

@@ -1,0 +1,411 @@
+Soracte-BFA specification
+=========================
+
+Soracte-BFA aligns the prior frame's bird's-eye-view (BEV) features to the
+current frame. For every current cell it correlates the cell's 8-channel INT8
+embedding with the prior embeddings in a 5x5 window around the ego-shifted
+position, takes the best offset, refines it to 1/8 cell with a parabolic fit,
+and gathers the 32-channel INT8 prior features bilinearly at the ego offset
+plus that residual. The block runs on ``core_clk`` at 709 ps (1.41 GHz, SS,
+0.63 V, 100 C) on ASAP7 and holds twenty 256x64 single-port SRAM macros.
+
+The ports, registers and every ordering rule seen from outside are in the
+interface document. This note covers the function, the data formats, the
+micro-architecture, the floorplan and the clocking.
+
+Levels and sizing
+-----------------
+
+We build two levels.
+
+============== ================================================================ ==========================
+level          contents                                                         planned size
+============== ================================================================ ==========================
+``soracte_bfa`` top and hand-off block: loader, rings, window, dispatcher,       44,000 cells + 20 macros
+                gather, blend, output queue, registers, reset trees
+``bfa_lane``    one correlation lane, hardened once and placed ``LANES`` times   18,000 cells
+                (``g_lane[i].u_lane``)
+============== ================================================================ ==========================
+
+``LANES`` is a parameter of the top. The RTL supports ``LANES`` = 1 and 2;
+the value 2 is the one that meets the throughput goal and the latency bound,
+and it is the value built. ``LANES`` = 3 is rejected at elaboration and is an
+open item (see `Open items`_).
+
+Function
+--------
+
+Grid and tiles
+~~~~~~~~~~~~~~
+
+The grid is cut into tiles of 16x16 cells and is ``tiles_x`` by ``tiles_y``
+tiles (1 to 16 each, from the ``GRID`` register). A 256x256 grid is 16x16
+tiles. Within a tile a cell is named by its local column ``x`` and row ``y``
+(0 to 15).
+
+Current stream
+~~~~~~~~~~~~~~
+
+The current stream carries, for each tile, one header beat and then 128 cell
+beats.
+
+========== ===================================================================
+bits       header field
+========== ===================================================================
+15:0       ``ego_x``, signed, in 1/8 cell
+31:16      ``ego_y``, signed, in 1/8 cell
+39:32      ``tile_x``
+47:40      ``tile_y``
+48         first tile of a frame
+111:49     unused, ignored
+127:112    sync word, ``16'hBFA5``
+========== ===================================================================
+
+A cell beat holds a vertical pair of cells: ``[63:0]`` is cell ``(x, 2r)`` and
+``[127:64]`` is cell ``(x, 2r+1)``. Channel ``c`` of an embedding sits at bits
+``8c+7:8c`` of its 64-bit field. Beats run along ``x`` in strips of two rows
+(strip ``r`` = 0 to 7), and the strips alternate direction: even strips run
+``x`` = 0 to 15, odd strips ``x`` = 15 to 0. The window therefore moves by one
+column from beat to beat and stays in place across a turn.
+
+``tile_x`` and ``tile_y`` are informational. The block counts tiles to find
+the end of a frame.
+
+Ego offset
+~~~~~~~~~~
+
+The ego offset ``E`` of each axis splits into an integer part
+``Ei = floor((E + 4) / 8)`` and a fraction ``Ef = E - 8 Ei``, with ``Ef`` in
+[-4, 3]. Only ``Ef`` reaches the block's arithmetic; ``Ei`` has already placed
+the prior region.
+
+Prior stream
+~~~~~~~~~~~~
+
+For each tile, in tile order, the prior stream delivers a region of 22x22
+cells whose origin is the tile origin plus ``Ei`` minus 3, zero-padded outside
+the prior frame. A beat is one cell: ``[255:0]`` holds the 32 feature channels
+(channel ``c`` at ``8c+7:8c``) and ``[319:256]`` the 8 embedding channels
+(channel ``c`` at ``256+8c+7:256+8c``). The region is sent in quad raster
+order: 11x11 quads, row by row, and within a quad the cells (0,0), (1,0),
+(0,1), (1,1). Region cell ``(i, j)`` (column ``i``, row ``j``, 0 to 21) is the
+prior cell at ``tile origin + Ei - 3 + (i, j)``, so current cell ``(x, y)``
+sits over region cell ``(x + 3, y + 3)``.
+
+Correlation and best offset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For offsets ``dx`` and ``dy`` in [-2, 2]::
+
+    score(dx, dy) = sum over c of cur[c] * prior_emb(x + 3 + dx, y + 3 + dy)[c]
+
+with signed INT8 operands. A score fits in 19 bits signed. The best offset is
+the largest score; ties go to the first offset in raster order (``dy`` from -2
+upwards, then ``dx`` from -2 upwards).
+
+Subpixel fit
+~~~~~~~~~~~~
+
+Along x, with ``c0`` the best score and ``cm`` and ``cp`` the scores at
+``dx - 1`` and ``dx + 1`` in the same row::
+
+    n = cp - cm
+    d = 2 c0 - cm - cp
+    sub_x = round(4 n / d), rounded half away from zero, clamped to [-4, 4]
+
+``sub_x`` is 0 when the best ``dx`` is -2 or 2, or when ``d`` is not positive.
+The y fit is the same along the column of the best offset. Because ``c0`` is
+the maximum, ``|n| <= d``, so the quotient is one of -4 to 4 and is found by
+comparing ``8|n|`` with ``d``, ``3d``, ``5d`` and ``7d``.
+
+The residual in 1/8 cell is ``res = 8 * best + sub`` for each axis, in
+[-20, 20].
+
+Bilinear gather
+~~~~~~~~~~~~~~~
+
+The gather position, in 1/8 cell and region coordinates, is::
+
+    px = 8 (x + 3) + Ef_x + res_x        (0 to 167)
+    py = 8 (y + 3) + Ef_y + res_y
+
+with ``ix = px >> 3``, ``fx = px & 7`` and likewise for y. Each output
+channel is::
+
+    feat = ((8 - fx)(8 - fy) f(ix, iy) + fx (8 - fy) f(ix + 1, iy)
+            + (8 - fx) fy f(ix, iy + 1) + fx fy f(ix + 1, iy + 1) + 32) >>> 6
+
+The sum is a weighted mean of INT8 values, so the result fits INT8. The
+hardware forms the x interpolation first, ``a = (8 - fx) f(ix, .) + fx
+f(ix + 1, .)`` (12 bits signed), and the y interpolation next; the result is
+the same to the bit. ``ix + 1`` and ``iy + 1`` never pass 21.
+
+Output
+~~~~~~
+
+One beat per cell, in input order:
+
+================ ===============================================================
+field            value
+================ ===============================================================
+``out_feat``     the 32 blended channels, channel ``c`` at ``8c+7:8c``
+``out_offset``   ``{res_y[7:0], res_x[7:0]}``, two's complement
+``out_cost``     best score arithmetic-shifted right by 2, saturated to signed
+                 16 bits (only +131,072 saturates, to 32,767)
+================ ===============================================================
+
+Dropped tiles
+~~~~~~~~~~~~~
+
+A header whose sync word is wrong sets the sticky ``sync_error`` status bit.
+The tile is then dropped: its header and exactly 128 cell beats are consumed,
+the prior stream's region for it is consumed too, the tile keeps its sequence
+number, and it is processed with an ego offset of zero. Each of its 256 cells
+still gives one output beat, in order and under the normal queue credits,
+with ``out_feat`` = 0, ``out_offset`` = 0 and ``out_cost`` = ``16'h8000``.
+That cost cannot come from a real cell, since the lowest real cost is
+-32,512, so the fusion block can tell a dropped cell and keeps its cell count.
+A dropped tile counts towards the end of the frame. Its first-tile bit is not
+read.
+
+Frames
+~~~~~~
+
+A header with the first-tile bit starts a frame. At that header the core
+takes a copy of ``GRID`` (the shadow configuration) and restarts its tile
+count. The frame ends when the last output beat of tile number
+``tiles_x * tiles_y - 1`` of the frame has been handed over, which sets the
+sticky ``done`` bit. A first-tile header accepted before the previous frame's
+last tile header sets the sticky ``overrun`` bit; the new frame starts anyway.
+Tiles beyond ``tiles_x * tiles_y`` without a new first-tile header are
+processed as usual and set ``overrun`` at their header.
+
+Memories
+--------
+
+Ring map
+~~~~~~~~
+
+Region cell ``(i, j)`` of tile sequence number ``k`` goes to parity bank
+``b = 2 (j & 1) + (i & 1)`` at address::
+
+    addr = (base_k + 11 (j >> 1) + (i >> 1)) mod 256,   base_k = 121 k mod 256
+
+One region is 121 quads, so two regions fit in the 256 words. Region ``k + 2``
+overwrites region ``k`` and is not written before tile ``k``'s last gather has
+been issued.
+
+=========================== ============ ========= =======================================
+ring                        banks        macros    map
+=========================== ============ ========= =======================================
+prior features, 1,024 x 256 4 x 256 x 256 16        bank ``b``, slice ``s`` holds channels
+                                                    ``8s`` to ``8s+7``, data bits
+                                                    ``64s+63:64s``
+prior embeddings, 1,024 x 64 4 x 256 x 64 4         bank ``b``
+=========================== ============ ========= =======================================
+
+Every macro is a ``fakeram_256x64`` behind the wrapper ``bfa_sram_256x64``
+(instance names ``u_feat_b<b>_s<s>`` and ``u_emb_b<b>``). The 256x128 shape is
+not in the kit set-up that the flow reads, and no 256x128 instance is allowed
+in the netlist or the GDS.
+
+The simulation model of the macro follows the kit's model for reads, idle
+cycles and writes (a read in every enabled cycle, including a write cycle,
+returns the old word; a cycle with the enable low leaves the output unknown)
+and corrects only the kit model's OR on writes into a plain write.
+
+Ports and priorities
+~~~~~~~~~~~~~~~~~~~~
+
+Each macro has one port. Reads have priority over writes in both rings: a
+loader write waits for a cycle with no read. Read data is registered in the
+cycle after every read, beside the macro, so no read has to survive an idle
+or write cycle. The loader collects a quad (four beats) and writes it to all
+four banks of a ring in one cycle; the two rings take the quad independently.
+
+A gather reads all four feature banks in one cycle, each at its own address,
+so a 2x2 neighborhood costs one cycle. There is no data mux after the banks:
+the parity of the gather position gives each bank its weight (below).
+
+Micro-architecture
+------------------
+
+Units
+~~~~~
+
+================== ============================================================
+module             function
+================== ============================================================
+``soracte_bfa``    top: ports, lanes, units
+``bfa_reset_tree`` port register and register tree of one reset
+``bfa_clock_gate`` wrapper of the kit's integrated clock gate, test enable from
+                   ``scan_en``
+``bfa_sram_256x64`` wrapper of one SRAM macro
+``bfa_loader``     prior stream in, quad assembly, writes to both rings, region
+                   count
+``bfa_emb_ring``   four embedding macros, read-over-write arbitration, read
+                   data registers
+``bfa_dispatch``   current stream in, header check, tile and beat sequence,
+                   window reads, window store, lane feed, ``cur_ready``
+                   schedule and credits
+``bfa_lane``       correlation, argmax and subpixel fit of one cell every five
+                   cycles
+``bfa_gather``     gather position, bank addresses and weights, feature-ring
+                   arbitration, read data registers, x interpolation per
+                   macro group, transport, y interpolation and rounding
+``bfa_outq``       12-entry output queue and the output registers
+``bfa_regs``       AXI4-Lite registers on ``axi_clk``
+================== ============================================================
+
+Internal reset
+~~~~~~~~~~~~~~
+
+Each reset is registered at its port and spread by a register tree of three
+stages (``bfa_reset_tree``), so the core logic sees ``core_rst_n`` three
+``core_clk`` edges after the port, and the AXI logic sees ``s_axi_aresetn``
+three ``axi_clk`` edges after the port. All internal resets are synchronous
+and active low. Datapath registers that are always qualified by a valid bit
+have no reset.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+The compute pipeline never stalls. A beat is accepted only in a dispatch
+slot, its cells enter the lanes at once, and every later step happens on a
+fixed edge. Edge 0 is the edge that accepts a cell beat.
+
+====== ================================================== =================
+edge   step                                               where
+====== ================================================== =================
+0      beat accepted into the input register              top
+1      window row 0 registered for both lanes              top, feed
+2 to 6 rows 0 to 4 at the lane input registers             lane
+3 to 8 products and row sums (two stages a row)            lane
+9      running argmax final                                lane
+10     fit terms                                           lane
+11     quotient                                            lane
+12     lane output register                                lane
+13     gather position, bank addresses, weights            top, gather
+14     addresses registered beside each macro group        top, gather
+15     SRAM read (lane 1 at 16)                            macros
+16     read data registered                                beside macros
+17     x interpolation registered                          beside each group
+18     transport register                                  inside corner
+19     y interpolation                                     inside corner
+20     rounding into the output queue head                 inside corner
+21     output handshake (lane 1 at 22)                     notch pins
+====== ================================================== =================
+
+The lane's own latency is fixed: a result leaves the lane output register
+ten edges after the edge that samples its first row (``LANE_LATENCY`` = 10).
+The two lanes work on the two cells of one beat in the same cycles; lane 1's
+result waits one register in the gather unit, so the feature banks see the
+two gathers of a beat in consecutive cycles.
+
+Lane 1's cell takes 22 cycles against the bound of 25, and the first cell of
+a tile takes the same, because a tile's first beat is only accepted once its
+window is in place. Three cycles remain in reserve.
+
+Window and dispatch
+~~~~~~~~~~~~~~~~~~~
+
+The lanes of a beat at ``(x, r)`` need region rows ``2r+1`` to ``2r+6`` and
+columns ``x+1`` to ``x+5``. Lane 0 (cell ``(x, 2r)``) takes rows ``2r+1`` to
+``2r+5``, one a cycle, and lane 1 (cell ``(x, 2r+1)``) rows ``2r+2`` to
+``2r+6``. A row is five embeddings, 320 bits, with ``dx`` = -2 at bits 63:0.
+
+The window store holds the active window (6 rows x 5 columns) in flops, fed
+from the embedding ring by quad reads. A quad read returns a 2x2 block of
+cells, one from each bank, at one address. The six rows of a beat span four
+quad rows, so a new pair of columns costs four quad reads, and both columns of
+each read are kept in a staging pair until they enter the active window.
+Going along a strip, one column enters the active window at each beat.
+
+- Along a strip: 8 new column pairs at 4 reads each.
+- At a turn: the two new rows for the first window of the next strip (6 quad
+  reads) are fetched during the strip into a turn buffer, and the active
+  window shifts up by two rows at the turn, so a turn costs no cycle.
+- At a tile change: the 12 quad reads of the next tile's first window start
+  when the previous tile's last beat is dispatched and refill the active
+  window row by row behind the lanes. The first beat of the next tile is
+  offered about 10 cycles after the normal five.
+
+The embedding ring then carries about 38 reads per strip, 304 a tile, plus
+121 loader writes, in about 650 cycles: about 65% busy.
+
+``cur_ready`` is a register. During cell beats it is high only in the cycle
+before a dispatch slot, which needs a free lane pair (five cycles after the
+previous dispatch), the next window in place, region ``k`` fully written for
+the tile's first beat, and two credits of the output queue. A header beat is
+taken in any cycle while a header is expected. Once accepted, a cell never
+waits.
+
+Credits: the queue has 12 entries, the output register included. A credit
+counter starts at 12, loses 2 at every accepted beat and gains 1 at every
+output handshake; a slot is offered only with at least 2 credits.
+
+Gather and blend
+~~~~~~~~~~~~~~~~
+
+For bank ``b`` with x parity ``p = b & 1`` and y parity ``q = b >> 1``, the
+column it serves is ``ix`` if ``(ix & 1) == p`` and ``ix + 1`` otherwise, and
+its x weight is ``8 - fx`` or ``fx`` to match; rows likewise. The read address
+of bank ``b`` follows from that column and row by the ring map. Banks 0 and 1
+(y parity 0) form the north macro group and banks 2 and 3 the south-east
+group. Each group adds its two banks into the x interpolation beside it; the
+two group results travel to the inside corner for the y interpolation and the
+rounding.
+
+A loader write to the feature ring takes a cycle in which no gather enters
+the address registers.
+
+Output queue
+~~~~~~~~~~~~
+
+``out_valid``, ``out_feat``, ``out_offset`` and ``out_cost`` come straight
+from the output register, which is the head of the queue. ``out_ready`` is the
+one input that is not registered first: it drives only the clock-gate enable
+of the output register and the queue's read pointer, because a registered copy
+cannot tell whether a beat was taken. That path has about
+709 - 390 - 21 = 298 ps.
+
+Clocks, resets and modes
+------------------------
+
+========= ========= ============ =================================================
+clock     port      period       use
+========= ========= ============ =================================================
+core_clk  core_clk  709 ps       everything but the registers
+axi_clk   axi_clk   1,418 ps     AXI4-Lite registers; divided from the same source
+                                 as core_clk, edge-aligned, timed as synchronous
+========= ========= ============ =================================================
+
+Modes are ``func`` and ``shift`` (scan shift, both clocks at 10 ns). Setup
+and hold uncertainty are 21 ps and 8 ps in every mode. Hold is checked at SS
+and FF. The crossings between the two clocks are plain timed paths:
+``core_clk`` logic reads ``axi_clk`` registers (configuration, enable) and
+``axi_clk`` logic reads ``core_clk`` registers (counters, core-ready flag,
+event pulses that are held for two ``core_clk`` cycles so that exactly one
+``axi_clk`` edge samples them).
+
+The reset of each domain alone, the minimum reset lengths and the behaviour of
+every port during and after a reset are in the interface document.
+
+Test
+----
+
+Full scan: every flop is a scan flop, and every clock gate takes its test
+enable from ``scan_en``. Chains never cross a clock domain and are balanced
+within 10%. Each lane has four chains, joined into top chains 0 to 7 at the
+lane boundary; the top has 16 chains in all. A scan shift simulation runs
+through every chain.
+
+Open items
+----------
+
+- ``LANES`` = 3 is rejected at elaboration. At three lanes the window needs
+  seven rows and a dispatcher that lets a cell wait within the latency
+  reserve; that is not built.
+- ``LANES`` = 1 gives the second cell of each beat five more cycles of latency
+  (26 against the bound of 25) and a frame of about 330,000 cycles, so it
+  misses both the latency bound and the throughput goal.
