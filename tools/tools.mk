@@ -1,0 +1,26 @@
+# COMMANDS
+SYNTH := gatesyn
+PNR := laypnr -exit
+SIM := poppy sim
+EQUIV := eqcheck
+
+SYNTH_THREADS ?= 4
+PNR_THREADS ?= 8
+
+# SYNTHESIS
+# DFFHQx4 has no scan twin, the small cells are kept out for congestion as the platform
+# does, and scan flops enter only by the scan swap.
+SYNTH_DONT_USE := DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* SDF*
+SYNTH_SCRIPT := tools/synth.tcl
+
+# synth_run: top, RTL, libraries, black boxes, SDC, output folder
+synth_run = SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_LIBS="$(3)" SYNTH_BLACKBOXES="$(4)" \
+	SYNTH_SDC=$(5) SYNTH_SDC_DIR=/opt/signoff SYNTH_OUT=$(6) SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SIGNOFF_MODE=func \
+	$(SYNTH) $(SYNTH_SCRIPT)
+
+# pnr_run: stage script
+pnr_run = $(PNR) $(1)
+
+# Messages that stop a stage: SDC objects that match nothing, unplaced or illegal cells.
+PNR_FATAL := STA-0160|STA-0161|STA-0162|STA-0163|STA-0164|DPL-0036|DPL-0033|\[ERROR
