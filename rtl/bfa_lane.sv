@@ -32,8 +32,12 @@ module bfa_lane (
   logic signed [18:0] x_plus;
   logic signed [18:0] y_minus;
   logic signed [18:0] y_plus;
-  logic signed [3:0]  sub_x;
-  logic signed [3:0]  sub_y;
+  logic [2:0]         magnitude_x;
+  logic [2:0]         magnitude_y;
+  logic               negative_x;
+  logic               negative_y;
+  logic signed [7:0]  sub_x;
+  logic signed [7:0]  sub_y;
   logic signed [16:0] cost_wide;
   logic [15:0]        cost_fit;
   logic [15:0]        cost_quot;
@@ -134,21 +138,23 @@ module bfa_lane (
 
   // SUBPIXEL FIT
   bfa_lane_fit u_fit_x (
-    .clk    (core_clk),
-    .center (best_score),
-    .minus  (x_minus),
-    .plus   (x_plus),
-    .border (best_col[0] | best_col[4]),
-    .sub    (sub_x)
+    .clk           (core_clk),
+    .center        (best_score),
+    .minus         (x_minus),
+    .plus          (x_plus),
+    .border        (best_col[0] | best_col[4]),
+    .sub_magnitude (magnitude_x),
+    .sub_negative  (negative_x)
   );
 
   bfa_lane_fit u_fit_y (
-    .clk    (core_clk),
-    .center (best_score),
-    .minus  (y_minus),
-    .plus   (y_plus),
-    .border (best_row[0] | best_row[4]),
-    .sub    (sub_y)
+    .clk           (core_clk),
+    .center        (best_score),
+    .minus         (y_minus),
+    .plus          (y_plus),
+    .border        (best_row[0] | best_row[4]),
+    .sub_magnitude (magnitude_y),
+    .sub_negative  (negative_y)
   );
 
   // COST AND INTEGER OFFSET
@@ -177,10 +183,15 @@ module bfa_lane (
   end
 
   // OUTPUT REGISTERS
+  always_comb begin
+    sub_x = negative_x ? -8'(magnitude_x) : 8'(magnitude_x);
+    sub_y = negative_y ? -8'(magnitude_y) : 8'(magnitude_y);
+  end
+
   always_ff @(posedge core_clk) begin
     res_cost <= cost_quot;
-    res_offset[15:8] <= {{2{dy_quot[2]}}, dy_quot, 3'b000} + {{4{sub_y[3]}}, sub_y};
-    res_offset[7:0] <= {{2{dx_quot[2]}}, dx_quot, 3'b000} + {{4{sub_x[3]}}, sub_x};
+    res_offset[15:8] <= {{2{dy_quot[2]}}, dy_quot, 3'b000} + sub_y;
+    res_offset[7:0] <= {{2{dx_quot[2]}}, dx_quot, 3'b000} + sub_x;
   end
 
 endmodule

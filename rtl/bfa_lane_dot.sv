@@ -29,7 +29,7 @@ module bfa_lane_dot (
   always_comb begin
     total = '0;
     for (int c = 0; c < 8; c++) begin
-      total = total + product[c];
+      total = total + 19'(product[c]);
     end
   end
 

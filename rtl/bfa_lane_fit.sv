@@ -4,8 +4,9 @@ module bfa_lane_fit (
   input  logic signed [18:0] center,
   input  logic signed [18:0] minus,
   input  logic signed [18:0] plus,
-  input  logic               border,   // best offset at -2 or +2
-  output logic signed [3:0]  sub
+  input  logic               border,         // best offset at -2 or +2
+  output logic [2:0]         sub_magnitude,  // 0 to 4
+  output logic               sub_negative
 );
 
   logic signed [19:0] numer;
@@ -21,8 +22,8 @@ module bfa_lane_fit (
 
   // FIT TERMS
   always_ff @(posedge clk) begin
-    numer <= plus - minus;
-    denom <= center + center - minus - plus;
+    numer <= 20'(plus) - 20'(minus);
+    denom <= 21'(center) + 21'(center) - 21'(minus) - 21'(plus);
     at_border <= border;
   end
 
@@ -40,13 +41,8 @@ module bfa_lane_fit (
   end
 
   always_ff @(posedge clk) begin
-    if (at_border) begin
-      sub <= '0;
-    end else if (numer[19]) begin
-      sub <= -4'(level);
-    end else begin
-      sub <= 4'(level);
-    end
+    sub_magnitude <= at_border ? 3'd0 : level;
+    sub_negative <= numer[19];
   end
 
 endmodule
