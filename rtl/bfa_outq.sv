@@ -1,0 +1,129 @@
+// Output queue of twelve beats, the last of them the output register
+module bfa_outq (
+  input  logic         core_clk,
+  input  logic         rst_n,
+  input  logic         test_en,
+
+  input  logic         in_valid,
+  input  logic [255:0] in_feat,
+  input  logic [15:0]  in_offset,
+  input  logic [15:0]  in_cost,
+  input  logic         in_frame_end,
+
+  output logic         out_valid,
+  output logic [255:0] out_feat,
+  output logic [15:0]  out_offset,
+  output logic [15:0]  out_cost,
+  input  logic         out_ready,
+
+  output logic         fire,
+  output logic         frame_done,
+  output logic         stall
+);
+
+  localparam int ENTRIES = 11;          // store entries besides the output register
+  localparam int WIDTH = 256 + 16 + 16 + 1;
+
+  typedef logic [WIDTH-1:0] beat_t;
+
+  // STORE
+
+  // Every beat is written to the store, also one that passes straight on to the output
+  // register; the read pointer then steps over it. The write side thus never looks at
+  // out_ready. Pointers carry a lap bit, since eleven beats can wait behind the head.
+  beat_t      in_beat;
+  beat_t      entry_q [ENTRIES];
+  logic [3:0] write_index;
+  logic       write_lap;
+  logic [3:0] read_index;
+  logic       read_lap;
+  logic       store_empty;
+
+  assign in_beat = {in_frame_end, in_cost, in_offset, in_feat};
+  assign store_empty = (write_index == read_index) & (write_lap == read_lap);
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic entry_clk;
+
+    bfa_clock_gate u_entry_gate (
+      .clk         (core_clk),
+      .enable      (in_valid & (write_index == 4'(i))),
+      .test_enable (test_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q[i] <= in_beat;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      write_index <= '0;
+      write_lap <= 1'b0;
+    end
+    else if (in_valid) begin
+      write_index <= (write_index == 4'(ENTRIES - 1)) ? '0 : write_index + 4'd1;
+      write_lap <= write_lap ^ (write_index == 4'(ENTRIES - 1));
+    end
+  end
+
+  // OUTPUT REGISTER
+
+  // out_ready reaches only the gate enable of the output register and the read pointer.
+  logic  head_load;
+  logic  beat_waiting;
+  beat_t head_d;
+  beat_t head_q;
+  logic  head_clk;
+
+  assign beat_waiting = !store_empty | in_valid;
+  assign head_load = beat_waiting & (!out_valid | out_ready);
+  assign head_d = store_empty ? in_beat : entry_q[read_index];
+
+  bfa_clock_gate u_head_gate (
+    .clk         (core_clk),
+    .enable      (head_load),
+    .test_enable (test_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_q <= head_d;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      read_index <= '0;
+      read_lap <= 1'b0;
+      out_valid <= 1'b0;
+    end
+    else begin
+      if (head_load) begin
+        read_index <= (read_index == 4'(ENTRIES - 1)) ? '0 : read_index + 4'd1;
+        read_lap <= read_lap ^ (read_index == 4'(ENTRIES - 1));
+      end
+      out_valid <= beat_waiting | (out_valid & !out_ready);
+    end
+  end
+
+  assign out_feat = head_q[255:0];
+  assign out_offset = head_q[271:256];
+  assign out_cost = head_q[287:272];
+
+  // HANDSHAKE FLAGS
+
+  assign fire = out_valid & out_ready;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      frame_done <= 1'b0;
+      stall <= 1'b0;
+    end
+    else begin
+      frame_done <= fire & head_q[288];
+      stall <= out_valid & !out_ready;
+    end
+  end
+
+endmodule
