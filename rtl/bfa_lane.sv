@@ -26,6 +26,7 @@ module bfa_lane (
   logic [319:0]       row_q;
   logic [94:0]        row_score;
   logic signed [18:0] best_score;
+  logic [24:0]        best_place;
   logic [4:0]         best_col;
   logic [4:0]         best_row;
   logic signed [18:0] x_minus;
@@ -119,6 +120,7 @@ module bfa_lane (
     .row_select (valid_pipe[6:2]),
     .row_score  (row_score),
     .best_score (best_score),
+    .best_place (best_place),
     .best_col   (best_col),
     .best_row   (best_row)
   );
@@ -128,8 +130,7 @@ module bfa_lane (
     .test_enable (scan_en),
     .load_row    (valid_pipe[6:2]),
     .row_score   (row_score),
-    .best_col    (best_col),
-    .best_row    (best_row),
+    .best_place  (best_place),
     .x_minus     (x_minus),
     .x_plus      (x_plus),
     .y_minus     (y_minus),

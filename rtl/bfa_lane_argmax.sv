@@ -5,6 +5,7 @@ module bfa_lane_argmax (
   input  logic [4:0]         row_select,  // one-hot row in the score register
   input  logic [94:0]        row_score,
   output logic signed [18:0] best_score,
+  output logic [24:0]        best_place,  // one-hot, bit 5*row+col
   output logic [4:0]         best_col,    // one-hot, dx = -2 at bit 0
   output logic [4:0]         best_row     // one-hot, dy = -2 at bit 0
 );
@@ -60,8 +61,17 @@ module bfa_lane_argmax (
   always_ff @(posedge clk) begin
     best_score <= next_score;
     if (!win[0]) begin
-      best_col <= win[5:1];
-      best_row <= row_select;
+      for (int r = 0; r < 5; r++) begin
+        best_place[5*r +: 5] <= win[5:1] & {5{row_select[r]}};
+      end
+    end
+  end
+
+  always_comb begin
+    best_col = '0;
+    for (int r = 0; r < 5; r++) begin
+      best_col = best_col | best_place[5*r +: 5];
+      best_row[r] = |best_place[5*r +: 5];
     end
   end
 

@@ -4,8 +4,7 @@ module bfa_lane_store (
   input  logic               test_enable,
   input  logic [4:0]         load_row,    // one-hot row in the score register
   input  logic [94:0]        row_score,
-  input  logic [4:0]         best_col,
-  input  logic [4:0]         best_row,
+  input  logic [24:0]        best_place,  // one-hot, bit 5*row+col
   output logic signed [18:0] x_minus,
   output logic signed [18:0] x_plus,
   output logic signed [18:0] y_minus,
@@ -13,8 +12,6 @@ module bfa_lane_store (
 );
 
   logic [94:0] cost [5];
-  logic [18:0] row_pick [5];  // best row, one score per column
-  logic [18:0] col_pick [5];  // best column, one score per row
 
   // ROW REGISTERS
   for (genvar r = 0; r < 5; r++) begin : g_row
@@ -35,33 +32,29 @@ module bfa_lane_store (
     assign cost[r] = stored;
   end
 
-  // BEST ROW AND COLUMN
-  always_comb begin
-    for (int k = 0; k < 5; k++) begin
-      row_pick[k] = '0;
-      col_pick[k] = '0;
-    end
-    for (int r = 0; r < 5; r++) begin
-      for (int c = 0; c < 5; c++) begin
-        row_pick[c] = row_pick[c] | (cost[r][19*c +: 19] & {19{best_row[r]}});
-        col_pick[r] = col_pick[r] | (cost[r][19*c +: 19] & {19{best_col[c]}});
-      end
-    end
-  end
-
   // NEIGHBOURS
+  // Each neighbour is one flat AND-OR over the store, selected by the best place shifted one step.
+  // This keeps the select fanout and depth low ahead of the fit adders.
   always_comb begin
     x_minus = '0;
     x_plus = '0;
     y_minus = '0;
     y_plus = '0;
-    for (int k = 1; k < 5; k++) begin
-      x_minus = x_minus | (row_pick[k - 1] & {19{best_col[k]}});
-      y_minus = y_minus | (col_pick[k - 1] & {19{best_row[k]}});
-    end
-    for (int k = 0; k < 4; k++) begin
-      x_plus = x_plus | (row_pick[k + 1] & {19{best_col[k]}});
-      y_plus = y_plus | (col_pick[k + 1] & {19{best_row[k]}});
+    for (int r = 0; r < 5; r++) begin
+      for (int c = 0; c < 5; c++) begin
+        if (c < 4) begin
+          x_minus = x_minus | (cost[r][19*c +: 19] & {19{best_place[5*r + c + 1]}});
+        end
+        if (c > 0) begin
+          x_plus = x_plus | (cost[r][19*c +: 19] & {19{best_place[5*r + c - 1]}});
+        end
+        if (r < 4) begin
+          y_minus = y_minus | (cost[r][19*c +: 19] & {19{best_place[5*r + c + 5]}});
+        end
+        if (r > 0) begin
+          y_plus = y_plus | (cost[r][19*c +: 19] & {19{best_place[5*r + c - 5]}});
+        end
+      end
     end
   end
 
