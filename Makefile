@@ -1,0 +1,145 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+BUILD ?= build
+LEVELS := bfa_lane soracte_bfa
+PYTHON ?= python3
+
+include flow/platform.mk
+include tools/tools.mk
+
+ifeq ($(LEVEL),)
+
+# LEVELS
+.PHONY: all $(LEVELS) ci checks clean
+all: $(LEVELS)
+
+bfa_lane:
+	$(MAKE) LEVEL=bfa_lane views
+
+soracte_bfa: bfa_lane
+	@test -f rtl/soracte_bfa.sv || { echo "soracte_bfa: rtl/soracte_bfa.sv does not exist yet" >&2; exit 1; }
+	$(MAKE) LEVEL=soracte_bfa final
+
+# CHECKS
+ci:
+	scripts/ci.sh
+
+clean:
+	rm -rf $(BUILD)/bfa_lane $(BUILD)/soracte_bfa
+
+else
+
+# LEVEL SET-UP
+DIR := $(BUILD)/$(LEVEL)
+DESIGN_FILE := $(if $(filter soracte_bfa,$(LEVEL)),design.json,designs/$(LEVEL).json)
+RTL ?= $(shell $(PYTHON) scripts/design_files.py $(DESIGN_FILE))
+SDC := constraints/$(LEVEL).sdc
+SETTINGS := flow/$(LEVEL)_settings.tcl
+LEVEL_SCRIPTS := $(sort $(wildcard flow/$(LEVEL)_*.tcl))
+
+ifeq ($(LEVEL),soracte_bfa)
+LANE_VIEWS := $(BUILD)/bfa_lane/views
+BLACKBOXES := bfa_lane
+MACRO_LEFS := $(SRAM_LEFS)
+MACRO_LIBS := $(SRAM_LIBS)
+BLOCK_LEFS := $(LANE_VIEWS)/bfa_lane.lef
+BLOCK_SLOW_LIBS := $(LANE_VIEWS)/bfa_lane_slow.lib
+BLOCK_TYPICAL_LIBS := $(LANE_VIEWS)/bfa_lane_typical.lib
+BLOCK_FAST_LIBS := $(LANE_VIEWS)/bfa_lane_fast.lib
+BLOCK_GDS := $(BUILD)/bfa_lane/final.gds
+else
+BLACKBOXES :=
+MACRO_LEFS :=
+MACRO_LIBS :=
+BLOCK_LEFS :=
+BLOCK_SLOW_LIBS :=
+BLOCK_TYPICAL_LIBS :=
+BLOCK_FAST_LIBS :=
+BLOCK_GDS :=
+endif
+
+export FLOW_LEVEL := $(LEVEL)
+export FLOW_DIR := $(DIR)
+export FLOW_SDC := $(SDC)
+export FLOW_THREADS := $(PNR_THREADS)
+export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS BLOCK_LEFS SLOW_LIBS FAST_LIBS \
+	BLOCK_SLOW_LIBS BLOCK_FAST_LIBS
+
+PNR_STAGES := floorplan place cts repair groute droute final
+FLOW_COMMON := flow/common.tcl $(SETTINGS) $(LEVEL_SCRIPTS) $(SDC) flow/platform.mk tools/tools.mk
+SETUP := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS) \
+	$(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS)
+
+.PHONY: synth $(PNR_STAGES) gds views image FORCE
+synth: $(DIR)/synth.v
+floorplan: $(DIR)/floorplan.odb
+place: $(DIR)/place.odb
+cts: $(DIR)/cts.odb
+repair: $(DIR)/repair.odb
+groute: $(DIR)/groute.odb
+droute: $(DIR)/droute.odb
+final: $(DIR)/final.odb $(DIR)/final.gds
+gds: $(DIR)/final.gds
+views: $(DIR)/views/$(LEVEL).lef
+image: $(DIR)/final.png
+
+# STAGE KEYS
+# Each stage's key hashes the content of its inputs and the key of the stage before it.
+KEY_synth := $(RTL) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk $(SLOW_LIBS) $(MACRO_LIBS) $(BLOCK_SLOW_LIBS)
+KEY_floorplan := $(DIR)/synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(SETUP)
+KEY_place := $(DIR)/floorplan.key $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl
+KEY_cts := $(DIR)/place.key $(FLOW_COMMON) flow/cts.tcl
+KEY_repair := $(DIR)/cts.key $(FLOW_COMMON) flow/repair.tcl
+KEY_groute := $(DIR)/repair.key $(FLOW_COMMON) flow/groute.tcl
+KEY_droute := $(DIR)/groute.key $(FLOW_COMMON) flow/droute.tcl
+KEY_final := $(DIR)/droute.key $(FLOW_COMMON) flow/final.tcl
+KEY_gds := $(DIR)/final.key flow/def2gds.py $(CELL_GDS) $(KLAYOUT_TECH)
+KEY_views := $(DIR)/final.key flow/views.tcl $(TYPICAL_LIBS)
+
+$(DIR)/%.key: FORCE
+	@scripts/key.sh $@ $(KEY_$*) -- "RTL=$(RTL)" "BLACKBOXES=$(BLACKBOXES)" "THREADS=$(PNR_THREADS)"
+
+$(DIR)/floorplan.key: | $(DIR)/synth.v
+$(DIR)/place.key: | $(DIR)/floorplan.odb
+$(DIR)/cts.key: | $(DIR)/place.odb
+$(DIR)/repair.key: | $(DIR)/cts.odb
+$(DIR)/groute.key: | $(DIR)/repair.odb
+$(DIR)/droute.key: | $(DIR)/groute.odb
+$(DIR)/final.key: | $(DIR)/droute.odb
+$(DIR)/gds.key $(DIR)/views.key: | $(DIR)/final.odb
+
+# SYNTHESIS
+$(DIR)/synth.v: $(DIR)/synth.key
+	@mkdir -p $(DIR)/logs
+	@test -n "$(RTL)" || { echo "$(LEVEL): no RTL files" >&2; exit 1; }
+	$(call synth_run,$(LEVEL),$(RTL),$(SLOW_LIBS) $(MACRO_LIBS) $(BLOCK_SLOW_LIBS),$(BLACKBOXES),$(SDC),$(DIR)) \
+		> $(DIR)/logs/synth.log 2>&1 || { tail -20 $(DIR)/logs/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(DIR)/logs/synth.log || true
+
+# LAYOUT STAGES
+$(DIR)/%.odb: $(DIR)/%.key
+	@mkdir -p $(DIR)/logs $(DIR)/reports
+	@rm -f $(DIR)/reports/$*.*
+	$(call pnr_run,flow/$*.tcl) > $(DIR)/logs/$*.log 2>&1 || { tail -30 $(DIR)/logs/$*.log; exit 1; }
+	@scripts/check_stage.sh $* $(DIR) '$(PNR_FATAL)'
+
+$(DIR)/final.gds: $(DIR)/gds.key $(DIR)/final.odb
+	$(PYTHON_EXE) flow/def2gds.py $(DIR)/final.def $@ $(KLAYOUT_TECH) "$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS)" \
+		"$(CELL_GDS) $(BLOCK_GDS)" > $(DIR)/logs/gds.log 2>&1 || { tail -20 $(DIR)/logs/gds.log; exit 1; }
+
+$(DIR)/views/$(LEVEL).lef: $(DIR)/views.key $(DIR)/final.odb
+	@mkdir -p $(DIR)/views
+	FLOW_CORNER=slow CORNER_LIBS="$(SLOW_LIBS) $(MACRO_LIBS) $(BLOCK_SLOW_LIBS)" \
+		$(call pnr_run,flow/views.tcl) > $(DIR)/logs/views_slow.log 2>&1
+	FLOW_CORNER=typical CORNER_LIBS="$(TYPICAL_LIBS) $(MACRO_LIBS) $(BLOCK_TYPICAL_LIBS)" \
+		$(call pnr_run,flow/views.tcl) > $(DIR)/logs/views_typical.log 2>&1
+	FLOW_CORNER=fast CORNER_LIBS="$(FAST_LIBS) $(MACRO_LIBS) $(BLOCK_FAST_LIBS)" \
+		$(call pnr_run,flow/views.tcl) > $(DIR)/logs/views_fast.log 2>&1
+
+$(DIR)/final.png: $(DIR)/final.odb
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl > $(DIR)/logs/image.log 2>&1
+
+endif

@@ -1,0 +1,74 @@
+# SESSION
+set level $::env(FLOW_LEVEL)
+set build $::env(FLOW_DIR)
+set_thread_count $::env(FLOW_THREADS)
+source flow/${level}_settings.tcl
+
+# Libraries of each corner and the views of the level's macros and blocks.
+proc read_libraries {} {
+    define_corners slow fast
+    foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS) $::env(BLOCK_SLOW_LIBS)] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS) $::env(BLOCK_FAST_LIBS)] {
+        read_liberty -corner fast $lib
+    }
+    set_dont_use $::dont_use_cells
+}
+
+proc read_physical {} {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {
+        read_lef $lef
+    }
+}
+
+# The flow times the functional mode with scan_en left free, so that the scan paths get their
+# hold repair too; sign-off holds scan_en in each mode by case analysis.
+proc read_constraints {{tree_built 0}} {
+    set ::clock_tree_built $tree_built
+    set ::env(SIGNOFF_MODE) func
+    read_sdc $::env(FLOW_SDC)
+    unset_case_analysis [get_ports scan_en]
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_wire_rc -clock -layer M5
+}
+
+proc load_stage {stage {tree_built 0}} {
+    read_physical
+    read_libraries
+    read_db $::build/$stage.odb
+    read_constraints $tree_built
+}
+
+proc save_stage {stage} {
+    write_db $::build/$stage.odb.tmp
+    write_def $::build/$stage.def
+    file rename -force $::build/$stage.odb.tmp $::build/$stage.odb
+}
+
+proc report_stage {stage {timed 1}} {
+    set report $::build/reports/$stage.rpt
+    set out [open $report w]
+    puts $out "stage $stage"
+    set cells [lsearch -all -inline -not -regexp [lmap inst [[ord::get_db_block] getInsts] {
+        [$inst getMaster] getName }] {^(FILLER|DECAP|TAPCELL)}]
+    puts $out "cells [llength $cells]"
+    puts $out "area_um2 [format %.1f [expr {[rsz::design_area] * 1e12}]]"
+    puts $out "utilization [format %.3f [rsz::utilization]]"
+    if {!$timed} {
+        close $out
+        return
+    }
+    foreach corner {slow fast} {
+        puts $out "setup_wns_$corner [format %.1f [worst_slack -max -corner $corner]]"
+        puts $out "setup_tns_$corner [format %.1f [total_negative_slack -max -corner $corner]]"
+        puts $out "hold_wns_$corner [format %.1f [worst_slack -min -corner $corner]]"
+        puts $out "hold_tns_$corner [format %.1f [total_negative_slack -min -corner $corner]]"
+    }
+    close $out
+    report_checks -corner slow -path_delay max -group_path_count 5 > $::build/reports/$stage.setup.rpt
+    report_checks -corner fast -path_delay min -group_path_count 5 > $::build/reports/$stage.hold.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $::build/reports/$stage.electrical.rpt
+    check_setup -verbose > $::build/reports/$stage.check_setup.rpt
+}

@@ -1,0 +1,29 @@
+# One corner a session: with several loaded, a view takes the slow corner's clock to output.
+set corner $::env(FLOW_CORNER)
+set level $::env(FLOW_LEVEL)
+set build $::env(FLOW_DIR)
+set_thread_count $::env(FLOW_THREADS)
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {
+    read_lef $lef
+}
+foreach lib $::env(CORNER_LIBS) {
+    read_liberty $lib
+}
+read_db $build/final.odb
+
+# CONSTRAINTS
+# The views leave out the port drivers, which would add the clock driver to every arc.
+set ::sdc_without_drivers 1
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) func
+read_sdc $::env(FLOW_SDC)
+read_spef $build/final.spef
+
+# VIEWS
+file mkdir $build/views
+write_timing_model -library_name ${level}_$corner $build/views/${level}_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
+}
