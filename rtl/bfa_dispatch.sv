@@ -45,30 +45,41 @@ module bfa_dispatch #(
   logic hdr_take;
   logic cell_take;
   logic shift_take;
+  logic taken;                              // a cell beat was taken at the last edge
 
   assign take       = cur_valid && cur_ready;
   assign hdr_take   = take && hdr_expected;
   assign cell_take  = cur_valid && ready_cell;
   assign shift_take = cur_valid && ready_shift;
 
+  // Only the slot registers, the input register, the window shift and the job and window
+  // requests see cur_valid at once; the rest of the beat state follows one edge later.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= cell_take;
+    end
+  end
+
   // BEAT POSITION
   logic [6:0] beat;                         // next cell beat of the tile
   logic [3:0] beat_pos;
   logic [2:0] beat_strip;
-  logic [3:0] beat_pos_m1;
+  logic [1:0] beat_pos_m1;                  // low bits of the position less one
   logic       tile_first_beat;
   logic       tile_last_beat;
 
   assign beat_pos        = beat[3:0];
   assign beat_strip      = beat[6:4];
-  assign beat_pos_m1     = beat_pos - 4'd1;
+  assign beat_pos_m1     = beat_pos[1:0] - 2'd1;
   assign tile_first_beat = (beat == 7'd0);
   assign tile_last_beat  = (beat == 7'd127);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       beat <= 7'd0;
-    end else if (cell_take) begin
+    end else if (taken) begin
       beat <= beat + 7'd1;
     end
   end
@@ -98,9 +109,10 @@ module bfa_dispatch #(
     end
   end
 
-  // Ef is E modulo 8 read as a signed 3-bit value.
+  // Ef is E modulo 8 read as a signed 3-bit value. The fields load in every cycle that offers
+  // a header, and the last load is the one that takes it.
   always_ff @(posedge core_clk) begin
-    if (hdr_take) begin
+    if (cur_ready && hdr_expected) begin
       hdr_sync_ok <= (cur_data[127:112] == SYNC_WORD);
       hdr_first   <= cur_data[48];
       hdr_efx     <= cur_data[2:0];
@@ -118,6 +130,7 @@ module bfa_dispatch #(
   logic       row_end;
   logic [3:0] next_col;
   logic [3:0] next_row;
+  logic       next_closes;                  // the tile after the current one is the frame's last
   logic       tile_is_last;
   logic       tile_overrun;
 
@@ -131,7 +144,7 @@ module bfa_dispatch #(
       tile_is_last = (cfg_tiles_x_m1 == 4'd0) && (cfg_tiles_y_m1 == 4'd0);
       tile_overrun = frame_open;
     end else if (frame_open) begin
-      tile_is_last = (next_col == frame_tiles_x_m1) && (next_row == frame_tiles_y_m1);
+      tile_is_last = next_closes;
       tile_overrun = 1'b0;
     end else begin
       tile_is_last = 1'b0;
@@ -158,6 +171,11 @@ module bfa_dispatch #(
       end
       frame_open <= (frame_start || frame_open) && !tile_is_last;
     end
+  end
+
+  // Headers are at least 129 cycles apart, so this settles long before it is used.
+  always_ff @(posedge core_clk) begin
+    next_closes <= (next_col == frame_tiles_x_m1) && (next_row == frame_tiles_y_m1);
   end
 
   always_ff @(posedge core_clk) begin
@@ -189,20 +207,33 @@ module bfa_dispatch #(
   // TILE SEQUENCE AND RING BASE
   logic [2:0] next_tile;                    // tile whose window is read next, mod 8
   logic [7:0] next_base;                    // its ring base, 121 k mod 256
+  logic [7:0] next_pair_addr;               // its first staging pair, quad column 3
+  logic       tile_step;
   logic [2:0] region_lead;
-  logic       region_ok;
+  logic       region_ok;                    // region of the next tile fully written
 
-  assign region_lead = regions_loaded - next_tile;
-  assign region_ok   = (region_lead != 3'd0) && !region_lead[2];
+  assign tile_step   = taken && beat == 7'd126;
+  assign region_lead = regions_loaded - (next_tile + {2'd0, tile_step});
+
+  // The count may lag one cycle behind the loader, which only delays a read.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      region_ok <= 1'b0;
+    end else begin
+      region_ok <= (region_lead != 3'd0) && !region_lead[2];
+    end
+  end
 
   // Reads move on to the next tile after the last beat that needs staging pair 0.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      next_tile <= 3'd0;
-      next_base <= 8'd0;
-    end else if (cell_take && beat == 7'd126) begin
-      next_tile <= next_tile + 3'd1;
-      next_base <= next_base + 8'd121;
+      next_tile      <= 3'd0;
+      next_base      <= 8'd0;
+      next_pair_addr <= 8'd3;
+    end else if (tile_step) begin
+      next_tile      <= next_tile + 3'd1;
+      next_base      <= next_base + 8'd121;
+      next_pair_addr <= next_base + 8'd124;
     end
   end
 
@@ -217,8 +248,10 @@ module bfa_dispatch #(
   logic [2:0] cell_strip;
   logic       cell_last;
 
+  // Tile and beat registers load whenever a slot is offered; a slot that passes reloads the
+  // same values, and the cells of the last beat have their tags by then.
   always_ff @(posedge core_clk) begin
-    if (cell_take && tile_first_beat) begin
+    if (ready_cell && tile_first_beat) begin
       tile_drop <= next_drop;
       tile_last <= next_last;
       tile_efx  <= next_efx;
@@ -228,7 +261,7 @@ module bfa_dispatch #(
   end
 
   always_ff @(posedge core_clk) begin
-    if (cell_take) begin
+    if (ready_cell) begin
       cell_x     <= beat_strip[0] ? ~beat_pos : beat_pos;
       cell_strip <= beat_strip;
       cell_last  <= tile_last_beat;
@@ -236,7 +269,7 @@ module bfa_dispatch #(
   end
 
   always_ff @(posedge core_clk) begin
-    if (cell_take && beat_pos == 4'd0) begin
+    if (taken && beat_pos == 4'd0) begin
       strip_base <= tile_first_beat ? next_base : strip_base + 8'd11;
     end
   end
@@ -258,15 +291,16 @@ module bfa_dispatch #(
   assign job_turn_row  = (beat_pos == 4'd4);
   assign job_pair      = (beat_pos == 4'd15) ? 1'b0 : !beat_pos[1];
 
-  always_comb begin
+  // The beat is steady for two cycles before its slot, so the offset is registered.
+  always_ff @(posedge core_clk) begin
     if (beat_pos == 4'd15) begin
-      job_offset = beat_strip[0] ? 8'd14 : 8'd18;
+      job_offset <= beat_strip[0] ? 8'd14 : 8'd18;
     end else if (beat_pos[0]) begin
-      job_offset = beat_strip[0] ? 8'd6 - 8'(beat_pos[3:1]) : 8'd4 + 8'(beat_pos[3:1]);
+      job_offset <= beat_strip[0] ? 8'd6 - 8'(beat_pos[3:1]) : 8'd4 + 8'(beat_pos[3:1]);
     end else if (beat_pos == 4'd2) begin
-      job_offset = beat_strip[0] ? 8'd33 : 8'd41;
+      job_offset <= beat_strip[0] ? 8'd33 : 8'd41;
     end else begin
-      job_offset = beat_strip[0] ? 8'd44 : 8'd52;
+      job_offset <= beat_strip[0] ? 8'd44 : 8'd52;
     end
   end
 
@@ -278,11 +312,12 @@ module bfa_dispatch #(
   logic [7:0]  stage_en;
   logic [9:0]  turn_en;
   logic        turn_odd;
-  logic [3:0]  win_count;
+  logic        win_ready;
 
   bfa_dispatch_reads u_reads (
     .core_clk     (core_clk),
     .rst_n        (rst_n),
+    .job_offer    (ready_cell),
     .job_take     (job_take),
     .job_turn     (job_turn),
     .job_addr     (job_addr),
@@ -290,10 +325,11 @@ module bfa_dispatch #(
     .job_turn_row (job_turn_row),
     .job_odd      (beat_strip[0]),
     .win_request  (cell_take && tile_last_beat),
-    .pair_request (cell_take && beat == 7'd126),
+    .pair_request (tile_step),
     .region_ok    (region_ok),
-    .next_base    (next_base),
-    .win_count    (win_count),
+    .next_base      (next_base),
+    .next_pair_addr (next_pair_addr),
+    .win_ready      (win_ready),
     .emb_rd_valid (emb_rd_valid),
     .emb_rd_addr  (emb_rd_addr),
     .fill_active  (fill_active),
@@ -317,7 +353,7 @@ module bfa_dispatch #(
         stage_full[p] <= 1'b0;
       end else if (stage_en[4*p + 3]) begin
         stage_full[p] <= 1'b1;
-      end else if (shift_take && beat_pos != 4'd0 && pair_spent && beat_pos_m1[1] == 1'(p)) begin
+      end else if (taken && beat_pos != 4'd0 && pair_spent && beat_pos_m1[1] == 1'(p)) begin
         stage_full[p] <= 1'b0;
       end
     end
@@ -328,26 +364,17 @@ module bfa_dispatch #(
       turn_full <= 1'b0;
     end else if (turn_en[9]) begin
       turn_full <= 1'b1;
-    end else if (shift_take && beat_pos == 4'd0) begin
+    end else if (taken && beat_pos == 4'd0 && !tile_first_beat) begin
       turn_full <= 1'b0;
     end
   end
 
-  // The first beat may start while the last quad row of its window is still on its way:
-  // row j is first read j - 1 cycles after the beat, and window read 9 lands 4 cycles later.
-  logic window_ok;
-
-  always_comb begin
-    if (tile_first_beat) begin
-      window_ok = (win_count >= 4'd9) && region_ok;
-    end else if (beat_pos == 4'd0) begin
-      window_ok = turn_full;
-    end else begin
-      window_ok = stage_full[beat_pos_m1[1]];
-    end
-  end
-
-  // WINDOW SHIFT SELECTS
+  // NEXT BEAT DECODE
+  // The beat count moves at a dispatch and the next slot is decided three cycles later at the
+  // earliest, so registered copies serve the slot logic and the window selects.
+  logic       next_first;
+  logic       next_turn;
+  logic       next_pair;
   logic       shift_up;
   logic       shift_left;
   logic [3:0] stage_sel;
@@ -356,16 +383,34 @@ module bfa_dispatch #(
   assign entry_low = (beat_pos_m1[0] == beat_strip[0]);
 
   always_ff @(posedge core_clk) begin
+    next_first <= tile_first_beat;
+    next_turn  <= (beat_pos == 4'd0);
+    next_pair  <= beat_pos_m1[1];
     shift_up   <= (beat_pos == 4'd0);
     shift_left <= !beat_strip[0];
     stage_sel  <= {beat_pos_m1[1] && !entry_low, beat_pos_m1[1] && entry_low,
                    !beat_pos_m1[1] && !entry_low, !beat_pos_m1[1] && entry_low};
   end
 
+  // The first beat may start while the last quad row of its window is still on its way:
+  // row j is first read j - 1 cycles after the beat, and window read 9 lands 4 cycles later.
+  logic window_ok;
+
+  always_comb begin
+    if (next_first) begin
+      window_ok = win_ready && region_ok;
+    end else if (next_turn) begin
+      window_ok = turn_full;
+    end else begin
+      window_ok = stage_full[next_pair];
+    end
+  end
+
   // CREDITS AND SLOTS
   logic       fire_q;
   logic [3:0] credits;
   logic [3:0] gap;
+  logic       lanes_free;                   // a slot may follow in two cycles
   logic       slot_ok;
   logic       ready_d;
   logic       cell_ready_d;
@@ -376,21 +421,24 @@ module bfa_dispatch #(
       credits <= 4'd12;
     end else begin
       fire_q  <= out_fire;
-      credits <= credits - (cell_take ? 4'd2 : 4'd0) + (fire_q ? 4'd1 : 4'd0);
+      credits <= credits - (taken ? 4'd2 : 4'd0) + (fire_q ? 4'd1 : 4'd0);
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      gap <= 4'd0;
+      gap        <= 4'd0;
+      lanes_free <= 1'b1;
     end else if (cell_take) begin
-      gap <= GAP_START;
+      gap        <= GAP_START;
+      lanes_free <= 1'b0;
     end else if (gap != 4'd0) begin
-      gap <= gap - 4'd1;
+      gap        <= gap - 4'd1;
+      lanes_free <= (gap == 4'd1);
     end
   end
 
-  assign slot_ok      = (gap == 4'd0) && (credits >= 4'd2) && window_ok;
+  assign slot_ok      = lanes_free && (credits >= 4'd2) && window_ok;
   assign ready_d      = enable && !take && (hdr_expected || slot_ok);
   assign cell_ready_d = enable && !take && !hdr_expected && slot_ok;
 
@@ -402,7 +450,7 @@ module bfa_dispatch #(
     end else begin
       cur_ready   <= ready_d;
       ready_cell  <= cell_ready_d;
-      ready_shift <= cell_ready_d && !tile_first_beat;
+      ready_shift <= cell_ready_d && !next_first;
     end
   end
 
@@ -423,33 +471,33 @@ module bfa_dispatch #(
 
   // FEED SEQUENCE
   logic [5:0] feed_step;                    // one-hot window row of lane 0
+  logic [5:1] feed_later;
   logic       feed_second;                  // second cell of the beat on a single lane
+  logic       feed_turn;
   logic       feed_en;
   logic       cell_load;
   logic [LANES*6-1:0] row_sel;
 
+  assign feed_step = {feed_later, taken};
+  assign feed_turn = (LANES == 1) && !feed_second && feed_step[4];
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      feed_step   <= 6'd0;
+      feed_later  <= '0;
       feed_second <= 1'b0;
-    end else if (cell_take) begin
-      feed_step   <= 6'b000001;
-      feed_second <= 1'b0;
-    end else if (LANES == 1 && !feed_second && feed_step[4]) begin
-      feed_step   <= 6'b000010;
-      feed_second <= 1'b1;
     end else begin
-      feed_step   <= {feed_step[4:0], 1'b0};
+      feed_later  <= feed_turn ? 5'b00001 : feed_step[4:0];
+      feed_second <= feed_turn || (feed_second && !feed_step[5]);
     end
   end
 
   if (LANES == 1) begin : g_feed_one
     assign feed_en   = |feed_step;
-    assign cell_load = feed_step[0] || (feed_second && feed_step[1]);
+    assign cell_load = taken || (feed_second && feed_step[1]);
     assign row_sel   = feed_step;
   end else begin : g_feed_pair
     assign feed_en   = |feed_step[4:0];
-    assign cell_load = feed_step[0];
+    assign cell_load = taken;
     for (genvar i = 0; i < LANES; i++) begin : g_sel
       assign row_sel[6*i +: 6] = {feed_step[4:0], 1'b0} >> (1 - i);
     end

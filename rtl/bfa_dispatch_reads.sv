@@ -4,6 +4,7 @@ module bfa_dispatch_reads (
   input  logic         rst_n,
 
   // Beat jobs
+  input  logic         job_offer,             // a slot is offered: load the job of its beat
   input  logic         job_take,
   input  logic         job_turn,              // turn buffer row, else staging pair
   input  logic [7:0]   job_addr,
@@ -16,7 +17,8 @@ module bfa_dispatch_reads (
   input  logic         pair_request,          // next tile's first staging pair
   input  logic         region_ok,
   input  logic [7:0]   next_base,
-  output logic [3:0]   win_count,
+  input  logic [7:0]   next_pair_addr,
+  output logic         win_ready,             // first window far enough for the tile's first beat
 
   output logic         emb_rd_valid,
   output logic [7:0]   emb_rd_addr,
@@ -44,23 +46,20 @@ module bfa_dispatch_reads (
 
   // REQUEST REGISTER
   logic       rq_valid;
+  logic       rq_more;                      // the job has reads after this one
+  logic [3:0] rq_left;
   logic [7:0] rq_addr;
+  logic [7:0] rq_step;
   logic [1:0] rq_kind;
   logic [1:0] rq_row;                       // quad row, staging offset or turn row
   logic [1:0] rq_col;                       // quad column within the job
   logic       rq_pair;
   logic       rq_odd;
 
-  logic rq_last;
-  logic rq_more;
   logic start_win;
   logic start_pair;
   logic start_job;
 
-  assign rq_last = (rq_kind == KIND_PAIR) ? (rq_row == 2'd3)
-                 : (rq_kind == KIND_TURN) ? (rq_col == 2'd2)
-                 : (rq_row == 2'd3) && (rq_col == 2'd2);
-  assign rq_more    = rq_valid && !rq_last;
   assign start_win  = !rq_more && win_pend && region_ok;
   assign start_pair = !rq_more && !start_win && pair_pend && region_ok;
   assign start_job  = !rq_more && !start_win && !start_pair && job_pend;
@@ -76,7 +75,7 @@ module bfa_dispatch_reads (
   end
 
   always_ff @(posedge core_clk) begin
-    if (job_take) begin
+    if (job_offer) begin
       job_turn_q     <= job_turn;
       job_addr_q     <= job_addr;
       job_pair_q     <= job_pair;
@@ -108,46 +107,50 @@ module bfa_dispatch_reads (
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       rq_valid <= 1'b0;
+      rq_more  <= 1'b0;
     end else begin
       rq_valid <= rq_more || start_win || start_pair || start_job;
+      rq_more  <= rq_more ? (rq_left != 4'd1) : (start_win || start_pair || start_job);
     end
   end
 
+  // Window reads run along a quad row and step 9 to the next one.
   always_ff @(posedge core_clk) begin
     if (rq_more) begin
+      rq_addr <= rq_addr + rq_step;
+      rq_left <= rq_left - 4'd1;
       case (rq_kind)
         KIND_PAIR: begin
-          rq_addr <= rq_addr + 8'd11;
-          rq_row  <= rq_row + 2'd1;
+          rq_row <= rq_row + 2'd1;
         end
         KIND_TURN: begin
-          rq_addr <= rq_addr + 8'd1;
-          rq_col  <= rq_col + 2'd1;
+          rq_col <= rq_col + 2'd1;
         end
         default: begin
-          if (rq_col == 2'd2) begin
-            rq_addr <= rq_addr + 8'd9;
-            rq_row  <= rq_row + 2'd1;
-            rq_col  <= 2'd0;
-          end else begin
-            rq_addr <= rq_addr + 8'd1;
-            rq_col  <= rq_col + 2'd1;
-          end
+          rq_step <= (rq_col == 2'd1) ? 8'd9 : 8'd1;
+          rq_row  <= (rq_col == 2'd2) ? rq_row + 2'd1 : rq_row;
+          rq_col  <= (rq_col == 2'd2) ? 2'd0 : rq_col + 2'd1;
         end
       endcase
     end else if (start_win) begin
       rq_addr <= next_base;
+      rq_left <= 4'd11;
+      rq_step <= 8'd1;
       rq_kind <= KIND_WIN;
       rq_row  <= 2'd0;
       rq_col  <= 2'd0;
     end else if (start_pair) begin
-      rq_addr <= next_base + 8'd3;
+      rq_addr <= next_pair_addr;
+      rq_left <= 4'd3;
+      rq_step <= 8'd11;
       rq_kind <= KIND_PAIR;
       rq_row  <= 2'd0;
       rq_col  <= 2'd0;
       rq_pair <= 1'b0;
     end else if (start_job) begin
       rq_addr <= job_addr_q;
+      rq_left <= job_turn_q ? 4'd2 : 4'd3;
+      rq_step <= job_turn_q ? 8'd1 : 8'd11;
       rq_kind <= job_turn_q ? KIND_TURN : KIND_PAIR;
       rq_row  <= {1'b0, job_turn_q && job_turn_row_q};
       rq_col  <= 2'd0;
@@ -160,13 +163,19 @@ module bfa_dispatch_reads (
   assign emb_rd_addr  = rq_addr;
 
   // FIRST WINDOW PROGRESS
+  // Window reads run back to back, so read 9 is one cycle behind read 8.
+  logic [3:0] win_count;
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       win_count <= 4'd0;
+      win_ready <= 1'b0;
     end else if (win_request) begin
       win_count <= 4'd0;
+      win_ready <= 1'b0;
     end else if (rq_valid && rq_kind == KIND_WIN) begin
       win_count <= win_count + 4'd1;
+      win_ready <= win_ready || (win_count == 4'd8);
     end
   end
 

@@ -22,10 +22,10 @@ module bfa_window #(
   output logic [LANES*320-1:0] lane_win_row
 );
 
-  logic [63:0] win       [6][5];
-  logic [63:0] stage_lo  [2][6];
-  logic [63:0] stage_hi  [2][6];
-  logic [63:0] turn_buf  [2][5];
+  wire  [63:0] win       [6][5];
+  wire  [63:0] stage_lo  [2][6];
+  wire  [63:0] stage_hi  [2][6];
+  wire  [63:0] turn_buf  [2][5];
   logic [63:0] edge_col  [6];
 
   // RING DATA BANKS
@@ -49,10 +49,16 @@ module bfa_window #(
 
       // Quad row offset q covers window rows 2q-1 and 2q.
       for (genvar s = (q == 0 ? 0 : 2*q - 1); s <= (q == 3 ? 5 : 2*q); s++) begin : g_row
+        logic [63:0] low_word;
+        logic [63:0] high_word;
+
         always_ff @(posedge stage_clk) begin
-          stage_lo[p][s] <= bank[(s % 2 == 1) ? 0 : 2];
-          stage_hi[p][s] <= bank[(s % 2 == 1) ? 1 : 3];
+          low_word  <= bank[(s % 2 == 1) ? 0 : 2];
+          high_word <= bank[(s % 2 == 1) ? 1 : 3];
         end
+
+        assign stage_lo[p][s] = low_word;
+        assign stage_hi[p][s] = high_word;
       end
     end
   end
@@ -60,8 +66,9 @@ module bfa_window #(
   // TURN BUFFER
   for (genvar t = 0; t < 2; t++) begin : g_turn
     for (genvar c = 0; c < 5; c++) begin : g_col
-      logic turn_clk;
-      logic take_low;
+      logic        turn_clk;
+      logic        take_low;
+      logic [63:0] word;
 
       bfa_clock_gate u_cg (
         .clk         (core_clk),
@@ -73,8 +80,10 @@ module bfa_window #(
       assign take_low = ((c % 2) == 1) == turn_odd;
 
       always_ff @(posedge turn_clk) begin
-        turn_buf[t][c] <= take_low ? bank[(t == 0) ? 2 : 0] : bank[(t == 0) ? 3 : 1];
+        word <= take_low ? bank[(t == 0) ? 2 : 0] : bank[(t == 0) ? 3 : 1];
       end
+
+      assign turn_buf[t][c] = word;
     end
   end
 
@@ -103,6 +112,7 @@ module bfa_window #(
         logic [63:0] up_word;
         logic [63:0] left_word;
         logic [63:0] right_word;
+        logic [63:0] word;
 
         // Ring bank of region cell (c + 1, a + 1) at the first window of a tile
         assign fill_word  = bank[((a % 2 == 0) ? 2 : 0) + ((c % 2 == 0) ? 1 : 0)];
@@ -112,15 +122,17 @@ module bfa_window #(
 
         always_ff @(posedge win_clk) begin
           if (fill_active) begin
-            win[a][c] <= fill_word;
+            word <= fill_word;
           end else if (shift_up) begin
-            win[a][c] <= up_word;
+            word <= up_word;
           end else if (shift_left) begin
-            win[a][c] <= left_word;
+            word <= left_word;
           end else begin
-            win[a][c] <= right_word;
+            word <= right_word;
           end
         end
+
+        assign win[a][c] = word;
       end
     end
   end
