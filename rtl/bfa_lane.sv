@@ -33,12 +33,8 @@ module bfa_lane (
   logic signed [18:0] x_plus;
   logic signed [18:0] y_minus;
   logic signed [18:0] y_plus;
-  logic [2:0]         magnitude_x;
-  logic [2:0]         magnitude_y;
-  logic               negative_x;
-  logic               negative_y;
-  logic signed [7:0]  sub_x;
-  logic signed [7:0]  sub_y;
+  logic signed [3:0]  sub_x;
+  logic signed [3:0]  sub_y;
   logic signed [16:0] cost_wide;
   logic [15:0]        cost_fit;
   logic [15:0]        cost_quot;
@@ -144,8 +140,7 @@ module bfa_lane (
     .minus         (x_minus),
     .plus          (x_plus),
     .border        (best_col[0] | best_col[4]),
-    .sub_magnitude (magnitude_x),
-    .sub_negative  (negative_x)
+    .sub           (sub_x)
   );
 
   bfa_lane_fit u_fit_y (
@@ -154,8 +149,7 @@ module bfa_lane (
     .minus         (y_minus),
     .plus          (y_plus),
     .border        (best_row[0] | best_row[4]),
-    .sub_magnitude (magnitude_y),
-    .sub_negative  (negative_y)
+    .sub           (sub_y)
   );
 
   // COST AND INTEGER OFFSET
@@ -184,15 +178,10 @@ module bfa_lane (
   end
 
   // OUTPUT REGISTERS
-  always_comb begin
-    sub_x = negative_x ? -8'(magnitude_x) : 8'(magnitude_x);
-    sub_y = negative_y ? -8'(magnitude_y) : 8'(magnitude_y);
-  end
-
   always_ff @(posedge core_clk) begin
     res_cost <= cost_quot;
-    res_offset[15:8] <= {{2{dy_quot[2]}}, dy_quot, 3'b000} + sub_y;
-    res_offset[7:0] <= {{2{dx_quot[2]}}, dx_quot, 3'b000} + sub_x;
+    res_offset[15:8] <= {{2{dy_quot[2]}}, dy_quot, 3'b000} + {{4{sub_y[3]}}, sub_y};
+    res_offset[7:0] <= {{2{dx_quot[2]}}, dx_quot, 3'b000} + {{4{sub_x[3]}}, sub_x};
   end
 
 endmodule
