@@ -315,29 +315,30 @@ module bfa_dispatch #(
   logic        win_ready;
 
   bfa_dispatch_reads u_reads (
-    .core_clk     (core_clk),
-    .rst_n        (rst_n),
-    .job_offer    (ready_cell),
-    .job_take     (job_take),
-    .job_turn     (job_turn),
-    .job_addr     (job_addr),
-    .job_pair     (job_pair),
-    .job_turn_row (job_turn_row),
-    .job_odd      (beat_strip[0]),
-    .win_request  (cell_take && tile_last_beat),
-    .pair_request (tile_step),
-    .region_ok    (region_ok),
+    .core_clk       (core_clk),
+    .rst_n          (rst_n),
+    .job_offer      (ready_cell),
+    .job_take       (job_take),
+    .job_turn       (job_turn),
+    .job_addr       (job_addr),
+    .job_pair       (job_pair),
+    .job_turn_row   (job_turn_row),
+    .job_odd        (beat_strip[0]),
+    .win_request    (cell_take && tile_last_beat),
+    .pair_request   (tile_step),
+    .region_ok      (region_ok),
     .next_base      (next_base),
     .next_pair_addr (next_pair_addr),
     .win_ready      (win_ready),
-    .emb_rd_valid (emb_rd_valid),
-    .emb_rd_addr  (emb_rd_addr),
-    .fill_active  (fill_active),
-    .fill_en      (fill_en),
-    .stage_en     (stage_en),
-    .turn_en      (turn_en),
-    .turn_odd     (turn_odd)
+    .emb_rd_valid   (emb_rd_valid),
+    .emb_rd_addr    (emb_rd_addr),
+    .fill_active    (fill_active),
+    .fill_en        (fill_en),
+    .stage_en       (stage_en),
+    .turn_en        (turn_en),
+    .turn_odd       (turn_odd)
   );
+
 
   // WINDOW CONTENTS
   logic [1:0] stage_full;
@@ -373,7 +374,7 @@ module bfa_dispatch #(
   // The beat count moves at a dispatch and the next slot is decided three cycles later at the
   // earliest, so registered copies serve the slot logic and the window selects.
   logic       next_first;
-  logic       next_turn;
+  logic       next_turn;                    // copy of shift_up for the slot logic
   logic       next_pair;
   logic       shift_up;
   logic       shift_left;

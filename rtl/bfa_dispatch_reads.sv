@@ -45,24 +45,24 @@ module bfa_dispatch_reads (
   logic       pair_pend;
 
   // REQUEST REGISTER
-  logic       rq_valid;
-  logic       rq_more;                      // the job has reads after this one
-  logic [3:0] rq_left;
-  logic [7:0] rq_addr;
-  logic [7:0] rq_step;
-  logic [1:0] rq_kind;
-  logic [1:0] rq_row;                       // quad row, staging offset or turn row
-  logic [1:0] rq_col;                       // quad column within the job
-  logic       rq_pair;
-  logic       rq_odd;
+  logic       req_valid;
+  logic       req_more;                      // the job has reads after this one
+  logic [3:0] req_left;
+  logic [7:0] req_addr;
+  logic [7:0] req_step;
+  logic [1:0] req_kind;
+  logic [1:0] req_row;                       // quad row, staging offset or turn row
+  logic [1:0] req_col;                       // quad column within the job
+  logic       req_pair;
+  logic       req_odd;
 
   logic start_win;
   logic start_pair;
   logic start_job;
 
-  assign start_win  = !rq_more && win_pend && region_ok;
-  assign start_pair = !rq_more && !start_win && pair_pend && region_ok;
-  assign start_job  = !rq_more && !start_win && !start_pair && job_pend;
+  assign start_win  = !req_more && win_pend && region_ok;
+  assign start_pair = !req_more && !start_win && pair_pend && region_ok;
+  assign start_job  = !req_more && !start_win && !start_pair && job_pend;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -106,61 +106,61 @@ module bfa_dispatch_reads (
   // SEQUENCER
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      rq_valid <= 1'b0;
-      rq_more  <= 1'b0;
+      req_valid <= 1'b0;
+      req_more  <= 1'b0;
     end else begin
-      rq_valid <= rq_more || start_win || start_pair || start_job;
-      rq_more  <= rq_more ? (rq_left != 4'd1) : (start_win || start_pair || start_job);
+      req_valid <= req_more || start_win || start_pair || start_job;
+      req_more  <= req_more ? (req_left != 4'd1) : (start_win || start_pair || start_job);
     end
   end
 
   // Window reads run along a quad row and step 9 to the next one.
   always_ff @(posedge core_clk) begin
-    if (rq_more) begin
-      rq_addr <= rq_addr + rq_step;
-      rq_left <= rq_left - 4'd1;
-      case (rq_kind)
+    if (req_more) begin
+      req_addr <= req_addr + req_step;
+      req_left <= req_left - 4'd1;
+      case (req_kind)
         KIND_PAIR: begin
-          rq_row <= rq_row + 2'd1;
+          req_row <= req_row + 2'd1;
         end
         KIND_TURN: begin
-          rq_col <= rq_col + 2'd1;
+          req_col <= req_col + 2'd1;
         end
         default: begin
-          rq_step <= (rq_col == 2'd1) ? 8'd9 : 8'd1;
-          rq_row  <= (rq_col == 2'd2) ? rq_row + 2'd1 : rq_row;
-          rq_col  <= (rq_col == 2'd2) ? 2'd0 : rq_col + 2'd1;
+          req_step <= (req_col == 2'd1) ? 8'd9 : 8'd1;
+          req_row  <= (req_col == 2'd2) ? req_row + 2'd1 : req_row;
+          req_col  <= (req_col == 2'd2) ? 2'd0 : req_col + 2'd1;
         end
       endcase
     end else if (start_win) begin
-      rq_addr <= next_base;
-      rq_left <= 4'd11;
-      rq_step <= 8'd1;
-      rq_kind <= KIND_WIN;
-      rq_row  <= 2'd0;
-      rq_col  <= 2'd0;
+      req_addr <= next_base;
+      req_left <= 4'd11;
+      req_step <= 8'd1;
+      req_kind <= KIND_WIN;
+      req_row  <= 2'd0;
+      req_col  <= 2'd0;
     end else if (start_pair) begin
-      rq_addr <= next_pair_addr;
-      rq_left <= 4'd3;
-      rq_step <= 8'd11;
-      rq_kind <= KIND_PAIR;
-      rq_row  <= 2'd0;
-      rq_col  <= 2'd0;
-      rq_pair <= 1'b0;
+      req_addr <= next_pair_addr;
+      req_left <= 4'd3;
+      req_step <= 8'd11;
+      req_kind <= KIND_PAIR;
+      req_row  <= 2'd0;
+      req_col  <= 2'd0;
+      req_pair <= 1'b0;
     end else if (start_job) begin
-      rq_addr <= job_addr_q;
-      rq_left <= job_turn_q ? 4'd2 : 4'd3;
-      rq_step <= job_turn_q ? 8'd1 : 8'd11;
-      rq_kind <= job_turn_q ? KIND_TURN : KIND_PAIR;
-      rq_row  <= {1'b0, job_turn_q && job_turn_row_q};
-      rq_col  <= 2'd0;
-      rq_pair <= job_pair_q;
-      rq_odd  <= job_odd_q;
+      req_addr <= job_addr_q;
+      req_left <= job_turn_q ? 4'd2 : 4'd3;
+      req_step <= job_turn_q ? 8'd1 : 8'd11;
+      req_kind <= job_turn_q ? KIND_TURN : KIND_PAIR;
+      req_row  <= {1'b0, job_turn_q && job_turn_row_q};
+      req_col  <= 2'd0;
+      req_pair <= job_pair_q;
+      req_odd  <= job_odd_q;
     end
   end
 
-  assign emb_rd_valid = rq_valid;
-  assign emb_rd_addr  = rq_addr;
+  assign emb_rd_valid = req_valid;
+  assign emb_rd_addr  = req_addr;
 
   // FIRST WINDOW PROGRESS
   // Window reads run back to back, so read 9 is one cycle behind read 8.
@@ -173,7 +173,7 @@ module bfa_dispatch_reads (
     end else if (win_request) begin
       win_count <= 4'd0;
       win_ready <= 1'b0;
-    end else if (rq_valid && rq_kind == KIND_WIN) begin
+    end else if (req_valid && req_kind == KIND_WIN) begin
       win_count <= win_count + 4'd1;
       win_ready <= win_ready || (win_count == 4'd8);
     end
@@ -191,16 +191,16 @@ module bfa_dispatch_reads (
     if (!rst_n) begin
       tag_valid <= 2'b00;
     end else begin
-      tag_valid <= {tag_valid[0], rq_valid};
+      tag_valid <= {tag_valid[0], req_valid};
     end
   end
 
   always_ff @(posedge core_clk) begin
-    tag_kind[0] <= rq_kind;
-    tag_row[0]  <= rq_row;
-    tag_col[0]  <= rq_col;
-    tag_pair[0] <= rq_pair;
-    tag_odd[0]  <= rq_odd;
+    tag_kind[0] <= req_kind;
+    tag_row[0]  <= req_row;
+    tag_col[0]  <= req_col;
+    tag_pair[0] <= req_pair;
+    tag_odd[0]  <= req_odd;
     tag_kind[1] <= tag_kind[0];
     tag_row[1]  <= tag_row[0];
     tag_col[1]  <= tag_col[0];
