@@ -1,4 +1,4 @@
-// Correlation lane: window scores, best offset and subpixel residual of one cell every five cycles
+// Correlation lane: window scores, best offset and subpixel residual of one cell
 module bfa_lane (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -37,13 +37,13 @@ module bfa_lane (
   logic signed [3:0]  sub_y;
   logic signed [16:0] cost_wide;
   logic [15:0]        cost_fit;
-  logic [15:0]        cost_quot;
+  logic [15:0]        cost_quotient;
   logic signed [2:0]  best_dx;
   logic signed [2:0]  best_dy;
   logic signed [2:0]  dx_fit;
   logic signed [2:0]  dy_fit;
-  logic signed [2:0]  dx_quot;
-  logic signed [2:0]  dy_quot;
+  logic signed [2:0]  dx_quotient;
+  logic signed [2:0]  dy_quotient;
 
   assign scan_out = '0;
 
@@ -172,16 +172,16 @@ module bfa_lane (
     cost_fit <= (cost_wide > 17'sd32767) ? 16'h7fff : cost_wide[15:0];
     dx_fit <= best_dx;
     dy_fit <= best_dy;
-    cost_quot <= cost_fit;
-    dx_quot <= dx_fit;
-    dy_quot <= dy_fit;
+    cost_quotient <= cost_fit;
+    dx_quotient <= dx_fit;
+    dy_quotient <= dy_fit;
   end
 
   // OUTPUT REGISTERS
   always_ff @(posedge core_clk) begin
-    res_cost <= cost_quot;
-    res_offset[15:8] <= {{2{dy_quot[2]}}, dy_quot, 3'b000} + {{4{sub_y[3]}}, sub_y};
-    res_offset[7:0] <= {{2{dx_quot[2]}}, dx_quot, 3'b000} + {{4{sub_x[3]}}, sub_x};
+    res_cost <= cost_quotient;
+    res_offset[15:8] <= {{2{dy_quotient[2]}}, dy_quotient, 3'b000} + {{4{sub_y[3]}}, sub_y};
+    res_offset[7:0] <= {{2{dx_quotient[2]}}, dx_quotient, 3'b000} + {{4{sub_x[3]}}, sub_x};
   end
 
 endmodule

@@ -8,15 +8,15 @@ module bfa_lane_fit (
   output logic signed [3:0]  sub
 );
 
-  logic signed [19:0] numer;
-  logic [17:0]        numer_size;
-  logic [18:0]        denom;
+  logic signed [19:0] numerator;
+  logic [17:0]        numerator_size;
+  logic [18:0]        denominator;
   logic               at_border;
   logic [21:0]        scaled;
-  logic [21:0]        denom_1;
-  logic [21:0]        denom_3;
-  logic [21:0]        denom_5;
-  logic [21:0]        denom_7;
+  logic [21:0]        denominator_1;
+  logic [21:0]        denominator_3;
+  logic [21:0]        denominator_5;
+  logic [21:0]        denominator_7;
   logic [3:0]         passed;   // 8|n| reached d, 3d, 5d, 7d
   logic               negative;
   logic [2:0]         steps;
@@ -26,27 +26,27 @@ module bfa_lane_fit (
   // 1 to 522,240 and |n| <= d, so 19 bits hold d exactly, 18 bits hold |n|, and the quotient
   // needs neither a clamp nor a zero test.
   always_ff @(posedge clk) begin
-    numer <= 20'(plus) - 20'(minus);
-    denom <= center + center - minus - plus;
+    numerator <= 20'(plus) - 20'(minus);
+    denominator <= center + center - minus - plus;
     at_border <= border;
   end
 
   // QUOTIENT
   always_comb begin
-    numer_size = numer[19] ? 18'(-numer) : 18'(numer);
-    scaled = {1'b0, numer_size, 3'b000};
-    denom_1 = 22'(denom);
-    denom_3 = denom_1 + (denom_1 << 1);
-    denom_5 = denom_1 + (denom_1 << 2);
-    denom_7 = (denom_1 << 3) - denom_1;
+    numerator_size = numerator[19] ? 18'(-numerator) : 18'(numerator);
+    scaled = {1'b0, numerator_size, 3'b000};
+    denominator_1 = 22'(denominator);
+    denominator_3 = denominator_1 + (denominator_1 << 1);
+    denominator_5 = denominator_1 + (denominator_1 << 2);
+    denominator_7 = (denominator_1 << 3) - denominator_1;
   end
 
   always_ff @(posedge clk) begin
-    passed[0] <= !at_border && scaled >= denom_1;
-    passed[1] <= !at_border && scaled >= denom_3;
-    passed[2] <= !at_border && scaled >= denom_5;
-    passed[3] <= !at_border && scaled >= denom_7;
-    negative <= numer[19];
+    passed[0] <= !at_border && scaled >= denominator_1;
+    passed[1] <= !at_border && scaled >= denominator_3;
+    passed[2] <= !at_border && scaled >= denominator_5;
+    passed[3] <= !at_border && scaled >= denominator_7;
+    negative <= numerator[19];
   end
 
   // SIGNED STEP
