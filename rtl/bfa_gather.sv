@@ -33,6 +33,8 @@ module bfa_gather #(
 
   // Lane 1 waits one register, so the banks see the two gathers of a beat in consecutive
   // cycles. A lane gives one result every five cycles at most, so the two never meet.
+  // The lane pick is registered three times over, one copy for each axis and one for the
+  // other fields, since the position logic is the tightest path of the unit.
   logic        cell_valid;
   logic [31:0] cell_tag;
   logic [15:0] cell_offset;
@@ -40,6 +42,7 @@ module bfa_gather #(
 
   if (LANES == 2) begin : g_lane1
     logic        lane1_valid;
+    logic [2:0]  lane1_pick;
     logic [31:0] lane1_tag;
     logic [15:0] lane1_offset;
     logic [15:0] lane1_cost;
@@ -47,9 +50,11 @@ module bfa_gather #(
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
         lane1_valid <= 1'b0;
+        lane1_pick <= '0;
       end
       else begin
         lane1_valid <= res_valid[1];
+        lane1_pick <= {3{res_valid[1]}};
       end
     end
 
@@ -60,9 +65,14 @@ module bfa_gather #(
     end
 
     assign cell_valid = res_valid[0] | lane1_valid;
-    assign cell_tag = lane1_valid ? lane1_tag : res_tag[31:0];
-    assign cell_offset = lane1_valid ? lane1_offset : res_offset[15:0];
-    assign cell_cost = lane1_valid ? lane1_cost : res_cost[15:0];
+    assign cell_tag[3:0] = lane1_pick[0] ? lane1_tag[3:0] : res_tag[3:0];
+    assign cell_tag[10:8] = lane1_pick[0] ? lane1_tag[10:8] : res_tag[10:8];
+    assign cell_offset[7:0] = lane1_pick[0] ? lane1_offset[7:0] : res_offset[7:0];
+    assign cell_tag[7:4] = lane1_pick[1] ? lane1_tag[7:4] : res_tag[7:4];
+    assign cell_tag[13:11] = lane1_pick[1] ? lane1_tag[13:11] : res_tag[13:11];
+    assign cell_offset[15:8] = lane1_pick[1] ? lane1_offset[15:8] : res_offset[15:8];
+    assign cell_tag[31:14] = lane1_pick[2] ? lane1_tag[31:14] : res_tag[31:14];
+    assign cell_cost = lane1_pick[2] ? lane1_cost : res_cost[15:0];
   end
   else begin : g_lane0
     assign cell_valid = res_valid[0];
@@ -73,59 +83,53 @@ module bfa_gather #(
 
   // GATHER POSITION
 
-  // px = 8 (x + 3) + efx + res_x, so ix = x + 3 + ((efx + res_x) >>> 3) and fx is the low
-  // three bits of efx + res_x.
-  logic [7:0] shift_x;
-  logic [7:0] shift_y;
-  logic [4:0] column;
-  logic [4:0] row;
+  logic [7:0] column [2];        // half-index of the even and the odd bank
+  logic [7:0] row_offset [2];    // 11 times the half-index of the even and the odd bank
   logic [2:0] frac_x;
   logic [2:0] frac_y;
+  logic       odd_x;
+  logic       odd_y;
 
-  assign shift_x = {{5{cell_tag[10]}}, cell_tag[10:8]} + cell_offset[7:0];
-  assign shift_y = {{5{cell_tag[13]}}, cell_tag[13:11]} + cell_offset[15:8];
-  assign column = {1'b0, cell_tag[3:0]} + 5'd3 + shift_x[7:3];
-  assign row = {1'b0, cell_tag[7:4]} + 5'd3 + shift_y[7:3];
-  assign frac_x = shift_x[2:0];
-  assign frac_y = shift_y[2:0];
+  bfa_gather_axis #(
+    .ROW (1'b0)
+  ) u_axis_x (
+    .local_index (cell_tag[3:0]),
+    .ego         (cell_tag[10:8]),
+    .residual    (cell_offset[7:0]),
+    .even_half   (column[0]),
+    .odd_half    (column[1]),
+    .frac        (frac_x),
+    .odd         (odd_x)
+  );
 
-  // BANK ADDRESSES AND WEIGHTS
-
-  // The even bank of an axis serves ix when ix is even and ix + 1 otherwise, so its
-  // half-index is (ix + 1) >> 1; the odd bank's is ix >> 1. Weights follow the same pick.
-  logic [3:0] half_column [2];
-  logic [3:0] half_row [2];
-  logic [3:0] weight_x [2];
-  logic [3:0] weight_y [2];
-  logic [7:0] bank_addr [4];
-
-  assign half_column[0] = 4'((column + 5'd1) >> 1);
-  assign half_column[1] = column[4:1];
-  assign half_row[0] = 4'((row + 5'd1) >> 1);
-  assign half_row[1] = row[4:1];
-
-  assign weight_x[0] = column[0] ? {1'b0, frac_x} : 4'd8 - {1'b0, frac_x};
-  assign weight_x[1] = column[0] ? 4'd8 - {1'b0, frac_x} : {1'b0, frac_x};
-  assign weight_y[0] = row[0] ? {1'b0, frac_y} : 4'd8 - {1'b0, frac_y};
-  assign weight_y[1] = row[0] ? 4'd8 - {1'b0, frac_y} : {1'b0, frac_y};
-
-  for (genvar b = 0; b < 4; b++) begin : g_bank_addr
-    assign bank_addr[b] = cell_tag[24:17] + 8'(half_row[b >> 1]) * 8'd11 + 8'(half_column[b & 1]);
-  end
+  bfa_gather_axis #(
+    .ROW (1'b1)
+  ) u_axis_y (
+    .local_index (cell_tag[7:4]),
+    .ego         (cell_tag[13:11]),
+    .residual    (cell_offset[15:8]),
+    .even_half   (row_offset[0]),
+    .odd_half    (row_offset[1]),
+    .frac        (frac_y),
+    .odd         (odd_y)
+  );
 
   // POSITION REGISTERS (EDGE 13)
 
   logic       pos_read;
   logic       pos_last;
-  logic [7:0] pos_addr [4];
-  logic [3:0] pos_weight_x [2];
+  logic [3:0] pos_column [2];
+  logic [6:0] pos_row_offset [2];
+  logic [2:0] pos_frac_x;
+  logic       pos_odd_x;
+  logic [7:0] pos_base;
 
   // Cell fields that ride beside the data to the blend, indexed by the edge that loads them
   typedef struct packed {
     logic        drop;
     logic        frame_end;
-    logic [3:0]  weight_north;
-    logic [3:0]  weight_south;
+    logic [2:0]  frac_y;
+    logic        odd_y;
     logic [15:0] offset;
     logic [15:0] cost;
   } cell_info_t;
@@ -151,19 +155,33 @@ module bfa_gather #(
 
   always_ff @(posedge core_clk) begin
     pos_last <= cell_tag[15];
-    pos_addr <= bank_addr;
-    pos_weight_x <= weight_x;
+    pos_column[0] <= column[0][3:0];
+    pos_column[1] <= column[1][3:0];
+    pos_row_offset[0] <= row_offset[0][6:0];
+    pos_row_offset[1] <= row_offset[1][6:0];
+    pos_frac_x <= frac_x;
+    pos_odd_x <= odd_x;
+    pos_base <= cell_tag[24:17];
     info_q[13] <= '{
-      drop:         cell_tag[14],
-      frame_end:    cell_tag[16],
-      weight_north: weight_y[0],
-      weight_south: weight_y[1],
-      offset:       cell_offset,
-      cost:         cell_cost
+      drop:      cell_tag[14],
+      frame_end: cell_tag[16],
+      frac_y:    frac_y,
+      odd_y:     odd_y,
+      offset:    cell_offset,
+      cost:      cell_cost
     };
     for (int e = 14; e <= 17; e++) begin
       info_q[e] <= info_q[e-1];
     end
+  end
+
+  // BANK ADDRESSES
+
+  // Bank b reads (base + 11 row + column) mod 256 at its own row and column half-index.
+  logic [7:0] bank_addr [4];
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank_addr
+    assign bank_addr[b] = pos_base + {1'b0, pos_row_offset[b >> 1]} + {4'd0, pos_column[b & 1]};
   end
 
   // TILE RELEASE
@@ -181,11 +199,20 @@ module bfa_gather #(
 
   // FEATURE RING ARBITRATION
 
-  // A loader write takes a cycle in which no gather enters the address registers.
+  // A loader write takes a cycle in which no gather enters the address registers. The
+  // ready is a register of its own, so the loader sees it straight from a flop.
   logic write_take;
 
-  assign feat_wr_ready = !pos_read;
-  assign write_take = feat_wr_valid & !pos_read;
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      feat_wr_ready <= 1'b1;
+    end
+    else begin
+      feat_wr_ready <= !cell_valid | cell_tag[14];
+    end
+  end
+
+  assign write_take = feat_wr_valid & feat_wr_ready;
 
   // MACRO GROUPS (EDGES 14 TO 17)
 
@@ -197,8 +224,9 @@ module bfa_gather #(
     .rst_n       (rst_n),
     .test_en     (test_en),
     .rd_valid    (pos_read),
-    .rd_addr     ({pos_addr[1], pos_addr[0]}),
-    .weight      ({pos_weight_x[1], pos_weight_x[0]}),
+    .rd_addr     ({bank_addr[1], bank_addr[0]}),
+    .frac        (pos_frac_x),
+    .odd         (pos_odd_x),
     .wr_valid    (write_take),
     .wr_addr     (feat_wr_addr),
     .wr_data     (feat_wr_data[511:0]),
@@ -210,8 +238,9 @@ module bfa_gather #(
     .rst_n       (rst_n),
     .test_en     (test_en),
     .rd_valid    (pos_read),
-    .rd_addr     ({pos_addr[3], pos_addr[2]}),
-    .weight      ({pos_weight_x[1], pos_weight_x[0]}),
+    .rd_addr     ({bank_addr[3], bank_addr[2]}),
+    .frac        (pos_frac_x),
+    .odd         (pos_odd_x),
     .wr_valid    (write_take),
     .wr_addr     (feat_wr_addr),
     .wr_data     (feat_wr_data[1023:512]),
@@ -230,8 +259,8 @@ module bfa_gather #(
     .cell_valid     (info_valid[17]),
     .cell_drop      (info_q[17].drop),
     .cell_frame_end (info_q[17].frame_end),
-    .weight_north   (info_q[17].weight_north),
-    .weight_south   (info_q[17].weight_south),
+    .frac_y         (info_q[17].frac_y),
+    .odd_y          (info_q[17].odd_y),
     .cell_offset    (info_q[17].offset),
     .cell_cost      (info_q[17].cost),
     .oq_valid       (oq_valid),

@@ -11,8 +11,8 @@ module bfa_gather_blend (
   input  logic         cell_valid,       // cell fields, edge 17
   input  logic         cell_drop,
   input  logic         cell_frame_end,
-  input  logic [3:0]   weight_north,
-  input  logic [3:0]   weight_south,
+  input  logic [2:0]   frac_y,
+  input  logic         odd_y,
   input  logic [15:0]  cell_offset,
   input  logic [15:0]  cell_cost,
 
@@ -45,24 +45,27 @@ module bfa_gather_blend (
 
   // CELL FIELDS (EDGE 18)
 
-  // One copy of the y selects for each eight channels keeps their fanout low.
+  // The north group holds the even rows. A drop cell gets no weight at all, so its terms
+  // are zero. One copy of the selects for each four channels keeps their fanout low.
   logic        valid_q;
   logic        drop_q;
   logic        frame_end_q;
   logic [15:0] offset_q;
   logic [15:0] cost_q;
-  logic [6:0]  north_select_d;
-  logic [6:0]  south_select_d;
-  logic [6:0]  north_select_q [4];
-  logic [6:0]  south_select_q [4];
+  logic [4:0]  north_select_d;
+  logic [4:0]  south_select_d;
+  logic [4:0]  north_select_q [8];
+  logic [4:0]  south_select_q [8];
 
   bfa_gather_weight u_north_weight (
-    .weight (weight_north),
+    .frac   (frac_y),
+    .far    (odd_y),
     .select (north_select_d)
   );
 
   bfa_gather_weight u_south_weight (
-    .weight (weight_south),
+    .frac   (frac_y),
+    .far    (!odd_y),
     .select (south_select_d)
   );
 
@@ -80,58 +83,70 @@ module bfa_gather_blend (
     frame_end_q <= cell_frame_end;
     offset_q <= cell_offset;
     cost_q <= cell_cost;
-    for (int s = 0; s < 4; s++) begin
-      north_select_q[s] <= north_select_d;
-      south_select_q[s] <= south_select_d;
+    for (int i = 0; i < 8; i++) begin
+      north_select_q[i] <= cell_drop ? '0 : north_select_d;
+      south_select_q[i] <= cell_drop ? '0 : south_select_d;
     end
   end
 
-  // Y INTERPOLATION AND ROUNDING (EDGE 19)
+  // Y INTERPOLATION (EDGE 19)
 
-  // The weights add up to 64, so bits 13:6 of the rounded sum hold the INT8 result.
-  logic [255:0] feat_d;
-  logic         feat_clk;
+  // The four terms are registered as a sum and a carry word. Only bits 13:0 count, since
+  // the weights add up to 64 and the result is INT8.
+  logic [447:0] sum_d;
+  logic [447:0] carry_d;
+  logic [447:0] sum_q;
+  logic [447:0] carry_q;
+  logic         interp_clk;
 
   for (genvar c = 0; c < 32; c++) begin : g_channel
-    logic [15:0] north_major;
-    logic [15:0] north_minor;
-    logic [15:0] south_major;
-    logic [15:0] south_minor;
-    logic [15:0] sum;
+    logic [13:0] north_major;
+    logic [13:0] north_minor;
+    logic [13:0] south_major;
+    logic [13:0] south_minor;
 
     bfa_gather_term #(
       .IN_WIDTH  (12),
-      .OUT_WIDTH (16)
+      .OUT_WIDTH (14)
     ) u_north_term (
       .value  (north_q[12*c +: 12]),
-      .select (north_select_q[c / 8]),
+      .select (north_select_q[c / 4]),
       .major  (north_major),
       .minor  (north_minor)
     );
 
     bfa_gather_term #(
       .IN_WIDTH  (12),
-      .OUT_WIDTH (16)
+      .OUT_WIDTH (14)
     ) u_south_term (
       .value  (south_q[12*c +: 12]),
-      .select (south_select_q[c / 8]),
+      .select (south_select_q[c / 4]),
       .major  (south_major),
       .minor  (south_minor)
     );
 
-    assign sum = north_major + north_minor + south_major + south_minor + 16'd32;
-    assign feat_d[8*c +: 8] = drop_q ? 8'd0 : sum[13:6];
+    bfa_gather_compress #(
+      .WIDTH (14)
+    ) u_compress (
+      .in_a  (north_major),
+      .in_b  (north_minor),
+      .in_c  (south_major),
+      .in_d  (south_minor),
+      .sum   (sum_d[14*c +: 14]),
+      .carry (carry_d[14*c +: 14])
+    );
   end
 
-  bfa_clock_gate u_feat_gate (
+  bfa_clock_gate u_interp_gate (
     .clk         (core_clk),
     .enable      (valid_q),
     .test_enable (test_en),
-    .gated_clk   (feat_clk)
+    .gated_clk   (interp_clk)
   );
 
-  always_ff @(posedge feat_clk) begin
-    oq_feat <= feat_d;
+  always_ff @(posedge interp_clk) begin
+    sum_q <= sum_d;
+    carry_q <= carry_d;
   end
 
   always_ff @(posedge core_clk) begin
@@ -147,6 +162,15 @@ module bfa_gather_blend (
     oq_offset <= drop_q ? 16'd0 : offset_q;
     oq_cost <= drop_q ? DROP_COST : cost_q;
     oq_frame_end <= frame_end_q;
+  end
+
+  // ROUNDING (INTO THE QUEUE HEAD AT EDGE 20)
+
+  for (genvar c = 0; c < 32; c++) begin : g_round
+    logic [13:0] total;
+
+    assign total = sum_q[14*c +: 14] + carry_q[14*c +: 14] + 14'd32;
+    assign oq_feat[8*c +: 8] = total[13:6];
   end
 
 endmodule

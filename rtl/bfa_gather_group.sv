@@ -6,7 +6,8 @@ module bfa_gather_group (
 
   input  logic         rd_valid,
   input  logic [15:0]  rd_addr,        // odd bank at 15:8
-  input  logic [7:0]   weight,         // x weights, odd bank at 7:4
+  input  logic [2:0]   frac,           // x fraction
+  input  logic         odd,            // x index is odd
   input  logic         wr_valid,
   input  logic [7:0]   wr_addr,
   input  logic [511:0] wr_data,        // odd bank at 511:256
@@ -22,18 +23,21 @@ module bfa_gather_group (
 
   // ADDRESS REGISTERS (EDGE 14)
 
+  // The even bank serves index + 1 when the index is odd, and the odd bank when it is even.
   logic       read_q [14:16];
-  logic [6:0] select_d [2];
-  logic [6:0] select_q [14:15][2];
+  logic [4:0] select_d [2];
+  logic [4:0] select_q [14:15][2];
   logic       wdata_clk;
 
   bfa_gather_weight u_even_weight (
-    .weight (weight[3:0]),
+    .frac   (frac),
+    .far    (odd),
     .select (select_d[0])
   );
 
   bfa_gather_weight u_odd_weight (
-    .weight (weight[7:4]),
+    .frac   (frac),
+    .far    (!odd),
     .select (select_d[1])
   );
 
@@ -89,20 +93,25 @@ module bfa_gather_group (
     rdata_q <= mem_rdata;
   end
 
-  // WEIGHT COPIES (EDGE 16)
+  // SELECT COPIES (EDGE 16)
 
-  // One copy of the selects for each slice of eight channels keeps their fanout low.
-  logic [6:0] slice_select [4][2];
+  // One copy of the selects for each four channels keeps their fanout low.
+  logic [4:0] select_copy [8][2];
 
   always_ff @(posedge core_clk) begin
-    for (int s = 0; s < 4; s++) begin
-      slice_select[s] <= select_q[15];
+    for (int i = 0; i < 8; i++) begin
+      select_copy[i] <= select_q[15];
     end
   end
 
   // X INTERPOLATION (EDGE 17)
 
-  logic [383:0] interp_d;
+  // The four terms are kept as a sum and a carry word. The carry-propagate add runs
+  // behind the registers, on the way to the transport registers in the inside corner.
+  logic [383:0] sum_d;
+  logic [383:0] carry_d;
+  logic [383:0] sum_q;
+  logic [383:0] carry_q;
   logic         interp_clk;
 
   for (genvar c = 0; c < 32; c++) begin : g_channel
@@ -116,7 +125,7 @@ module bfa_gather_group (
       .OUT_WIDTH (12)
     ) u_even_term (
       .value  (rdata_q[8*c +: 8]),
-      .select (slice_select[c / 8][0]),
+      .select (select_copy[c / 4][0]),
       .major  (even_major),
       .minor  (even_minor)
     );
@@ -126,12 +135,23 @@ module bfa_gather_group (
       .OUT_WIDTH (12)
     ) u_odd_term (
       .value  (rdata_q[256 + 8*c +: 8]),
-      .select (slice_select[c / 8][1]),
+      .select (select_copy[c / 4][1]),
       .major  (odd_major),
       .minor  (odd_minor)
     );
 
-    assign interp_d[12*c +: 12] = even_major + even_minor + odd_major + odd_minor;
+    bfa_gather_compress #(
+      .WIDTH (12)
+    ) u_compress (
+      .in_a  (even_major),
+      .in_b  (even_minor),
+      .in_c  (odd_major),
+      .in_d  (odd_minor),
+      .sum   (sum_d[12*c +: 12]),
+      .carry (carry_d[12*c +: 12])
+    );
+
+    assign interp[12*c +: 12] = sum_q[12*c +: 12] + carry_q[12*c +: 12];
   end
 
   bfa_clock_gate u_interp_gate (
@@ -142,7 +162,8 @@ module bfa_gather_group (
   );
 
   always_ff @(posedge interp_clk) begin
-    interp <= interp_d;
+    sum_q <= sum_d;
+    carry_q <= carry_d;
   end
 
 endmodule

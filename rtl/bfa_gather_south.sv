@@ -6,7 +6,8 @@ module bfa_gather_south (
 
   input  logic         rd_valid,
   input  logic [15:0]  rd_addr,        // bank 3 at 15:8
-  input  logic [7:0]   weight,         // bank 3 at 7:4
+  input  logic [2:0]   frac,           // x fraction
+  input  logic         odd,            // x index is odd
   input  logic         wr_valid,
   input  logic [7:0]   wr_addr,
   input  logic [511:0] wr_data,        // bank 3 at 511:256
@@ -26,7 +27,8 @@ module bfa_gather_south (
     .test_en   (test_en),
     .rd_valid  (rd_valid),
     .rd_addr   (rd_addr),
-    .weight    (weight),
+    .frac      (frac),
+    .odd       (odd),
     .wr_valid  (wr_valid),
     .wr_addr   (wr_addr),
     .wr_data   (wr_data),

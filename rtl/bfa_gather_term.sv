@@ -4,26 +4,22 @@ module bfa_gather_term #(
   parameter int OUT_WIDTH = 12
 ) (
   input  logic [IN_WIDTH-1:0]  value,
-  input  logic [6:0]           select,
+  input  logic [4:0]           select,
   output logic [OUT_WIDTH-1:0] major,
   output logic [OUT_WIDTH-1:0] minor
 );
 
   logic [OUT_WIDTH-1:0] wide;
-  logic                 negative;
 
   assign wide = OUT_WIDTH'(signed'(value));
-  assign negative = select[5] | select[6];
 
-  // A negative minor term is the inverted value; its +1 goes into bit 0 of the major term,
-  // which is always zero there (4x or 8x).
-  assign major = ({OUT_WIDTH{select[0]}} & wide)
-               | ({OUT_WIDTH{select[1]}} & (wide << 1))
-               | ({OUT_WIDTH{select[2]}} & (wide << 2))
-               | ({OUT_WIDTH{select[3]}} & (wide << 3))
-               | OUT_WIDTH'(negative);
-  assign minor = ({OUT_WIDTH{select[4]}} & wide)
-               | ({OUT_WIDTH{select[5]}} & ~wide)
-               | ({OUT_WIDTH{select[6]}} & ~(wide << 1));
+  // A negative minor term is the inverted value. Its +1 goes into bit 0 of the major
+  // term, which is zero there.
+  assign major = ({OUT_WIDTH{select[0]}} & (wide << 2))
+               | ({OUT_WIDTH{select[1]}} & (wide << 3))
+               | OUT_WIDTH'(select[4]);
+  assign minor = ({OUT_WIDTH{select[2]}} & wide)
+               | ({OUT_WIDTH{select[3]}} & (wide << 1))
+               | ({OUT_WIDTH{select[4]}} & ~wide);
 
 endmodule

@@ -48,12 +48,12 @@ module bfa_loader (
   logic [1:0] port_beat;
   logic [6:0] port_quad;
   logic [2:0] port_region;
-  logic       write_free;
+  logic       write_empty;
   logic       beat_moves;
   logic       quad_load;
 
-  assign beat_moves = port_valid & ((port_beat != 2'd3) | write_free);
-  assign quad_load = port_valid & (port_beat == 2'd3) & write_free;
+  assign beat_moves = port_valid & ((port_beat != 2'd3) | write_empty);
+  assign quad_load = port_valid & (port_beat == 2'd3) & write_empty;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -130,28 +130,32 @@ module bfa_loader (
 
   // Region j may overwrite region j - 2 only once that tile's last gather is issued. The
   // check is registered, so a release is seen one cycle late, which errs on the safe side.
-  logic [2:0] next_region;
-  logic [2:0] region_lead;
+  // Both candidates are checked ahead, and the late quad load only picks one.
+  logic [2:0] port_lead;
+  logic [2:0] write_lead;
   logic       slot_free;
 
-  assign next_region = quad_load ? port_region : write_region;
-  assign region_lead = next_region - tiles_released;
+  assign port_lead = port_region - tiles_released;
+  assign write_lead = write_region - tiles_released;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       slot_free <= 1'b0;
     end
     else begin
-      slot_free <= (region_lead < 3'd2);
+      slot_free <= quad_load ? (port_lead < 3'd2) : (write_lead < 3'd2);
     end
   end
 
   // RING WRITES
 
+  // The write register is loaded only once both rings have taken the last quad, which
+  // keeps the ring readies off the load path.
   logic feat_pending;
   logic emb_pending;
   logic feat_done;
   logic emb_done;
+  logic write_free;
   logic quad_written;
 
   assign feat_wr_valid = feat_pending & slot_free;
@@ -159,6 +163,7 @@ module bfa_loader (
   assign feat_done = feat_wr_valid & feat_wr_ready;
   assign emb_done = emb_wr_valid & emb_wr_ready;
   assign write_free = (!feat_pending | feat_done) & (!emb_pending | emb_done);
+  assign write_empty = !feat_pending & !emb_pending;
   assign quad_written = (feat_pending | emb_pending) & write_free;
 
   always_ff @(posedge core_clk) begin
@@ -183,8 +188,8 @@ module bfa_loader (
   // PRIOR READY
 
   // prior_ready is a register, so it is set for the beat after next. It drops when the
-  // port register could hold a beat 3 that finds the write register still busy, which
-  // gives a quad write three cycles before the stream waits.
+  // port register could hold a beat 3 that finds the write register still busy. A quad
+  // write thus has three cycles before the stream waits.
   logic [1:0] next_beat;
   logic       beat_stuck;
   logic       stall_risk;

@@ -71,11 +71,16 @@ module bfa_outq (
   // OUTPUT REGISTER
 
   // out_ready reaches only the gate enable of the output register and the read pointer.
-  logic  head_load;
-  logic  beat_waiting;
-  beat_t head_d;
-  beat_t head_q;
-  logic  head_clk;
+  // Both pointer values are prepared from registers, so out_ready only picks one.
+  logic       head_load;
+  logic       beat_waiting;
+  beat_t      head_d;
+  beat_t      head_q;
+  logic       head_clk;
+  logic [3:0] read_index_step;
+  logic       read_lap_step;
+  logic [4:0] read_if_ready;
+  logic [4:0] read_if_waiting;
 
   assign beat_waiting = !store_empty | in_valid;
   assign head_load = beat_waiting & (!out_valid | out_ready);
@@ -92,17 +97,33 @@ module bfa_outq (
     head_q <= head_d;
   end
 
+  assign read_index_step = (read_index == 4'(ENTRIES - 1)) ? '0 : read_index + 4'd1;
+  assign read_lap_step = read_lap ^ (read_index == 4'(ENTRIES - 1));
+
+  always_comb begin
+    read_if_ready = {read_lap, read_index};
+    read_if_waiting = {read_lap, read_index};
+    if (beat_waiting) begin
+      read_if_ready = {read_lap_step, read_index_step};
+    end
+    if (beat_waiting && !out_valid) begin
+      read_if_waiting = {read_lap_step, read_index_step};
+    end
+    if (!rst_n) begin
+      read_if_ready = '0;
+      read_if_waiting = '0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    {read_lap, read_index} <= out_ready ? read_if_ready : read_if_waiting;
+  end
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      read_index <= '0;
-      read_lap <= 1'b0;
       out_valid <= 1'b0;
     end
     else begin
-      if (head_load) begin
-        read_index <= (read_index == 4'(ENTRIES - 1)) ? '0 : read_index + 4'd1;
-        read_lap <= read_lap ^ (read_index == 4'(ENTRIES - 1));
-      end
       out_valid <= beat_waiting | (out_valid & !out_ready);
     end
   end
