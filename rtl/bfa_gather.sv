@@ -29,102 +29,179 @@ module bfa_gather #(
     bfa_lanes_value_not_supported u_lanes_value_not_supported ();
   end
 
-  // LANE SELECT
+  // POSITION OF EACH LANE'S CELL (EDGE 13)
 
-  // Lane 1 waits one register, so the banks see the two gathers of a beat in consecutive
-  // cycles. A lane gives one result every five cycles at most, so the two never meet.
-  // The lane pick is registered three times over, one copy for each axis and one for the
-  // other fields, since the position logic is the tightest path of the unit.
-  logic        cell_valid;
-  logic [31:0] cell_tag;
-  logic [15:0] cell_offset;
-  logic [15:0] cell_cost;
+  // Both lanes compute their positions from the lane output registers at once. Lane 1's
+  // position register then holds its cell one cycle longer, so the banks see the two
+  // gathers of a beat in consecutive cycles. A lane gives one result every five cycles at
+  // most, so the two turns never meet.
+  typedef struct packed {
+    logic        drop;
+    logic        last;
+    logic        frame_end;
+    logic [3:0]  column_even;    // half-index of the column of the even bank
+    logic [3:0]  column_odd;
+    logic [6:0]  row_even;       // 11 times the half-index of the row of the even bank
+    logic [6:0]  row_odd;
+    logic [2:0]  frac_x;
+    logic        odd_x;
+    logic [2:0]  frac_y;
+    logic        odd_y;
+    logic [7:0]  base;
+    logic [15:0] offset;
+    logic [15:0] cost;
+  } position_t;
 
-  if (LANES == 2) begin : g_lane1
-    logic        lane1_valid;
-    logic [2:0]  lane1_pick;
-    logic [31:0] lane1_tag;
-    logic [15:0] lane1_offset;
-    logic [15:0] lane1_cost;
+  position_t position_d [LANES];
+  position_t lane0_position;
+
+  for (genvar i = 0; i < LANES; i++) begin : g_lane
+    logic [31:0] tag;
+    logic [7:0]  column_even;
+    logic [7:0]  column_odd;
+    logic [7:0]  row_even;
+    logic [7:0]  row_odd;
+    logic [2:0]  frac_x;
+    logic [2:0]  frac_y;
+    logic        odd_x;
+    logic        odd_y;
+
+    assign tag = res_tag[32*i +: 32];
+
+    bfa_gather_axis #(
+      .ROW (1'b0)
+    ) u_axis_x (
+      .local_index (tag[3:0]),
+      .ego         (tag[10:8]),
+      .residual    (res_offset[16*i +: 8]),
+      .even_half   (column_even),
+      .odd_half    (column_odd),
+      .frac        (frac_x),
+      .odd         (odd_x)
+    );
+
+    bfa_gather_axis #(
+      .ROW (1'b1)
+    ) u_axis_y (
+      .local_index (tag[7:4]),
+      .ego         (tag[13:11]),
+      .residual    (res_offset[16*i + 8 +: 8]),
+      .even_half   (row_even),
+      .odd_half    (row_odd),
+      .frac        (frac_y),
+      .odd         (odd_y)
+    );
+
+    assign position_d[i] = '{
+      drop:        tag[14],
+      last:        tag[15],
+      frame_end:   tag[16],
+      column_even: column_even[3:0],
+      column_odd:  column_odd[3:0],
+      row_even:    row_even[6:0],
+      row_odd:     row_odd[6:0],
+      frac_x:      frac_x,
+      odd_x:       odd_x,
+      frac_y:      frac_y,
+      odd_y:       odd_y,
+      base:        tag[24:17],
+      offset:      res_offset[16*i +: 16],
+      cost:        res_cost[16*i +: 16]
+    };
+  end
+
+  always_ff @(posedge core_clk) begin
+    lane0_position <= position_d[0];
+  end
+
+  // ISSUE TURNS
+
+  // Lane 0 issues in the cycle after edge 13 and lane 1 in the cycle after edge 14.
+  logic      lane0_valid;
+  logic      lane1_loaded;
+  logic      lane1_turn;
+  logic      lane1_read_next;           // lane 1 reads in the next turn
+  logic      issue_valid;
+  position_t issue;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      lane0_valid <= 1'b0;
+    end
+    else begin
+      lane0_valid <= res_valid[0];
+    end
+  end
+
+  if (LANES == 2) begin : g_lane1_turn
+    position_t lane1_position;
+    logic      lane1_clk;
+
+    bfa_clock_gate u_lane1_gate (
+      .clk         (core_clk),
+      .enable      (res_valid[1]),
+      .test_enable (test_en),
+      .gated_clk   (lane1_clk)
+    );
+
+    always_ff @(posedge lane1_clk) begin
+      lane1_position <= position_d[1];
+    end
 
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
-        lane1_valid <= 1'b0;
-        lane1_pick <= '0;
+        lane1_loaded <= 1'b0;
+        lane1_turn <= 1'b0;
       end
       else begin
-        lane1_valid <= res_valid[1];
-        lane1_pick <= {3{res_valid[1]}};
+        lane1_loaded <= res_valid[1];
+        lane1_turn <= lane1_loaded;
       end
     end
 
-    always_ff @(posedge core_clk) begin
-      lane1_tag <= res_tag[63:32];
-      lane1_offset <= res_offset[31:16];
-      lane1_cost <= res_cost[31:16];
-    end
-
-    assign cell_valid = res_valid[0] | lane1_valid;
-    assign cell_tag[3:0] = lane1_pick[0] ? lane1_tag[3:0] : res_tag[3:0];
-    assign cell_tag[10:8] = lane1_pick[0] ? lane1_tag[10:8] : res_tag[10:8];
-    assign cell_offset[7:0] = lane1_pick[0] ? lane1_offset[7:0] : res_offset[7:0];
-    assign cell_tag[7:4] = lane1_pick[1] ? lane1_tag[7:4] : res_tag[7:4];
-    assign cell_tag[13:11] = lane1_pick[1] ? lane1_tag[13:11] : res_tag[13:11];
-    assign cell_offset[15:8] = lane1_pick[1] ? lane1_offset[15:8] : res_offset[15:8];
-    assign cell_tag[31:14] = lane1_pick[2] ? lane1_tag[31:14] : res_tag[31:14];
-    assign cell_cost = lane1_pick[2] ? lane1_cost : res_cost[15:0];
+    assign issue = lane1_turn ? lane1_position : lane0_position;
+    assign lane1_read_next = lane1_loaded & !lane1_position.drop;
   end
-  else begin : g_lane0
-    assign cell_valid = res_valid[0];
-    assign cell_tag = res_tag[31:0];
-    assign cell_offset = res_offset[15:0];
-    assign cell_cost = res_cost[15:0];
+  else begin : g_lane0_turn
+    assign lane1_loaded = 1'b0;
+    assign lane1_turn = 1'b0;
+    assign issue = lane0_position;
+    assign lane1_read_next = 1'b0;
   end
 
-  // GATHER POSITION
+  assign issue_valid = lane0_valid | lane1_turn;
 
-  logic [7:0] column [2];        // half-index of the even and the odd bank
-  logic [7:0] row_offset [2];    // 11 times the half-index of the even and the odd bank
-  logic [2:0] frac_x;
-  logic [2:0] frac_y;
-  logic       odd_x;
-  logic       odd_y;
+  // BANK ADDRESSES
 
-  bfa_gather_axis #(
-    .ROW (1'b0)
-  ) u_axis_x (
-    .local_index (cell_tag[3:0]),
-    .ego         (cell_tag[10:8]),
-    .residual    (cell_offset[7:0]),
-    .even_half   (column[0]),
-    .odd_half    (column[1]),
-    .frac        (frac_x),
-    .odd         (odd_x)
-  );
+  // Bank b reads (base + 11 row + column) mod 256 at its own row and column half-index.
+  // The three words meet in one full-adder row ahead of a fast adder.
+  logic       issue_read;
+  logic [7:0] bank_addr [4];
 
-  bfa_gather_axis #(
-    .ROW (1'b1)
-  ) u_axis_y (
-    .local_index (cell_tag[7:4]),
-    .ego         (cell_tag[13:11]),
-    .residual    (cell_offset[15:8]),
-    .even_half   (row_offset[0]),
-    .odd_half    (row_offset[1]),
-    .frac        (frac_y),
-    .odd         (odd_y)
-  );
+  assign issue_read = issue_valid & !issue.drop;
 
-  // POSITION REGISTERS (EDGE 13)
+  for (genvar b = 0; b < 4; b++) begin : g_bank_addr
+    logic [7:0] row_word;
+    logic [7:0] column_word;
+    logic [7:0] first_sum;
+    logic [7:0] first_carry;
 
-  logic       pos_read;
-  logic       pos_last;
-  logic [3:0] pos_column [2];
-  logic [6:0] pos_row_offset [2];
-  logic [2:0] pos_frac_x;
-  logic       pos_odd_x;
-  logic [7:0] pos_base;
+    assign row_word = {1'b0, (b >= 2) ? issue.row_odd : issue.row_even};
+    assign column_word = {4'd0, (b % 2 == 1) ? issue.column_odd : issue.column_even};
+    assign first_sum = issue.base ^ row_word ^ column_word;
+    assign first_carry = ((issue.base & row_word) | (issue.base & column_word) | (row_word & column_word)) << 1;
 
-  // Cell fields that ride beside the data to the blend, indexed by the edge that loads them
+    bfa_gather_adder #(
+      .WIDTH (8)
+    ) u_addr (
+      .in_a (first_sum),
+      .in_b (first_carry),
+      .sum  (bank_addr[b])
+    );
+  end
+
+  // CELL FIELDS ALONG THE DATA (EDGES 14 TO 17)
+
   typedef struct packed {
     logic        drop;
     logic        frame_end;
@@ -134,54 +211,35 @@ module bfa_gather #(
     logic [15:0] cost;
   } cell_info_t;
 
-  logic       info_valid [13:17];
-  cell_info_t info_q [13:17];
+  logic       info_valid [14:17];
+  cell_info_t info_q [14:17];
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      pos_read <= 1'b0;
-      for (int e = 13; e <= 17; e++) begin
+      for (int e = 14; e <= 17; e++) begin
         info_valid[e] <= 1'b0;
       end
     end
     else begin
-      pos_read <= cell_valid & !cell_tag[14];
-      info_valid[13] <= cell_valid;
-      for (int e = 14; e <= 17; e++) begin
+      info_valid[14] <= issue_valid;
+      for (int e = 15; e <= 17; e++) begin
         info_valid[e] <= info_valid[e-1];
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
-    pos_last <= cell_tag[15];
-    pos_column[0] <= column[0][3:0];
-    pos_column[1] <= column[1][3:0];
-    pos_row_offset[0] <= row_offset[0][6:0];
-    pos_row_offset[1] <= row_offset[1][6:0];
-    pos_frac_x <= frac_x;
-    pos_odd_x <= odd_x;
-    pos_base <= cell_tag[24:17];
-    info_q[13] <= '{
-      drop:      cell_tag[14],
-      frame_end: cell_tag[16],
-      frac_y:    frac_y,
-      odd_y:     odd_y,
-      offset:    cell_offset,
-      cost:      cell_cost
+    info_q[14] <= '{
+      drop:      issue.drop,
+      frame_end: issue.frame_end,
+      frac_y:    issue.frac_y,
+      odd_y:     issue.odd_y,
+      offset:    issue.offset,
+      cost:      issue.cost
     };
-    for (int e = 14; e <= 17; e++) begin
+    for (int e = 15; e <= 17; e++) begin
       info_q[e] <= info_q[e-1];
     end
-  end
-
-  // BANK ADDRESSES
-
-  // Bank b reads (base + 11 row + column) mod 256 at its own row and column half-index.
-  logic [7:0] bank_addr [4];
-
-  for (genvar b = 0; b < 4; b++) begin : g_bank_addr
-    assign bank_addr[b] = pos_base + {1'b0, pos_row_offset[b >> 1]} + {4'd0, pos_column[b & 1]};
   end
 
   // TILE RELEASE
@@ -192,7 +250,7 @@ module bfa_gather #(
     if (!rst_n) begin
       tiles_released <= '0;
     end
-    else if (info_valid[13] && pos_last) begin
+    else if (issue_valid && issue.last) begin
       tiles_released <= tiles_released + 3'd1;
     end
   end
@@ -200,7 +258,8 @@ module bfa_gather #(
   // FEATURE RING ARBITRATION
 
   // A loader write takes a cycle in which no gather enters the address registers. The
-  // ready is a register of its own, so the loader sees it straight from a flop.
+  // ready is a register of its own, set for the next issue turn, so the loader sees it
+  // straight from a flop.
   logic write_take;
 
   always_ff @(posedge core_clk) begin
@@ -208,7 +267,7 @@ module bfa_gather #(
       feat_wr_ready <= 1'b1;
     end
     else begin
-      feat_wr_ready <= !cell_valid | cell_tag[14];
+      feat_wr_ready <= !(res_valid[0] & !res_tag[14]) & !lane1_read_next;
     end
   end
 
@@ -223,10 +282,10 @@ module bfa_gather #(
     .core_clk    (core_clk),
     .rst_n       (rst_n),
     .test_en     (test_en),
-    .rd_valid    (pos_read),
+    .rd_valid    (issue_read),
     .rd_addr     ({bank_addr[1], bank_addr[0]}),
-    .frac        (pos_frac_x),
-    .odd         (pos_odd_x),
+    .frac        (issue.frac_x),
+    .odd         (issue.odd_x),
     .wr_valid    (write_take),
     .wr_addr     (feat_wr_addr),
     .wr_data     (feat_wr_data[511:0]),
@@ -237,10 +296,10 @@ module bfa_gather #(
     .core_clk    (core_clk),
     .rst_n       (rst_n),
     .test_en     (test_en),
-    .rd_valid    (pos_read),
+    .rd_valid    (issue_read),
     .rd_addr     ({bank_addr[3], bank_addr[2]}),
-    .frac        (pos_frac_x),
-    .odd         (pos_odd_x),
+    .frac        (issue.frac_x),
+    .odd         (issue.odd_x),
     .wr_valid    (write_take),
     .wr_addr     (feat_wr_addr),
     .wr_data     (feat_wr_data[1023:512]),

@@ -166,10 +166,29 @@ module bfa_gather_blend (
 
   // ROUNDING (INTO THE QUEUE HEAD AT EDGE 20)
 
+  // The rounding constant 32 joins the two words in one full-adder row.
+  localparam logic [13:0] HALF = 14'd32;
+
   for (genvar c = 0; c < 32; c++) begin : g_round
+    logic [13:0] sum_word;
+    logic [13:0] carry_word;
+    logic [13:0] round_sum;
+    logic [13:0] round_carry;
     logic [13:0] total;
 
-    assign total = sum_q[14*c +: 14] + carry_q[14*c +: 14] + 14'd32;
+    assign sum_word = sum_q[14*c +: 14];
+    assign carry_word = carry_q[14*c +: 14];
+    assign round_sum = sum_word ^ carry_word ^ HALF;
+    assign round_carry = ((sum_word & carry_word) | (sum_word & HALF) | (carry_word & HALF)) << 1;
+
+    bfa_gather_adder #(
+      .WIDTH (14)
+    ) u_round (
+      .in_a (round_sum),
+      .in_b (round_carry),
+      .sum  (total)
+    );
+
     assign oq_feat[8*c +: 8] = total[13:6];
   end
 

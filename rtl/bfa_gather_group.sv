@@ -151,7 +151,13 @@ module bfa_gather_group (
       .carry (carry_d[12*c +: 12])
     );
 
-    assign interp[12*c +: 12] = sum_q[12*c +: 12] + carry_q[12*c +: 12];
+    bfa_gather_adder #(
+      .WIDTH (12)
+    ) u_resolve (
+      .in_a (sum_q[12*c +: 12]),
+      .in_b (carry_q[12*c +: 12]),
+      .sum  (interp[12*c +: 12])
+    );
   end
 
   bfa_clock_gate u_interp_gate (

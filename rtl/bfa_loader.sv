@@ -82,7 +82,8 @@ module bfa_loader (
   logic [319:0] beat_q [3];
 
   for (genvar i = 0; i < 3; i++) begin : g_beat
-    logic beat_clk;
+    logic [319:0] beat;
+    logic         beat_clk;
 
     bfa_clock_gate u_beat_gate (
       .clk         (core_clk),
@@ -92,8 +93,10 @@ module bfa_loader (
     );
 
     always_ff @(posedge beat_clk) begin
-      beat_q[i] <= port_data;
+      beat <= port_data;
     end
+
+    assign beat_q[i] = beat;
   end
 
   // WRITE REGISTER

@@ -43,7 +43,8 @@ module bfa_outq (
   assign store_empty = (write_index == read_index) & (write_lap == read_lap);
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
-    logic entry_clk;
+    beat_t entry;
+    logic  entry_clk;
 
     bfa_clock_gate u_entry_gate (
       .clk         (core_clk),
@@ -53,8 +54,10 @@ module bfa_outq (
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_q[i] <= in_beat;
+      entry <= in_beat;
     end
+
+    assign entry_q[i] = entry;
   end
 
   always_ff @(posedge core_clk) begin
