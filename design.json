@@ -2,37 +2,89 @@
   "top": "soracte_bfa",
   "files": [
     "rtl/bfa_clock_gate.sv",
-    "rtl/bfa_sram_256x64.sv",
-    "rtl/bfa_reset_tree.sv",
-    "rtl/bfa_lane.sv",
-    "rtl/bfa_loader.sv",
-    "rtl/bfa_emb_ring.sv",
     "rtl/bfa_dispatch.sv",
+    "rtl/bfa_dispatch_reads.sv",
+    "rtl/bfa_emb_ring.sv",
     "rtl/bfa_gather.sv",
+    "rtl/bfa_gather_adder.sv",
+    "rtl/bfa_gather_axis.sv",
+    "rtl/bfa_gather_blend.sv",
+    "rtl/bfa_gather_compress.sv",
+    "rtl/bfa_gather_group.sv",
+    "rtl/bfa_gather_north.sv",
+    "rtl/bfa_gather_south.sv",
+    "rtl/bfa_gather_term.sv",
+    "rtl/bfa_gather_weight.sv",
+    "rtl/bfa_lane.sv",
+    "rtl/bfa_lane_argmax.sv",
+    "rtl/bfa_lane_dot.sv",
+    "rtl/bfa_lane_fit.sv",
+    "rtl/bfa_lane_store.sv",
+    "rtl/bfa_loader.sv",
     "rtl/bfa_outq.sv",
     "rtl/bfa_regs.sv",
+    "rtl/bfa_reset_tree.sv",
+    "rtl/bfa_sram_256x64.sv",
+    "rtl/bfa_window.sv",
     "rtl/soracte_bfa.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.709, "target_ns": 0.709},
-    {"port": "axi_clk", "period_ns": 1.418, "target_ns": 1.418}
+    {
+      "port": "core_clk",
+      "period_ns": 0.709,
+      "target_ns": 0.709
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 1.418,
+      "target_ns": 1.418
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "s_axi_aresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "s_axi_aresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "bfa_tb",
-    "files": ["sim/fakeram_256x64.v", "tb/bfa_model.sv", "tb/bfa_tb.sv"],
+    "files": [
+      "sim/fakeram_256x64.v",
+      "tb/bfa_model.sv",
+      "tb/bfa_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/bfa_model.sv",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/soracte_bfa.sdc"]},
-  "goal": {"figure": "bench_frame_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/soracte_bfa.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
