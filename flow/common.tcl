@@ -4,6 +4,14 @@ set build $::env(FLOW_DIR)
 set_thread_count $::env(FLOW_THREADS)
 source flow/${level}_settings.tcl
 
+# A level's own flow/<level>_<step>.tcl runs where a stage names the step.
+proc run_level_script {step} {
+    set script flow/$::level\_$step.tcl
+    if {[file exists $script]} {
+        uplevel #0 [list source $script]
+    }
+}
+
 # Libraries of each corner and the views of the level's macros and blocks.
 proc read_libraries {} {
     define_corners slow fast

@@ -25,6 +25,7 @@ set site_width 0.054
 set row_height 0.27
 set core_width [expr {ceil(sqrt($core_area / $core_aspect) / ($site_width * 20)) * $site_width * 20}]
 set core_height [expr {ceil($core_area / $core_width / ($row_height * 2)) * $row_height * 2}]
+run_level_script outline
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site asap7sc7p5t \
@@ -32,6 +33,7 @@ initialize_floorplan -site asap7sc7p5t \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 puts "floorplan: cell area [format %.1f $area] um2, core [format %.2f $core_width] x [format %.2f $core_height] um"
+run_level_script floorplan
 
 # TAPS
 tapcell -distance $tap_distance \

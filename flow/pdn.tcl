@@ -22,4 +22,5 @@ if {[llength $macros]} {
     add_pdn_connect -grid macros -layers {M4 M5}
 }
 
+run_level_script pdn
 pdngen
