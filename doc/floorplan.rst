@@ -1,0 +1,193 @@
+Soracte-BFA floorplan
+=====================
+
+This note derives the outline of ``soracte_bfa`` and the places of its macros,
+lanes, pins and power grid from the data flow of the specification. The flow
+applies it in ``flow/soracte_bfa_settings.tcl`` and the floorplan scripts
+``flow/soracte_bfa_outline.tcl``, ``flow/soracte_bfa_floorplan.tcl`` and
+``flow/soracte_bfa_pdn.tcl``. Every object is found by a query on its master
+or instance name, so a new netlist needs no edit here.
+
+Outline
+-------
+
+The block is an L. Its bounding box is 1.6 times as wide as it is high, and the
+fusion block takes a notch at the top right of 40% of the width and 45% of the
+height. The die stays the bounding rectangle; the notch holds a hard placement
+blockage and routing blockages on M1 to M9, so nothing of this block enters
+it. The free L area is 0.82 of the box.
+
+The size follows from the synthesized area at 62% utilization of the L area.
+
+========================================== ============ =========================================
+part                                       area (um2)   source
+========================================== ============ =========================================
+top cells, scan flops counted              10,120.8     top synthesis with the lane as a black
+                                                        box, 52,116 cells, 18,049 registers
+two lanes, scan flops counted              3,617.2      lane synthesis, 1,808.6 each
+twenty SRAM macros, 16.72 x 42.0 um        14,044.8     macro LEF
+sum                                        27,782.8
+L area at 62%                              44,811
+bounding box, L area / 0.82                54,648       W = 295.7 um, H = 184.8 um at 1.6:1
+========================================== ============ =========================================
+
+The die is rounded up to the next size at which both the core, inside a margin
+of 1.08 um, and the inside corner fall on whole groups of sites and whole rows
+at exactly 1.6:1. The notch height is rounded to the nearest row boundary.
+
+================================= ==================================================
+figure                            value
+================================= ==================================================
+die                               298.08 x 186.30 um (1.600:1)
+core                              295.92 x 184.14 um, margin 1.08 um
+notch                             119.232 x 83.70 um (40.0% and 44.9%), x from
+                                  178.848, y from 102.60
+inside corner                     (178.848, 102.60)
+L area                            45,553 um2
+utilization of the L area         61.0%, or 67.0% with the lanes at their outline
+================================= ==================================================
+
+The plan's estimate was 282 x 176 um. The top netlist came out with 52,000
+cells against the planned 44,000, most of the difference in the window store
+and the output queue, and the outline is 6% larger on each side. It is frozen
+from here on and does not grow with the netlist.
+
+The inside corner lies on a site boundary and a row pair boundary, and the
+rows that reach into the notch end one core margin before it. The routing
+blockage starts 50 nm inside the notch edges, which keeps the output pins on
+those edges at spacing from it and leaves no room for a wire between them.
+
+Data flow and stack
+-------------------
+
+The prior stream enters at the west edge and the loader writes every quad to
+both rings: 256 bits to the embedding macros, 512 bits to banks 0 and 1 and
+512 bits to banks 2 and 3. The current stream enters at the south edge, the
+dispatcher reads the embedding ring into the window store, and the window feeds
+both lanes. Lane results go to the gather, which reads the feature banks of
+both groups; the x interpolation sits beside each group, and the y
+interpolation, rounding and output queue sit at the inside corner, where the
+aligned output leaves through the notch edges to the fusion block.
+
+The west leg stacks three bands between the south and north edges.
+
+==================================== ============= =========================================
+band                                 height (um)   contents
+==================================== ============= =========================================
+north macro row                      42.0          banks 0 and 1, eight SRAMs
+strip below the row                  25.6          x interpolation of the north group,
+                                                   halo included
+lanes                                55.62         two lanes side by side
+south band                           60.94         embedding SRAMs, window store and
+                                                   dispatcher, write bus to banks 2 and 3
+total                                184.16        the core height, and 12 nm of the
+                                                   north row beyond it
+==================================== ============= =========================================
+
+The lane's outline is taken from its trial layout, 57.24 x 55.62 um. The
+stack fits with 25.6 um left for the north strip, so the outline needs no
+change for it.
+
+Macros
+------
+
+Each SRAM has all its pins on the west edge on M4, so SRAMs are placed in
+mirrored pairs: the west one mirrored about the y axis (MY) and the east one
+unturned (R0), with the two pin edges facing a shared channel of 8 um. No
+macro is turned by 90 degrees. The placer keeps the macros on the tracks of
+their pins, and every macro lies on the manufacturing grid.
+
+====================== ============================= ===================================
+group                  place                         arrangement
+====================== ============================= ===================================
+banks 0 and 1          north edge of the west leg,   one row of four pairs; the pair of
+                       x 1.08 to 177.77,             slice s holds bank 0 and bank 1 of
+                       y 143.23 to 185.23            that slice, so each channel carries
+                                                     the two reads that the slice's
+                                                     x interpolation adds
+banks 2 and 3          east end of the south leg,    two rows of two pairs, slices 0 and
+                       x 211.34 to 297.00,           1 at the top and 2 and 3 at the
+                       y 1.10 to 101.52              bottom; the 16.4 um strip between
+                                                     the rows takes the group's x
+                                                     interpolation, and every channel
+                                                     opens into it
+embedding banks 0 to 3 south edge, x 47.6 to 133.3,  two pairs centred below the gap
+                       y 1.10 to 43.10               between the lanes, channels
+                                                     opening north to the window store
+====================== ============================= ===================================
+
+Rows are cut 2 um around every macro and lane, and row pieces narrower than
+14 um are dropped, because such rows would get no tap within reach. This
+empties the SRAM channels and the gaps between pairs of rows, which then
+carry only wires.
+
+Lanes
+-----
+
+The two lanes ``g_lane[0].u_lane`` and ``g_lane[1].u_lane`` sit side by side
+in the west leg at y 62.02, lane 0 from x 24.0 and lane 1 from x 99.6. The
+lane's inputs are on its west edge and its results on its east edge, so lane 0
+is mirrored (MY) and the two input edges face an 18.36 um gap, which leaves
+rows of 14.36 um after the halos. The lane feed registers of the dispatcher
+sit in the gap and below it, and the window store spreads from there to the
+west of lane 0, between the embedding ring and the lanes. Lane 1's results leave towards the inside corner, and
+lane 0's cross the lanes on M7. The lane routes on M1 to M6 only, so the top
+uses M7 over it.
+
+Pins
+----
+
+Pins are assigned by interface and edge; the pin placer orders them within
+their span for short wires.
+
+============================================ =========================== ==================
+ports                                        place                       layer
+============================================ =========================== ==================
+``prior_*`` (322)                            west edge                   M4
+``s_axi_*``, ``axi_clk`` (116)               south edge, x 2 to 44       M5
+``cur_*``, ``core_clk``, ``core_rst_n``,     south edge, x 134 to 205    M5
+``scan_*`` (165)
+``out_*`` (290), first half                  west notch edge, 0.3 to     M4, 0.24 um apart
+                                             40 um above the corner
+``out_*``, second half                       south notch edge, 0.3 to    M3, 0.25 um apart
+                                             40 um east of the corner
+============================================ =========================== ==================
+
+The AXI port sits at the south-west, next to the register file's place beside
+the loader. The current stream sits between the embedding macros and the
+south-east group, by the dispatcher. Every span has at least four tracks a pin.
+
+Power grid
+----------
+
+========== ========== ========== ========== ===========================================
+layer      direction  width      pitch      use
+========== ========== ========== ========== ===========================================
+M1, M2     rows       0.018      0.54       followpins
+M5         vertical   0.12       5.4        core straps; SRAM grids over each macro
+M6         horizontal 0.288      5.4        core straps; SRAM grids over each macro
+M7         vertical   0.544      10.8       crosses the lanes and meets their M6 pins
+M8         horizontal 1.6        21.6       top mesh
+M9         vertical   1.6        21.6       top mesh, pins of the block
+========== ========== ========== ========== ===========================================
+
+The core straps stop at the SRAMs, so each SRAM has a grid of its own with M5
+and M6 straps over its M4 supply pins and vias up to the core's M7. Its halo is
+half the rows' one, so that the core straps reach the last rail beside the
+macro. The lanes end their grid in M6 straps, which the top's M7 straps meet
+through via stacks. The vias from M6 to M7 and from M8 to M9 use cut pitches
+of 0.078 and 0.114 um, which keep them within the deck's cut spacing. The drop
+limit of the top is 2.0%, with 1.2 mW counted for each SRAM.
+
+Clock plan
+----------
+
+``core_clk`` enters at the south edge between the embedding macros and the
+south-east group, near the middle of the L's mass. Its sinks are the
+registers of the top, the clock pins of the twenty SRAMs and the clock pins of
+the two lanes, which lie on the lanes' north edges. The lanes bring their own
+insertion delay, given in their timing views, so the top's tree is balanced to
+their clock pins. The SRAM clock pins are to be taken off the clock net while
+the tree is built and joined to the register tree afterwards, so that they are
+not clocked ahead of their address and data registers. ``axi_clk`` enters at the
+south-west beside the register file and drives only it.

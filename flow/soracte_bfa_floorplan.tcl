@@ -1,0 +1,177 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_left $core_margin
+set core_bottom $core_margin
+set core_right [expr {$die_width - $core_margin}]
+set core_top [expr {$die_height - $core_margin}]
+
+# Inside corner of the L, and the core edges that face the notch
+set notch_x [expr {$die_width - $notch_width}]
+set notch_y [expr {$die_height - $notch_height}]
+set leg_right [expr {$notch_x - $core_margin}]
+set leg_top [expr {$notch_y - $core_margin}]
+
+proc dbu {value} {
+    return [expr {round($value * $::dbu)}]
+}
+
+# NOTCH
+# Rows that reach into the notch end one core margin before it.
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= [dbu $leg_top] || [$box xMax] <= [dbu $leg_right]} continue
+    set site [$row getSite]
+    set sites [expr {([dbu $leg_right] - [$box xMin]) / [$site getWidth]}]
+    lassign [$row getOrigin] x y
+    set name [$row getName]
+    set orient [$row getOrient]
+    set spacing [$row getSpacing]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $spacing
+}
+
+# The fusion block owns the notch: no cell and no wire of any layer may enter it. The routing
+# blockage starts 50 nm inside the notch edges, which keeps the output pins on those edges at
+# spacing from it while leaving no room for a wire.
+create_blockage -region [list $notch_x $notch_y $die_width $die_height]
+set inset 0.05
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        [dbu [expr {$notch_x + $inset}]] [dbu [expr {$notch_y + $inset}]] \
+        [dbu $die_width] [dbu $die_height]
+}
+
+# MACROS
+set features {}
+set embeddings {}
+set lanes {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {$master eq $sram_master} {
+        if {[regexp {u_feat_b(\d)_s(\d)\.} $name -> bank slice]} {
+            dict set features $bank,$slice $name
+        } elseif {[regexp {u_emb_b(\d)\.} $name -> bank]} {
+            dict set embeddings $bank $name
+        } else {
+            error "floorplan: SRAM $name belongs to no ring"
+        }
+    } elseif {$master eq $lane_master} {
+        if {![regexp {g_lane\\?\[(\d)\\?\]\.u_lane} $name -> lane]} {
+            error "floorplan: lane instance $name has no lane number"
+        }
+        dict set lanes $lane $name
+    }
+}
+if {[dict size $features] != 16 || [dict size $embeddings] != 4 || [dict size $lanes] != 2} {
+    error "floorplan: found [dict size $features] feature SRAMs, [dict size $embeddings]\
+        embedding SRAMs and [dict size $lanes] lanes"
+}
+
+set sram [[ord::get_db] findMaster $sram_master]
+set sram_width [expr {[$sram getWidth] / double($dbu)}]
+set sram_height [expr {[$sram getHeight] / double($dbu)}]
+set pair_width [expr {2 * $sram_width + $sram_channel}]
+
+# A pair faces its channel with both pin edges: the west macro is mirrored, the east one not.
+proc place_pair {west east x y} {
+    place_macro -macro_name $west -location [list $x $y] -orientation MY
+    place_macro -macro_name $east -location [list [expr {$x + $::sram_width + $::sram_channel}] $y] \
+        -orientation R0
+}
+
+# North group: banks 0 and 1 in one row on the north edge of the west leg, one pair a slice,
+# so that each channel carries both reads that the slice's x interpolation adds.
+set gap [expr {($leg_right - $core_left - 4 * $pair_width) / 3}]
+set y [expr {$core_top - $sram_height}]
+for {set slice 0} {$slice < 4} {incr slice} {
+    set x [expr {$core_left + $slice * ($pair_width + $gap)}]
+    place_pair [dict get $features 0,$slice] [dict get $features 1,$slice] $x $y
+}
+
+# South-east group: banks 2 and 3 as two rows of two pairs at the east end of the south leg.
+# The rows sit on the leg's edges and the strip between them takes the x interpolation, which
+# the channels of both rows open into.
+set gap [expr {$macro_halo + 0.78}]
+set group_west [expr {$core_right - 2 * $pair_width - $gap}]
+foreach slices {{0 1} {2 3}} y [list [expr {$leg_top - $sram_height}] $core_bottom] {
+    set x $group_west
+    foreach slice $slices {
+        place_pair [dict get $features 2,$slice] [dict get $features 3,$slice] $x $y
+        set x [expr {$x + $pair_width + $gap}]
+    }
+}
+
+# Embedding ring: two pairs on the south edge below the gap between the lanes, with the
+# channels opening north towards the window store.
+set lane [[ord::get_db] findMaster $lane_master]
+set lane_width [expr {[$lane getWidth] / double($dbu)}]
+set lane_height [expr {[$lane getHeight] / double($dbu)}]
+set window_x [expr {$lane_west + $lane_width + $lane_gap / 2}]
+set x [expr {$window_x - $pair_width - $gap / 2}]
+place_pair [dict get $embeddings 0] [dict get $embeddings 1] $x $core_bottom
+place_pair [dict get $embeddings 2] [dict get $embeddings 3] [expr {$x + $pair_width + $gap}] \
+    $core_bottom
+
+# LANES
+# The lanes face each other with their input edges, so that the window store between them
+# feeds both; lane 0 is mirrored. Each result edge then faces out, lane 1's towards the gather.
+place_macro -macro_name [dict get $lanes 0] -location [list $lane_west $lane_south] -orientation MY
+place_macro -macro_name [dict get $lanes 1] \
+    -location [list [expr {$lane_west + $lane_width + $lane_gap}] $lane_south] -orientation R0
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+        lassign [$inst getLocation] x y
+        puts [format "floorplan: %-40s %-3s at %8.3f %8.3f" [$inst getName] [$inst getOrient] \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+}
+
+# ROWS BESIDE MACROS
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+# PINS
+# The aligned output sits on the two notch edges, nearest the inside corner first.
+set ports {}
+foreach pattern $notch_pins {
+    lappend ports {*}[lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]]
+}
+set half [expr {([llength $ports] + 1) / 2}]
+lassign $notch_pin_layers west_layer south_layer
+set west_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer $west_layer]] getGridY]
+set south_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer $south_layer]] getGridX]
+proc pick_tracks {tracks from count reach} {
+    set inside [lmap track $tracks {
+        if {$track > [dbu [expr {$from + 0.3}]] && $track < [dbu [expr {$from + $reach}]]} {
+            set track
+        } else continue
+    }]
+    set step [expr {[llength $inside] / $count}]
+    if {$step < 2} {
+        error "floorplan: $count pins need more than [llength $inside] tracks"
+    }
+    set picked {}
+    for {set index 0} {$index < $count} {incr index} {
+        lappend picked [lindex $inside [expr {$index * $step}]]
+    }
+    return $picked
+}
+set west_y [pick_tracks $west_tracks $notch_y $half $notch_pin_reach]
+set south_x [pick_tracks $south_tracks $notch_x [expr {[llength $ports] - $half}] $notch_pin_reach]
+set pin_depth 0.24
+foreach port [lrange $ports 0 [expr {$half - 1}]] y $west_y {
+    place_pin -pin_name $port -layer $west_layer -pin_size [list $pin_depth 0.024] \
+        -location [list [expr {$notch_x - $pin_depth / 2}] [expr {$y / double($dbu)}]]
+}
+foreach port [lrange $ports $half end] x $south_x {
+    place_pin -pin_name $port -layer $south_layer -pin_size [list 0.018 $pin_depth] \
+        -location [list [expr {$x / double($dbu)}] [expr {$notch_y - $pin_depth / 2}]]
+}
+
+# South edge groups
+foreach {span patterns} $south_pins {
+    lassign $span from to
+    set_io_pin_constraint -region bottom:$from-$to -pin_names [get_ports $patterns]
+}

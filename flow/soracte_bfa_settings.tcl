@@ -1,0 +1,77 @@
+# CELLS
+# The weakest cells are kept out for congestion, as in synthesis, and DFFHQx4 has no scan twin.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+
+# OUTLINE
+# The outline is frozen. Its size and the notch of the fusion block are derived in the
+# floorplan document and do not follow the netlist.
+set die_size {298.08 186.3}
+set notch_size {119.232 83.7}    ;# top right, 40% of the width, 45% of the height on whole rows
+set core_margin 1.08
+set core_utilization 0.62       ;# of the free L area, macros and lanes included
+set core_aspect 0.625           ;# height over width
+
+# MACROS
+set sram_master fakeram_256x64
+set lane_master bfa_lane
+set macro_halo 2.0
+set sram_channel 8.0            ;# between the pin edges of a mirrored pair
+set row_min_width 14.0          ;# shorter row pieces beside macros get no tap
+set lane_gap 18.36              ;# window store between the lanes' input edges, rows included
+set lane_west 24.0              ;# loader column at the west edge
+set lane_south 62.0             ;# above the embedding band
+
+# TAPS
+set tap_distance 25
+
+# PINS
+# The prior stream takes the whole west edge. The south edge holds the AXI port at its west
+# end and the current stream with clocks, resets and scan between the embedding macros and
+# the south-east macro group; the aligned output sits on the notch edges.
+set pin_sides {
+    left {prior_*}
+}
+set south_pins {
+    {2.0 44.0} {s_axi_* axi_clk}
+    {134.0 205.0} {cur_* core_clk core_rst_n scan_*}
+}
+set notch_pins {out_valid out_ready out_offset[*] out_cost[*] out_feat[*]}
+set notch_pin_layers {M4 M3}    ;# west and south edge of the notch
+set notch_pin_reach 40.0        ;# from the inside corner along each notch edge
+set pin_hor_layers {M4}
+set pin_ver_layers {M5}
+
+# POWER GRID
+# Signals stop at M7, so M8 and M9 carry only the grid; M7 also crosses the lanes.
+set grid_pin_layer M9
+set strap_pitch 5.4
+set upper_strap_pitch 10.8
+set top_strap_pitch 21.6
+
+# SCAN
+set scan_chains 16
+
+# PLACEMENT
+set place_density 0.62
+
+# CLOCK TREE
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_sink_slew 45
+
+# REPAIR
+set setup_margin 10
+set hold_margin 20
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+set layer_adjustment 0.25
+
+# FILL
+set fill_cells {}
+foreach flavour {L R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
