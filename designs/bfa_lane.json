@@ -21,7 +21,39 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "bfa_tb",
+    "files": [
+      "rtl/bfa_dispatch.sv",
+      "rtl/bfa_dispatch_reads.sv",
+      "rtl/bfa_emb_ring.sv",
+      "rtl/bfa_gather.sv",
+      "rtl/bfa_gather_blend.sv",
+      "rtl/bfa_gather_compress.sv",
+      "rtl/bfa_gather_group.sv",
+      "rtl/bfa_gather_north.sv",
+      "rtl/bfa_gather_south.sv",
+      "rtl/bfa_gather_term.sv",
+      "rtl/bfa_gather_weight.sv",
+      "rtl/bfa_loader.sv",
+      "rtl/bfa_outq.sv",
+      "rtl/bfa_regs.sv",
+      "rtl/bfa_reset_tree.sv",
+      "rtl/bfa_sram_256x64.sv",
+      "rtl/bfa_window.sv",
+      "rtl/soracte_bfa.sv",
+      "sim/fakeram_256x64.v",
+      "tb/bfa_model.sv",
+      "tb/bfa_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.g_lane[0].u_lane",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": null,
   "macros": [],

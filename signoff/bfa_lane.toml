@@ -1,0 +1,39 @@
+include = "signoff/bfa_lane.limits.toml"
+design = "designs/bfa_lane.json"
+
+[files]
+synth = "build/bfa_lane/synth.v"
+def = "build/bfa_lane/final.def"
+gds = "build/bfa_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bfa_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bfa_lane.sdc"]
+
+# The lane's own budgets: its inputs are sampled at once by lane input registers, and its
+# outputs leave lane output registers, so the top keeps most of each cycle.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the four scan chains are stitched by location after the first placement"
