@@ -1,0 +1,61 @@
+#!/bin/bash
+# Usage: equiv.sh WORK TOP NETLIST STAGES "CLOCKS" "LIBS" RTL...
+# Proves the routed netlist equal to the RTL in functional mode: scan_en held at 0, and the
+# scan outputs, which the RTL ties low, taken off both sides.
+set -euo pipefail
+work=$1 top=$2 netlist=$3 stages=$4 clocks=$5 libs=$6
+shift 6
+rtl=("$@")
+
+# The checker refuses links and inputs in its working folder.
+mkdir -p "$work"
+work=$(realpath "$work")
+rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log"
+mkdir -p "$work/in"
+cp -r "$stages" "$work/in/stages"
+
+lib_args=()
+for lib in $libs; do
+    lib_args+=(--lib "$lib")
+done
+gatesyn ref --top "$top" "${lib_args[@]}" --remove-port scan_out \
+    -o "$work/in/ref.v" --findings "$work/in/ref.findings" "${rtl[@]}"
+
+# Netlist copy without the scan outputs
+python3 - "$netlist" "$work/in/net.v" "$top" <<'PY'
+import re
+import sys
+
+source, target, top = sys.argv[1:4]
+text = open(source).read()
+head = re.search(r"module\s+" + re.escape(top) + r"\s*\((.*?)\);", text, re.S)
+if not head:
+    sys.exit(f"equiv: no module {top} in {source}")
+ports = [p.strip() for p in head.group(1).split(",") if p.strip() != "scan_out"]
+text = text[:head.start(1)] + ",\n    ".join(ports) + text[head.end(1):]
+text, count = re.subn(r"^\s*output\s+(\[\d+:\d+\]\s*)?scan_out\s*;", r"  wire \1scan_out;", text, flags=re.M)
+if count != 1:
+    sys.exit(f"equiv: expected one declaration of scan_out, found {count}")
+open(target, "w").write(text)
+PY
+
+quoted_libs=$(for lib in $libs; do printf "'%s', " "$lib"; done)
+quoted_clocks=$(for clock in $clocks; do printf "'%s', " "$clock"; done)
+cat > "$work/job.yaml" <<YAML
+input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: [${quoted_libs%, }]
+clock: [${quoted_clocks%, }]
+constants: {scan_en: 0}
+control_rule: off
+golden_x: free
+coarse_cells: true
+hints: ['in/stages']
+report_json: report.json
+log_file: eqcheck.log
+threads: 4
+budget_wall_s: 1200
+YAML
+cd "$work"
+eqcheck --config job.yaml
