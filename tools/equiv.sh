@@ -1,7 +1,8 @@
 #!/bin/bash
 # Usage: equiv.sh WORK TOP NETLIST STAGES "CLOCKS" "LIBS" RTL...
 # Proves the routed netlist equal to the RTL in functional mode: scan_en held at 0, and the
-# scan outputs, which the RTL ties low, taken off both sides.
+# scan outputs, which the RTL ties low, taken off both sides. Registers are matched in the
+# settled mode, because synthesis joins register bits that always hold equal values.
 set -euo pipefail
 work=$1 top=$2 netlist=$3 stages=$4 clocks=$5 libs=$6
 shift 6
@@ -21,7 +22,7 @@ done
 gatesyn ref --top "$top" "${lib_args[@]}" --remove-port scan_out \
     -o "$work/in/ref.v" --findings "$work/in/ref.findings" "${rtl[@]}"
 
-# Netlist copy without the scan outputs
+# Netlist copy without the scan outputs and without fill and tap cells
 python3 - "$netlist" "$work/in/net.v" "$top" <<'PY'
 import re
 import sys
@@ -36,17 +37,21 @@ text = text[:head.start(1)] + ",\n    ".join(ports) + text[head.end(1):]
 text, count = re.subn(r"^\s*output\s+(\[\d+:\d+\]\s*)?scan_out\s*;", r"  wire \1scan_out;", text, flags=re.M)
 if count != 1:
     sys.exit(f"equiv: expected one declaration of scan_out, found {count}")
+text = re.sub(r"^\s*(FILLER|DECAP|TAPCELL)\w* \w+ \(\);\n", "", text, flags=re.M)
 open(target, "w").write(text)
 PY
 
 quoted_libs=$(for lib in $libs; do printf "'%s', " "$lib"; done)
 quoted_clocks=$(for clock in $clocks; do printf "'%s', " "$clock"; done)
 cat > "$work/job.yaml" <<YAML
-input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${quoted_libs%, }]
 clock: [${quoted_clocks%, }]
+mode: settled
 constants: {scan_en: 0}
 control_rule: off
 golden_x: free
