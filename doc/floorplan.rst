@@ -111,7 +111,7 @@ banks 2 and 3          east end of the south leg,    two rows of two pairs, slic
                                                      the rows takes the group's x
                                                      interpolation, and every channel
                                                      opens into it
-embedding banks 0 to 3 south edge, x 47.6 to 133.3,  two pairs centred below the gap
+embedding banks 0 to 3 south edge, x 35.5 to 121.2,  two pairs centred below the gap
                        y 1.10 to 43.10               between the lanes, channels
                                                      opening north to the window store
 ====================== ============================= ===================================
@@ -125,14 +125,24 @@ Lanes
 -----
 
 The two lanes ``g_lane[0].u_lane`` and ``g_lane[1].u_lane`` sit side by side
-in the west leg at y 62.02, lane 0 from x 24.0 and lane 1 from x 99.6. The
-lane's inputs are on its west edge and its results on its east edge, so lane 0
-is mirrored (MY) and the two input edges face an 18.36 um gap, which leaves
-rows of 14.36 um after the halos. The lane feed registers of the dispatcher
-sit in the gap and below it, and the window store spreads from there to the
-west of lane 0, between the embedding ring and the lanes. Lane 1's results leave towards the inside corner, and
-lane 0's cross the lanes on M7. The lane routes on M1 to M6 only, so the top
-uses M7 over it.
+in the west leg at y 62.02, lane 0 from x 3.12 and lane 1 from x 96.34. The
+lane routes on M1 to M6, and the top has only M7 above it, which runs north and
+south. No wire of the top can therefore cross a lane from west to east, and
+all such traffic passes through the strips above and below the lanes.
+
+The lane's inputs are on its west edge and its results on its east edge, so
+lane 0 is mirrored (MY) and the two input edges face a gap of 36 um. The window
+store fills the gap and the strip below it, right above the channels of the
+embedding ring, and feeds both lanes from there. Lane 1's results leave towards
+the inside corner; lane 0's leave at the west edge and reach the gather through
+the strips.
+
+Lane 0 stands 2 um from the west core edge, so that no column is left beside
+it. A first placement with lane 0 at x 24 and a gap of 18.36 um had put most of
+the window store into that column, from where its wires to the embedding ring
+and the lanes had to run round the lanes. Global routing then overflowed by
+6,295 tracks, mostly in the strip below the lanes and over the embedding
+macros; with the lanes at the west edge the overflow fell to 260 tracks.
 
 Pins
 ----
@@ -143,9 +153,11 @@ their span for short wires.
 ============================================ =========================== ==================
 ports                                        place                       layer
 ============================================ =========================== ==================
-``prior_*`` (322)                            west edge                   M4
-``s_axi_*``, ``axi_clk`` (116)               south edge, x 2 to 44       M5
-``cur_*``, ``core_clk``, ``core_rst_n``,     south edge, x 134 to 205    M5
+``prior_*`` (322), in name order             west edge, y 2 to 60 and    M4
+                                             120 to 184, beside the
+                                             lanes
+``s_axi_*``, ``axi_clk`` (116)               south edge, x 2 to 33       M5
+``cur_*``, ``core_clk``, ``core_rst_n``,     south edge, x 124 to 205    M5
 ``scan_*`` (165)
 ``out_*`` (290), first half                  west notch edge, 0.3 to     M4, 0.24 um apart
                                              40 um above the corner

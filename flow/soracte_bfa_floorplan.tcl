@@ -107,6 +107,7 @@ foreach slices {{0 1} {2 3}} y [list [expr {$leg_top - $sram_height}] $core_bott
 set lane [[ord::get_db] findMaster $lane_master]
 set lane_width [expr {[$lane getWidth] / double($dbu)}]
 set lane_height [expr {[$lane getHeight] / double($dbu)}]
+set lane_west [expr {$core_left + $macro_halo}]
 set window_x [expr {$lane_west + $lane_width + $lane_gap / 2}]
 set x [expr {$window_x - $pair_width - $gap / 2}]
 place_pair [dict get $embeddings 0] [dict get $embeddings 1] $x $core_bottom
@@ -114,8 +115,10 @@ place_pair [dict get $embeddings 2] [dict get $embeddings 3] [expr {$x + $pair_w
     $core_bottom
 
 # LANES
-# The lanes face each other with their input edges, so that the window store between them
-# feeds both; lane 0 is mirrored. Each result edge then faces out, lane 1's towards the gather.
+# No wire of this level crosses a lane from west to east, since M7 is the only layer above
+# it, so the lanes leave no column at the west edge that only routes round them could leave.
+# They face each other with their input edges, lane 0 mirrored, so that the window store
+# between them feeds both. Lane 1's results leave towards the inside corner.
 place_macro -macro_name [dict get $lanes 0] -location [list $lane_west $lane_south] -orientation MY
 place_macro -macro_name [dict get $lanes 1] \
     -location [list [expr {$lane_west + $lane_width + $lane_gap}] $lane_south] -orientation R0
@@ -168,6 +171,21 @@ foreach port [lrange $ports 0 [expr {$half - 1}]] y $west_y {
 foreach port [lrange $ports $half end] x $south_x {
     place_pin -pin_name $port -layer $south_layer -pin_size [list 0.018 $pin_depth] \
         -location [list [expr {$x / double($dbu)}] [expr {$notch_y - $pin_depth / 2}]]
+}
+
+# West edge groups, split in order over the spans beside the lanes
+set ports [lsort -dictionary [lmap port [get_ports $west_pins] { get_full_name $port }]]
+set length 0.0
+foreach span $west_pin_spans {
+    set length [expr {$length + [lindex $span 1] - [lindex $span 0]}]
+}
+set first 0
+foreach span $west_pin_spans {
+    lassign $span from to
+    set count [expr {round([llength $ports] * ($to - $from) / $length)}]
+    set group [lrange $ports $first [expr {$first + $count - 1}]]
+    set_io_pin_constraint -region left:$from-$to -pin_names [get_ports $group]
+    incr first $count
 }
 
 # South edge groups

@@ -17,23 +17,23 @@ set lane_master bfa_lane
 set macro_halo 2.0
 set sram_channel 8.0            ;# between the pin edges of a mirrored pair
 set row_min_width 14.0          ;# shorter row pieces beside macros get no tap
-set lane_gap 18.36              ;# window store between the lanes' input edges, rows included
-set lane_west 24.0              ;# loader column at the west edge
+set lane_gap 36.0               ;# window store between the lanes' input edges
 set lane_south 62.0             ;# above the embedding band
 
 # TAPS
 set tap_distance 25
 
 # PINS
-# The prior stream takes the whole west edge. The south edge holds the AXI port at its west
-# end and the current stream with clocks, resets and scan between the embedding macros and
-# the south-east macro group; the aligned output sits on the notch edges.
-set pin_sides {
-    left {prior_*}
-}
+# The prior stream takes the west edge below and above the lanes, which no wire of this
+# level can cross east and west. The south edge holds the AXI port at its west end and the
+# current stream with clocks, resets and scan between the embedding macros and the
+# south-east macro group; the aligned output sits on the notch edges.
+set pin_sides {}
+set west_pins {prior_*}
+set west_pin_spans {{2.0 60.0} {120.0 184.0}}
 set south_pins {
-    {2.0 44.0} {s_axi_* axi_clk}
-    {134.0 205.0} {cur_* core_clk core_rst_n scan_*}
+    {2.0 33.0} {s_axi_* axi_clk}
+    {124.0 205.0} {cur_* core_clk core_rst_n scan_*}
 }
 set notch_pins {out_valid out_ready out_offset[*] out_cost[*] out_feat[*]}
 set notch_pin_layers {M4 M3}    ;# west and south edge of the notch
