@@ -1,5 +1,5 @@
 #!/bin/bash
-# Usage: equiv.sh WORK TOP NETLIST STAGES "CLOCKS" "LIBS" RTL...
+# Usage: equiv.sh WORK TOP NETLIST STAGES "CLOCKS" "LIBS" RTL...   (EQUIV_BLACKBOXES: modules)
 # Proves the routed netlist equal to the RTL in functional mode: scan_en held at 0, and the
 # scan outputs, which the RTL ties low, taken off both sides. Registers are matched in the
 # settled mode, because synthesis joins register bits that always hold equal values.
@@ -18,6 +18,9 @@ cp -r "$stages" "$work/in/stages"
 lib_args=()
 for lib in $libs; do
     lib_args+=(--lib "$lib")
+done
+for box in ${EQUIV_BLACKBOXES:-}; do
+    lib_args+=(--blackbox "$box")
 done
 gatesyn ref --top "$top" "${lib_args[@]}" --remove-port scan_out \
     -o "$work/in/ref.v" --findings "$work/in/ref.findings" "${rtl[@]}"

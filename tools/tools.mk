@@ -24,3 +24,7 @@ pnr_run = $(PNR) $(1)
 
 # Messages that stop a stage: SDC objects that match nothing, unplaced or illegal cells.
 PNR_FATAL := STA-0160|STA-0161|STA-0162|STA-0163|STA-0164|DPL-0036|DPL-0033|\[ERROR
+
+# EQUIVALENCE
+# equiv_run: work folder, top, netlist, synthesis stages, clocks, libraries, RTL
+equiv_run = EQUIV_BLACKBOXES="$(BLACKBOXES)" tools/equiv.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)" $(7)
