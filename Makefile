@@ -50,7 +50,9 @@ BLOCK_SLOW_LIBS := $(LANE_VIEWS)/bfa_lane_slow.lib
 BLOCK_TYPICAL_LIBS := $(LANE_VIEWS)/bfa_lane_typical.lib
 BLOCK_FAST_LIBS := $(LANE_VIEWS)/bfa_lane_fast.lib
 BLOCK_GDS := $(BUILD)/bfa_lane/final.gds
+CLOCKS := core_clk axi_clk
 else
+CLOCKS := core_clk
 BLACKBOXES :=
 MACRO_LEFS :=
 MACRO_LIBS :=
@@ -73,7 +75,7 @@ FLOW_COMMON := flow/common.tcl $(SETTINGS) $(LEVEL_SCRIPTS) $(SDC) flow/platform
 SETUP := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS) \
 	$(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS)
 
-.PHONY: synth $(PNR_STAGES) gds views image FORCE
+.PHONY: synth $(PNR_STAGES) gds views image equiv check FORCE
 synth: $(DIR)/synth.v
 floorplan: $(DIR)/floorplan.odb
 place: $(DIR)/place.odb
@@ -85,6 +87,13 @@ final: $(DIR)/final.odb $(DIR)/final.gds
 gds: $(DIR)/final.gds
 views: $(DIR)/views/$(LEVEL).lef
 image: $(DIR)/final.png
+equiv: $(DIR)/equiv/passed
+check: $(DIR)/final.odb $(DIR)/final.gds
+	CHECK_LEVEL=$(LEVEL) CHECK_DEF=$(or $(CHECK_DEF_OVERRIDE),$(DIR)/final.def) openroad -exit -no_init scripts/check_layout.tcl
+	@for file in $(DIR)/synth.v $(DIR)/final.v $(DIR)/final.gds; do \
+		test -f $$file || { echo "no $$file" >&2; exit 1; }; \
+		if grep -q fakeram_256x128 $$file; then echo "$$file holds fakeram_256x128" >&2; exit 1; fi; \
+	done
 
 # STAGE KEYS
 # Each stage's key hashes the content of its inputs and the key of the stage before it.
@@ -138,6 +147,13 @@ $(DIR)/views/$(LEVEL).lef: $(DIR)/views.key $(DIR)/final.odb
 		$(call pnr_run,flow/views.tcl) > $(DIR)/logs/views_typical.log 2>&1
 	FLOW_CORNER=fast CORNER_LIBS="$(FAST_LIBS) $(MACRO_LIBS) $(BLOCK_FAST_LIBS)" \
 		$(call pnr_run,flow/views.tcl) > $(DIR)/logs/views_fast.log 2>&1
+
+# EQUIVALENCE
+$(DIR)/equiv/passed: $(DIR)/final.odb
+	@rm -f $@
+	$(call equiv_run,$(DIR)/equiv,$(LEVEL),$(DIR)/final.v,$(DIR)/stages,$(CLOCKS),$(SLOW_LIBS) $(MACRO_LIBS) $(BLOCK_SLOW_LIBS),$(RTL)) \
+		> $(DIR)/logs/equiv.log 2>&1 || { tail -5 $(DIR)/logs/equiv.log; exit 1; }
+	@touch $@
 
 $(DIR)/final.png: $(DIR)/final.odb
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl > $(DIR)/logs/image.log 2>&1

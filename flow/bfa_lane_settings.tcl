@@ -51,3 +51,9 @@ foreach flavour {L R SL} {
         lappend fill_cells ${cell}_ASAP7_75t_$flavour
     }
 }
+
+# LAYOUT CHECKS
+set check_utilization {0.55 0.80}  ;# placed cells and taps over the core
+set macro_orientations {}
+set macro_halo 0
+set signal_top_layer M6
