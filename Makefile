@@ -17,7 +17,7 @@ ifeq ($(LEVEL),)
 all: $(LEVELS)
 
 bfa_lane:
-	$(MAKE) LEVEL=bfa_lane views
+	$(MAKE) LEVEL=bfa_lane final views image
 
 soracte_bfa: bfa_lane
 	@test -f rtl/soracte_bfa.sv || { echo "soracte_bfa: rtl/soracte_bfa.sv does not exist yet" >&2; exit 1; }
