@@ -159,15 +159,36 @@ ports                                        place                       layer
 ``s_axi_*``, ``axi_clk`` (116)               south edge, x 2 to 33       M5
 ``cur_*``, ``core_clk``, ``core_rst_n``,     south edge, x 124 to 205    M5
 ``scan_*`` (165)
-``out_*`` (290), first half                  west notch edge, 0.3 to     M4, 0.24 um apart
-                                             40 um above the corner
-``out_*``, second half                       south notch edge, 0.3 to    M3, 0.25 um apart
-                                             40 um east of the corner
+``out_*`` (290), first half                  west notch edge, 0.3 to     M4, 0.144 um apart
+                                             21 um above the corner
+``out_*``, second half                       south notch edge, 0.3 to    M3, 0.144 um apart
+                                             21 um east of the corner
 ============================================ =========================== ==================
 
 The AXI port sits at the south-west, next to the register file's place beside
 the loader. The current stream sits between the embedding macros and the
-south-east group, by the dispatcher. Every span has at least four tracks a pin.
+south-east group, by the dispatcher. Every span has at least three tracks a
+pin. The output pins are packed towards the inside corner, so that the output
+register stays compact, and the floorplan stops if they would reach past 40 um
+on the west notch edge or past the halo of the south-east group on the south
+one, where the macros leave no room for their wires.
+
+Placement guidance
+------------------
+
+``out_ready`` is the one input that is not registered first: within its cycle
+it reaches the enable of the output register's clock gate and the queue's read
+pointer. In a first placement the gate stood 37 um from the pin, and the path
+missed by 94 to 140 ps at global route. A fence of 8 x 3 um below the notch,
+centred on the inside corner, now holds the gate next to the pin, and the path
+meets timing. The placer closes a fence to all other cells, so the fence is
+only as large as the gate needs, and the floorplan stops unless exactly one
+cell matches it.
+
+No other region or blockage guides the placement. The data flow alone puts
+the x interpolation beside each macro group, the y interpolation and the queue
+in the column below the inside corner, and the window store between the
+lanes.
 
 Power grid
 ----------

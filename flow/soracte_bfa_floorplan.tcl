@@ -135,6 +135,28 @@ foreach inst [$block getInsts] {
 # ROWS BESIDE MACROS
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
+# OUTPUT REGISTER
+# out_ready is not registered first: within its cycle it reaches the enable of the output
+# register's clock gate, which the placer had put 37 um from the pin. A fence at the inside
+# corner holds the gate next to the pin. The placer closes a fence to all other cells, so it
+# is only as large as the gate needs.
+set fence [odb::dbRegion_create $block output_gate]
+lassign $output_gate_box fence_width fence_height
+odb::dbBox_create $fence [dbu [expr {$leg_right - $fence_width / 2}]] \
+    [dbu [expr {$leg_top - $fence_height}]] [dbu [expr {$leg_right + $fence_width / 2}]] [dbu $leg_top]
+set fenced 0
+foreach inst [$block getInsts] {
+    foreach pattern $output_gate_cells {
+        if {[string match $pattern [$inst getName]]} {
+            $fence addInst $inst
+            incr fenced
+        }
+    }
+}
+if {$fenced != 1} {
+    error "floorplan: $fenced cells match the output register's clock gate"
+}
+
 # PINS
 # The aligned output sits on the two notch edges, nearest the inside corner first.
 set ports {}
@@ -147,22 +169,23 @@ set west_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer $west_layer
 set south_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer $south_layer]] getGridX]
 proc pick_tracks {tracks from count reach} {
     set inside [lmap track $tracks {
-        if {$track > [dbu [expr {$from + 0.3}]] && $track < [dbu [expr {$from + $reach}]]} {
-            set track
-        } else continue
+        if {$track > [dbu [expr {$from + 0.3}]]} { set track } else continue
     }]
-    set step [expr {[llength $inside] / $count}]
-    if {$step < 2} {
-        error "floorplan: $count pins need more than [llength $inside] tracks"
-    }
+    set step [expr {round($::notch_pin_pitch * $::dbu / ([lindex $inside 1] - [lindex $inside 0]))}]
     set picked {}
     for {set index 0} {$index < $count} {incr index} {
         lappend picked [lindex $inside [expr {$index * $step}]]
     }
+    if {[lindex $picked end] > [dbu [expr {$from + $reach}]]} {
+        error "floorplan: $count pins at $::notch_pin_pitch um do not fit in $reach um of the notch edge"
+    }
     return $picked
 }
+# The south notch edge ends before the south-east group, whose macros leave no room for wires
+# to pins above them.
+set south_reach [expr {min($notch_pin_reach, $group_west - $macro_halo - $notch_x)}]
 set west_y [pick_tracks $west_tracks $notch_y $half $notch_pin_reach]
-set south_x [pick_tracks $south_tracks $notch_x [expr {[llength $ports] - $half}] $notch_pin_reach]
+set south_x [pick_tracks $south_tracks $notch_x [expr {[llength $ports] - $half}] $south_reach]
 set pin_depth 0.24
 foreach port [lrange $ports 0 [expr {$half - 1}]] y $west_y {
     place_pin -pin_name $port -layer $west_layer -pin_size [list $pin_depth 0.024] \

@@ -20,6 +20,10 @@ set row_min_width 14.0          ;# shorter row pieces beside macros get no tap
 set lane_gap 36.0               ;# window store between the lanes' input edges
 set lane_south 62.0             ;# above the embedding band
 
+# OUTPUT REGISTER
+set output_gate_cells {u_outq.u_head_gate.*}
+set output_gate_box {8.0 3.0}   ;# below the notch, centred on the inside corner
+
 # TAPS
 set tap_distance 25
 
@@ -37,6 +41,7 @@ set south_pins {
 }
 set notch_pins {out_valid out_ready out_offset[*] out_cost[*] out_feat[*]}
 set notch_pin_layers {M4 M3}    ;# west and south edge of the notch
+set notch_pin_pitch 0.144       ;# close to the corner, so that the output register stays compact
 set notch_pin_reach 40.0        ;# from the inside corner along each notch edge
 set pin_hor_layers {M4}
 set pin_ver_layers {M5}
