@@ -22,8 +22,8 @@ synth_run = SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_LIBS="$(3)" SYNTH_BLACKBOXES="
 # pnr_run: stage script
 pnr_run = $(PNR) $(1)
 
-# Messages that stop a stage: SDC objects that match nothing, unplaced or illegal cells.
-PNR_FATAL := STA-0160|STA-0161|STA-0162|STA-0163|STA-0164|DPL-0036|DPL-0033|\[ERROR
+# Messages that stop a stage: SDC objects that match nothing or lists left empty, and errors.
+PNR_FATAL := \[WARNING STA-[0-9]+\] .*not found|STA-0473|\[ERROR
 
 # EQUIVALENCE
 # equiv_run: work folder, top, netlist, synthesis stages, clocks, libraries, RTL
