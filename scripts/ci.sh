@@ -19,6 +19,7 @@ step() {
         echo "FAIL  $name ($((SECONDS - start)) s)"
         tail -25 "$out/$name.log"
         status=1
+        return 1
     fi
 }
 
@@ -54,10 +55,13 @@ PY
 }
 
 # FUNCTION
-for level in bfa_lane soracte_bfa; do
-    step "$level.function" signoff_step "$out/$level.function.signoff" \
-        "signoff/$level.toml" --only lock,design,bench -j 4 --out "$out/$level.function"
-done
+# Both levels build the same bench, so the two runs go side by side.
+step bfa_lane.function signoff_step "$out/bfa_lane.function.signoff" \
+    signoff/bfa_lane.toml --only lock,design,bench -j 4 --out "$out/bfa_lane.function" &
+lane_function=$!
+step soracte_bfa.function signoff_step "$out/soracte_bfa.function.signoff" \
+    signoff/soracte_bfa.toml --only lock,design,bench -j 4 --out "$out/soracte_bfa.function"
+wait $lane_function || status=1
 
 # LEVELS
 for level in bfa_lane soracte_bfa; do
