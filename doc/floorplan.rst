@@ -54,8 +54,9 @@ from here on and does not grow with the netlist.
 
 The inside corner lies on a site boundary and a row pair boundary, and the
 rows that reach into the notch end one core margin before it. The routing
-blockage starts 50 nm inside the notch edges, which keeps the output pins on
-those edges at spacing from it and leaves no room for a wire between them.
+blockage starts 80 nm inside the notch edges, which keeps the output pins on
+those edges at the wide-metal spacing of 72 nm from it and leaves no room for
+a wire between them.
 
 Data flow and stack
 -------------------
