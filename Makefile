@@ -13,7 +13,7 @@ include tools/tools.mk
 ifeq ($(LEVEL),)
 
 # LEVELS
-.PHONY: all $(LEVELS) ci checks clean
+.PHONY: all $(LEVELS) ci clean
 all: $(LEVELS)
 
 bfa_lane:
@@ -107,6 +107,7 @@ KEY_droute := $(DIR)/groute.key $(FLOW_COMMON) flow/droute.tcl
 KEY_final := $(DIR)/droute.key $(FLOW_COMMON) flow/final.tcl
 KEY_gds := $(DIR)/final.key flow/def2gds.py $(CELL_GDS) $(KLAYOUT_TECH)
 KEY_views := $(DIR)/final.key flow/views.tcl $(TYPICAL_LIBS)
+KEY_equiv := $(DIR)/final.key $(RTL) tools/equiv.sh
 
 $(DIR)/%.key: FORCE
 	@scripts/key.sh $@ $(KEY_$*) -- "RTL=$(RTL)" "BLACKBOXES=$(BLACKBOXES)" "THREADS=$(PNR_THREADS)"
@@ -118,7 +119,7 @@ $(DIR)/repair.key: | $(DIR)/cts.odb
 $(DIR)/groute.key: | $(DIR)/repair.odb
 $(DIR)/droute.key: | $(DIR)/groute.odb
 $(DIR)/final.key: | $(DIR)/droute.odb
-$(DIR)/gds.key $(DIR)/views.key: | $(DIR)/final.odb
+$(DIR)/gds.key $(DIR)/views.key $(DIR)/equiv.key: | $(DIR)/final.odb
 
 # SYNTHESIS
 $(DIR)/synth.v: $(DIR)/synth.key
@@ -149,7 +150,8 @@ $(DIR)/views/$(LEVEL).lef: $(DIR)/views.key $(DIR)/final.odb
 		$(call pnr_run,flow/views.tcl) > $(DIR)/logs/views_fast.log 2>&1
 
 # EQUIVALENCE
-$(DIR)/equiv/passed: $(DIR)/final.odb
+# The proof is redone for a new RTL even where synthesis gave the same netlist.
+$(DIR)/equiv/passed: $(DIR)/equiv.key $(DIR)/final.odb
 	@rm -f $@
 	$(call equiv_run,$(DIR)/equiv,$(LEVEL),$(DIR)/final.v,$(DIR)/stages,$(CLOCKS),$(SLOW_LIBS) $(MACRO_LIBS) $(BLOCK_SLOW_LIBS),$(RTL)) \
 		> $(DIR)/logs/equiv.log 2>&1 || { tail -5 $(DIR)/logs/equiv.log; exit 1; }
