@@ -5,7 +5,12 @@ load_stage floorplan
 global_placement -density $place_density
 
 # SCAN STITCH
-source flow/scan_stitch.tcl
+# A level with a stitch of its own runs it in place of the common one.
+if {[file exists flow/${level}_scan.tcl]} {
+    run_level_script scan
+} else {
+    source flow/scan_stitch.tcl
+}
 
 # TIMING PLACEMENT
 global_placement -skip_initial_place -timing_driven -density $place_density
