@@ -1,0 +1,197 @@
+Soracte-BFA verification
+========================
+
+The block is verified at its ports by one self-checking bench, ``bfa_tb`` in
+``tb/bfa_tb.sv``, against the reference model in ``tb/bfa_model.sv``. The
+bench instantiates ``soracte_bfa`` once, as ``dut``, with its default
+``LANES`` = 2, and observes nothing but the ports.
+
+Bench
+-----
+
+Clocks and sampling
+~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` takes its period from ``+period_ns`` (0.709 ns by default) and
+``axi_clk`` runs at exactly twice that period, both rising at the same
+instant. The bench drives every input a fifth of a period after a rising
+edge and reads every output a fifth of a period before the next one, so the
+result of a handshake never depends on the order of events inside a time
+step. One process does the work of each cycle (sample, handshakes, models,
+new inputs) and the test sequence waits on it.
+
+Stimulus
+~~~~~~~~
+
+The prior frame is a grid of ``16 tiles_x`` by ``16 tiles_y`` cells whose
+features and embeddings come from a seeded hash of the frame number and the
+cell position. For each tile the bench cuts the 22x22 region at the tile
+origin plus ``Ei`` minus 3, pads it with zeros outside the frame and sends it
+in quad raster order. Current embeddings are taken from the region at a
+hashed shift, mostly inside the 5x5 window but also on its border and beyond
+it, with a little noise. No stimulus file is read or written.
+
+A few cell kinds make sure that the rarer arithmetic cases occur in every run.
+
+=========================== =====================================================
+cell kind                   case reached
+=========================== =====================================================
+all-zero current embedding  all 25 scores tie, the first offset in raster order wins
+prior copy of a neighbour   two offsets score exactly alike
+all -128 on both streams    best score 131,072, the saturated cost 32,767
+rounding patch              ``8|n|`` equal to ``d``, ``3d``, ``5d`` and ``7d``, the
+                            half-way cases of the subpixel rounding, in both signs
+features all -128 or +127   blend at the ends of the INT8 range
+large ego offsets           regions wholly or partly outside the prior frame
+=========================== =====================================================
+
+Every run prints a ``STIMULUS`` line that counts the modelled cells with tied
+scores, a best offset on the window border, a non-zero subpixel step and a
+saturated cost.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+``bfa_model_pkg`` holds the stimulus functions and the class ``bfa_tile``,
+which computes the 256 output beats of a tile from its header, region and cell
+beats. It follows the specification directly and differs on purpose from the
+hardware's formulation: the subpixel quotient is computed as
+``floor(4|n|/d + 1/2)`` rather than by comparisons, and the blend uses the
+four-term weighted sum rather than the x-first interpolation. A dropped tile
+gives ``out_feat`` = 0, ``out_offset`` = 0 and ``out_cost`` = ``16'h8000`` for
+each of its cells.
+
+Checks in every run
+~~~~~~~~~~~~~~~~~~~
+
+=============================================== ==========================================
+check                                           source
+=============================================== ==========================================
+every output beat equal to the model's, in      Specification, Output and Dropped tiles;
+order, none lost or extra                       Interface, Aligned output
+latency of each cell at most 25 cycles, from    Interface, Aligned output
+the accepting edge to the output handshake,
+when ``out_ready`` was high all that time
+``out_valid`` and the data held until taken     Interface, Streams
+cell beats of a tile at least five cycles apart Specification, Window and dispatch
+first cell beat of tile ``k`` only after the    Interface, Current stream
+last beat of region ``k``
+at most 12 cells between acceptance and output  Specification, Window and dispatch
+no beat taken more than two cycles after        Interface, Registers
+``enable`` was cleared
+AXI readies equal and high only with a request, Interface, Handshakes
+never in the first cycle of a request; one
+response, in the next cycle, held until taken,
+always OKAY
+register reads against a register model         Interface, Registers
+stream readies and ``out_valid`` low while the  Interface, Core reset alone
+core logic is in reset; AXI readies low from
+the first ``axi_clk`` edge after the reset is
+sampled until the core logic has left it
+AXI channels quiet while the AXI logic is in    Interface, AXI reset alone
+reset
+a request waiting when the readies may rise is  Interface, Core reset alone and AXI
+accepted within the usual number of cycles      reset alone
+=============================================== ==========================================
+
+Reads of ``STATUS`` skip a bit for 16 ``core_clk`` cycles after the bench
+expects its event, since the path from a core event to the register is not
+fixed by the interface. Reads of ``CELLS_OUT`` and ``STALL_CYCLES`` are exact
+when no handshake or stall happened in the last three cycles. Otherwise the
+value must lie between the count three cycles before the accepting edge and
+the count just before it.
+
+Each run ends with ``FIGURE max_latency``, the worst latency of each lane (the
+first and second cell of a beat) and of the first cell of a tile, with the
+place where each occurred, and ``BENCH PASS`` or ``BENCH FAIL``. A mismatch
+names the tile, beat, lane, cell and the first field that differs. A
+watchdog stops a run that makes no stream progress for 4,000 cycles or that
+runs past its cycle limit.
+
+Runs
+----
+
+Each run is one entry of the bench's plusargs in ``design.json``, with
+``+period_ns`` added last.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 18 50 28
+
+   * - run
+     - plusargs
+     - what it does and checks
+     - rule covered
+   * - 1
+     - ``+test=workload``
+     - Full 256x256 frame, 256 tiles at full rate, ``out_ready`` high, region 0 sent before the first header. Prints ``FIGURE frame_cycles`` (first header to last output) and ``FIGURE max_latency``, then checks ``done`` and ``CELLS_OUT`` = 65,536.
+     - Specification, Pipeline and latency; the goals ``bench_frame_cycles`` and ``bench_max_latency``
+   * - 2
+     - ``+test=backpressure``
+     - 3x2 frame with random ``out_ready`` lows and random gaps on both input streams. Twice ``out_ready`` stays low for 150 cycles and the queue must fill to its last credit. Exact ``STALL_CYCLES`` and ``CELLS_OUT`` at the end.
+     - Interface, Streams and Aligned output; Specification, Window and dispatch (credits)
+   * - 3
+     - ``+test=blips``
+     - Single-cycle ``out_ready`` lows, random and with periods of 2 to 7 cycles.
+     - Interface, Aligned output
+   * - 4
+     - ``+test=ego``
+     - Ego offsets -32,768 and 32,767 on each axis and values that round across a cell (-12, -11, -5, -4, 3, 4, 11, 12). Some regions lie wholly outside the prior frame.
+     - Specification, Ego offset and Bilinear gather
+   * - 5
+     - ``+test=frames``
+     - 1x1 frame and sticky ``done``, a partial 16x16 frame, a first tile that cuts a frame (``overrun``), ``GRID`` written in the middle of a frame and between back-to-back frames, and a tile beyond the frame.
+     - Specification, Frames; Interface, Registers and Requests that meet
+   * - 6
+     - ``+test=sync``
+     - Bad sync word on a middle tile (with the first-tile bit set) and on the last tile of a frame, then a good frame. Each dropped tile gives 256 beats and sets ``sync_error``, and the frame still ends.
+     - Specification, Dropped tiles
+   * - 7
+     - ``+test=loader``
+     - Prior stream paused after quad (3,3) of regions 0 and 2 while their tiles wait. ``enable`` cleared inside a tile and while a header is expected.
+     - Interface, Prior stream, Current stream and Requests that meet
+   * - 8
+     - ``+test=core_reset``
+     - 8-cycle core resets at random points, with the queue full and ``out_ready`` low, and on each of ten cycles around an AXI write and read issued together. The streams restart with a first-tile header and region 0, the counters restart, the registers keep their contents, and a read is issued in the first cycle the readies may rise.
+     - Interface, Core reset alone
+   * - 9
+     - ``+test=axi_reset``
+     - 4-cycle AXI reset in mid-traffic with a read response waiting, which is lost. The registers return to their reset values while the streams go on, the running frame keeps its ``GRID`` copy and the next one takes 16x16. Then both resets together.
+     - Interface, AXI reset alone and Both resets together
+   * - 10
+     - ``+test=registers``
+     - Reset values, ``ID``, unmapped offsets, ignored address and data bits, byte strobes on ``GRID``, ``CTRL`` and ``STATUS``, read and write of one register at one edge, response back-pressure, AXI requests back to back through a core reset, and the ``STATUS`` write-one-to-clear against the ``sync_error`` event swept over 16 header positions.
+     - Interface, Registers, Write strobes, Handshakes and Requests that meet
+
+Runs 2 to 10 also take ``+seed=N`` and ``+verilator+rand+reset+2
++verilator+seed+N``. The workload takes 2 s in Verilator and the other nine
+well under a second each.
+
+The set-against-clear sweep relies on the read returning the value before the
+write at the same edge: for every step the ``sync_error`` bit after the clear
+must be the inverse of the bit that the read returned. The sweep must cross
+the event, and it fails if fewer than eight of its steps have the read and the
+write accepted at one edge.
+
+Random start state
+------------------
+
+The bench judges no output before both resets have acted. In Verilator, runs
+2 to 10 start the design from random register and memory contents
+(``+verilator+rand+reset+2``); the workload starts from zeros. Every run was
+also run in the simulator with the design (``soracte_bfa`` and all its
+instances) in a random two-state start, at two seeds each, and passed. The
+bench's own variables are initialised and were not randomised.
+
+Known limits
+------------
+
+- The bench reads no internal signal, so the exact edge of a ``STATUS`` event,
+  the ring addresses and the read-over-write arbitration are seen only through
+  the outputs and ``prior_ready``.
+- The latency bound is checked only for cells whose ``out_ready`` stayed high
+  from acceptance to output, so runs 2 and 3 check few cells.
+- A dropped tile beyond the frame's tile count leaves ``overrun`` unchecked,
+  since the specification does not say whether it sets the bit.
+- ``LANES`` = 1 is not simulated, as the bench may not override parameters.
+- Scan shift is not exercised; ``scan_en`` and ``scan_in`` are held at 0.
