@@ -64,7 +64,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure",
+      "+test=blips",
+      "+test=ego",
+      "+test=frames",
+      "+test=sync",
+      "+test=loader",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",
