@@ -79,7 +79,8 @@
   "spec": "doc/specification.rst",
   "model": "tb/bfa_model.sv",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "bfa_lane"
   ],
   "platform": "asap7",
   "flow": {
