@@ -161,3 +161,43 @@ $(DIR)/final.png: $(DIR)/final.odb
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl > $(DIR)/logs/image.log 2>&1
 
 endif
+
+# SCAN AND RESET SIMULATIONS
+# The shift runs through every chain of a level's routed netlist, the lanes' netlists included
+# at the top. The reset run takes the top's routed netlist, else its synthesized one, else the
+# RTL. Each fault target passes only where its check fails on a broken copy for that reason.
+ifneq ($(LEVEL),)
+.PHONY: scan_sim scan_sim_fault reset_sim reset_sim_fault
+SIM_MODELS := $(if $(filter soracte_bfa,$(LEVEL)),--block $(BUILD)/bfa_lane/final.v --model sim/fakeram_256x64.v)
+RESET_NETLIST := $(firstword $(wildcard $(DIR)/final.v $(DIR)/synth.v))
+
+scan_sim:
+	$(PYTHON) scripts/scan_shift_sim.py --top $(LEVEL) --netlist $(DIR)/final.v $(SIM_MODELS) \
+		--out $(DIR)/scan_sim
+
+scan_sim_fault:
+	@mkdir -p $(DIR)/logs
+	@if $(PYTHON) scripts/scan_shift_sim.py --top $(LEVEL) --netlist $(DIR)/final.v $(SIM_MODELS) \
+		--out $(DIR)/scan_sim_fault --break-chain 1 > $(DIR)/logs/scan_sim_fault.log 2>&1; then \
+		echo "the scan shift passed a broken chain" >&2; exit 1; fi
+	@grep -q "^FAULT chain 1: [0-9]* wrong bits" $(DIR)/logs/scan_sim_fault.log || \
+		{ tail -5 $(DIR)/logs/scan_sim_fault.log; echo "the scan shift failed for another reason" >&2; exit 1; }
+	@echo "the scan shift failed on the broken chain, as it must"
+
+reset_sim:
+	@test $(LEVEL) = soracte_bfa || { echo "reset_sim runs at soracte_bfa" >&2; exit 1; }
+	$(PYTHON) scripts/reset_x_sim.py $(if $(RESET_NETLIST),--netlist $(RESET_NETLIST) \
+		--block $(BUILD)/bfa_lane/final.v,--rtl design.json) --model sim/fakeram_256x64.v --out $(DIR)/reset_sim
+
+reset_sim_fault:
+	@test $(LEVEL) = soracte_bfa || { echo "reset_sim_fault runs at soracte_bfa" >&2; exit 1; }
+	@test -n "$(RESET_NETLIST)" || { echo "reset_sim_fault needs the top's netlist" >&2; exit 1; }
+	@mkdir -p $(DIR)/logs
+	@if $(PYTHON) scripts/reset_x_sim.py --netlist $(RESET_NETLIST) --block $(BUILD)/bfa_lane/final.v \
+		--model sim/fakeram_256x64.v --out $(DIR)/reset_sim_fault --hold-output cur_ready \
+		> $(DIR)/logs/reset_sim_fault.log 2>&1; then \
+		echo "the reset run passed a register that never resets" >&2; exit 1; fi
+	@grep -q "cur_ready unknown" $(DIR)/logs/reset_sim_fault.log || \
+		{ tail -5 $(DIR)/logs/reset_sim_fault.log; echo "the reset run failed for another reason" >&2; exit 1; }
+	@echo "the reset run failed on the register that never resets, as it must"
+endif
