@@ -101,10 +101,12 @@ when no handshake or stall happened in the last three cycles. Otherwise the
 value must lie between the count three cycles before the accepting edge and
 the count just before it.
 
-Each run ends with ``FIGURE max_latency``, the worst latency of each lane (the
-first and second cell of a beat) and of the first cell of a tile, with the
-place where each occurred, and ``BENCH PASS`` or ``BENCH FAIL``. A mismatch
-names the tile, beat, lane, cell and the first field that differs. A
+Each run ends with the worst latency over the checked cells, the worst of each
+lane (the first and second cell of a beat) and of the first cell of a tile,
+with the place where each occurred, and ``BENCH PASS`` or ``BENCH FAIL``. A
+mismatch names the tile, beat, lane and cell, then the fields that differ:
+the offset and the cost first, since a wrong offset explains the features,
+and then the first feature channel that differs. A
 watchdog stops a run that makes no stream progress for 4,000 cycles or that
 runs past its cycle limit.
 

@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 package bfa_model_pkg;
 
   localparam int REGION_SIDE  = 22;
@@ -173,9 +175,9 @@ package bfa_model_pkg;
     static int    count_fit = 0;
     static int    count_saturated = 0;
 
-    function new(int id, int seed);
-      this.id = id;
-      this.seed = seed;
+    function new(int tile_id, int stimulus_seed);
+      id = tile_id;
+      seed = stimulus_seed;
       drop = 0;
       first = 0;
       frame_last = 0;

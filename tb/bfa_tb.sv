@@ -609,20 +609,24 @@ module bfa_tb;
       status_event(STATUS_DONE);
   endfunction
 
+  // The offset and cost are named before the features, as a wrong offset explains the rest.
   function automatic void compare_output(expect_t entry, string where);
     logic [255:0] feat;
+    string        message;
     feat = out_sample[287:32];
-    if (feat !== entry.data.feat) begin
-      for (int c = 0; c < 32; c++)
-        if (feat[8*c +: 8] !== entry.data.feat[8*c +: 8]) begin
-          fail($sformatf("%s: out_feat channel %0d is %h, expected %h", where, c, feat[8*c +: 8],
-                         entry.data.feat[8*c +: 8]));
-          break;
-        end
-    end else if (out_sample[31:16] !== entry.data.offset)
-      fail($sformatf("%s: out_offset is %h, expected %h", where, out_sample[31:16], entry.data.offset));
-    else if (out_sample[15:0] !== entry.data.cost)
-      fail($sformatf("%s: out_cost is %h, expected %h", where, out_sample[15:0], entry.data.cost));
+    message = "";
+    if (out_sample[31:16] !== entry.data.offset)
+      message = {message, $sformatf(" out_offset is %h, expected %h;", out_sample[31:16], entry.data.offset)};
+    if (out_sample[15:0] !== entry.data.cost)
+      message = {message, $sformatf(" out_cost is %h, expected %h;", out_sample[15:0], entry.data.cost)};
+    for (int c = 0; c < 32; c++)
+      if (feat[8*c +: 8] !== entry.data.feat[8*c +: 8]) begin
+        message = {message, $sformatf(" out_feat channel %0d is %h, expected %h;", c, feat[8*c +: 8],
+                                      entry.data.feat[8*c +: 8])};
+        break;
+      end
+    if (message != "")
+      fail({where, ":", message});
   endfunction
 
   function automatic void drive_out();
@@ -1141,9 +1145,10 @@ module bfa_tb;
 
   task automatic finish_run();
     wait_idle();
-    $display("FIGURE max_latency %0d", latency_max);
-    $display("LATENCY checked %0d cells; lane 0 worst %0d at %s", latency_checked, latency_lane_max[0],
-             latency_lane_where[0]);
+    if (test_name == "workload")
+      $display("FIGURE max_latency %0d", latency_max);
+    $display("LATENCY worst %0d over %0d cells with out_ready held high", latency_max, latency_checked);
+    $display("LATENCY lane 0 worst %0d at %s", latency_lane_max[0], latency_lane_where[0]);
     $display("LATENCY lane 1 worst %0d at %s", latency_lane_max[1], latency_lane_where[1]);
     $display("LATENCY first cell of a tile worst %0d at %s", latency_first_max, latency_first_where);
     $display("RUN %s: %0d tiles, %0d output beats, %0d prior beats, queue peak %0d, %0d cycles",
