@@ -165,9 +165,9 @@ Each run is one entry of the bench's plusargs in ``design.json``, with
      - Reset values, ``ID``, unmapped offsets, ignored address and data bits, byte strobes on ``GRID``, ``CTRL`` and ``STATUS``, read and write of one register at one edge, response back-pressure, AXI requests back to back through a core reset, and the ``STATUS`` write-one-to-clear against the ``sync_error`` event swept over 16 header positions.
      - Interface, Registers, Write strobes, Handshakes and Requests that meet
 
-Runs 2 to 10 also take ``+seed=N`` and ``+verilator+rand+reset+2
-+verilator+seed+N``. The workload takes 2 s in Verilator and the other nine
-well under a second each.
+Each run also takes ``+seed=N`` (run number N) and ``+verilator+rand+reset+2
++verilator+seed+N``. The workload takes about 2 s in Verilator on the RTL and
+the other nine 0.2 s or less each.
 
 The set-against-clear sweep relies on the read returning the value before the
 write at the same edge: for every step the ``sync_error`` bit after the clear
@@ -178,12 +178,13 @@ write accepted at one edge.
 Random start state
 ------------------
 
-The bench judges no output before both resets have acted. In Verilator, runs
-2 to 10 start the design from random register and memory contents
-(``+verilator+rand+reset+2``); the workload starts from zeros. Every run was
-also run in the simulator with the design (``soracte_bfa`` and all its
-instances) in a random two-state start, at two seeds each, and passed. The
-bench's own variables are initialised and were not randomised.
+The bench judges no output before both resets have acted. In Verilator every
+run starts the design from random register and memory contents
+(``+verilator+rand+reset+2``), and runs 2 to 10 passed at five further seeds
+each. Every run was also run in the simulator with the design
+(``soracte_bfa`` and all its instances) in a random two-state start, at two
+seeds each, and passed. The bench's own variables are initialised and were
+not randomised.
 
 Known limits
 ------------

@@ -207,8 +207,8 @@ module bfa_tb;
   logic [3:0] reg_tiles_y_m1 = 4'hF;
   int      status_state [3] = '{0, 0, 0};    // 0, 1, or 2 for unknown
   longint  status_blur_until [3] = '{0, 0, 0};
-  longint  cells_at_edge [16];
-  longint  stalls_at_edge [16];
+  longint  cells_at_edge [16] = '{default: 0};
+  longint  stalls_at_edge [16] = '{default: 0};
   longint  counters_blur_until = 0;
 
   // AXI MASTER
