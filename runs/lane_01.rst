@@ -52,8 +52,17 @@ equiv, rtl         pass    with scan_en at 0; 576 of 5,795 points rest on random
 crossings          pass
 placement, grid    pass
 routing            pass    64,925 um of signal wire
-lvs                pass
+lvs, drc           pass    drc on the flow's deck, markers of stock rules aside
+coverage, mutants  pass
+power, ir          pass    11.34 mW on the workload
+gatesim            fail    from a random and an all-ones start, on both netlists
 ================== ======= =================================================================
+
+A whole run (the one that wrote ``signoff.csv``) ended FAIL on gatesim alone. From the third
+random start and from all ones, the bench sees one output beat at edge 3, before the core
+reset has reached the output register through its tree, and the register read of
+``CELLS_OUT`` then counts that beat. The synthesized and the routed netlist fail alike, so the
+layout is not the cause.
 
 The equivalence checker also proved the routed netlist equal to the RTL, with registers matched
 after settling.
