@@ -10,7 +10,10 @@ Ports
 -----
 
 All inputs are registered at the port and all outputs come from registers,
-except ``out_ready`` (see `Aligned output`_).
+with three exceptions. ``out_ready`` drives the output queue directly (see
+`Aligned output`_). ``s_axi_bready`` and ``s_axi_rready`` feed the response
+valid registers through one gate, because a registered copy would repeat a
+response; they have 1,418 - 567 ps for that gate.
 
 =================== ===== ===== ======== ============================================
 port                dir   width clock    use
@@ -139,7 +142,9 @@ Handshakes
 - A read is accepted when ``s_axi_arvalid`` is high and no read response is
   waiting. The data are taken at the accepting edge and ``s_axi_rvalid`` rises
   in the next cycle, held until ``s_axi_rready``.
-- The ready outputs are registers, so a request waits at least one cycle.
+- The requests are registered at the port and the ready outputs are
+  registers, so a write or read is accepted two ``axi_clk`` cycles after its
+  valid rises.
 
 Requests that meet
 ------------------

@@ -32,6 +32,26 @@ the value 2 is the one that meets the throughput goal and the latency bound,
 and it is the value built. ``LANES`` = 3 is rejected at elaboration and is an
 open item (see `Open items`_).
 
+The first synthesis of each level (RTL of commit ``cf95e9c``, SS libraries of
+all three threshold flavours) set the value.
+
+============================ ============= ===============================
+count                        cells         source
+============================ ============= ===============================
+``bfa_lane``                 11,271        lane synthesis, 1,910 registers
+``soracte_bfa`` own cells    52,116        top synthesis, lanes as black
+                                           boxes, 18,049 registers
+total at ``LANES`` = 2       74,658        plus 20 macros
+total at ``LANES`` = 1       63,387        one lane fewer
+============================ ============= ===============================
+
+``LANES`` = 2 comes nearest the estimate of 80,000 instances; a third lane
+would add at least 11,271 cells and a seventh window row, about 86,000 in all.
+Both levels stay far below the 110,000 synthesized cells that sign-off fits in
+one level. The top's own count is above the plan's 44,000, mostly in the
+window store (about 4,800 registers) and the split sum and carry registers of
+the blend.
+
 Function
 --------
 
@@ -285,13 +305,13 @@ edge   step                                               where
 10     fit terms                                           lane
 11     quotient                                            lane
 12     lane output register                                lane
-13     gather position, bank addresses, weights            top, gather
-14     addresses registered beside each macro group        top, gather
+13     gather position, half indexes and weights           top, gather
+14     bank addresses registered beside each macro group   top, gather
 15     SRAM read (lane 1 at 16)                            macros
 16     read data registered                                beside macros
-17     x interpolation registered                          beside each group
-18     transport register                                  inside corner
-19     y interpolation                                     inside corner
+17     x interpolation, as sum and carry words             beside each group
+18     transport register, x sum resolved                  inside corner
+19     y interpolation, as sum and carry words             inside corner
 20     rounding into the output queue head                 inside corner
 21     output handshake (lane 1 at 22)                     notch pins
 ====== ================================================== =================
@@ -327,8 +347,17 @@ Going along a strip, one column enters the active window at each beat.
   window shifts up by two rows at the turn, so a turn costs no cycle.
 - At a tile change: the 12 quad reads of the next tile's first window start
   when the previous tile's last beat is dispatched and refill the active
-  window row by row behind the lanes. The first beat of the next tile is
-  offered about 10 cycles after the normal five.
+  window row by row behind the lanes. The next tile's first beat is offered
+  once nine of them have been issued, since the last quad row is written
+  exactly when lane 1 first reads it. A tile change therefore costs 7 cycles
+  beyond the normal five.
+
+The frame then takes 163,840 cycles of beats, 255 x 7 cycles of tile changes
+and the pipeline's fill and drain: 165,661 cycles in the workload run of the
+bench, against the goal of 167,000. The reads of a strip are issued in a fixed
+order: after each odd beat the four reads of the column pair two beats ahead,
+after beats 2 and 4 three turn-buffer reads each, and after the strip's last
+beat the first pair of the next strip.
 
 The embedding ring then carries about 38 reads per strip, 304 a tile, plus
 121 loader writes, in about 650 cycles: about 65% busy.
