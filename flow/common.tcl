@@ -32,12 +32,15 @@ proc read_physical {} {
 }
 
 # The flow times the functional mode with scan_en left free, so that the scan paths get their
-# hold repair too; sign-off holds scan_en in each mode by case analysis.
+# hold repair too; sign-off holds scan_en in each mode by case analysis. Setup from scan_en is
+# cut here only: the functional budget would charge it to every SE pin and clock-gate test
+# enable, while in func scan_en is held at 0 and the shift mode times it against 10 ns.
 proc read_constraints {{tree_built 0}} {
     set ::clock_tree_built $tree_built
     set ::env(SIGNOFF_MODE) func
     read_sdc $::env(FLOW_SDC)
     unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_wire_rc -clock -layer M5
 }
