@@ -9,11 +9,13 @@ set core_margin 1.08            ;# core to die edge, in um
 set tap_distance 25
 
 # PINS
-# The lane's inputs face the top's window feed and its results face the gather. Each side is
-# given by the ports' names, so that new ports of a group follow it.
+# The lane's inputs face the top's window feed. The results leave on the bottom edge, which
+# faces the top's south band in both orientations: on the right edge they would face west in
+# the mirrored lane 0, away from the gather. Each side is given by the ports' names, so that
+# new ports of a group follow it.
 set pin_sides {
-    left  {win_row* cell_valid cell_emb* cell_tag*}
-    right {res_valid res_tag* res_offset* res_cost*}
+    left   {win_row* cell_valid cell_emb* cell_tag*}
+    bottom {res_valid res_tag* res_offset* res_cost*}
     top   {core_clk core_rst_n scan_en scan_in* scan_out*}
 }
 set pin_hor_layers {M4}
