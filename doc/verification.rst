@@ -76,6 +76,8 @@ when ``out_ready`` was high all that time
 cell beats of a tile at least five cycles apart Specification, Window and dispatch
 first cell beat of tile ``k`` only after the    Interface, Current stream
 last beat of region ``k``
+prior beats no further ahead than the loader    Interface, Prior stream; Specification,
+bound below                                     Ring map and Ports and priorities
 at most 12 cells between acceptance and output  Specification, Window and dispatch
 no beat taken more than two cycles after        Interface, Registers
 ``enable`` was cleared
@@ -94,6 +96,39 @@ a request waiting when the readies may rise is  Interface, Core reset alone and 
 accepted within the usual number of cycles      reset alone
 =============================================== ==========================================
 
+Loader bound
+~~~~~~~~~~~~
+
+Region ``k + 2`` overwrites region ``k`` in the rings and is not written
+before the last gather of tile ``k`` has been issued. A tile's gathers follow
+the acceptance of its last cell beat, so once the last cell beats of ``T``
+tiles have been accepted since the core reset, only regions 0 to ``T + 1`` may
+be written, which is ``484 (T + 2)`` prior beats. The loader collects a quad
+of four beats and writes it in one cycle, so it may also hold a quad that
+waits for its write and a quad being collected. Every run therefore fails at
+a prior beat beyond ``484 (T + 2) + 8``. The bound ignores the few cycles
+between a tile's last beat and its last gather, so it errs on the loose side
+by those cycles only. The design reaches exactly ``484 (T + 2) + 8`` whenever
+the current stream waits.
+
+Run 7 also checks the other side: the loader must have room for every region
+that the rule allows (Interface, Prior stream). It holds the current stream
+for 1,500 cycles at four points while the prior stream is offered without a
+pause, and at the end of each hold at least ``484 (T + 2)`` prior beats must
+have been accepted.
+
+Tile change
+~~~~~~~~~~~
+
+Along a strip a beat is dispatched every five cycles, a turn costs no cycle,
+and the first beat of the next tile is offered about ten cycles after the
+normal five (Specification, Window and dispatch). The workload offers both
+streams without a gap and holds ``out_ready`` high, so the bench requires
+each tile's first cell beat at most 15 cycles after the last cell beat of the
+tile before; the design takes 12. With the loader one region ahead, this
+also requires each region to be written within the time of one tile, which
+is what the ring budget of that section provides for.
+
 Reads of ``STATUS`` skip a bit for 16 ``core_clk`` cycles after the bench
 expects its event, since the path from a core event to the register is not
 fixed by the interface. Reads of ``CELLS_OUT`` and ``STALL_CYCLES`` are exact
@@ -103,7 +138,9 @@ the count just before it.
 
 Each run ends with the worst latency over the checked cells, the worst of each
 lane (the first and second cell of a beat) and of the first cell of a tile,
-with the place where each occurred, and ``BENCH PASS`` or ``BENCH FAIL``. A
+with the place where each occurred, the most prior beats accepted beyond the
+regions that the loader bound below allows, and ``BENCH PASS`` or
+``BENCH FAIL``. A
 mismatch names the tile, beat, lane and cell, then the fields that differ:
 the offset and the cost first, since a wrong offset explains the features,
 and then the first feature channel that differs. A
@@ -126,7 +163,7 @@ Each run is one entry of the bench's plusargs in ``design.json``, with
      - rule covered
    * - 1
      - ``+test=workload``
-     - Full 256x256 frame, 256 tiles at full rate, ``out_ready`` high, region 0 sent before the first header. Prints ``FIGURE frame_cycles`` (first header to last output) and ``FIGURE max_latency``, then checks ``done`` and ``CELLS_OUT`` = 65,536.
+     - Full 256x256 frame, 256 tiles at full rate, ``out_ready`` high, region 0 sent before the first header. Checks every tile change against 15 cycles. Prints ``FIGURE frame_cycles`` (first header to last output) and ``FIGURE max_latency``, then checks ``done`` and ``CELLS_OUT`` = 65,536.
      - Specification, Pipeline and latency; the goals ``bench_frame_cycles`` and ``bench_max_latency``
    * - 2
      - ``+test=backpressure``
@@ -150,7 +187,7 @@ Each run is one entry of the bench's plusargs in ``design.json``, with
      - Specification, Dropped tiles
    * - 7
      - ``+test=loader``
-     - Prior stream paused after quad (3,3) of regions 0 and 2 while their tiles wait. ``enable`` cleared inside a tile and while a header is expected.
+     - Prior stream paused after quad (3,3) of regions 0 and 2 while their tiles wait. ``enable`` cleared inside a tile and while a header is expected. Then a 3x3 frame with the current stream held for 1,500 cycles before its first header, before the header of tile 2, at beat 70 of tile 4 and before the first cell beat of tile 5, while the prior stream runs ahead; the loader's room is checked at each hold and the outputs after it.
      - Interface, Prior stream, Current stream and Requests that meet
    * - 8
      - ``+test=core_reset``
@@ -166,8 +203,8 @@ Each run is one entry of the bench's plusargs in ``design.json``, with
      - Interface, Registers, Write strobes, Handshakes and Requests that meet
 
 Each run also takes ``+seed=N`` (run number N) and ``+verilator+rand+reset+2
-+verilator+seed+N``. The workload takes about 2 s in Verilator on the RTL and
-the other nine 0.2 s or less each.
++verilator+seed+N``. The workload takes 2 to 3.5 s in Verilator on the RTL and
+the other nine 0.3 s or less each, under 6 s in all.
 
 The set-against-clear sweep relies on the read returning the value before the
 write at the same edge: for every step the ``sync_error`` bit after the clear
@@ -180,11 +217,44 @@ Random start state
 
 The bench judges no output before both resets have acted. In Verilator every
 run starts the design from random register and memory contents
-(``+verilator+rand+reset+2``), and runs 2 to 10 passed at five further seeds
-each. Every run was also run in the simulator with the design
+(``+verilator+rand+reset+2``), and all ten runs passed at seeds 1 to 5. Every run was also run in the simulator with the design
 (``soracte_bfa`` and all its instances) in a random two-state start, at two
 seeds each, and passed. The bench's own variables are initialised and were
 not randomised.
+
+Mutants
+-------
+
+The runs catch 30 of the 30 mutants that the sign-off draw takes over all
+modules and 19 of the 20 in control logic. Two of them need a word.
+
+Mutant 98 inverts bit 2 of the count of released tiles. It never lets the
+loader run ahead: the count it shows alternates between the true one and one
+that is four off, which blocks the loader's writes in every other cycle. The regions
+then arrive late and each tile change takes 46 cycles, which the tile change
+check of the workload catches.
+
+Mutant 90 inverts the load enable of ``job_turn_q`` in ``bfa_dispatch_reads``,
+the register that tells whether a beat's read job fetches a turn-buffer row
+or a staging pair. It stays a survivor, because it changes no output:
+
+- The register is read only in the cycle in which its job starts.
+- The job kind follows from the beat count, which moves one cycle after the
+  slot that takes the beat, and slots are at least five cycles apart. The
+  mutant loads the register in every cycle without a slot offer and holds it
+  during an offer, so up to the cycle after the slot it holds the kind of the same
+  beat, as the design does.
+- A job always starts in the cycle after its slot. The job of the previous
+  beat has at most four reads and has ended by then. The only other reads,
+  the next tile's first window and first staging pair, are done before that
+  tile's first and second beats can be accepted, since those beats wait for
+  them.
+
+``tb/formal/job_start.sby`` proves the last point for ``bfa_dispatch`` with
+every input free, from any start after one reset cycle; the clock gates pass
+the clock, which touches only data registers. Run it from ``tb/formal`` with
+``sby -f job_start.sby -d`` and a work folder outside the project. It fails
+when a staging-pair job is lengthened to six reads.
 
 Known limits
 ------------
@@ -198,3 +268,8 @@ Known limits
   since the specification does not say whether it sets the bit.
 - ``LANES`` = 1 is not simulated, as the bench may not override parameters.
 - Scan shift is not exercised; ``scan_en`` and ``scan_in`` are held at 0.
+- The tile change is checked only in the workload, the one run with both
+  streams offered without a gap.
+- Sign-off's gate-level runs add their own start state after these plusargs
+  and keep it. Its mutant runs add theirs before them, so the runs' random
+  start replaces the all-ones start of a mutant's second run.

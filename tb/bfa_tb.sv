@@ -54,6 +54,8 @@ module bfa_tb;
   localparam int STATUS_SYNC = 1;
   localparam int STATUS_OVERRUN = 2;
   localparam int BLUR = 16;          // core cycles for a core event to reach STATUS
+  localparam int TILE_CHANGE = 15;   // last beat of a tile to the first of the next at full rate
+  localparam int LOADER_BEATS = 8;   // a quad being collected and one waiting for its write
 
   // RUN SETTINGS
   string  test_name = "workload";
@@ -135,16 +137,20 @@ module bfa_tb;
   bfa_tile prior_queue[$];
   int      prior_beat = 0;
   int      prior_gap_percent = 0;
-  bit      prior_hold = 1'b0;
   int      prior_pause_tile = -1;
   int      prior_pause_beat = -1;
   int      prior_pause_left = 0;
   longint  prior_beats_total = 0;
+  longint  prior_beats_epoch = 0;    // since the last core reset
+  int      tiles_ended = 0;          // tiles whose last cell beat was taken since then
+  longint  prior_lead_peak = -1000000;
 
   bfa_tile cur_queue[$];
   int      cur_index = -1;           // -1 header, 0 to 127 cell beats
   int      cur_gap_percent = 0;
-  bit      cur_hold = 1'b0;
+  int      cur_hold_tile = -1;
+  int      cur_hold_beat = -2;
+  int      tile_change_limit = 0;    // 0 leaves the tile change unchecked
   int      cur_header_delay = 0;
   bit      first_header_waits = 1'b0;
   longint  cur_last_beat_edge = -1;
@@ -440,12 +446,21 @@ module bfa_tb;
   endfunction
 
   // PRIOR STREAM
+  // Region k + 2 waits for the last gather of tile k, which follows the last beat of tile k.
   function automatic void take_prior_beat();
     bfa_tile tile;
+    longint  lead;
     if (enable_off_from >= 0 && edge_count >= enable_off_from)
       fail("prior beat accepted with enable low");
     tile = prior_queue[0];
     prior_beats_total++;
+    prior_beats_epoch++;
+    lead = prior_beats_epoch - longint'(REGION_CELLS) * (tiles_ended + 2);
+    if (lead > prior_lead_peak)
+      prior_lead_peak = lead;
+    if (lead > LOADER_BEATS)
+      fail($sformatf("prior beat %0d accepted with %0d tiles ended: more than %0d beats into region %0d",
+                     prior_beats_epoch, tiles_ended, LOADER_BEATS, tiles_ended + 2));
     if (prior_beat == REGION_CELLS - 1) begin
       tile.region_done_edge = edge_count;
       void'(prior_queue.pop_front());
@@ -458,7 +473,7 @@ module bfa_tb;
     if (prior_valid && !prior_fire)
       return;
     prior_valid = 1'b0;
-    if (core_in_reset || prior_hold || prior_queue.size() == 0)
+    if (core_in_reset || prior_queue.size() == 0)
       return;
     if (prior_queue[0].id == prior_pause_tile && prior_beat == prior_pause_beat
         && prior_pause_left > 0) begin
@@ -487,6 +502,10 @@ module bfa_tb;
       tile.first_beat_edge = edge_count;
       if (tile.region_done_edge < 0 || tile.region_done_edge >= edge_count)
         fail($sformatf("tile %0d: first cell beat accepted before its region was complete", tile.id));
+      if (tile_change_limit > 0 && cur_last_beat_edge >= 0
+          && edge_count - cur_last_beat_edge > tile_change_limit)
+        fail($sformatf("tile %0d: first cell beat %0d cycles after the last beat of the tile before",
+                       tile.id, edge_count - cur_last_beat_edge));
     end else if (edge_count - cur_last_beat_edge < 5)
       fail($sformatf("tile %0d beat %0d accepted %0d cycles after the previous beat", tile.id,
                      cur_index, edge_count - cur_last_beat_edge));
@@ -510,6 +529,7 @@ module bfa_tb;
     if (cur_index == TILE_BEATS - 1) begin
       void'(cur_queue.pop_front());
       cur_index = -1;
+      tiles_ended++;
     end else
       cur_index++;
   endfunction
@@ -555,8 +575,10 @@ module bfa_tb;
     if (core_in_reset || cur_queue.size() == 0)
       return;
     tile = cur_queue[0];
+    if (tile.id == cur_hold_tile && cur_index == cur_hold_beat)
+      return;
     if (cur_index < 0) begin
-      if (cur_hold || (first_header_waits && tile.first && tile.region_done_edge < 0))
+      if (first_header_waits && tile.first && tile.region_done_edge < 0)
         return;
       if (cur_header_delay > 0) begin
         cur_header_delay--;
@@ -1030,6 +1052,8 @@ module bfa_tb;
     cur_queue.delete();
     prior_beat = 0;
     cur_index = -1;
+    prior_beats_epoch = 0;
+    tiles_ended = 0;
     counters_blur_until = edge_count + 1000000;
   endtask
 
@@ -1153,6 +1177,8 @@ module bfa_tb;
     $display("LATENCY first cell of a tile worst %0d at %s", latency_first_max, latency_first_where);
     $display("RUN %s: %0d tiles, %0d output beats, %0d prior beats, queue peak %0d, %0d cycles",
              test_name, tile_serial, cells_total_all, prior_beats_total, outstanding_max, edge_count);
+    $display("LOADER peak of %0d prior beats beyond the regions of the tiles ended plus two",
+             prior_lead_peak);
     $display("STIMULUS %0d cells modelled: %0d with tied best scores, %0d with a best offset on the window border, %0d with a subpixel step, %0d saturated costs",
              bfa_tile::count_cells, bfa_tile::count_ties, bfa_tile::count_border, bfa_tile::count_fit,
              bfa_tile::count_saturated);
@@ -1194,6 +1220,7 @@ module bfa_tb;
       tiles = 256;
     power_up();
     first_header_waits = 1'b1;
+    tile_change_limit = TILE_CHANGE;
     set_frame(1, 16, 16);
     next_tile = 0;
     while (next_tile < tiles) begin
@@ -1384,9 +1411,10 @@ module bfa_tb;
     status_check(3'b001, "after a good frame");
   endtask
 
-  // Prior stream paused inside a region, enable cleared inside a tile.
+  // Prior stream paused inside a region, enable cleared inside a tile, prior stream far ahead.
   task automatic test_loader();
     bfa_tile tiles [4];
+    bfa_tile lead_tiles [9];
     watchdog_edges = 40000;
     power_up();
     axi_write(ADDR_GRID, 32'h0000_0101);
@@ -1417,6 +1445,49 @@ module bfa_tb;
     wait_cycles(200);
     axi_write(ADDR_CTRL, 32'h1);
     wait_idle();
+
+    // Prior stream far ahead: held before a frame, between tiles and inside a tile. The
+    // first header cuts the single-tile frame above, which sets overrun.
+    status_clear_all();
+    axi_write(ADDR_GRID, 32'h0000_0202);
+    set_frame(31, 3, 3);
+    for (int t = 0; t < 9; t++) begin
+      lead_tiles[t] = make_tile(t % 3, t / 3, random_ego(), random_ego(), t == 0);
+      queue_tile(lead_tiles[t]);
+    end
+    hold_current(lead_tiles[0], -1, 1500);
+    hold_current(lead_tiles[2], -1, 1500);
+    hold_current(lead_tiles[4], 70, 1500);
+    hold_current(lead_tiles[5], 0, 1500);
+    wait_idle();
+    status_check(3'b101, "after the frame with the prior stream ahead");
+  endtask
+
+  // The current stream waits at a beat while the prior stream is offered without a pause.
+  // The loader then takes every region it has room for and no more than its quad buffers
+  // of the next one.
+  task automatic hold_current(bfa_tile tile, int beat, int cycles);
+    longint allowed;
+    int     guard;
+    cur_hold_tile = tile.id;
+    cur_hold_beat = beat;
+    guard = 0;
+    while (!(cur_queue.size() != 0 && cur_queue[0] == tile && cur_index == beat && !cur_valid)) begin
+      step();
+      guard++;
+      if (guard > 30000)
+        stop_run($sformatf("watchdog: tile %0d beat %0d never reached", tile.id, beat));
+    end
+    wait_cycles(cycles);
+    allowed = longint'(REGION_CELLS) * (tiles_ended + 2);
+    $display("LOADER %0d prior beats taken with the current stream held at tile %0d beat %0d, %0d allowed",
+             prior_beats_epoch, tile.id, beat, allowed);
+    if (prior_queue.size() == 0)
+      fail("prior stream ran dry during a hold of the current stream");
+    if (prior_beats_epoch < allowed)
+      fail($sformatf("loader took %0d prior beats while it had room for %0d", prior_beats_epoch, allowed));
+    cur_hold_tile = -1;
+    cur_hold_beat = -2;
   endtask
 
   // Core reset alone: random points, the cycles of an AXI transfer, and out_ready low.
