@@ -64,16 +64,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=backpressure",
-      "+test=blips",
-      "+test=ego",
-      "+test=frames",
-      "+test=sync",
-      "+test=loader",
-      "+test=core_reset",
-      "+test=axi_reset",
-      "+test=registers"
+      "+test=workload +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=backpressure +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=blips +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=ego +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=frames +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=sync +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=loader +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=core_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=axi_reset +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=registers +seed=10 +verilator+rand+reset+2 +verilator+seed+10"
     ]
   },
   "spec": "doc/specification.rst",
