@@ -1,10 +1,149 @@
 source flow/common.tcl
 load_stage place
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# The tree builder puts SRAMs on its macro tree and clocks them well ahead of their address
+# and data registers, which costs hold buffers on every input. Their clock pins are taken off
+# the clock net while the tree is built and joined to the register tree afterwards.
+proc clock_root {net} {
+    while {1} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} { return "" }
+    }
+}
+
+set sram_clocks {}
+if {[info exists sram_master]} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $sram_master} continue
+        set pin [$inst findITerm clk]
+        set net [$pin getNet]
+        if {$net eq "NULL"} {
+            error "cts: [$inst getName]/clk is not connected"
+        }
+        set root [clock_root $net]
+        if {$root eq ""} {
+            error "cts: [$inst getName]/clk is not reached from a clock port through buffers"
+        }
+        lappend sram_clocks $pin $root
+        $pin disconnect
+    }
+    puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off the tree"
+}
 
 # CLOCK TREE
 estimate_parasitics -placement
+set tree_options {}
+if {[info exists clock_max_skew]} {
+    lappend tree_options -max_skew $clock_max_skew
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -max_sink_slew $clock_sink_slew
+    -max_sink_slew $clock_sink_slew {*}$tree_options
+
+# SRAMS ON THE REGISTER TREE
+# Each SRAM gets a clock buffer of its own, driven from a net of the tree that reaches the
+# clock port through buffers alone (a net behind a clock gate would gate the macro too). The
+# macro holds its inputs for 50 ps, so it is clocked a little ahead of the registers that
+# drive its address and data. Of the tree's nets, the one whose arrival at the fast corner
+# comes closest to that aim is taken, with half a picosecond charged for each micron away.
+set sram_lead 30.0                ;# ahead of the earliest register that drives the macro
+set buffer_delay 20.0             ;# the macro's own buffer and wire at the fast corner
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+proc input_registers {sram} {
+    set registers {}
+    foreach name {addr_in[0] ce_in we_in wd_in[0] wd_in[63]} {
+        set net [[$sram findITerm $name] getNet]
+        while {$net ne "NULL"} {
+            set driver [net_driver $net]
+            if {$driver eq "NULL"} break
+            set master [[$driver getMaster] getName]
+            if {[string match SDF* $master]} {
+                lappend registers $driver
+                break
+            }
+            if {![regexp {^(BUF|INV|HB)} $master]} break
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    return $registers
+}
+
+proc tree_nets {root} {
+    set nets {}
+    foreach net [$::block getNets] {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        if {[clock_root $net] ne $root} continue
+        set arrival [get_property [get_pins [$driver getName]/Y] arrival_min_rise]
+        lappend nets [list $net {*}[$driver getLocation] $arrival]
+    }
+    return $nets
+}
+
+estimate_parasitics -placement
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+set candidates {}
+set index 0
+foreach {pin root} $sram_clocks {
+    if {![dict exists $candidates $root]} {
+        dict set candidates $root [tree_nets $root]
+    }
+    set sram [$pin getInst]
+    set registers [input_registers $sram]
+    if {[llength $registers] == 0} {
+        error "cts: no register drives [$sram getName]"
+    }
+    set earliest [tcl::mathfunc::min {*}[lmap register $registers {
+        get_property [get_pins [$register getName]/CLK] arrival_min_rise }]]
+    set aim [expr {$earliest - $sram_lead - $buffer_delay}]
+
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best {}
+    foreach candidate [dict get $candidates $root] {
+        lassign $candidate net net_x net_y arrival
+        set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / $micron}]
+        set cost [expr {abs($arrival - $aim) + 0.5 * $distance}]
+        if {$best eq "" || $cost < [lindex $best 1]} {
+            set best [list $net $cost $distance $arrival]
+        }
+    }
+    lassign $best parent cost distance arrival
+
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] \
+        sram_clock_buffer_$index]
+    set net [odb::dbNet_create $block sram_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s/clk by %s from %s, %.1f um away, at %.1f ps for an aim of %.1f ps" \
+        [$sram getName] [$buffer getName] [$parent getName] $distance $arrival $aim]
+    incr index
+}
+global_connect
+
 detailed_placement
 check_placement
 

@@ -63,10 +63,12 @@ set place_density 0.62
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_sink_slew 45
+set sram_clock_buffer BUFx4f_ASAP7_75t_SL
 
 # REPAIR
 set setup_margin 10
-set hold_margin 20
+# Most scan links meet hold by under 20 ps, and a margin of 20 padded 10,000 of them.
+set hold_margin 8
 
 # ROUTING
 set signal_layers M2-M7
@@ -80,3 +82,9 @@ foreach flavour {L R SL} {
         lappend fill_cells ${cell}_ASAP7_75t_$flavour
     }
 }
+
+# LAYOUT CHECKS
+# Utilization counts the notch as core, since the core stays the die's rectangle.
+set check_utilization {0.45 0.75}  ;# placed cells and taps over the core, macros and lanes taken out
+set macro_orientations {MY R0}
+set signal_top_layer M7
