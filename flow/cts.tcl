@@ -45,8 +45,8 @@ if {[info exists sram_master]} {
 # CLOCK TREE
 estimate_parasitics -placement
 set tree_options {}
-if {[info exists clock_max_skew]} {
-    lappend tree_options -max_skew $clock_max_skew
+if {[info exists clock_ndr]} {
+    lappend tree_options -apply_ndr $clock_ndr
 }
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_sink_slew $clock_sink_slew {*}$tree_options

@@ -114,6 +114,16 @@ place_pair [dict get $embeddings 0] [dict get $embeddings 1] $x $core_bottom
 place_pair [dict get $embeddings 2] [dict get $embeddings 3] [expr {$x + $pair_width + $gap}] \
     $core_bottom
 
+# The channels of the embedding pairs open north right below the lanes' input corners, where
+# the window store, its gated clocks and the lanes' feed meet. Global routing overflowed at
+# these mouths, so soft blockages keep the global placement out of them; repair buffers may
+# still use them. A blockage with a density cap would also bar the taps in those rows.
+foreach pair_x [list $x [expr {$x + $pair_width + $gap}]] {
+    set channel_x [expr {$pair_x + $sram_width + $sram_channel / 2}]
+    create_blockage -region [list [expr {$channel_x - $mouth_size / 2}] [expr {$core_bottom + $sram_height}] \
+        [expr {$channel_x + $mouth_size / 2}] $lane_south] -soft
+}
+
 # LANES
 # No wire of this level crosses a lane from west to east, since M7 is the only layer above
 # it, so the lanes leave no column at the west edge that only routes round them could leave.

@@ -19,6 +19,7 @@ set sram_channel 8.0            ;# between the pin edges of a mirrored pair
 set row_min_width 14.0          ;# shorter row pieces beside macros get no tap
 set lane_gap 36.0               ;# window store between the lanes' input edges
 set lane_south 62.0             ;# above the embedding band
+set mouth_size 12.0             ;# over each embedding channel's mouth, up to the lanes
 
 # OUTPUT REGISTER
 set output_gate_cells {u_outq.u_head_gate.*}
@@ -64,6 +65,9 @@ set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_sink_slew 45
 set sram_clock_buffer BUFx4f_ASAP7_75t_SL
+# Double-spaced clock wires took the tracks that global routing lacked between the lanes and
+# the embedding SRAMs, where the window store's gated branches run, so the tree has no rule.
+set clock_ndr none
 
 # REPAIR
 set setup_margin 10
