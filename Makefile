@@ -201,3 +201,117 @@ reset_sim_fault:
 		{ tail -5 $(DIR)/logs/reset_sim_fault.log; echo "the reset run failed for another reason" >&2; exit 1; }
 	@echo "the reset run failed on the register that never resets, as it must"
 endif
+
+# ==========================================================================================
+# PROJECT CHECKS
+# Targets that sign-off does not measure, read from the built levels. A check passes a miss
+# that signoff/pending lists under its key (l_utilization, slvt_share, ir_sum, sram_shapes,
+# flat_timing, clock_skew), and fails on a pending row under which nothing misses. A check
+# whose inputs are missing fails. Run them with make -k -j 4 project-checks, and their fault
+# runs with make -k -j 4 project-faults.
+# ==========================================================================================
+ifeq ($(LEVEL),)
+TOP_DIR := $(BUILD)/soracte_bfa
+LANE_DIR := $(BUILD)/bfa_lane
+CHECKS_DIR := $(BUILD)/checks
+FAULTS_DIR := $(CHECKS_DIR)/faults
+IR_REPORTS ?= $(BUILD)/signoff/soracte_bfa/report.json $(BUILD)/signoff/bfa_lane/report.json
+LANE_LEF := $(LANE_DIR)/views/bfa_lane.lef
+SHAPE_FILES := $(TOP_DIR)/synth.v $(TOP_DIR)/final.v $(TOP_DIR)/final.def $(TOP_DIR)/final.gds \
+	$(LANE_DIR)/synth.v $(LANE_DIR)/final.v $(LANE_DIR)/final.def $(LANE_DIR)/final.gds
+SHAPES := --allowed fakeram_256x64 --barred fakeram_256x128
+
+.PHONY: project-checks project-faults l-utilization slvt-share ir-sum sram-shapes flat-timing clock-skew
+project-checks: l-utilization slvt-share ir-sum sram-shapes flat-timing clock-skew
+
+# utilization_run: top floorplan DEF, extra arguments
+utilization_run = $(PYTHON) scripts/l_utilization.py --def $(1) --block bfa_lane=$(LANE_DIR)/floorplan.def \
+	--lef $(CELL_LEFS) $(SRAM_LEFS) $(LANE_LEF) $(2)
+
+l-utilization:
+	$(call utilization_run,$(TOP_DIR)/floorplan.def,--final $(TOP_DIR)/final.def)
+
+slvt-share:
+	$(PYTHON) scripts/slvt_share.py --top soracte_bfa --macro 'fakeram_*' $(TOP_DIR)/final.v $(LANE_DIR)/final.v
+
+ir-sum:
+	$(PYTHON) scripts/ir_sum.py --limit 3 $(IR_REPORTS)
+
+sram-shapes:
+	$(PYTHON_EXE) scripts/sram_shapes.py $(SHAPES) $(SHAPE_FILES)
+
+# FLAT TIMING
+# One session a mode and corner, on the top's and the lane's routed netlists and parasitics.
+FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
+FLAT_FILES := $(foreach session,$(FLAT_SESSIONS),$(CHECKS_DIR)/flat/$(session).txt)
+FLAT_LIBS_SS := $(SLOW_LIBS) $(SRAM_LIBS)
+FLAT_LIBS_FF := $(FAST_LIBS) $(SRAM_LIBS)
+FLAT_INPUTS := $(TOP_DIR)/final.v $(LANE_DIR)/final.v $(TOP_DIR)/final.spef $(LANE_DIR)/final.spef \
+	constraints/soracte_bfa.sdc scripts/flat_timing.tcl
+
+# flat_run: mode, corner, SDC, output
+flat_run = FLAT_TOP=soracte_bfa FLAT_MODE=$(1) FLAT_LIBS="$(FLAT_LIBS_$(2))" \
+	FLAT_NETLISTS="$(LANE_DIR)/final.v $(TOP_DIR)/final.v" FLAT_SPEF=$(TOP_DIR)/final.spef \
+	FLAT_BLOCKS="bfa_lane $(LANE_DIR)/final.spef" FLAT_SDC=$(3) FLAT_OUT=$(4) \
+	sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(4).log 2>&1 || { tail -5 $(4).log; exit 1; }
+
+$(CHECKS_DIR)/flat/%.txt: $(FLAT_INPUTS)
+	@mkdir -p $(@D)
+	$(call flat_run,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),constraints/soracte_bfa.sdc,$@)
+
+flat-timing: $(FLAT_FILES)
+	$(PYTHON) scripts/flat_check.py timing --copies 2 $(FLAT_FILES)
+
+clock-skew: $(FLAT_FILES)
+	$(PYTHON) scripts/flat_check.py clocks $(FLAT_FILES)
+
+# FAULT RUNS
+# Each check must fail on a damaged copy of its input, and for the reason planted.
+# expect_fail: name, command, text that the failure prints
+define expect_fail
+	@mkdir -p $(FAULTS_DIR)
+	@if $(2) > $(FAULTS_DIR)/$(1).log 2>&1; then cat $(FAULTS_DIR)/$(1).log; \
+		echo "$(1): the check passed a damaged input" >&2; exit 1; fi
+	@grep -q "$(3)" $(FAULTS_DIR)/$(1).log || { tail -5 $(FAULTS_DIR)/$(1).log; \
+		echo "$(1): the check failed for another reason" >&2; exit 1; }
+	@echo "$(1): failed on its damaged input, as it must"
+endef
+
+.PHONY: l-utilization-fault slvt-share-fault ir-sum-fault sram-shapes-fault flat-timing-fault clock-skew-fault
+project-faults: l-utilization-fault slvt-share-fault ir-sum-fault sram-shapes-fault flat-timing-fault \
+	clock-skew-fault
+
+l-utilization-fault:
+	@mkdir -p $(FAULTS_DIR)
+	$(PYTHON) scripts/plant_fault.py shrink_die $(TOP_DIR)/floorplan.def $(FAULTS_DIR)/small_die.def 0.9
+	$(call expect_fail,l_utilization,$(call utilization_run,$(FAULTS_DIR)/small_die.def),points from the target)
+
+slvt-share-fault:
+	@mkdir -p $(FAULTS_DIR)
+	$(PYTHON) scripts/plant_fault.py slvt_netlist $(TOP_DIR)/final.v $(FAULTS_DIR)/slvt.v
+	$(call expect_fail,slvt_share,$(PYTHON) scripts/slvt_share.py --top soracte_bfa --macro 'fakeram_*' \
+		$(FAULTS_DIR)/slvt.v $(LANE_DIR)/final.v,over the cap)
+
+ir-sum-fault:
+	@mkdir -p $(FAULTS_DIR)
+	$(PYTHON) scripts/plant_fault.py ir_report $(lastword $(IR_REPORTS)) $(FAULTS_DIR)/ir_report.json 2.9
+	$(call expect_fail,ir_sum,$(PYTHON) scripts/ir_sum.py --limit 3 $(filter-out $(lastword $(IR_REPORTS)),\
+		$(IR_REPORTS)) $(FAULTS_DIR)/ir_report.json,over the levels)
+
+sram-shapes-fault:
+	@mkdir -p $(FAULTS_DIR)
+	$(PYTHON_EXE) scripts/plant_fault.py barred_gds $(LANE_DIR)/final.gds $(FAULTS_DIR)/barred.gds fakeram_256x128
+	$(call expect_fail,sram_shapes,$(PYTHON_EXE) scripts/sram_shapes.py $(SHAPES) $(FAULTS_DIR)/barred.gds,a barred shape)
+
+flat-timing-fault: $(FLAT_INPUTS)
+	@mkdir -p $(FAULTS_DIR)/flat
+	$(PYTHON) scripts/plant_fault.py tight_sdc constraints/soracte_bfa.sdc $(FAULTS_DIR)/tight.sdc 900
+	$(call flat_run,func,SS,$(FAULTS_DIR)/tight.sdc,$(FAULTS_DIR)/flat/func_SS.txt)
+	$(call expect_fail,flat_timing,$(PYTHON) scripts/flat_check.py timing --copies 2 \
+		$(FAULTS_DIR)/flat/func_SS.txt,setup slack -)
+
+clock-skew-fault: $(CHECKS_DIR)/flat/func_SS.txt
+	@mkdir -p $(FAULTS_DIR)/late
+	$(PYTHON) scripts/plant_fault.py late_register $< $(FAULTS_DIR)/late/func_SS.txt 100
+	$(call expect_fail,clock_skew,$(PYTHON) scripts/flat_check.py clocks $(FAULTS_DIR)/late/func_SS.txt,port register)
+endif

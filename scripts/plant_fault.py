@@ -1,0 +1,75 @@
+"""Writes a damaged copy of a built file, on which a project check must fail."""
+import json
+import re
+import sys
+
+
+def shrink_die(source, target, factor):
+    text = open(source).read()
+    pattern = re.compile(r"^(\s*DIEAREA\s+\(\s*0\s+0\s*\)\s*\(\s*)(\d+)\s+(\d+)", re.M)
+    text, count = pattern.subn(lambda m: f"{m.group(1)}{round(int(m.group(2)) * float(factor))} "
+                                         f"{round(int(m.group(3)) * float(factor))}", text)
+    if count != 1:
+        sys.exit(f"plant_fault: no die area at the origin in {source}")
+    open(target, "w").write(text)
+
+
+def slvt_netlist(source, target):
+    text, count = re.subn(r"_ASAP7_75t_R\b", "_ASAP7_75t_SL", open(source).read())
+    if not count:
+        sys.exit(f"plant_fault: no RVT cell in {source}")
+    open(target, "w").write(text)
+
+
+def ir_report(source, target, percent):
+    report = json.load(open(source))
+    items = report["checks"]["ir"]["items"]
+    for item in items:
+        if item["name"].startswith("drop/"):
+            item["text"] = re.sub(r"^\s*[\d.]+\s*%", f"{percent} %", item["text"])
+    json.dump(report, open(target, "w"), indent=1)
+
+
+def barred_gds(source, target, name):
+    import klayout.db
+
+    layout = klayout.db.Layout()
+    layout.read(source)
+    top = layout.top_cell()
+    cell = layout.create_cell(name)
+    top.insert(klayout.db.CellInstArray(cell.cell_index(), klayout.db.Trans()))
+    layout.write(target)
+
+
+def late_register(source, target, picoseconds):
+    lines = open(source).read().splitlines()
+    for index, line in enumerate(lines):
+        fields = line.split()
+        if fields[0] == "register" and fields[3] == "1":
+            fields[4] = str(float(fields[4]) + float(picoseconds))
+            lines[index] = " ".join(fields)
+            break
+    else:
+        sys.exit(f"plant_fault: no port register in {source}")
+    open(target, "w").write("\n".join(lines) + "\n")
+
+
+def tight_sdc(source, target, picoseconds):
+    text = open(source).read()
+    text += f"\nset_clock_uncertainty -setup {picoseconds} [all_clocks]\n"
+    open(target, "w").write(text)
+
+
+FAULTS = {
+    "shrink_die": shrink_die,
+    "slvt_netlist": slvt_netlist,
+    "ir_report": ir_report,
+    "barred_gds": barred_gds,
+    "late_register": late_register,
+    "tight_sdc": tight_sdc,
+}
+
+if __name__ == "__main__":
+    if len(sys.argv) < 4 or sys.argv[1] not in FAULTS:
+        sys.exit(f"usage: plant_fault.py {'|'.join(FAULTS)} SOURCE TARGET [VALUE]")
+    FAULTS[sys.argv[1]](*sys.argv[2:])
