@@ -315,3 +315,24 @@ clock-skew-fault: $(CHECKS_DIR)/flat/func_SS.txt
 	$(PYTHON) scripts/plant_fault.py late_register $< $(FAULTS_DIR)/late/func_SS.txt 100
 	$(call expect_fail,clock_skew,$(PYTHON) scripts/flat_check.py clocks $(FAULTS_DIR)/late/func_SS.txt,port register)
 endif
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty of each corner, netlists, parasitics and constraints of the signed-off
+# layout, collected from the level builds into one folder.
+ifeq ($(LEVEL),)
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: soracte_bfa
+	$(MAKE) LEVEL=soracte_bfa views
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/soracte_bfa/final.gds $(HANDOFF)/soracte_bfa.gds
+	cp $(BUILD)/soracte_bfa/views/soracte_bfa.lef $(HANDOFF)/soracte_bfa.lef
+	cp $(BUILD)/soracte_bfa/views/soracte_bfa_slow.lib $(HANDOFF)/soracte_bfa_slow.lib
+	cp $(BUILD)/soracte_bfa/views/soracte_bfa_typical.lib $(HANDOFF)/soracte_bfa_typical.lib
+	cp $(BUILD)/soracte_bfa/views/soracte_bfa_fast.lib $(HANDOFF)/soracte_bfa_fast.lib
+	cp $(BUILD)/soracte_bfa/final.v $(HANDOFF)/soracte_bfa.v
+	cp $(BUILD)/bfa_lane/final.v $(HANDOFF)/bfa_lane.v
+	cp $(BUILD)/soracte_bfa/final.spef $(HANDOFF)/soracte_bfa.spef
+	cp $(BUILD)/bfa_lane/final.spef $(HANDOFF)/bfa_lane.spef
+	cp constraints/soracte_bfa.sdc $(HANDOFF)/soracte_bfa.sdc
+endif
