@@ -15,8 +15,11 @@ rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log"
 mkdir -p "$work/in"
 cp -r "$stages" "$work/in/stages"
 
+# The job runs inside the work folder, so every library is named by its absolute path.
+lib_paths=()
 lib_args=()
 for lib in $libs; do
+    lib_paths+=("$(realpath "$lib")")
     lib_args+=(--lib "$lib")
 done
 for box in ${EQUIV_BLACKBOXES:-}; do
@@ -44,7 +47,7 @@ text = re.sub(r"^\s*(FILLER|DECAP|TAPCELL)\w* \w+ \(\);\n", "", text, flags=re.M
 open(target, "w").write(text)
 PY
 
-quoted_libs=$(for lib in $libs; do printf "'%s', " "$lib"; done)
+quoted_libs=$(for lib in "${lib_paths[@]}"; do printf "'%s', " "$lib"; done)
 quoted_clocks=$(for clock in $clocks; do printf "'%s', " "$clock"; done)
 cat > "$work/job.yaml" <<YAML
 input_paths:
