@@ -21,7 +21,7 @@ bfa_lane:
 
 soracte_bfa: bfa_lane
 	@test -f rtl/soracte_bfa.sv || { echo "soracte_bfa: rtl/soracte_bfa.sv does not exist yet" >&2; exit 1; }
-	$(MAKE) LEVEL=soracte_bfa final
+	$(MAKE) LEVEL=soracte_bfa final image
 
 # CHECKS
 ci:
@@ -70,7 +70,7 @@ export FLOW_THREADS := $(PNR_THREADS)
 export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS BLOCK_LEFS SLOW_LIBS FAST_LIBS \
 	BLOCK_SLOW_LIBS BLOCK_FAST_LIBS
 
-PNR_STAGES := floorplan place cts repair groute droute final
+PNR_STAGES := floorplan place cts repair groute droute eco final
 FLOW_COMMON := flow/common.tcl $(SETTINGS) $(LEVEL_SCRIPTS) $(SDC) flow/platform.mk tools/tools.mk
 SETUP := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS) \
 	$(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS)
@@ -83,6 +83,7 @@ cts: $(DIR)/cts.odb
 repair: $(DIR)/repair.odb
 groute: $(DIR)/groute.odb
 droute: $(DIR)/droute.odb
+eco: $(DIR)/eco.odb
 final: $(DIR)/final.odb $(DIR)/final.gds
 gds: $(DIR)/final.gds
 views: $(DIR)/views/$(LEVEL).lef
@@ -104,7 +105,8 @@ KEY_cts := $(DIR)/place.key $(FLOW_COMMON) flow/cts.tcl
 KEY_repair := $(DIR)/cts.key $(FLOW_COMMON) flow/repair.tcl
 KEY_groute := $(DIR)/repair.key $(FLOW_COMMON) flow/groute.tcl
 KEY_droute := $(DIR)/groute.key $(FLOW_COMMON) flow/droute.tcl
-KEY_final := $(DIR)/droute.key $(FLOW_COMMON) flow/final.tcl
+KEY_eco := $(DIR)/droute.key $(FLOW_COMMON) flow/eco.tcl
+KEY_final := $(DIR)/eco.key $(FLOW_COMMON) flow/final.tcl
 KEY_gds := $(DIR)/final.key flow/def2gds.py $(CELL_GDS) $(KLAYOUT_TECH)
 KEY_views := $(DIR)/final.key flow/views.tcl $(TYPICAL_LIBS)
 KEY_equiv := $(DIR)/final.key $(RTL) tools/equiv.sh
@@ -118,7 +120,8 @@ $(DIR)/cts.key: | $(DIR)/place.odb
 $(DIR)/repair.key: | $(DIR)/cts.odb
 $(DIR)/groute.key: | $(DIR)/repair.odb
 $(DIR)/droute.key: | $(DIR)/groute.odb
-$(DIR)/final.key: | $(DIR)/droute.odb
+$(DIR)/eco.key: | $(DIR)/droute.odb
+$(DIR)/final.key: | $(DIR)/eco.odb
 $(DIR)/gds.key $(DIR)/views.key $(DIR)/equiv.key: | $(DIR)/final.odb
 
 # SYNTHESIS

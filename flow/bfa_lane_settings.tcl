@@ -18,6 +18,9 @@ set pin_sides {
     bottom {res_valid res_tag* res_offset* res_cost*}
     top   {core_clk core_rst_n scan_en scan_in* scan_out*}
 }
+# Results and inputs keep off the corner where the two edges meet: at the top, lane 0's feed
+# and results crowded that corner and global routing overflowed there.
+set pin_side_spans {left {4.0 54.9} bottom {22.0 50.0}}
 set pin_hor_layers {M4}
 set pin_ver_layers {M5}
 
@@ -39,11 +42,12 @@ set clock_sink_slew 45
 # REPAIR
 set setup_margin 10
 set hold_margin 20              ;# routed wires took 12 ps from the estimate at the fast corner
+set eco_hold_margin 5          ;# on extracted wires, after detailed routing
 
 # ROUTING
 set signal_layers M2-M6
 set clock_layers M4-M6
-set layer_adjustment 0.25
+set layer_adjustments {M2-M6 0.25}
 
 # FILL
 # Each threshold flavour has its own implant, so each gets fill of its own flavour.

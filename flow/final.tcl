@@ -1,5 +1,5 @@
 source flow/common.tcl
-load_stage droute 1
+load_stage eco 1
 
 # FILL
 filler_placement $fill_cells

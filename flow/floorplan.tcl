@@ -48,7 +48,11 @@ source flow/scan_swap.tcl
 
 # PINS
 foreach {side patterns} $pin_sides {
-    set_io_pin_constraint -region $side:* -pin_names [get_ports $patterns]
+    set span *
+    if {[info exists pin_side_spans] && [dict exists $pin_side_spans $side]} {
+        set span [join [dict get $pin_side_spans $side] -]
+    }
+    set_io_pin_constraint -region $side:$span -pin_names [get_ports $patterns]
 }
 place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
 

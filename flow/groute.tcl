@@ -3,7 +3,9 @@ load_stage repair 1
 
 # GLOBAL ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+foreach {layers adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
 global_route -verbose -congestion_report_file $build/reports/groute_congestion.rpt
 
 # REPAIR AT GLOBAL ROUTE
@@ -13,8 +15,10 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_final.rpt
+
+# The repair's buffers land where the routes are densest, and an incremental update left them
+# overflowing there, so the design is routed globally again from the repaired placement.
+global_route -verbose -congestion_report_file $build/reports/groute_congestion_final.rpt
 estimate_parasitics -global_routing
 
 save_stage groute

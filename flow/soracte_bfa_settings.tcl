@@ -18,7 +18,7 @@ set macro_halo 2.0
 set sram_channel 8.0            ;# between the pin edges of a mirrored pair
 set row_min_width 14.0          ;# shorter row pieces beside macros get no tap
 set lane_gap 36.0               ;# window store between the lanes' input edges
-set lane_south 62.0             ;# above the embedding band
+set lane_south 64.0             ;# above the embedding band
 set mouth_size 12.0             ;# over each embedding channel's mouth, up to the lanes
 
 # OUTPUT REGISTER
@@ -73,11 +73,13 @@ set clock_ndr none
 set setup_margin 10
 # Most scan links meet hold by under 20 ps, and a margin of 20 padded 10,000 of them.
 set hold_margin 8
+set eco_hold_margin 2          ;# on extracted wires, after detailed routing
 
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
-set layer_adjustment 0.25
+# M7 carries no cell pins, so it keeps a smaller reserve.
+set layer_adjustments {M2-M6 0.25 M7 0.15}
 
 # FILL
 set fill_cells {}

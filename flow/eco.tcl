@@ -1,0 +1,28 @@
+source flow/common.tcl
+load_stage droute 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ROUTED TIMING
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/eco.spef
+read_spef $build/eco.spef
+set hold_before [worst_slack -min -corner fast]
+set setup_before [worst_slack -max -corner slow]
+puts [format "eco: extracted setup %.1f ps at slow, hold %.1f ps at fast" $setup_before $hold_before]
+
+# HOLD ECO
+# The estimates before routing leave a few picoseconds of hold to the extracted wires, so the
+# ends that still miss are padded on the routed database and only their nets are routed again.
+if {$hold_before < $eco_hold_margin} {
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $eco_hold_margin
+    detailed_placement
+    check_placement
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+        -top_routing_layer [lindex [split $signal_layers -] 1] \
+        -output_drc $build/reports/droute_drc.rpt \
+        -verbose 0
+}
+
+save_stage eco
