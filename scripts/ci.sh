@@ -1,26 +1,34 @@
 #!/bin/bash
-# Usage: scripts/ci.sh
-# Runs every level as far as its sources go and fails on the first level that can't be built,
-# never skipping a step: function checks, the flow, the early constraint check on the placed
-# layout, the layout and scan checks, and the equivalence of the routed netlist.
+# Usage: scripts/ci.sh, from the project's root
 set -uo pipefail
 out=build/ci
+PYTHON=${PYTHON:-python3}
 rm -rf "$out"
-mkdir -p "$out"
-status=0
+mkdir -p "$out/results"
+started=$SECONDS
 
+# STEPS
+# A step runs one command into its own log and records its verdict and time. Steps that wait
+# for the same level run side by side; a step whose input was never built fails on its own.
 step() {
     local name=$1
     shift
     local start=$SECONDS
+    local result=FAIL
     if "$@" > "$out/$name.log" 2>&1; then
-        echo "PASS  $name ($((SECONDS - start)) s)"
-    else
-        echo "FAIL  $name ($((SECONDS - start)) s)"
-        tail -25 "$out/$name.log"
-        status=1
-        return 1
+        result=PASS
     fi
+    local seconds=$((SECONDS - start))
+    echo "$result $seconds" > "$out/results/$name"
+    printf '%-4s  %-30s %5d s  at %4d s\n' "$result" "$name" "$seconds" "$((SECONDS - started))"
+    [[ $result == PASS ]]
+}
+
+need() {
+    local file
+    for file in "$@"; do
+        [[ -e $file ]] || { echo "missing $file: the flow did not build it"; return 1; }
+    done
 }
 
 signoff_step() {
@@ -28,49 +36,152 @@ signoff_step() {
     shift
     signoff run "$@" > "$log" 2>&1
     local code=$?
-    tail -1 "$log" | grep -Eq "^SIGNOFF (PASS|PARTIAL|OPEN)" && [[ $code -eq 0 ]]
+    cat "$log"
+    [[ $code -eq 0 ]] && tail -1 "$log" | grep -Eq "^SIGNOFF (PASS|PARTIAL|OPEN)"
 }
 
-# Layout checks must see a fault: a copy of the lane with one result pin moved to the wrong side.
-bad_layout() {
-    local def=build/bfa_lane/final.def
-    local bad=$out/bfa_lane.bad_pin.def
-    [[ -f $def ]] || { echo "no $def"; return 1; }
-    python3 - "$def" "$bad" <<'PY'
-import re
-import sys
+# Built files of a level are never remade by the checks: after a failed flow they are taken
+# as they are, or are missing and fail the step.
+built() {
+    local level=$1
+    shift
+    local dir=build/$level
+    local options=()
+    local file
+    for file in synth.v floorplan.odb place.odb cts.odb repair.odb groute.odb droute.odb final.odb \
+        final.gds views/$level.lef; do
+        options+=(-o "$dir/$file")
+    done
+    make --no-print-directory LEVEL="$level" "${options[@]}" "$@"
+}
 
-text = open(sys.argv[1]).read()
-pattern = re.compile(r"(- res_valid \+ NET res_valid .*?\+ PLACED \( )(\d+)( \d+ \))", re.S)
-moved, count = pattern.subn(lambda m: m.group(1) + "0" + m.group(3), text, count=1)
-if count != 1:
-    sys.exit("no placed pin res_valid")
-open(sys.argv[2], "w").write(moved)
-PY
-    if make --no-print-directory LEVEL=bfa_lane check CHECK_DEF_OVERRIDE=$bad; then
-        echo "the layout check passed a pin on the wrong side"
+# FLOW
+# The flow fails inside make on messages that stop a stage (SDC objects that match nothing,
+# errors), on check_setup, and on router violations, unrouted nets, supply and placement faults
+# and negative slack that signoff/pending does not list. Barred or unlisted SRAM shapes fail here.
+flow() {
+    local level=$1
+    local dir=build/$level
+    make --no-print-directory "$level" || return 1
+    need "$dir/synth.v" "$dir/final.v" "$dir/final.def" "$dir/final.gds" "$dir/reports/final.rpt" || return 1
+    "$PYTHON_EXE" scripts/sram_shapes.py --allowed fakeram_256x64 --barred fakeram_256x128 \
+        "$dir/synth.v" "$dir/final.v" "$dir/final.def" "$dir/final.gds"
+}
+
+early() {
+    local level=$1
+    need "build/$level/place.def" || return 1
+    signoff_step "$out/$level.early.signoff" "signoff/$level.toml" --early "build/$level/place.def" \
+        --out "$out/$level.early"
+}
+
+layout_check() {
+    local level=$1
+    need "build/$level/final.def" || return 1
+    built "$level" check
+}
+
+# A copy of the lane's layout with one result pin moved to the middle of the die must fail.
+layout_check_fault() {
+    local bad=$out/bfa_lane.moved_pin.def
+    need build/bfa_lane/final.def || return 1
+    "$PYTHON" scripts/plant_fault.py moved_pin build/bfa_lane/final.def "$bad" res_valid || return 1
+    local output
+    if output=$(built bfa_lane check CHECK_DEF_OVERRIDE="$bad" 2>&1); then
+        echo "$output"
+        echo "the layout check passed a pin off its edge"
         return 1
     fi
+    echo "$output"
+    grep -q "pin res_valid is not on" <<< "$output" || {
+        echo "the layout check failed for another reason"
+        return 1
+    }
     echo "the layout check failed on the moved pin, as it must"
 }
 
+ir() {
+    local level=$1
+    need "build/$level/final.def" "build/$level/final.gds" || return 1
+    signoff_step "$out/$level.ir.signoff" "signoff/$level.toml" --only ir -j 4 --out "$out/$level.ir"
+}
+
+IR_REPORTS="$out/soracte_bfa.ir/report.json $out/bfa_lane.ir/report.json"
+
 # FUNCTION
-# Both levels build the same bench, so the two runs go side by side.
-step bfa_lane.function signoff_step "$out/bfa_lane.function.signoff" \
-    signoff/bfa_lane.toml --only lock,design,bench -j 4 --out "$out/bfa_lane.function" &
-lane_function=$!
-step soracte_bfa.function signoff_step "$out/soracte_bfa.function.signoff" \
-    signoff/soracte_bfa.toml --only lock,design,bench -j 4 --out "$out/soracte_bfa.function"
-wait $lane_function || status=1
+# Both levels compile the same bench; each run takes four cores while the flow runs beside them.
+function_checks() {
+    local level=$1
+    signoff_step "$out/$level.function.signoff" "signoff/$level.toml" \
+        --only lock,design,bench,coverage,mutants -j 4 --out "$out/$level.function"
+}
+step bfa_lane.function function_checks bfa_lane &
+step soracte_bfa.function function_checks soracte_bfa &
 
-# LEVELS
-for level in bfa_lane soracte_bfa; do
-    step "$level.flow" make --no-print-directory "$level"
-    step "$level.early" signoff_step "$out/$level.early.signoff" \
-        "signoff/$level.toml" --early "build/$level/place.def" --out "$out/$level.early"
-    step "$level.check" make --no-print-directory LEVEL="$level" check
-    step "$level.equiv" make --no-print-directory LEVEL="$level" equiv
+# LANE
+step bfa_lane.flow flow bfa_lane
+lane_jobs=()
+step bfa_lane.early early bfa_lane &
+lane_jobs+=($!)
+step bfa_lane.check layout_check bfa_lane &
+lane_jobs+=($!)
+step bfa_lane.check_fault layout_check_fault &
+lane_jobs+=($!)
+step bfa_lane.scan_sim built bfa_lane scan_sim &
+lane_jobs+=($!)
+step bfa_lane.scan_sim_fault built bfa_lane scan_sim_fault &
+lane_jobs+=($!)
+step bfa_lane.equiv built bfa_lane equiv &
+lane_jobs+=($!)
+step bfa_lane.ir ir bfa_lane &
+lane_ir=$!
+
+# TOP
+step soracte_bfa.flow flow soracte_bfa
+step soracte_bfa.early early soracte_bfa &
+step soracte_bfa.check layout_check soracte_bfa &
+step soracte_bfa.scan_sim built soracte_bfa scan_sim &
+step soracte_bfa.scan_sim_fault built soracte_bfa scan_sim_fault &
+step soracte_bfa.reset_sim built soracte_bfa reset_sim &
+step soracte_bfa.reset_sim_fault built soracte_bfa reset_sim_fault &
+step soracte_bfa.equiv built soracte_bfa equiv &
+step soracte_bfa.ir ir soracte_bfa &
+top_ir=$!
+
+# PROJECT CHECKS
+step project.l_utilization make --no-print-directory l-utilization &
+step project.slvt_share make --no-print-directory slvt-share &
+step project.sram_shapes make --no-print-directory sram-shapes &
+(
+    step project.flat_timing make --no-print-directory -j 4 flat-timing
+    step project.clock_skew make --no-print-directory clock-skew
+) &
+flat_jobs=$!
+wait "$lane_ir" "$top_ir" "$flat_jobs" "${lane_jobs[@]}"
+step project.ir_sum make --no-print-directory ir-sum IR_REPORTS="$IR_REPORTS" &
+step project.faults make --no-print-directory -k -j 4 project-faults IR_REPORTS="$IR_REPORTS" &
+wait
+
+# SUMMARY
+passed=0
+failed=0
+failures=()
+for result in "$out"/results/*; do
+    name=$(basename "$result")
+    read -r verdict seconds < "$result"
+    if [[ $verdict == PASS ]]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+    fi
 done
-step bfa_lane.check_fault bad_layout
-
-exit $status
+for name in "${failures[@]}"; do
+    echo
+    echo "== $name: the end of $out/$name.log"
+    tail -25 "$out/$name.log"
+done
+echo
+echo "CI took $((SECONDS - started)) s"
+echo "$passed passed, $failed failed"
+[[ $failed -eq 0 ]]

@@ -60,7 +60,20 @@ def tight_sdc(source, target, picoseconds):
     open(target, "w").write(text)
 
 
+def moved_pin(source, target, name):
+    text = open(source).read()
+    die = re.search(r"^\s*DIEAREA\s+\(\s*(\d+)\s+(\d+)\s*\)\s*\(\s*(\d+)\s+(\d+)\s*\)", text, re.M)
+    x0, y0, x1, y1 = (int(value) for value in die.groups())
+    pattern = re.compile(r"(^\s*-\s+" + re.escape(name) + r"\s+\+\s+NET\b.*?\+\s+(?:PLACED|FIXED)\s+\(\s*)"
+                         r"-?\d+\s+-?\d+", re.S | re.M)
+    text, count = pattern.subn(lambda m: f"{m.group(1)}{(x0 + x1) // 2} {(y0 + y1) // 2}", text, count=1)
+    if count != 1:
+        sys.exit(f"plant_fault: no placed pin {name} in {source}")
+    open(target, "w").write(text)
+
+
 FAULTS = {
+    "moved_pin": moved_pin,
     "shrink_die": shrink_die,
     "slvt_netlist": slvt_netlist,
     "ir_report": ir_report,
