@@ -15,6 +15,8 @@ step() {
     shift
     local start=$SECONDS
     local result=FAIL
+    # A step that never ends its own way stays failed.
+    echo "FAIL 0" > "$out/results/$name"
     if "$@" > "$out/$name.log" 2>&1; then
         result=PASS
     fi
