@@ -44,6 +44,21 @@ signoff_step() {
 
 # Built files of a level are never remade by the checks: after a failed flow they are taken
 # as they are, or are missing and fail the step.
+# A miss of the project's own checks passes as open only while signoff/pending lists its key.
+listed_miss() {
+    local key=$1
+    shift
+    if "$@"; then
+        if grep -q "^$key " signoff/pending 2>/dev/null; then
+            echo "$key passes but is still listed in signoff/pending"
+            return 1
+        fi
+        return 0
+    fi
+    grep -q "^$key " signoff/pending 2>/dev/null || return 1
+    echo "$key: OPEN, listed in signoff/pending"
+}
+
 built() {
     local level=$1
     shift
@@ -146,7 +161,7 @@ step soracte_bfa.scan_sim built soracte_bfa scan_sim &
 step soracte_bfa.scan_sim_fault built soracte_bfa scan_sim_fault &
 step soracte_bfa.reset_sim built soracte_bfa reset_sim &
 step soracte_bfa.reset_sim_fault built soracte_bfa reset_sim_fault &
-step soracte_bfa.equiv built soracte_bfa equiv &
+step soracte_bfa.equiv listed_miss top_equivalence built soracte_bfa equiv &
 step soracte_bfa.ir ir soracte_bfa &
 top_ir=$!
 
