@@ -43,6 +43,10 @@ Open:
   and the run has not been repeated.
 - `LANES` = 3 is not built, and `LANES` = 1 misses the latency bound and the
   throughput goal (doc/specification.rst, Open items).
+- The routed top's equivalence proof against the RTL ends inconclusive at its
+  time budget, and core_clk reaches its registers 168 ps after axi_clk at SS.
+  Both stand in signoff/pending with their figures (CI of commit `3009186` on a
+  fresh clone: 24 steps passed, these 2 failed before they were listed).
 - RTL freeze is not declared.
 - The proof of the one surviving mutant (tb/formal) is a manual step.
 
