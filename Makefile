@@ -275,11 +275,12 @@ clock-skew: $(FLAT_FILES)
 	$(PYTHON) scripts/flat_check.py clocks $(FLAT_FILES)
 
 # FAULT RUNS
-# Each check must fail on a damaged copy of its input, and for the reason planted.
+# Each check must fail on a damaged copy of its input, and for the reason planted. The fault
+# runs read no pending rows.
 # expect_fail: name, command, text that the failure prints
 define expect_fail
 	@mkdir -p $(FAULTS_DIR)
-	@if $(2) > $(FAULTS_DIR)/$(1).log 2>&1; then cat $(FAULTS_DIR)/$(1).log; \
+	@if PROJECT_PENDING=/dev/null $(2) > $(FAULTS_DIR)/$(1).log 2>&1; then cat $(FAULTS_DIR)/$(1).log; \
 		echo "$(1): the check passed a damaged input" >&2; exit 1; fi
 	@grep -q "$(3)" $(FAULTS_DIR)/$(1).log || { tail -5 $(FAULTS_DIR)/$(1).log; \
 		echo "$(1): the check failed for another reason" >&2; exit 1; }

@@ -1,10 +1,12 @@
 """Verdicts of the project's own checks, and readers of the layout files that they share."""
 import gzip
+import os
 import pathlib
 import re
 import sys
 
-PENDING = pathlib.Path("signoff/pending")
+# Fault runs point this at an empty file, so that a listed miss cannot pass a damaged input.
+PENDING = pathlib.Path(os.environ.get("PROJECT_PENDING", "signoff/pending"))
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
