@@ -11,6 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scan_shift_sim import CELL_MODELS, Fault, one_flavour, parse_netlist  # noqa: E402
 
 BENCH = os.path.join(os.path.dirname(os.path.abspath(__file__)), "reset_x_sim.sv")
+SIMULATE = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tools", "simulate.sh")
 SUMMARY = re.compile(r"^reset x: (\d+) checks of 8 control outputs, (\d+) unknown$", re.M)
 CLOCK_TO_OUTPUT_NS = 0.02      # as in the scan shift, against races in the clock tree
 OUTPUT_PINS = ("Y", "QN", "Q", "GCLK")
@@ -93,7 +94,7 @@ def main():
         if os.path.exists(os.path.join(args.out, name)):
             os.remove(os.path.join(args.out, name))
 
-    command = ["poppy", "sim", "-f", "files.f", "--top", "reset_x_tb", "--seed", str(args.seed)]
+    command = [SIMULATE, "reset_x_tb", str(args.seed)]
     if args.netlist:
         source = "netlist " + args.netlist
         design = []
@@ -106,7 +107,7 @@ def main():
             held = hold_register(design[0], "soracte_bfa", args.hold_output)
             print(f"reset x: {held} behind {args.hold_output} reloads its own output")
         write_delays(args.out, design)
-        command += ["-notimingchecks", "-sdf", "typ:reset_x_tb.dut=clock_to_output.sdf"]
+        command += ["reset_x_tb.dut", "clock_to_output.sdf"]
     elif args.rtl:
         if args.hold_output:
             raise Fault("--hold-output needs a netlist")

@@ -18,6 +18,7 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[sS]?[bBhHdDoO][0-9a-fA-F
 # launches, whatever the depth of the clock tree in a run without delays.
 CLOCK_TO_OUTPUT_NS = 0.02
 MARGIN_CYCLES = 64
+SIMULATE = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tools", "simulate.sh")
 
 
 class Fault(Exception):
@@ -487,8 +488,7 @@ def main():
         for path in [os.path.join(cell_folder, name) for name in CELL_MODELS] + args.model \
                 + netlists + [os.path.join(args.out, "scan_shift_tb.sv")]:
             file.write(os.path.abspath(path) + "\n")
-    command = ["poppy", "sim", "-f", "files.f", "--top", "scan_shift_tb", "--seed", str(args.seed),
-               "-notimingchecks", "-sdf", "typ:scan_shift_tb.dut=clock_to_output.sdf"]
+    command = [SIMULATE, "scan_shift_tb", str(args.seed), "scan_shift_tb.dut", "clock_to_output.sdf"]
     with open(os.path.join(args.out, "sim.log"), "w") as log:
         result = subprocess.run(command, cwd=args.out, stdout=log, stderr=subprocess.STDOUT,
                                 timeout=3600)
