@@ -8,7 +8,8 @@ specification now carries, the test or run that covers it, and its state.
 A later review of the plan added the cases C1 to C4.
 
 State is one of: covered (the named test or run exists and passes), open
-(not yet covered, or failing), or listed (a known miss in the README).
+(not yet covered, or failing), or listed (a known miss in the README). The
+bench runs pass in every CI run.
 
 .. list-table::
    :header-rows: 1
@@ -29,9 +30,9 @@ State is one of: covered (the named test or run exists and passes), open
        lanes, the window in place and queue credits. The bound counts from
        the accepting edge to the output handshake edge; 22 cycles worst by
        design.
-     - bench: latency of every cell, worst per lane and first cell of each
-       tile (run ``workload``)
-     - open
+     - bench run ``workload``: latency of every cell against 25, worst per lane
+       and first cell of each tile
+     - covered
    * - R2
      - Turns and tile changes were left out of the frame budget, and the
        embedding ring was over 100% busy (659 accesses in a 656-cycle tile).
@@ -39,18 +40,18 @@ State is one of: covered (the named test or run exists and passes), open
      - Staging column pairs keep both columns of every quad read, a turn
        buffer is filled during the strip, and the next tile's window is read
        behind the last beat of the previous one. About 425 accesses a tile.
-     - bench: ``workload`` prints ``frame_cycles`` (goal 167,000); run
-       ``loader`` writes at full rate during a tile
-     - open
+     - bench run ``workload`` prints ``frame_cycles`` against the goal of
+       167,000; run ``loader`` writes at full rate during a tile
+     - covered
    * - R3
      - A registered ``out_ready`` loses a beat after one low cycle and
        repeats a beat after a low period.
      - serious
      - ``out_ready`` drives only the output register's enable and the queue
        read pointer, a 298 ps path placed beside the pins.
-     - bench: random and single-cycle back-pressure, every beat compared,
-       no loss or duplicate
-     - open
+     - bench runs ``backpressure`` (random) and ``blips`` (single cycles);
+       every beat compared, no loss or duplicate
+     - covered
    * - R4
      - A stall between an SRAM read and its capture loses the data, since the
        macro output is unknown after an idle cycle and changes on a write.
@@ -58,9 +59,9 @@ State is one of: covered (the named test or run exists and passes), open
      - The pipeline never stalls; admission is by credits against the
        12-entry queue, and read data are registered in the cycle after each
        read. The SRAM model keeps the kit's read and idle behaviour.
-     - bench: back-pressure runs with the loader writing at full rate; queue
-       filled, then released
-     - open
+     - bench runs ``backpressure`` (queue filled, then released) and ``loader``
+       (writes at full rate)
+     - covered
    * - R5
      - A tile dropped for a bad sync word never released its ring slot, so
        the loader and both streams stopped.
@@ -68,9 +69,9 @@ State is one of: covered (the named test or run exists and passes), open
      - A dropped tile consumes its header and 128 beats, keeps its sequence
        number, runs through the pipeline and releases its slot at its last
        gather.
-     - bench: bad sync word on a middle and on the last tile, then a good
-       frame
-     - open
+     - bench run ``sync``: bad sync word on a middle and on the last tile, then
+       a good frame
+     - covered
    * - R6
      - A write-one-to-clear spanning two ``core_clk`` edges erased an event
        that landed on the first edge.
@@ -78,16 +79,16 @@ State is one of: covered (the named test or run exists and passes), open
      - Sticky bits live on ``axi_clk``; a core event is held two
        ``core_clk`` cycles, so one ``axi_clk`` edge samples it, and a set wins
        over a clear there.
-     - bench: event on each ``core_clk`` edge of a clear, full and partial
-       strobes
-     - open
+     - bench run ``registers``: the ``sync_error`` event moved one ``core_clk``
+       cycle at a time across a clear, full and partial strobes
+     - covered
    * - R7
      - AXI writes were accepted while the core was in reset and were lost.
      - serious
      - The core-ready flag holds the AXI readies low during a core reset.
-     - bench: access in every cycle of a core reset and in the first cycle
-       after it
-     - open
+     - bench runs ``core_reset`` and ``registers``: accesses in every cycle of
+       a core reset and in the first cycle after it
+     - covered
    * - R8
      - The sizing rule could pick ``LANES`` = 1 or 3 after an estimate error,
        missing the throughput goal or needing a seventh window row.
@@ -102,8 +103,9 @@ State is one of: covered (the named test or run exists and passes), open
      - Banks 0 and 1 form one row of eight mirrored macros along the north
        edge of the left leg; lanes below it; the bottom band stays the write
        channel.
-     - floorplan check script; layout picture
-     - open
+     - layout check of every CI run (macro positions, orientation, halos, keep-
+       outs); layout picture
+     - covered
    * - R10
      - The throughput goal sat 3.1% above the requirements' figure.
      - minor
@@ -116,8 +118,8 @@ State is one of: covered (the named test or run exists and passes), open
      - minor
      - No change to the limit; the trial synthesis count of each level is
        recorded and a level above about 100,000 cells is reworked.
-     - trial synthesis count in runs
-     - open
+     - trial synthesis counts in the specification and in runs
+     - covered
    * - C1
      - Tile ``k`` accepted while region ``k`` was still loading; a gather
        read a quad that the loader had not yet written and blended stale
@@ -125,24 +127,25 @@ State is one of: covered (the named test or run exists and passes), open
      - serious
      - A tile's first cell beat is accepted only once all of region ``k`` is
        written in both rings.
-     - bench: prior stream paused in the middle of a region before its tile
-     - open
+     - bench run ``loader``: prior stream paused after quad (3, 3) of a region
+       before its tile
+     - covered
    * - C2
      - Dropping a bad-sync tile without output beats shifted every later cell
        at the fusion block by 256.
      - serious
      - A dropped tile gives 256 beats in order with a cost of ``16'h8000``
        that no real cell can give.
-     - bench: bad sync word runs compare every beat
-     - open
+     - bench run ``sync``: every beat compared, dropped tiles included
+     - covered
    * - C3
      - After a core reset in mid-tile the streams never realigned, since the
        block expected a header and the sources resumed in mid-tile.
      - serious
      - A core reset aborts both streams; the sources restart with a
        first-tile header and region 0 (interface document, Resets).
-     - bench: core reset in mid-tile with restarted sources
-     - open
+     - bench run ``core_reset``: core reset in mid-tile, sources restarted
+     - covered
    * - C4
      - The AXI readies sampled the core-ready flag too late and accepted a
        write one edge after the core logic entered reset.
@@ -150,5 +153,6 @@ State is one of: covered (the named test or run exists and passes), open
      - The flag falls at the first stage of the core reset tree, two
        ``core_clk`` edges before the core logic resets, and the readies follow
        at the next ``axi_clk`` edge.
-     - bench: AXI readies checked in every cycle of a core reset
-     - open
+     - bench runs ``core_reset`` and ``registers``: AXI readies checked in
+       every cycle of a core reset
+     - covered
