@@ -41,8 +41,19 @@ proc read_constraints {{tree_built 0}} {
     read_sdc $::env(FLOW_SDC)
     unset_case_analysis [get_ports scan_en]
     set_false_path -setup -from [get_ports scan_en]
+
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_wire_rc -clock -layer M5
+}
+
+# Flat timing across the lanes takes its port reference from a register up to 10 ps earlier
+# at the fast corner than this level alone does, so the stages that repair hold do it against
+# an earlier minimum input delay. Reports of the final stage keep the SDC's.
+proc tighten_port_hold {} {
+    if {![info exists ::port_hold_margin]} return
+    dict for {clock patterns} $::port_hold_ports {
+        set_input_delay -min -$::port_hold_margin {*}[at_mean_arrival $clock] [get_ports $patterns]
+    }
 }
 
 proc load_stage {stage {tree_built 0}} {

@@ -142,6 +142,73 @@ foreach {pin root} $sram_clocks {
         [$sram getName] [$buffer getName] [$parent getName] $distance $arrival $aim]
     incr index
 }
+# CLOCK PAIR
+# The two clocks of a synchronous pair must reach their registers together, but the short
+# tree of the slower clock arrives well ahead of the other's. Its port net gets a chain of
+# clock buffers until the mean arrivals at the slow corner are within one buffer's delay.
+proc mean_arrival {clock} {
+    set arrivals {}
+    foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock"] {
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    if {[llength $arrivals] == 0} {
+        error "cts: no register of $clock"
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc delay_port_net {port count index} {
+    set bterm [$::block findBTerm $port]
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    set pin_box [$bterm getBBox]
+    set x [$pin_box xMin]
+    set y [expr {[$pin_box yMax] + 2 * [$::block getDbUnitsPerMicron]}]
+    set master [[ord::get_db] findMaster $::pair_delay_buffer]
+    set driver $net
+    for {set step 0} {$step < $count} {incr step} {
+        set buffer [odb::dbInst_create $::block $master ${port}_delay_buffer_$index]
+        set output [odb::dbNet_create $::block ${port}_delayed_$index]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $driver
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set driver $output
+        incr index
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $driver
+    }
+    return $index
+}
+
+if {[info exists paired_clocks]} {
+    lassign $paired_clocks delayed reference
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set offset [expr {[mean_arrival $reference] - [mean_arrival $delayed]}]
+    puts [format "cts: %s arrives %.1f ps after %s" $reference $offset $delayed]
+
+    # Each round adds most of the buffers that the delay of the last round's buffers calls
+    # for, since a longer chain ahead of the tree's root gains a little more per buffer.
+    set index 0
+    set added 4
+    set index [delay_port_net $delayed $added $index]
+    for {set round 0} {$round < 8} {incr round} {
+        estimate_parasitics -placement
+        set remaining [expr {[mean_arrival $reference] - [mean_arrival $delayed]}]
+        set step_delay [expr {($offset - $remaining) / $added}]
+        puts [format "cts: %d buffers on %s, %.1f ps each in the last round, %.1f ps left" \
+            $index $delayed $step_delay $remaining]
+        if {$remaining < $step_delay} break
+        set added [expr {max(1, int(0.8 * $remaining / $step_delay))}]
+        set offset $remaining
+        set index [delay_port_net $delayed $added $index]
+    }
+}
+
 global_connect
 
 detailed_placement

@@ -1,5 +1,6 @@
 source flow/common.tcl
 load_stage droute 1
+tighten_port_hold
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ROUTED TIMING

@@ -65,6 +65,8 @@ set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_sink_slew 45
 set sram_clock_buffer BUFx4f_ASAP7_75t_SL
+set paired_clocks {axi_clk core_clk}   ;# delayed clock, then the one it is matched to
+set pair_delay_buffer BUFx4f_ASAP7_75t_SL
 # Double-spaced clock wires took the tracks that global routing lacked between the lanes and
 # the embedding SRAMs, where the window store's gated branches run, so the tree has no rule.
 set clock_ndr none
@@ -74,6 +76,12 @@ set setup_margin 10
 # Most scan links meet hold by under 20 ps, and a margin of 20 padded 10,000 of them.
 set hold_margin 8
 set eco_hold_margin 2          ;# on extracted wires, after detailed routing
+set port_hold_margin 12        ;# below the minimum input delay, in the flow only
+set port_hold_ports {
+    core_clk {prior_valid prior_data[*] cur_valid cur_data[*] core_rst_n out_ready scan_en scan_in[*]}
+    axi_clk {s_axi_aresetn s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
+        s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}
+}
 
 # ROUTING
 set signal_layers M2-M7
