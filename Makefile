@@ -27,6 +27,28 @@ soracte_bfa: bfa_lane
 ci:
 	scripts/ci.sh
 
+# SIGN-OFF
+# Every level from the committed files to GDS, then the sign-off command at each level, the
+# scan and reset simulations and the project's own checks. Every step runs, and the target
+# fails at the end unless every level gave SIGNOFF PASS and every other step passed. The
+# top's run takes most of the machine's memory, so the levels are judged one at a time.
+SIGNOFF_CORES ?= 4
+.PHONY: signoff
+signoff: soracte_bfa
+	$(MAKE) LEVEL=soracte_bfa views
+	@failed=""; \
+	for level in $(LEVELS); do \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --record > $(BUILD)/signoff_$$level.log 2>&1 || true; \
+		tail -3 $(BUILD)/signoff_$$level.log; \
+		tail -1 $(BUILD)/signoff_$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
+	done; \
+	for level in $(LEVELS); do \
+		$(MAKE) LEVEL=$$level scan_sim || failed="$$failed $$level.scan_sim"; \
+	done; \
+	$(MAKE) LEVEL=soracte_bfa reset_sim || failed="$$failed reset_sim"; \
+	$(MAKE) -k -j 4 project-checks || failed="$$failed project-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed" >&2; exit 1; fi
+
 clean:
 	rm -rf $(BUILD)/bfa_lane $(BUILD)/soracte_bfa
 
