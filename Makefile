@@ -163,7 +163,7 @@ $(DIR)/%.odb: $(DIR)/%.key
 
 $(DIR)/final.gds: $(DIR)/gds.key $(DIR)/final.odb
 	$(PYTHON_EXE) flow/def2gds.py $(DIR)/final.def $@ $(KLAYOUT_TECH) "$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS)" \
-		"$(CELL_GDS) $(BLOCK_GDS)" > $(DIR)/logs/gds.log 2>&1 || { tail -20 $(DIR)/logs/gds.log; exit 1; }
+		"$(CELL_GDS) $(BLOCK_GDS)" "$(BLACKBOXES)" > $(DIR)/logs/gds.log 2>&1 || { tail -20 $(DIR)/logs/gds.log; exit 1; }
 
 $(DIR)/views/$(LEVEL).lef: $(DIR)/views.key $(DIR)/final.odb
 	@mkdir -p $(DIR)/views
