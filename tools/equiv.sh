@@ -28,6 +28,20 @@ done
 gatesyn ref --top "$top" "${lib_args[@]}" --remove-port scan_out \
     -o "$work/in/ref.v" --findings "$work/in/ref.findings" "${rtl[@]}"
 
+# Values that the RTL leaves open
+# A read past the end of an array, an undriven net or a case pragma lets synthesis pick any
+# value there, so the check may pick any value too. The x fill that elaboration gives to
+# multiplexers behind register enables is not counted, since the enables mask it.
+open_values=$(awk '($1 == "x" && $2 == "Index") || $1 ~ /^(undriven|full_case|parallel_case)$/' \
+    "$work/in/ref.findings")
+if [ -n "$open_values" ]; then
+    golden_x=dont_care
+    echo "equiv: the RTL leaves values open, so an x of the reference may take any value:"
+    sed 's/^/equiv:   /' <<< "$open_values"
+else
+    golden_x=free
+fi
+
 # Netlist copy without the scan outputs and without fill and tap cells
 python3 - "$netlist" "$work/in/net.v" "$top" <<'PY'
 import re
@@ -60,7 +74,7 @@ clock: [${quoted_clocks%, }]
 mode: settled
 constants: {scan_en: 0}
 control_rule: off
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 hints: ['in/stages']
 report_json: report.json
