@@ -398,6 +398,22 @@ of the output register and the queue's read pointer, because a registered copy
 cannot tell whether a beat was taken. That path has about
 709 - 390 - 21 = 298 ps.
 
+Outline
+-------
+
+The outline is fixed at RTL freeze from the synthesized cell and macro area at
+62% utilization of the L, and it does not grow from then on. The derivation is
+in the Soracte-BFA floorplan, section Outline.
+
+=============================== ==========================================
+figure                          value
+=============================== ==========================================
+die, the L's bounding box       298.08 x 186.30 um (1.6:1), 55,532 um2
+notch, top right                119.232 x 83.70 um (40.0% and 44.9%)
+L area                          45,553 um2
+cells and macros, synthesized   27,783 um2, 61.0% of the L area
+=============================== ==========================================
+
 Clocks, resets and modes
 ------------------------
 
