@@ -29,11 +29,11 @@ module bfa_dispatch #(
   output logic                 ev_overrun
 );
 
-  if (LANES < 1 || LANES > 2) begin : g_lanes_check
+  if (LANES < 1 || LANES > 3) begin : g_lanes_check
     bfa_lanes_value_not_supported u_lanes_value_not_supported ();
   end
 
-  localparam int          PERIOD    = (LANES == 1) ? 10 : 5;
+  localparam int          PERIOD    = (LANES == 1) ? 10 : (LANES == 2) ? 5 : 4;
   localparam logic [3:0]  GAP_START = 4'(PERIOD - 2);
   localparam logic [15:0] SYNC_WORD = 16'hBFA5;
 
@@ -283,28 +283,59 @@ module bfa_dispatch #(
   logic [7:0] job_offset;
   logic       job_pair;
 
-  // Odd beats fetch the pair two beats ahead, beat 15 the next strip's first pair.
-  // Beats 2 and 4 fetch the two new rows of the next strip into the turn buffer.
-  assign job_pair_read = beat_pos[0] && !(beat_pos == 4'd15 && beat_strip == 3'd7);
-  assign job_turn      = (beat_pos == 4'd2 || beat_pos == 4'd4) && beat_strip != 3'd7;
-  assign job_take      = cell_take && (job_pair_read || job_turn);
-  assign job_turn_row  = (beat_pos == 4'd4);
-  assign job_pair      = (beat_pos == 4'd15) ? 1'b0 : !beat_pos[1];
+  assign job_take = cell_take && (job_pair_read || job_turn);
 
-  // The beat is steady for two cycles before its slot, so the offset is registered.
-  always_ff @(posedge core_clk) begin
-    if (beat_pos == 4'd15) begin
-      job_offset <= beat_strip[0] ? 8'd14 : 8'd18;
-    end else if (beat_pos[0]) begin
-      job_offset <= beat_strip[0] ? 8'd6 - 8'(beat_pos[3:1]) : 8'd4 + 8'(beat_pos[3:1]);
-    end else if (beat_pos == 4'd2) begin
-      job_offset <= beat_strip[0] ? 8'd33 : 8'd41;
-    end else begin
-      job_offset <= beat_strip[0] ? 8'd44 : 8'd52;
+  if (LANES < 3) begin : g_jobs_five
+    // Odd beats fetch the pair two beats ahead, beat 15 the next strip's first pair.
+    // Beats 2 and 4 fetch the two new rows of the next strip into the turn buffer.
+    assign job_pair_read = beat_pos[0] && !(beat_pos == 4'd15 && beat_strip == 3'd7);
+    assign job_turn      = (beat_pos == 4'd2 || beat_pos == 4'd4) && beat_strip != 3'd7;
+    assign job_turn_row  = (beat_pos == 4'd4);
+    assign job_pair      = (beat_pos == 4'd15) ? 1'b0 : !beat_pos[1];
+
+    // The beat is steady for two cycles before its slot, so the offset is registered.
+    always_ff @(posedge core_clk) begin
+      if (beat_pos == 4'd15) begin
+        job_offset <= beat_strip[0] ? 8'd14 : 8'd18;
+      end else if (beat_pos[0]) begin
+        job_offset <= beat_strip[0] ? 8'd6 - 8'(beat_pos[3:1]) : 8'd4 + 8'(beat_pos[3:1]);
+      end else if (beat_pos == 4'd2) begin
+        job_offset <= beat_strip[0] ? 8'd33 : 8'd41;
+      end else begin
+        job_offset <= beat_strip[0] ? 8'd44 : 8'd52;
+      end
     end
-  end
 
-  assign job_addr = strip_base + job_offset;
+    assign job_addr = strip_base + job_offset;
+  end else begin : g_jobs_four
+    logic job_from_tile;                    // pair 1 of a tile's first strip
+
+    // At four cycles a beat the pair must be asked for one beat earlier: even beats fetch
+    // the pair three beats ahead, beat 14 the next strip's first pair, and beat 0 the new
+    // strip's second pair, while the strip base still points at the strip before.
+    // Beats 1 and 3 fetch the turn buffer rows.
+    assign job_pair_read = !beat_pos[0] && !(beat_pos == 4'd14 && beat_strip == 3'd7);
+    assign job_turn      = (beat_pos == 4'd1 || beat_pos == 4'd3) && beat_strip != 3'd7;
+    assign job_turn_row  = (beat_pos == 4'd3);
+    assign job_pair      = !beat_pos[1];
+
+    always_ff @(posedge core_clk) begin
+      job_from_tile <= tile_first_beat;
+      if (beat_pos == 4'd0) begin
+        job_offset <= tile_first_beat ? 8'd4 : (beat_strip[0] ? 8'd17 : 8'd15);
+      end else if (beat_pos == 4'd14) begin
+        job_offset <= beat_strip[0] ? 8'd14 : 8'd18;
+      end else if (!beat_pos[0]) begin
+        job_offset <= beat_strip[0] ? 8'd6 - 8'(beat_pos[3:1]) : 8'd4 + 8'(beat_pos[3:1]);
+      end else if (beat_pos == 4'd1) begin
+        job_offset <= beat_strip[0] ? 8'd33 : 8'd41;
+      end else begin
+        job_offset <= beat_strip[0] ? 8'd44 : 8'd52;
+      end
+    end
+
+    assign job_addr = (job_from_tile ? next_base : strip_base) + job_offset;
+  end
 
   // READ SEQUENCER
   logic        fill_active;
@@ -396,6 +427,27 @@ module bfa_dispatch #(
   // The first beat may start while the last quad row of its window is still on its way:
   // row j is first read j - 1 cycles after the beat, and window read 9 lands 4 cycles later.
   logic window_ok;
+  logic fill_busy;                          // first window reads still to be written
+
+  if (LANES < 3) begin : g_fill_five
+    assign fill_busy = 1'b0;
+  end else begin : g_fill_four
+    logic fill_wait;
+
+    // At four cycles a beat the second beat of a tile could shift the window while the
+    // last window reads are still being written, and a fill write would win over the shift.
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        fill_wait <= 1'b1;
+      end else if (cell_take && tile_last_beat) begin
+        fill_wait <= 1'b1;
+      end else if (fill_en[17]) begin
+        fill_wait <= 1'b0;
+      end
+    end
+
+    assign fill_busy = fill_wait;
+  end
 
   always_comb begin
     if (next_first) begin
@@ -403,7 +455,7 @@ module bfa_dispatch #(
     end else if (next_turn) begin
       window_ok = turn_full;
     end else begin
-      window_ok = stage_full[next_pair];
+      window_ok = stage_full[next_pair] && !fill_busy;
     end
   end
 
@@ -477,7 +529,11 @@ module bfa_dispatch #(
   logic       feed_turn;
   logic       feed_en;
   logic       cell_load;
+  logic [LANES-1:0] cell_start;             // lane cell valid at the next edge
+  logic [LANES-1:0] cell_second;            // lane takes the second cell of the beat
   logic [LANES*6-1:0] row_sel;
+  logic [1:0] late_row;
+  logic [LANES-1:0] lane_late;
 
   assign feed_step = {feed_later, taken};
   assign feed_turn = (LANES == 1) && !feed_second && feed_step[4];
@@ -493,15 +549,77 @@ module bfa_dispatch #(
   end
 
   if (LANES == 1) begin : g_feed_one
-    assign feed_en   = |feed_step;
-    assign cell_load = taken || (feed_second && feed_step[1]);
-    assign row_sel   = feed_step;
-  end else begin : g_feed_pair
-    assign feed_en   = |feed_step[4:0];
-    assign cell_load = taken;
+    assign feed_en     = |feed_step;
+    assign cell_load   = taken || (feed_second && feed_step[1]);
+    assign cell_start  = cell_load;
+    assign cell_second = feed_second;
+    assign row_sel     = feed_step;
+    assign late_row    = 2'b00;
+    assign lane_late   = '0;
+  end else if (LANES == 2) begin : g_feed_pair
+    assign feed_en     = |feed_step[4:0];
+    assign cell_load   = taken;
+    assign cell_start  = {LANES{cell_load}};
+    assign cell_second = 2'b10;
     for (genvar i = 0; i < LANES; i++) begin : g_sel
       assign row_sel[6*i +: 6] = {feed_step[4:0], 1'b0} >> (1 - i);
     end
+    assign late_row    = 2'b00;
+    assign lane_late   = '0;
+  end else begin : g_feed_rotate
+    logic [2:0] first_lane;                 // lane of the next beat's first cell
+    logic [2:0] next_lane;                  // the lane after it
+    logic [2:0] second_lane;                // lane of the second cell, one cycle behind
+    logic [2:0] late;                       // lane reads the beat before the last shift
+    logic [5:0] beat_row;                   // window row of the newest beat
+
+    // Cells go to the lanes in turn. The second cell of a beat starts one cycle after the
+    // first, so it reads row t of the window in the same cycle as the first cell, and the
+    // gather sees the two cells in consecutive cycles.
+    assign next_lane = {first_lane[1:0], first_lane[2]};
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        first_lane  <= 3'b001;
+        second_lane <= 3'b000;
+      end else begin
+        if (taken) begin
+          first_lane <= {first_lane[0], first_lane[2:1]};
+        end
+        second_lane <= taken ? next_lane : 3'b000;
+      end
+    end
+
+    // A beat may follow four cycles after the one before, and then shifts the window while
+    // the earlier cells still read rows 4 and 5. Those lanes are late until they take a
+    // new cell, and read the rows as they were before the shift.
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        late <= 3'b000;
+      end else begin
+        late <= (late | {3{shift_take}})
+                & ~({3{cell_take}} & first_lane)
+                & ~({3{taken}} & next_lane);
+      end
+    end
+
+    // Rows 4 and 5 go to the late lanes while a newer beat reads its rows 0 and 1.
+    assign beat_row[3:0] = feed_step[3:0];
+    assign beat_row[4]   = feed_step[4] && !feed_step[0];
+    assign beat_row[5]   = feed_step[5] && !feed_step[1] && !feed_step[0];
+
+    for (genvar i = 0; i < LANES; i++) begin : g_sel
+      assign row_sel[6*i +: 6] = late[i] ? 6'd0 : beat_row;
+    end
+
+    // The cell registers of all lanes load at both starts of a beat; each lane samples
+    // its own only in the cycle its valid is high.
+    assign feed_en     = |feed_step;
+    assign cell_load   = taken || (second_lane != 3'b000);
+    assign cell_start  = ({3{taken}} & first_lane) | second_lane;
+    assign cell_second = second_lane;
+    assign late_row    = feed_step[5:4];
+    assign lane_late   = late;
   end
 
   // LANE CELLS
@@ -518,7 +636,7 @@ module bfa_dispatch #(
     if (!rst_n) begin
       lane_cell_valid <= '0;
     end else begin
-      lane_cell_valid <= {LANES{cell_load}};
+      lane_cell_valid <= cell_start;
     end
   end
 
@@ -526,7 +644,7 @@ module bfa_dispatch #(
     logic second;
     logic [31:0] tag;
 
-    assign second = (LANES == 1) ? feed_second : (i == 1);
+    assign second = cell_second[i];
     assign tag = {7'd0, tile_base, second && cell_last && tile_last, second && cell_last,
                   tile_drop, tile_efy, tile_efx, cell_strip, second, cell_x};
 
@@ -554,6 +672,8 @@ module bfa_dispatch #(
     .stage_sel    (stage_sel),
     .feed_en      (feed_en),
     .row_sel      (row_sel),
+    .late_row     (late_row),
+    .lane_late    (lane_late),
     .lane_win_row (lane_win_row)
   );
 

@@ -25,7 +25,7 @@ module bfa_gather #(
   output logic                oq_frame_end
 );
 
-  if (LANES < 1 || LANES > 2) begin : g_lanes_check
+  if (LANES < 1 || LANES > 3) begin : g_lanes_check
     bfa_lanes_value_not_supported u_lanes_value_not_supported ();
   end
 
@@ -118,9 +118,8 @@ module bfa_gather #(
 
   // Lane 0 issues in the cycle after edge 13 and lane 1 in the cycle after edge 14.
   logic      lane0_valid;
-  logic      lane1_loaded;
-  logic      lane1_turn;
-  logic      lane1_read_next;           // lane 1 reads in the next turn
+  logic      later_turn;                // a lane other than lane 0 issues
+  logic      later_read_next;           // a lane other than lane 0 reads in the next turn
   logic      issue_valid;
   position_t issue;
 
@@ -136,6 +135,8 @@ module bfa_gather #(
   if (LANES == 2) begin : g_lane1_turn
     position_t lane1_position;
     logic      lane1_clk;
+    logic      lane1_loaded;
+    logic      lane1_turn;
 
     bfa_clock_gate u_lane1_gate (
       .clk         (core_clk),
@@ -159,17 +160,56 @@ module bfa_gather #(
       end
     end
 
+    assign later_turn = lane1_turn;
     assign issue = lane1_turn ? lane1_position : lane0_position;
-    assign lane1_read_next = lane1_loaded & !lane1_position.drop;
+    assign later_read_next = lane1_loaded & !lane1_position.drop;
+  end
+  else if (LANES == 3) begin : g_lane_rotate
+    position_t  later_position [1:2];
+    logic [2:1] lane_turn;
+    logic [2:1] lane_read_next;
+
+    // With three lanes the dispatcher starts the two cells of a beat a cycle apart and no
+    // two cells in the same cycle, so every lane issues in the cycle after its result.
+    for (genvar i = 1; i < 3; i++) begin : g_later
+      position_t position;
+      logic      later_clk;
+
+      bfa_clock_gate u_later_gate (
+        .clk         (core_clk),
+        .enable      (res_valid[i]),
+        .test_enable (test_en),
+        .gated_clk   (later_clk)
+      );
+
+      always_ff @(posedge later_clk) begin
+        position <= position_d[i];
+      end
+
+      assign later_position[i] = position;
+      assign lane_read_next[i] = res_valid[i] & !position_d[i].drop;
+
+      always_ff @(posedge core_clk) begin
+        if (!rst_n) begin
+          lane_turn[i] <= 1'b0;
+        end
+        else begin
+          lane_turn[i] <= res_valid[i];
+        end
+      end
+    end
+
+    assign later_turn = lane_turn[1] | lane_turn[2];
+    assign issue = lane_turn[1] ? later_position[1] : lane_turn[2] ? later_position[2] : lane0_position;
+    assign later_read_next = lane_read_next[1] | lane_read_next[2];
   end
   else begin : g_lane0_turn
-    assign lane1_loaded = 1'b0;
-    assign lane1_turn = 1'b0;
+    assign later_turn = 1'b0;
     assign issue = lane0_position;
-    assign lane1_read_next = 1'b0;
+    assign later_read_next = 1'b0;
   end
 
-  assign issue_valid = lane0_valid | lane1_turn;
+  assign issue_valid = lane0_valid | later_turn;
 
   // BANK ADDRESSES
 
@@ -267,7 +307,7 @@ module bfa_gather #(
       feat_wr_ready <= 1'b1;
     end
     else begin
-      feat_wr_ready <= !(res_valid[0] & !res_tag[14]) & !lane1_read_next;
+      feat_wr_ready <= !(res_valid[0] & !res_tag[14]) & !later_read_next;
     end
   end
 

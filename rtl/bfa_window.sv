@@ -19,6 +19,8 @@ module bfa_window #(
 
   input  logic                 feed_en,
   input  logic [LANES*6-1:0]   row_sel,
+  input  logic [1:0]           late_row,        // row 4 or 5 as before the last shift
+  input  logic [LANES-1:0]     lane_late,       // lane takes that row
   output logic [LANES*320-1:0] lane_win_row
 );
 
@@ -137,6 +139,48 @@ module bfa_window #(
     end
   end
 
+  // LATE ROWS
+  logic [319:0] late_word;
+
+  if (LANES < 3) begin : g_no_late
+    assign late_word = '0;
+  end else begin : g_late
+    logic        keep_clk;
+    logic        moved_up;
+    logic        moved_left;
+    logic [63:0] gone [4:5];                // column that the last shift dropped
+
+    // Only rows 4 and 5 are read after a shift, and only until the next one, so the
+    // dropped column is kept for those two rows and the rest comes from the moved window.
+    bfa_clock_gate u_cg_keep (
+      .clk         (core_clk),
+      .enable      (shift_take),
+      .test_enable (test_en),
+      .gated_clk   (keep_clk)
+    );
+
+    always_ff @(posedge keep_clk) begin
+      moved_up   <= shift_up;
+      moved_left <= shift_left;
+      for (int a = 4; a <= 5; a++) begin
+        gone[a] <= shift_left ? win[a][0] : win[a][4];
+      end
+    end
+
+    always_comb begin
+      late_word = '0;
+      for (int a = 4; a <= 5; a++) begin
+        late_word = late_word
+                  | ({320{late_row[a-4] && moved_up}}
+                     & {win[a-2][4], win[a-2][3], win[a-2][2], win[a-2][1], win[a-2][0]})
+                  | ({320{late_row[a-4] && !moved_up && moved_left}}
+                     & {win[a][3], win[a][2], win[a][1], win[a][0], gone[a]})
+                  | ({320{late_row[a-4] && !moved_up && !moved_left}}
+                     & {gone[a], win[a][4], win[a][3], win[a][2], win[a][1]});
+      end
+    end
+  end
+
   // LANE ROW FEED
   logic feed_clk;
 
@@ -151,7 +195,7 @@ module bfa_window #(
     logic [319:0] row_mux;
 
     always_comb begin
-      row_mux = '0;
+      row_mux = {320{lane_late[i]}} & late_word;
       for (int a = 0; a < 6; a++) begin
         row_mux = row_mux | ({320{row_sel[6*i + a]}}
                              & {win[a][4], win[a][3], win[a][2], win[a][1], win[a][0]});

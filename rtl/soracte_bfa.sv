@@ -41,8 +41,8 @@ module soracte_bfa #(
 
   // LANES CHECK
 
-  // Only one and two lanes are built; any other value names a module that does not exist.
-  if (LANES < 1 || LANES > 2) begin : g_lanes_check
+  // One to three lanes are built; any other value names a module that does not exist.
+  if (LANES < 1 || LANES > 3) begin : g_lanes_check
     bfa_lanes_value_not_supported u_lanes_value_not_supported ();
   end
 
