@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module bfa_tb;
+module bfa_tb #(
+  parameter int LANES = 2              // lanes of the design under test, read back from ID
+);
   import bfa_model_pkg::*;
 
   // PORTS
@@ -49,13 +51,15 @@ module bfa_tb;
   localparam logic [11:0] ADDR_STATUS = 12'h00C;
   localparam logic [11:0] ADDR_CELLS = 12'h010;
   localparam logic [11:0] ADDR_STALLS = 12'h014;
-  localparam logic [31:0] ID_VALUE = 32'h5BFA0102;
+  localparam logic [31:0] ID_VALUE = {28'h5BFA010, 4'(LANES)};
   localparam int STATUS_DONE = 0;
   localparam int STATUS_SYNC = 1;
   localparam int STATUS_OVERRUN = 2;
   localparam int BLUR = 16;          // core cycles for a core event to reach STATUS
   localparam int TILE_CHANGE = 15;   // last beat of a tile to the first of the next at full rate
+  localparam int REGION_WAIT = 15;   // last prior beat of a region to the tile's first cell beat
   localparam int LOADER_BEATS = 8;   // a quad being collected and one waiting for its write
+  localparam int BEAT_GAP = (LANES == 3) ? 4 : 5;   // fewest cycles between two cell beats
 
   // RUN SETTINGS
   string  test_name = "workload";
@@ -502,11 +506,14 @@ module bfa_tb;
       tile.first_beat_edge = edge_count;
       if (tile.region_done_edge < 0 || tile.region_done_edge >= edge_count)
         fail($sformatf("tile %0d: first cell beat accepted before its region was complete", tile.id));
+      // With three lanes the tiles outrun the prior stream, and the first beat waits for its
+      // region instead; it is late only when it is late against both.
       if (tile_change_limit > 0 && cur_last_beat_edge >= 0
-          && edge_count - cur_last_beat_edge > tile_change_limit)
-        fail($sformatf("tile %0d: first cell beat %0d cycles after the last beat of the tile before",
-                       tile.id, edge_count - cur_last_beat_edge));
-    end else if (edge_count - cur_last_beat_edge < 5)
+          && edge_count - cur_last_beat_edge > tile_change_limit
+          && edge_count - tile.region_done_edge > REGION_WAIT)
+        fail($sformatf("tile %0d: first cell beat %0d cycles after the last beat of the tile before and %0d after its region",
+                       tile.id, edge_count - cur_last_beat_edge, edge_count - tile.region_done_edge));
+    end else if (edge_count - cur_last_beat_edge < BEAT_GAP)
       fail($sformatf("tile %0d beat %0d accepted %0d cycles after the previous beat", tile.id,
                      cur_index, edge_count - cur_last_beat_edge));
     cur_last_beat_edge = edge_count;
