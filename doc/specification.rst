@@ -27,10 +27,11 @@ level          contents                                                         
                 (``g_lane[i].u_lane``)
 ============== ================================================================ ==========================
 
-``LANES`` is a parameter of the top. The RTL supports ``LANES`` = 1 and 2;
-the value 2 is the one that meets the throughput goal and the latency bound,
-and it is the value built. ``LANES`` = 3 is rejected at elaboration and is an
-open item (see `Open items`_).
+``LANES`` is a parameter of the top, and the RTL accepts 1 to 3. The value 2
+meets the throughput goal and the latency bound, and it is the value built.
+``LANES`` = 3 also meets both and takes a frame in fewer cycles (see
+`Three lanes`_), but it has not been synthesized or laid out. Any other value
+is rejected at elaboration.
 
 The first synthesis of each level (RTL of commit ``cf95e9c``, SS libraries of
 all three threshold flavours) set the value.
@@ -45,8 +46,9 @@ total at ``LANES`` = 2       74,658        plus 20 macros
 total at ``LANES`` = 1       63,387        one lane fewer
 ============================ ============= ===============================
 
-``LANES`` = 2 comes nearest the estimate of 80,000 instances; a third lane
-would add at least 11,271 cells and a seventh window row, about 86,000 in all.
+``LANES`` = 2 comes nearest the estimate of 80,000 instances. A third lane
+adds 11,271 cells for the lane, a third row feed and two kept columns in the
+window store, and a third position register in the gather unit.
 Both levels stay far below the 110,000 synthesized cells that sign-off fits in
 one level. The top's own count is above the plan's 44,000, mostly in the
 window store (about 4,800 registers) and the split sum and carry registers of
@@ -326,6 +328,10 @@ Lane 1's cell takes 22 cycles against the bound of 25, and the first cell of
 a tile takes the same, because a tile's first beat is only accepted once its
 window is in place. Three cycles remain in reserve.
 
+With three lanes the second cell of a beat waits one cycle in front of its
+lane instead of behind it, so its rows reach the lane from edge 2 and its
+result leaves the lane one edge later. The latencies stay 21 and 22 cycles.
+
 Window and dispatch
 ~~~~~~~~~~~~~~~~~~~
 
@@ -372,6 +378,37 @@ waits.
 Credits: the queue has 12 entries, the output register included. A credit
 counter starts at 12, loses 2 at every accepted beat and gains 1 at every
 output handshake; a slot is offered only with at least 2 credits.
+
+Three lanes
+~~~~~~~~~~~
+
+With ``LANES`` = 3 a dispatch slot comes four cycles after the previous one.
+The cells go to the lanes in turn, so that a lane gets a new cell five or
+seven cycles after its last one. The second cell of a beat starts one cycle
+after the first and reads row ``t`` of the window in the same cycle as the
+first cell. The lanes therefore never start two cells in one cycle, and the
+gather unit issues every result in the cycle after it leaves its lane.
+
+The next beat can shift the window while the cells of the previous beat still
+read their rows 4 and 5. At each shift the window keeps the two words of those
+rows that leave it, and a lane that is behind the last shift reads these rows
+rebuilt from the moved window and the kept words. After a turn, the two rows
+are rows 2 and 3 of the new window.
+
+The column pairs are fetched one beat earlier than with two lanes, since a
+pair fetched after an odd beat would arrive two cycles too late. Even beats
+fetch the pair three beats ahead, beat 14 the next strip's first pair, and
+beat 0 the new strip's second pair, from the strip base before the turn or
+from the tile base. Beats 1 and 3 fetch the turn buffer rows. The second beat
+of a tile also waits until the last window read of the tile is written,
+because a fill write would override its shift in the window registers.
+
+The output queue's credits keep the average a little above four cycles a
+beat. In the workload run the tiles then outrun the prior stream, because the
+loader's writes wait behind the window reads in the embedding ring. Each
+tile's first beat follows the last beat of its region by 15 cycles, a tile
+takes about 559 cycles, and the frame 143,116 cycles. Every cell leaves
+within 22 cycles.
 
 Gather and blend
 ~~~~~~~~~~~~~~~~
@@ -448,9 +485,9 @@ through every chain.
 Open items
 ----------
 
-- ``LANES`` = 3 is rejected at elaboration. At three lanes the window needs
-  seven rows and a dispatcher that lets a cell wait within the latency
-  reserve; that is not built.
+- ``LANES`` = 3 passes the bench's runs when the bench and the top are both
+  built with the parameter, but it has not been synthesized, timed or laid
+  out. The prior stream sets its frame time.
 - ``LANES`` = 1 gives the second cell of each beat five more cycles of latency
   (26 against the bound of 25) and a frame of about 330,000 cycles, so it
   misses both the latency bound and the throughput goal.
