@@ -32,7 +32,7 @@ module bfa_outq (
   // register; the read pointer then steps over it. The write side thus never looks at
   // out_ready. Pointers carry a lap bit, since eleven beats can wait behind the head.
   beat_t      in_beat;
-  beat_t      entry_q [ENTRIES];
+  beat_t      entry_q [16];    // one for each value of the read pointer
   logic [3:0] write_index;
   logic       write_lap;
   logic [3:0] read_index;
@@ -58,6 +58,12 @@ module bfa_outq (
     end
 
     assign entry_q[i] = entry;
+  end
+
+  // The pointer never passes entry 10, but a read of the spare values would give an unknown,
+  // and the equivalence proof would then have to allow any value there.
+  for (genvar i = ENTRIES; i < 16; i++) begin : g_spare
+    assign entry_q[i] = '0;
   end
 
   always_ff @(posedge core_clk) begin
