@@ -49,6 +49,12 @@ signoff: soracte_bfa
 	$(MAKE) -k -j 4 project-checks || failed="$$failed project-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed" >&2; exit 1; fi
 
+# THREE LANES
+# Every bench run on the RTL at LANES = 3, a value that is not laid out.
+.PHONY: lanes-bench
+lanes-bench:
+	scripts/lanes_bench.sh 3 $(BUILD)/lanes_bench
+
 clean:
 	rm -rf $(BUILD)/bfa_lane $(BUILD)/soracte_bfa
 

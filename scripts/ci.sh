@@ -134,6 +134,7 @@ function_checks() {
 }
 step bfa_lane.function function_checks bfa_lane &
 step soracte_bfa.function function_checks soracte_bfa &
+step soracte_bfa.three_lanes make --no-print-directory lanes-bench &
 
 # LANE
 step bfa_lane.flow flow bfa_lane
