@@ -256,6 +256,17 @@ the clock, which touches only data registers. Run it from ``tb/formal`` with
 ``sby -f job_start.sby -d`` and a work folder outside the project. It fails
 when a staging-pair job is lengthened to six reads.
 
+Three lanes
+-----------
+
+``make lanes-bench`` compiles the top from a copy whose default is
+``LANES`` = 3, gives the bench the same value in its own ``LANES``
+parameter, and runs every run of the bench. The bench then expects the ID
+value 0x5BFA0103 and cell beats at least four cycles apart, and each tile's
+first cell beat counts as late only when it comes more than 15 cycles after
+both the tile before and the last beat of its own region. CI runs this target.
+The gate level, scan and the manual proof are not run at three lanes.
+
 Known limits
 ------------
 
@@ -266,7 +277,8 @@ Known limits
   from acceptance to output, so runs 2 and 3 check few cells.
 - A dropped tile beyond the frame's tile count leaves ``overrun`` unchecked,
   since the specification does not say whether it sets the bit.
-- ``LANES`` = 1 is not simulated, as the bench may not override parameters.
+- ``LANES`` = 1 is not simulated. Sign-off's bench may not override the
+  design's parameters, so ``LANES`` = 3 runs outside it (below).
 - Scan shift is not exercised; ``scan_en`` and ``scan_in`` are held at 0.
 - The tile change is checked only in the workload, the one run with both
   streams offered without a gap.
