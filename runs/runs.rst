@@ -1,11 +1,26 @@
 Runs
 ====
 
-Each row is a complete layout of a level. Slacks are sign-off's, in ps. ``signoff.csv`` holds
-the main figures of the last whole sign-off run of each level, as that run wrote them.
+Each row is a complete layout of a level, with the commit of its RTL and flow and the last
+stage that it reached. Slacks are in ps, setup at SS and hold at FF in ``func``, and come from
+sign-off where the row names a sign-off verdict, else from the flow's extracted timing after
+routing. Overflow is the global router's count of tracks over capacity, DRC the detailed
+router's violations, and area the placed standard-cell area. ``signoff.csv`` holds the
+figures of the last whole sign-off run of each level, as that run wrote them.
 
-======= ========= ======= ======= ====== ======== ====== ====== =====================
-run     level     RTL     flow    cells  area um2 setup  hold   sign-off
-======= ========= ======= ======= ====== ======== ====== ====== =====================
-lane_01 bfa_lane  585a69c 538e73c 13,831 2,059    +27.7  +14.1  FAIL on gatesim alone
-======= ========= ======= ======= ====== ======== ====== ====== =====================
+======= =========== ======= ========= ====== ====== ====== ======== ==== ========= ==============
+run     level       commit  stage     setup  TNS    hold   overflow DRC  area um2  sign-off
+======= =========== ======= ========= ====== ====== ====== ======== ==== ========= ==============
+lane_01 bfa_lane    538e73c GDS       +27.7  0      +14.1  0        0    2,059     FAIL, gatesim
+lane_02 bfa_lane    19fe52f GDS       +28.1  0      +17.5  0        0    2,028     PASS
+top_01  soracte_bfa 96f13fd GDS       +7.2   0      +8.7   201      0    n/a       not run
+top_02  soracte_bfa ff76852 GDS       +27.0  0      +1.9   172      0    n/a       not run
+top_03  soracte_bfa 207e420 GDS       +25.3  0      0.0    41       0    n/a       not run
+top_03b soracte_bfa 8df7f3c GDS       +17    0      +7.6   6        0    n/a       not run
+top_04  soracte_bfa fb7a37c GDS       +23.1  0      +4.5   5        0    11,794    FAIL, 4 checks
+======= =========== ======= ========= ====== ====== ====== ======== ==== ========= ==============
+
+Records: ``lane_01.rst``, ``lane_02.rst``, ``top_01.rst`` to ``top_04.rst``. Row ``top_03b``
+is the layout of commit ``8df7f3c``, which lifted the lanes 2 um off the embedding band and
+added the hold ECO on the routed database; its commit message carries its figures and it has
+no record of its own.
