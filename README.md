@@ -11,49 +11,65 @@ notch for the fusion block.
 
 ![routed top](doc/layout.png)
 
-The block is **not signed off**. Figures below come from commit `8df7f3c`
-(layout) and `ed04507` (bench); the run of each is named.
+The block is **not signed off**: the lane gives SIGNOFF PASS, the top does not
+yet (see Open). Layout figures come from commit `137e717`, bench figures from
+the same RTL; the run of each is named and recorded in runs/.
 
 | target | goal | measured | run |
 |---|---|---|---|
 | frame cycles, 256x256 | at most 167,000 | 165,661 | bench `workload` |
 | latency, accept to output | at most 25 | 22 (lane 0: 21) | bench `workload` |
-| core_clk setup, top, SS | 0 ps or better | +17 ps (flow's extracted timing) | runs/top_03.rst |
-| hold, top, FF | 0 ps or better | +7.6 ps (flow's extracted timing) | runs/top_03.rst |
-| lane setup / hold (sign-off) | 0 ps or better | +27.7 / +14.1 ps | runs/lane_01.rst |
-| cells, top own / lane | 88,000 / 36,000 | 71,689 / 13,831 after layout | runs/ |
-| outline | L, 1.6:1, notch 40% x 45% | 298.08 x 186.30 um, 61.0% of the L | doc/floorplan.rst |
+| top setup, func SS | 0 ps or better | +31.5 ps | sign-off, runs/top_05.rst |
+| top hold, func FF | 0 ps or better | +9.5 ps | sign-off, runs/top_05.rst |
+| flat setup / hold across both levels | 0 ps or better | +23.1 ps SS / +9.8 ps FF | `make flat-timing` |
+| lane setup / hold | 0 ps or better | +28.1 / +17.5 ps, SIGNOFF PASS | runs/lane_02.rst |
+| core_clk against axi_clk, mean arrival | within 30 ps | -9.6 ps SS, -0.1 ps FF | `make clock-skew` |
+| cells, top synthesized / lane | 88,000 / 36,000 | 52,126 / 11,271 | sign-off size |
+| outline | L, 1.6:1, notch 40% x 45%, 62% | 298.08 x 186.30 um, 61.0% of the L | `make l-utilization` |
+| SLVT share, both levels | at most 28% | 9.8% | `make slvt-share` |
+| IR drop, top + lane | at most 3% | 1.71% + 0.50% | sign-off ir, `make ir-sum` |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
 | coverage | 90% lines and branches | 100% | sign-off coverage |
+| LANES = 3 | bench passes | all ten runs, 143,116 cycles, latency 22 | `make lanes-bench` |
+
+## RTL freeze
+
+The RTL is frozen at commit `c2145c0`. The outline, derived from the
+synthesized cell and macro area at 62% of the L area, is 298.08 x 186.30 um
+(bounding box 55,532 um2, 1.6:1), with a notch of 119.232 x 83.70 um at the top
+right (doc/specification.rst, Outline). It does not grow. A later RTL change
+needs a reason from a report, a review finding or a failing test.
 
 ## Closed and open
 
-Closed: specification, interface, review table, reference model and a
-self-checking bench of ten runs that passes on the RTL; both levels placed,
-routed and streamed to GDS; the lane passed a whole sign-off run but for gate
-simulation (runs/lane_01.rst); scan of 16 chains with a shift simulation
-through every chain; project checks for the L utilization, SLVT share, IR sum,
-flat timing and SRAM shapes (Makefile target `project-checks`).
+Closed: specification, interface, floorplan, integration and verification
+notes and the review table, each finding R1 to R11 and C1 to C4 covered or
+listed; a bit-exact reference model and a self-checking bench of ten runs that
+passes on the RTL at two and three lanes and on both levels' netlists; both
+levels placed, routed and streamed to GDS, the lane's GDS merged into the top's;
+scan with 16 chains at the top and 4 in each lane, and a shift simulation
+through every chain; the two clocks balanced as a synchronous pair; equivalence
+of both routed netlists with the RTL; whole sign-off runs of both levels
+(SIGNOFF PASS for the lane, runs/lane_02.rst); project checks for the L
+utilization, SLVT share, IR sum, flat timing, clock skew and SRAM shapes.
 
 Open:
-- A whole sign-off run of `soracte_bfa` has not been completed, so no top
-  figure above is sign-off's; `make signoff` is the next work.
-- Gate simulation of the lane failed on an output beat seen before the reset
-  had acted; the bench has since been changed to judge no output before reset,
-  and the run has not been repeated.
-- `LANES` = 3 is not built, and `LANES` = 1 misses the latency bound and the
-  throughput goal (doc/specification.rst, Open items).
-- The routed top's equivalence proof against the RTL ends inconclusive at its
-  time budget, and core_clk reaches its registers 168 ps after axi_clk at SS.
-  Both stand in signoff/pending with their figures (CI of commit `3009186` on a
-  fresh clone: 24 steps passed, these 2 failed before they were listed).
-- RTL freeze is not declared.
+- The top's whole sign-off run at commit `137e717` (runs/top_05.rst) passed
+  28 checks and failed only `levels`, because it started before the lane's
+  own run had written its report. That check passed when run again on its own
+  after the lane run, and a whole run in the right order has not been
+  completed at this commit.
+- `LANES` = 1 misses the latency bound and the throughput goal by design
+  (doc/specification.rst, Open items), and `LANES` = 3 is proven only in
+  simulation: it is not synthesized or laid out.
 - The proof of the one surviving mutant (tb/formal) is a manual step.
 
 ## Building
 
 The test command is `make ci` (called by `.ci/run`). `make` builds both
-levels; `make handoff` collects GDS, LEF, Liberty, netlists, SPEF and SDC. The
-project needs the installed `signoff` command for sign-off and the synthesis,
-layout, simulation and equivalence tools named in tools/README.rst; tools/
-holds everything specific to them. `build/` may be a link to a cache folder.
+levels; `make signoff` rebuilds them and runs the sign-off command at each
+level, the scan and reset simulations and the project checks; `make handoff`
+collects GDS, LEF, Liberty, netlists, SPEF and SDC. The project needs the
+installed `signoff` command for sign-off and the synthesis, layout,
+simulation and equivalence tools named in tools/README.rst; tools/ holds
+everything specific to them. `build/` may be a link to a cache folder.
