@@ -20,9 +20,10 @@ top_03b soracte_bfa 8df7f3c GDS       +17    0      +7.6   6        0    n/a    
 top_04  soracte_bfa fb7a37c GDS       +23.1  0      +4.5   5        0    11,794    FAIL, 4 checks
 lane_03 bfa_lane    137e717 GDS       +28.1  0      +17.5  0        0    2,028     PASS
 top_05  soracte_bfa 137e717 GDS       +31.5  0      +9.5   10       0    11,944    FAIL, levels
+top_06  soracte_bfa 137e717 GDS       +31.5  0      +9.5   10       0    11,944    PASS
 ======= =========== ======= ========= ====== ====== ====== ======== ==== ========= ==============
 
-Records: ``lane_01.rst``, ``lane_02.rst``, ``top_01.rst`` to ``top_05.rst``. Lane run 03
+Records: ``lane_01.rst``, ``lane_02.rst``, ``top_01.rst`` to ``top_06.rst``. Lane run 03
 judged the lane GDS of commit ``137e717``, which has the layout of lane run 02, and gave the
 same figures. Row ``top_03b``
 is the layout of commit ``8df7f3c``, which lifted the lanes 2 um off the embedding band and

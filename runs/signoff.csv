@@ -22,7 +22,7 @@ soracte_bfa,excepted_endpoints,0
 soracte_bfa,exceptions,1
 soracte_bfa,hold_slack_ns,0.009506
 soracte_bfa,period_ns,0.709
-soracte_bfa,power_mw,142.133
+soracte_bfa,power_mw,164.318
 soracte_bfa,setup_slack_ns,0.031469
 soracte_bfa,synth_cells,52126
 soracte_bfa,timed_endpoints,77438

@@ -11,23 +11,25 @@ notch for the fusion block.
 
 ![routed top](doc/layout.png)
 
-The block is **not signed off**: the lane gives SIGNOFF PASS, the top does not
-yet (see Open). Layout figures come from commit `137e717`, bench figures from
-the same RTL; the run of each is named and recorded in runs/.
+Both levels give SIGNOFF PASS in whole runs of the sign-off command on the
+layout of commit `137e717` (runs/lane_02.rst, runs/top_06.rst), and the
+project's own checks pass on it. `make signoff` from a clean checkout has not
+yet been completed end to end. Bench figures come from the same RTL; the run
+of each figure is named.
 
 | target | goal | measured | run |
 |---|---|---|---|
 | frame cycles, 256x256 | at most 167,000 | 165,661 | bench `workload` |
 | latency, accept to output | at most 25 | 22 (lane 0: 21) | bench `workload` |
-| top setup, func SS | 0 ps or better | +31.5 ps | sign-off, runs/top_05.rst |
-| top hold, func FF | 0 ps or better | +9.5 ps | sign-off, runs/top_05.rst |
+| top setup, func SS | 0 ps or better | +31.5 ps | sign-off, runs/top_06.rst |
+| top hold, func FF | 0 ps or better | +9.5 ps | sign-off, runs/top_06.rst |
 | flat setup / hold across both levels | 0 ps or better | +23.1 ps SS / +9.8 ps FF | `make flat-timing` |
 | lane setup / hold | 0 ps or better | +28.1 / +17.5 ps, SIGNOFF PASS | runs/lane_02.rst |
 | core_clk against axi_clk, mean arrival | within 30 ps | -9.6 ps SS, -0.1 ps FF | `make clock-skew` |
 | cells, top synthesized / lane | 88,000 / 36,000 | 52,126 / 11,271 | sign-off size |
 | outline | L, 1.6:1, notch 40% x 45%, 62% | 298.08 x 186.30 um, 61.0% of the L | `make l-utilization` |
 | SLVT share, both levels | at most 28% | 9.8% | `make slvt-share` |
-| IR drop, top + lane | at most 3% | 1.71% + 0.50% | sign-off ir, `make ir-sum` |
+| IR drop, top + lane, worst rail | at most 3% | 2.22% (VSS: 1.71% + 0.50%) | sign-off ir, `make ir-sum` |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
 | coverage | 90% lines and branches | 100% | sign-off coverage |
 | LANES = 3 | bench passes | all ten runs, 143,116 cycles, latency 22 | `make lanes-bench` |
@@ -50,15 +52,15 @@ levels placed, routed and streamed to GDS, the lane's GDS merged into the top's;
 scan with 16 chains at the top and 4 in each lane, and a shift simulation
 through every chain; the two clocks balanced as a synchronous pair; equivalence
 of both routed netlists with the RTL; whole sign-off runs of both levels
-(SIGNOFF PASS for the lane, runs/lane_02.rst); project checks for the L
+(SIGNOFF PASS at both levels, runs/lane_02.rst and runs/top_06.rst); project checks for the L
 utilization, SLVT share, IR sum, flat timing, clock skew and SRAM shapes.
 
 Open:
-- The top's whole sign-off run at commit `137e717` (runs/top_05.rst) passed
-  28 checks and failed only `levels`, because it started before the lane's
-  own run had written its report. That check passed when run again on its own
-  after the lane run, and a whole run in the right order has not been
-  completed at this commit.
+- `make signoff` (every level rebuilt from a clean checkout, then judged) has
+  not been seen to finish; the passing runs above were made level by level on
+  a build of the same committed files.
+- The DRC deck runs on a draw of windows (114 of 570 at the top), so the rest
+  of the die has not been run by it.
 - `LANES` = 1 misses the latency bound and the throughput goal by design
   (doc/specification.rst, Open items), and `LANES` = 3 is proven only in
   simulation: it is not synthesized or laid out.
