@@ -93,10 +93,14 @@ bench runs pass in every CI run.
      - The sizing rule could pick ``LANES`` = 1 or 3 after an estimate error,
        missing the throughput goal or needing a seventh window row.
      - serious
-     - ``LANES`` = 2 is built. ``LANES`` = 1 is supported and misses the
-       latency bound and the throughput goal; ``LANES`` = 3 is not built.
-     - trial synthesis count in the specification and runs
-     - listed
+     - ``LANES`` = 2 is built. The RTL accepts 1 to 3. At 3 the dispatcher
+       deals cells to the lanes in turn every four cycles and keeps the two
+       window rows that a shift drops, so no seventh row is needed. ``LANES``
+       = 1 misses the latency bound and the throughput goal.
+     - trial synthesis count in the specification and runs; ``make
+       lanes-bench`` runs every bench run at ``LANES`` = 3 in CI (worst
+       latency 22)
+     - listed for ``LANES`` = 1
    * - R9
      - Banks 0 and 1 as two rows of four did not fit above the inside corner.
      - serious
