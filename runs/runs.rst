@@ -23,7 +23,8 @@ top_05  soracte_bfa 137e717 GDS       +31.5  0      +9.5   10       0    11,944 
 top_06  soracte_bfa 137e717 GDS       +31.5  0      +9.5   10       0    11,944    PASS
 ======= =========== ======= ========= ====== ====== ====== ======== ==== ========= ==============
 
-Records: ``lane_01.rst``, ``lane_02.rst``, ``top_01.rst`` to ``top_06.rst``. Lane run 03
+Records: ``lane_01.rst``, ``lane_02.rst``, ``top_01.rst`` to ``top_06.rst``, and ``release_01.rst`` for ``make signoff``
+on a clean checkout of ``fdf3bc9``, which rebuilt the layout of ``137e717`` and passed. Lane run 03
 judged the lane GDS of commit ``137e717``, which has the layout of lane run 02, and gave the
 same figures. Row ``top_03b``
 is the layout of commit ``8df7f3c``, which lifted the lanes 2 um off the embedding band and

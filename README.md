@@ -11,11 +11,11 @@ notch for the fusion block.
 
 ![routed top](doc/layout.png)
 
-Both levels give SIGNOFF PASS in whole runs of the sign-off command on the
-layout of commit `137e717` (runs/lane_02.rst, runs/top_06.rst), and the
-project's own checks pass on it. `make signoff` from a clean checkout has not
-yet been completed end to end. Bench figures come from the same RTL; the run
-of each figure is named.
+The block is signed off: `make signoff` on a clean checkout of commit
+`fdf3bc9` rebuilt both levels and gave SIGNOFF PASS at each, and the scan,
+reset and project checks passed (runs/release_01.rst). Layout figures below
+come from that build, whose layout is the one of commit `137e717`; bench
+figures come from the same RTL. The run of each figure is named.
 
 | target | goal | measured | run |
 |---|---|---|---|
@@ -52,18 +52,17 @@ levels placed, routed and streamed to GDS, the lane's GDS merged into the top's;
 scan with 16 chains at the top and 4 in each lane, and a shift simulation
 through every chain; the two clocks balanced as a synchronous pair; equivalence
 of both routed netlists with the RTL; whole sign-off runs of both levels
-(SIGNOFF PASS at both levels, runs/lane_02.rst and runs/top_06.rst); project checks for the L
-utilization, SLVT share, IR sum, flat timing, clock skew and SRAM shapes.
+(SIGNOFF PASS, runs/lane_02.rst, runs/top_06.rst and runs/release_01.rst);
+project checks for the L utilization, SLVT share, IR sum, flat timing, clock
+skew and SRAM shapes.
 
 Open:
-- `make signoff` (every level rebuilt from a clean checkout, then judged) has
-  not been seen to finish; the passing runs above were made level by level on
-  a build of the same committed files.
 - The DRC deck runs on a draw of windows (114 of 570 at the top), so the rest
-  of the die has not been run by it.
+  of the die has not been run by it, and the release bars
+  (`signoff run --release`) have not been applied.
 - `LANES` = 1 misses the latency bound and the throughput goal by design
-  (doc/specification.rst, Open items), and `LANES` = 3 is proven only in
-  simulation: it is not synthesized or laid out.
+  (doc/specification.rst, Open items), and `LANES` = 3 has passed the bench
+  in simulation only: it is not synthesized or laid out.
 - The proof of the one surviving mutant (tb/formal) is a manual step.
 
 ## Building
