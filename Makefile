@@ -355,22 +355,158 @@ clock-skew-fault: $(CHECKS_DIR)/flat/func_SS.txt
 endif
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty of each corner, netlists, parasitics and constraints of the signed-off
-# layout, collected from the level builds into one folder.
+# GDS, LEF, Liberty of each corner, netlists, parasitics, constraints and the SRAM map of the
+# signed-off layout, collected from the level builds into one folder and read back there as the
+# chip team reads them. handoff-check reads back an existing collection on its own, and each of
+# its steps fails on a damaged copy of its input in handoff-faults.
 ifeq ($(LEVEL),)
 HANDOFF := $(BUILD)/handoff
-.PHONY: handoff
+READBACK := $(HANDOFF)/readback
+CORNERS := slow typical fast
+CORNER_LIBS_slow := $(SLOW_LIBS) $(SRAM_LIBS)
+CORNER_LIBS_typical := $(TYPICAL_LIBS) $(SRAM_LIBS)
+CORNER_LIBS_fast := $(FAST_LIBS) $(SRAM_LIBS)
+
+.PHONY: handoff handoff-collect handoff-check handoff-faults
 handoff: soracte_bfa
 	$(MAKE) LEVEL=soracte_bfa views
+	$(MAKE) handoff-collect
+	$(MAKE) handoff-check
+
+# The abstract is written with every routing layer blocked over the whole die, the notch too,
+# which leaves the output pins on the notch edges out of the chip router's reach. The hand-off
+# copy opens the notch as the layout keeps it free.
+handoff-collect:
 	@mkdir -p $(HANDOFF)
-	cp $(BUILD)/soracte_bfa/final.gds $(HANDOFF)/soracte_bfa.gds
-	cp $(BUILD)/soracte_bfa/views/soracte_bfa.lef $(HANDOFF)/soracte_bfa.lef
-	cp $(BUILD)/soracte_bfa/views/soracte_bfa_slow.lib $(HANDOFF)/soracte_bfa_slow.lib
-	cp $(BUILD)/soracte_bfa/views/soracte_bfa_typical.lib $(HANDOFF)/soracte_bfa_typical.lib
-	cp $(BUILD)/soracte_bfa/views/soracte_bfa_fast.lib $(HANDOFF)/soracte_bfa_fast.lib
-	cp $(BUILD)/soracte_bfa/final.v $(HANDOFF)/soracte_bfa.v
-	cp $(BUILD)/bfa_lane/final.v $(HANDOFF)/bfa_lane.v
-	cp $(BUILD)/soracte_bfa/final.spef $(HANDOFF)/soracte_bfa.spef
-	cp $(BUILD)/bfa_lane/final.spef $(HANDOFF)/bfa_lane.spef
+	cp $(TOP_DIR)/final.gds $(HANDOFF)/soracte_bfa.gds
+	$(PYTHON) scripts/open_keepout.py --def $(TOP_DIR)/final.def $(TOP_DIR)/views/soracte_bfa.lef \
+		$(HANDOFF)/soracte_bfa.lef
+	for corner in $(CORNERS); do cp $(TOP_DIR)/views/soracte_bfa_$$corner.lib $(HANDOFF)/; done
+	cp $(TOP_DIR)/final.v $(HANDOFF)/soracte_bfa.v
+	cp $(LANE_DIR)/final.v $(HANDOFF)/bfa_lane.v
+	cp $(TOP_DIR)/final.spef $(HANDOFF)/soracte_bfa.spef
+	cp $(LANE_DIR)/final.spef $(HANDOFF)/bfa_lane.spef
 	cp constraints/soracte_bfa.sdc $(HANDOFF)/soracte_bfa.sdc
+	$(PYTHON) scripts/sram_map.py --def $(TOP_DIR)/final.def --lef $(SRAM_LEFS) \
+		--out $(HANDOFF)/soracte_bfa_sram_map.csv
+
+# READ-BACK
+# Every step runs, and the summary fails unless each step gave its own PASS.
+READBACK_STEPS := lef liberty netlists gds sram
+READBACK_LOGS := lef=$(READBACK)/lef.log liberty=$(READBACK)/liberty.log:$(READBACK)/liberty.txt \
+	netlists=$(READBACK)/netlists.log spef=$(READBACK)/netlists.log gds=$(READBACK)/gds.log \
+	sram_shapes=$(READBACK)/sram_shapes.log sram_map=$(READBACK)/sram_map.log
+
+.PHONY: $(addprefix readback-,$(READBACK_STEPS))
+handoff-check:
+	@rm -rf $(READBACK)
+	@mkdir -p $(READBACK)
+	$(MAKE) --no-print-directory -k -j 4 $(addprefix readback-,$(READBACK_STEPS)) || true
+	$(PYTHON) scripts/readback_summary.py --out $(HANDOFF)/readback.txt $(READBACK_LOGS)
+
+# lef_run: LEF
+lef_run = openroad -python -exit scripts/handoff_lef.py --lef $(1) --def $(TOP_DIR)/final.def --tech $(TECH_LEF) \
+	--cells $(CELL_LEFS) --macros $(SRAM_LEFS) $(LANE_LEF)
+
+readback-lef:
+	@mkdir -p $(READBACK)
+	$(call lef_run,$(HANDOFF)/soracte_bfa.lef) > $(READBACK)/lef.log 2>&1 || { tail -5 $(READBACK)/lef.log; exit 1; }
+
+# Liberty against the block, one session a corner and view
+TIMING_SESSIONS := $(foreach corner,$(CORNERS),$(READBACK)/timing/block_$(corner).txt $(READBACK)/timing/model_$(corner).txt)
+
+$(READBACK)/timing/block_%.txt: $(HANDOFF)/soracte_bfa.v $(HANDOFF)/soracte_bfa.spef $(HANDOFF)/soracte_bfa.sdc \
+		scripts/handoff_timing.tcl
+	@mkdir -p $(@D)
+	READBACK_VIEW=block READBACK_LIBS="$(CORNER_LIBS_$*) $(LANE_DIR)/views/bfa_lane_$*.lib" \
+		READBACK_NETLIST=$(HANDOFF)/soracte_bfa.v READBACK_SPEF=$(HANDOFF)/soracte_bfa.spef \
+		READBACK_SDC=$(HANDOFF)/soracte_bfa.sdc READBACK_OUT=$@ \
+		sta -no_init -no_splash -exit scripts/handoff_timing.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+
+# model_run: corner, Liberty view, output
+model_run = READBACK_VIEW=model READBACK_LIBS="$(CORNER_LIBS_$(1)) $(2)" READBACK_SDC=$(HANDOFF)/soracte_bfa.sdc \
+	READBACK_OUT=$(3) sta -no_init -no_splash -exit scripts/handoff_timing.tcl > $(3).log 2>&1 || \
+	{ tail -5 $(3).log; exit 1; }
+
+$(READBACK)/timing/model_%.txt: $(HANDOFF)/soracte_bfa_%.lib $(HANDOFF)/soracte_bfa.sdc scripts/handoff_timing.tcl
+	@mkdir -p $(@D)
+	$(call model_run,$*,$<,$@)
+
+readback-liberty: $(TIMING_SESSIONS)
+	$(PYTHON) scripts/handoff_timing.py $(foreach corner,$(CORNERS),--corner $(corner) \
+		$(READBACK)/timing/block_$(corner).txt $(READBACK)/timing/model_$(corner).txt) \
+		--table $(READBACK)/liberty.txt > $(READBACK)/liberty.log 2>&1 || { cat $(READBACK)/liberty.log; exit 1; }
+
+# Netlists and parasitics of both levels in one session
+# netlists_run: top netlist, lane SPEF, output
+netlists_run = READBACK_LIBS="$(CORNER_LIBS_slow)" READBACK_TOP=soracte_bfa \
+	READBACK_NETLISTS="$(HANDOFF)/bfa_lane.v $(1)" READBACK_SPEF=$(HANDOFF)/soracte_bfa.spef \
+	READBACK_BLOCKS="bfa_lane $(2)" READBACK_OUT=$(3) \
+	sta -no_init -no_splash -exit scripts/handoff_netlists.tcl > $(3).log 2>&1 || { tail -5 $(3).log; exit 1; }
+NETLISTS_JUDGE := $(PYTHON) scripts/handoff_netlists.py --lef $(CELL_LEFS) --block bfa_lane=2
+
+readback-netlists:
+	@mkdir -p $(READBACK)
+	$(call netlists_run,$(HANDOFF)/soracte_bfa.v,$(HANDOFF)/bfa_lane.spef,$(READBACK)/netlists.txt)
+	$(NETLISTS_JUDGE) $(READBACK)/netlists.txt > $(READBACK)/netlists.log 2>&1 || { cat $(READBACK)/netlists.log; exit 1; }
+
+readback-gds:
+	@mkdir -p $(READBACK)
+	$(PYTHON_EXE) scripts/handoff_gds.py --def $(TOP_DIR)/final.def --block bfa_lane=$(LANE_DIR)/final.gds \
+		--reference fakeram_256x64 $(HANDOFF)/soracte_bfa.gds > $(READBACK)/gds.log 2>&1 || { cat $(READBACK)/gds.log; exit 1; }
+	$(PYTHON_EXE) scripts/sram_shapes.py $(SHAPES) $(HANDOFF)/soracte_bfa.v $(HANDOFF)/bfa_lane.v \
+		$(HANDOFF)/soracte_bfa.gds > $(READBACK)/sram_shapes.log 2>&1 || { cat $(READBACK)/sram_shapes.log; exit 1; }
+
+SRAM_MAP := $(PYTHON) scripts/sram_map.py --lef $(SRAM_LEFS)
+
+readback-sram:
+	@mkdir -p $(READBACK)
+	$(SRAM_MAP) --def $(TOP_DIR)/final.def --doc doc/integration.rst > $(READBACK)/sram_map.log 2>&1 || \
+		{ cat $(READBACK)/sram_map.log; exit 1; }
+
+# HAND-OFF FAULTS
+# Each read-back step fails on a damaged copy of its input, for the reason planted. The raw
+# abstract of the views rule is the LEF step's damaged input.
+HANDOFF_FAULTS := $(FAULTS_DIR)/handoff
+.PHONY: readback-lef-fault readback-liberty-fault readback-netlists-fault readback-gds-fault \
+	readback-sram-fault readback-sram-doc-fault
+handoff-faults: readback-lef-fault readback-liberty-fault readback-netlists-fault readback-gds-fault \
+	readback-sram-fault readback-sram-doc-fault
+
+readback-lef-fault:
+	@mkdir -p $(HANDOFF_FAULTS)
+	$(call expect_fail,handoff_lef,$(call lef_run,$(TOP_DIR)/views/soracte_bfa.lef),pins face the area)
+
+readback-liberty-fault: $(READBACK)/timing/block_slow.txt
+	@mkdir -p $(HANDOFF_FAULTS)
+	$(PYTHON) scripts/plant_fault.py liberty_setup $(HANDOFF)/soracte_bfa_slow.lib $(HANDOFF_FAULTS)/soracte_bfa_slow.lib 50
+	$(call model_run,slow,$(HANDOFF_FAULTS)/soracte_bfa_slow.lib,$(HANDOFF_FAULTS)/model_slow.txt)
+	$(call expect_fail,handoff_liberty,$(PYTHON) scripts/handoff_timing.py --corner slow $< \
+		$(HANDOFF_FAULTS)/model_slow.txt --table $(HANDOFF_FAULTS)/liberty.txt,slow prior setup: the model gives)
+
+readback-netlists-fault:
+	@mkdir -p $(HANDOFF_FAULTS)
+	$(PYTHON) scripts/plant_fault.py unknown_cell $(HANDOFF)/soracte_bfa.v $(HANDOFF_FAULTS)/soracte_bfa.v
+	$(PYTHON) scripts/plant_fault.py spef_net $(HANDOFF)/bfa_lane.spef $(HANDOFF_FAULTS)/bfa_lane.spef
+	$(call netlists_run,$(HANDOFF_FAULTS)/soracte_bfa.v,$(HANDOFF_FAULTS)/bfa_lane.spef,$(HANDOFF_FAULTS)/netlists.txt)
+	$(call expect_fail,handoff_netlists,$(NETLISTS_JUDGE) $(HANDOFF_FAULTS)/netlists.txt,no Liberty cell and no module)
+	$(call expect_fail,handoff_spef,$(NETLISTS_JUDGE) $(HANDOFF_FAULTS)/netlists.txt,spef: read_spef: .* not found)
+
+readback-gds-fault:
+	@mkdir -p $(HANDOFF_FAULTS)
+	$(PYTHON_EXE) scripts/plant_fault.py drawn_macro $(HANDOFF)/soracte_bfa.gds $(HANDOFF_FAULTS)/drawn.gds fakeram_256x64
+	$(call expect_fail,handoff_gds,$(PYTHON_EXE) scripts/handoff_gds.py --def $(TOP_DIR)/final.def \
+		--block bfa_lane=$(LANE_DIR)/final.gds --reference fakeram_256x64 $(HANDOFF_FAULTS)/drawn.gds,where the kit draws none)
+
+readback-sram-fault:
+	@mkdir -p $(HANDOFF_FAULTS)
+	$(PYTHON) scripts/plant_fault.py sram_master $(TOP_DIR)/final.def $(HANDOFF_FAULTS)/other_sram.def fakeram_512x8
+	$(call expect_fail,handoff_sram_map,$(SRAM_MAP) --def $(HANDOFF_FAULTS)/other_sram.def \
+		--out $(HANDOFF_FAULTS)/sram_map.csv,another SRAM shape)
+
+readback-sram-doc-fault:
+	@mkdir -p $(HANDOFF_FAULTS)
+	$(PYTHON) scripts/plant_fault.py doc_group doc/integration.rst $(HANDOFF_FAULTS)/integration.rst
+	$(call expect_fail,handoff_sram_doc,$(SRAM_MAP) --def $(TOP_DIR)/final.def \
+		--doc $(HANDOFF_FAULTS)/integration.rst,is in the north row group)
 endif

@@ -72,6 +72,71 @@ def moved_pin(source, target, name):
     open(target, "w").write(text)
 
 
+def sram_master(source, target, master):
+    text, count = re.subn(r"^(\s*-\s+\S+\s+)fakeram_256x64\b", lambda m: m.group(1) + master, open(source).read(),
+                          count=1, flags=re.M)
+    if not count:
+        sys.exit(f"plant_fault: no fakeram_256x64 component in {source}")
+    open(target, "w").write(text)
+
+
+def doc_group(source, target):
+    text, count = re.subn(r"(``u_gather\.u_north\.\S+``\s+)north row", r"\1south band", open(source).read(), count=1)
+    if not count:
+        sys.exit(f"plant_fault: no north row in the SRAM map of {source}")
+    open(target, "w").write(text)
+
+
+def liberty_setup(source, target, picoseconds):
+    """Adds the time to every setup constraint of the prior stream's input pins."""
+    lines = open(source).read().split("\n")
+    pin = None
+    setup = False
+    changed = 0
+    for index, line in enumerate(lines):
+        match = re.match(r'\s*pin\("([^"]+)"\)', line)
+        if match:
+            pin = match.group(1)
+        elif re.match(r"\s*timing\(\)", line):
+            setup = False
+        elif re.match(r"\s*timing_type\s*:\s*setup_rising", line):
+            setup = True
+        elif setup and pin and pin.startswith("prior_") and '"' in line:
+            lines[index] = re.sub(r"-?\d+(\.\d+)?", lambda m: f"{float(m.group(0)) + float(picoseconds):g}", line)
+            changed += 1
+    if not changed:
+        sys.exit(f"plant_fault: no setup table of a prior_* pin in {source}")
+    open(target, "w").write("\n".join(lines))
+
+
+def unknown_cell(source, target):
+    text, count = re.subn(r"^(\s*)BUFx2_ASAP7_75t_R\b", r"\1BUFx2_ASAP7_75t_Q", open(source).read(), count=1, flags=re.M)
+    if not count:
+        sys.exit(f"plant_fault: no BUFx2_ASAP7_75t_R in {source}")
+    open(target, "w").write(text)
+
+
+def spef_net(source, target):
+    """Renames the first net of the name map, so that its parasitics find no net."""
+    text, count = re.subn(r"^(\*NAME_MAP\s*\n\*\d+\s+)(\S+)", r"\1\2_planted", open(source).read(), count=1,
+                          flags=re.M)
+    if not count:
+        sys.exit(f"plant_fault: no name map in {source}")
+    open(target, "w").write(text)
+
+
+def drawn_macro(source, target, name):
+    import klayout.db
+
+    layout = klayout.db.Layout()
+    layout.read(source)
+    cell = layout.cell(name)
+    if cell is None:
+        sys.exit(f"plant_fault: no cell {name} in {source}")
+    cell.shapes(layout.layer(20, 0)).insert(klayout.db.Box(0, 0, 1000, 1000))
+    layout.write(target)
+
+
 FAULTS = {
     "moved_pin": moved_pin,
     "shrink_die": shrink_die,
@@ -80,6 +145,12 @@ FAULTS = {
     "barred_gds": barred_gds,
     "late_register": late_register,
     "tight_sdc": tight_sdc,
+    "sram_master": sram_master,
+    "doc_group": doc_group,
+    "liberty_setup": liberty_setup,
+    "unknown_cell": unknown_cell,
+    "spef_net": spef_net,
+    "drawn_macro": drawn_macro,
 }
 
 if __name__ == "__main__":

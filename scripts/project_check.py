@@ -90,6 +90,8 @@ class Def:
         if not (units and die and components):
             raise CannotRun(f"{path} has no units, die area or components")
         self.micron = int(units.group(1))
+        design = re.search(r"^\s*DESIGN\s+(\S+)\s*;", text, re.M)
+        self.design = design.group(1) if design else None
         x0, y0, x1, y1 = (int(value) / self.micron for value in die.groups())
         self.die = (x0, y0, x1, y1)
         self.components = re.findall(r"^\s*-\s+(\S+)\s+(\S+)", components.group(2), re.M)
@@ -103,6 +105,17 @@ class Def:
                 if "SOFT" in match.group(1) or "PARTIAL" in match.group(1):
                     continue
                 self.placement_blockages.append(tuple(int(v) / self.micron for v in match.groups()[1:]))
+
+    def placements(self):
+        """{instance: (master, x, y, orientation)} in um, for every placed component"""
+        text = read_text(self.path)
+        section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.S | re.M)
+        places = {}
+        for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)"
+                                 r"\s+(\w+)", section.group(1), re.M):
+            name, master, x, y, orientation = match.groups()
+            places[name] = (master, int(x) / self.micron, int(y) / self.micron, orientation)
+        return places
 
     def die_area(self):
         x0, y0, x1, y1 = self.die
