@@ -83,3 +83,7 @@ max = 167000
 [[goal]]
 figure = "bench_max_latency"
 max = 25
+
+[[goal]]
+figure = "die_area_um2"
+max = 55533
