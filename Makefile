@@ -127,7 +127,7 @@ check: $(DIR)/final.odb $(DIR)/final.gds
 # STAGE KEYS
 # Each stage's key hashes the content of its inputs and the key of the stage before it.
 KEY_synth := $(RTL) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk $(SLOW_LIBS) $(MACRO_LIBS) $(BLOCK_SLOW_LIBS)
-KEY_floorplan := $(DIR)/synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(SETUP)
+KEY_floorplan := $(DIR)/synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/pin_order.tcl flow/pdn.tcl flow/scan_swap.tcl $(SETUP)
 KEY_place := $(DIR)/floorplan.key $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl
 KEY_cts := $(DIR)/place.key $(FLOW_COMMON) flow/cts.tcl
 KEY_repair := $(DIR)/cts.key $(FLOW_COMMON) flow/repair.tcl

@@ -148,31 +148,45 @@ macros; with the lanes at the west edge the overflow fell to 260 tracks.
 Pins
 ----
 
-Pins are assigned by interface and edge; the pin placer orders them within
-their span for short wires.
+Every pin has a fixed place. The floorplan places each span's pins in the
+order of the settings, on tracks at a fixed pitch from the span's offset, so
+the same netlist always gives the same LEF, and it stops if a port is in no
+span or in two. The layout check holds the routed design to the same order.
+The order, the layer and the pitch of each span are tabled in the integration
+notes (Pin order).
 
-============================================ =========================== ==================
-ports                                        place                       layer
-============================================ =========================== ==================
-``prior_*`` (322), in name order             west edge, y 2 to 60 and    M4
-                                             120 to 184, beside the
-                                             lanes
-``s_axi_*``, ``axi_clk`` (116)               south edge, x 2 to 33       M5
-``cur_*``, ``core_clk``, ``core_rst_n``,     south edge, x 124 to 205    M5
-``scan_*`` (165)
-``out_*`` (290), first half                  west notch edge, 0.3 to     M4, 0.144 um apart
-                                             21 um above the corner
-``out_*``, second half                       south notch edge, 0.3 to    M3, 0.144 um apart
-                                             21 um east of the corner
-============================================ =========================== ==================
+================================== =========================== ========= =========
+ports                              place                       layer     pitch um
+================================== =========================== ========= =========
+``prior_data[151:0]``              west edge, y 2.0 to 52.8    M4        0.336
+``prior_data[319:152]``,           west edge, y 120.0 to 176.8 M4        0.336
+``prior_ready``, ``prior_valid``
+``s_axi_*``, ``axi_clk`` (108)     south edge, x 2.0 to 27.7   M5        0.240
+``scan_*``, ``core_rst_n``,        south edge, x 124.0 to      M5        0.432
+``core_clk``, ``cur_*`` (165)      194.9
+``out_ready``, ``out_valid``,      west notch edge, 0.3 to     M4        0.144
+``out_offset``, ``out_cost``,      21.2 um above the corner
+``out_feat[111:0]`` (146)
+``out_feat[255:112]`` (144)        south notch edge, 0.3 to    M3        0.144
+                                   20.9 um east of the corner
+================================== =========================== ========= =========
 
-The AXI port sits at the south-west, next to the register file's place beside
-the loader. The current stream sits between the embedding macros and the
-south-east group, by the dispatcher. Every span has at least three tracks a
-pin. The output pins are packed towards the inside corner, so that the output
-register stays compact, and the floorplan stops if they would reach past 40 um
-on the west notch edge or past the halo of the south-east group on the south
-one, where the macros leave no room for their wires.
+The prior stream takes the west edge below and above the lanes, split at a
+byte so that no channel straddles the lanes. The AXI port sits at the
+south-west, next to the register file's place beside the loader, with
+``axi_clk`` in the middle of its span. The current stream sits between the
+embedding macros and the south-east group, by the dispatcher, with
+``core_clk`` at x 138.7, where the free placement had put it. Every span on a
+die edge has at least five tracks a pin. The output pins are packed towards
+the inside corner, so that the output register stays compact, and
+``out_ready``, the one input that is not registered first, is the pin nearest
+the corner. The south notch span ends at x 199.8, short of the halo of the
+south-east group, where the macros leave no room for wires.
+
+The lane's inputs take 40 um in the middle of its west edge at a pitch of
+0.096 um (two M4 tracks), which keeps them 7.8 um from each corner, where the
+top's wires turn round the lane. Its results sit on the south edge, and its
+clock, reset and scan pins on the north edge.
 
 Placement guidance
 ------------------

@@ -9,20 +9,16 @@ set core_margin 1.08            ;# core to die edge, in um
 set tap_distance 25
 
 # PINS
-# The lane's inputs face the top's window feed. The results leave on the bottom edge, which
-# faces the top's south band in both orientations: on the right edge they would face west in
-# the mirrored lane 0, away from the gather. Each side is given by the ports' names, so that
-# new ports of a group follow it.
-set pin_sides {
-    left   {win_row* cell_valid cell_emb* cell_tag*}
-    bottom {res_valid res_tag* res_offset* res_cost*}
-    top   {core_clk core_rst_n scan_en scan_in* scan_out*}
+# The inputs face the top's window feed on the west edge, centred so that the top's wires round
+# the lane's corners keep clear of them. The results leave on the south edge, which faces the
+# top's south band in both orientations: on the east edge they would face west in the mirrored
+# lane 0, away from the gather.
+set pin_depth 0.24
+set pin_spans {
+    {west 7.8 0.096 M4 {cell_valid cell_tag[0:31] cell_emb[0:63] win_row[0:319]}}
+    {south 22.0 0.384 M5 {res_valid res_tag[0:31] res_offset[0:15] res_cost[0:15]}}
+    {north 22.0 0.96 M5 {scan_in[0:3] scan_en core_rst_n core_clk scan_out[0:3]}}
 }
-# Results and inputs keep off the corner where the two edges meet: at the top, lane 0's feed
-# and results crowded that corner and global routing overflowed there.
-set pin_side_spans {left {4.0 54.9} bottom {22.0 50.0}}
-set pin_hor_layers {M4}
-set pin_ver_layers {M5}
 
 # POWER GRID
 set grid_pin_layer M6

@@ -47,14 +47,54 @@ source flow/pdn.tcl
 source flow/scan_swap.tcl
 
 # PINS
-foreach {side patterns} $pin_sides {
-    set span *
-    if {[info exists pin_side_spans] && [dict exists $pin_side_spans $side]} {
-        set span [join [dict get $pin_side_spans $side] -]
+# Every signal pin is placed by its span, in the order that the span lists, so that a netlist
+# always gives the same abstract.
+source flow/pin_order.tcl
+set dbu [$block getDbUnitsPerMicron]
+set notch_dimensions [expr {[info exists notch_size] ? $notch_size : {0 0}}]
+set placed {}
+foreach span $pin_spans {
+    lassign $span edge offset pitch layer_name items
+    lassign [span_edge $edge $die_width $die_height {*}$notch_dimensions] fixed line side first last
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set grid [$block findTrackGrid $layer]
+    set tracks [expr {$fixed eq "x" ? [$grid getGridY] : [$grid getGridX]}]
+    set track_step [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+    set step [expr {round($pitch * $dbu)}]
+    if {$step % $track_step} {
+        error "floorplan: the $edge span's pitch of $pitch um is not a whole number of $layer_name tracks"
     }
-    set_io_pin_constraint -region $side:$span -pin_names [get_ports $patterns]
+    set start [expr {round(($first + $offset) * $dbu)}]
+    set along [lindex [lmap track $tracks { if {$track >= $start} { set track } else continue }] 0]
+    set width [expr {[$layer getWidth] / double($dbu)}]
+    set depth_center [expr {$line + $side * $pin_depth / 2}]
+    foreach port [span_ports $items] {
+        if {![llength [get_ports -quiet $port]]} {
+            error "floorplan: the $edge span names $port, which is no port"
+        }
+        if {[dict exists $placed $port]} {
+            error "floorplan: $port is in two spans"
+        }
+        if {$along > round($last * $dbu)} {
+            error "floorplan: $port runs past the end of the $edge edge"
+        }
+        set position [expr {$along / double($dbu)}]
+        if {$fixed eq "x"} {
+            place_pin -pin_name $port -layer $layer_name -pin_size [list $pin_depth $width] \
+                -location [list $depth_center $position]
+        } else {
+            place_pin -pin_name $port -layer $layer_name -pin_size [list $width $pin_depth] \
+                -location [list $position $depth_center]
+        }
+        dict set placed $port 1
+        incr along $step
+    }
 }
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND} && ![dict exists $placed [$bterm getName]]} {
+        error "floorplan: port [$bterm getName] is in no pin span"
+    }
+}
 
 save_stage floorplan
 # The scan inputs stay open until the chains are stitched, so timing starts at placement.

@@ -29,23 +29,30 @@ set output_gate_box {8.0 3.0}   ;# below the notch, centred on the inside corner
 set tap_distance 25
 
 # PINS
-# The prior stream takes the west edge below and above the lanes, which no wire of this
-# level can cross east and west. The south edge holds the AXI port at its west end and the
-# current stream with clocks, resets and scan between the embedding macros and the
-# south-east macro group; the aligned output sits on the notch edges.
-set pin_sides {}
-set west_pins {prior_*}
-set west_pin_spans {{2.0 60.0} {120.0 184.0}}
-set south_pins {
-    {2.0 33.0} {s_axi_* axi_clk}
-    {124.0 205.0} {cur_* core_clk core_rst_n scan_*}
+# Each span runs north or east from its offset along its edge: the west and south edges from
+# the south-west corner, the notch edges from the inside corner. Buses run from the bit named
+# first. The prior stream takes the west edge below and above the lanes, which no wire of this
+# level can cross. The AXI port sits at the south-west by the register file, and the current
+# stream, clocks, resets and scan sit between the embedding macros and the south-east group.
+# The aligned output sits on the notch edges: out_ready, the one input that is not registered
+# first, is nearest the inside corner, next to the output register's clock gate.
+set pin_depth 0.24
+set pin_spans {
+    {west 2.0 0.336 M4 {prior_data[0:151]}}
+    {west 120.0 0.336 M4 {prior_data[152:319] prior_ready prior_valid}}
+    {south 2.0 0.24 M5 {
+        s_axi_awvalid s_axi_awready s_axi_awaddr[0:11]
+        s_axi_wvalid s_axi_wready s_axi_wdata[0:31] s_axi_wstrb[0:3]
+        s_axi_bvalid s_axi_bready s_axi_bresp[0:1]
+        s_axi_aresetn axi_clk
+        s_axi_arvalid s_axi_arready s_axi_araddr[0:11]
+        s_axi_rvalid s_axi_rready s_axi_rdata[0:31] s_axi_rresp[0:1]}}
+    {south 124.0 0.432 M5 {
+        scan_en scan_in[0:15] scan_out[0:15] core_rst_n core_clk
+        cur_valid cur_ready cur_data[0:127]}}
+    {notch_west 0.3 0.144 M4 {out_ready out_valid out_offset[0:15] out_cost[0:15] out_feat[0:111]}}
+    {notch_south 0.3 0.144 M3 {out_feat[112:255]}}
 }
-set notch_pins {out_valid out_ready out_offset[*] out_cost[*] out_feat[*]}
-set notch_pin_layers {M4 M3}    ;# west and south edge of the notch
-set notch_pin_pitch 0.144       ;# close to the corner, so that the output register stays compact
-set notch_pin_reach 40.0        ;# from the inside corner along each notch edge
-set pin_hor_layers {M4}
-set pin_ver_layers {M5}
 
 # POWER GRID
 # Signals stop at M7, so M8 and M9 carry only the grid; M7 also crosses the lanes.

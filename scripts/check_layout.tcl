@@ -441,94 +441,73 @@ if {[llength $notch]} {
     }
 }
 
-# PIN SIDES
-# Each rule gives name patterns, an edge, a span along it in um and the allowed layers. At the
-# top the pins have spans on the west and south edges and a reach from the inside corner.
-set rules {}
-foreach {side patterns} $pin_sides {
-    set layers [expr {$side in {left right} ? $pin_hor_layers : $pin_ver_layers}]
-    lappend rules [list $patterns $side {} $layers]
+# PIN ORDER
+# Every signal pin belongs to one span of the level's settings. It lies on the span's edge and
+# layer, the first within one track of the span's offset, and each next one exactly one pitch
+# further north or east.
+source flow/pin_order.tcl
+if {![info exists pin_spans] || ![llength $pin_spans]} {
+    fault "flow/${level}_settings.tcl gives no pin spans"
 }
-if {[info exists west_pins]} {
-    lappend rules [list $west_pins left $west_pin_spans $pin_hor_layers]
-}
-if {[info exists south_pins]} {
-    foreach {span patterns} $south_pins {
-        lappend rules [list $patterns bottom [list $span] $pin_ver_layers]
-    }
-}
-if {[info exists notch_pins]} {
-    lappend rules [list $notch_pins notch {} $notch_pin_layers]
-}
-if {![llength $rules]} {
-    fault "flow/${level}_settings.tcl gives no pin sides"
-}
-
-proc on_edge {box side spans} {
-    global die notch_x notch_y notch_pin_reach notch_pin_layers
-    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-    switch $side {
-        left   { set on [expr {[$box xMin] == [$die xMin]}]; set along $y }
-        right  { set on [expr {[$box xMax] == [$die xMax]}]; set along $y }
-        bottom { set on [expr {[$box yMin] == [$die yMin]}]; set along $x }
-        top    { set on [expr {[$box yMax] == [$die yMax]}]; set along $x }
-        notch {
-            set layer [[$box getTechLayer] getName]
-            set reach $notch_pin_reach
-            if {[$box xMax] == $notch_x && [$box yMin] >= $notch_y} {
-                return [expr {$layer eq [lindex $notch_pin_layers 0] && $y - [um $notch_y] <= $reach}]
-            }
-            if {[$box yMax] == $notch_y && [$box xMin] >= $notch_x} {
-                return [expr {$layer eq [lindex $notch_pin_layers 1] && $x - [um $notch_x] <= $reach}]
-            }
-            return 0
+set die_width [um [expr {[$die xMax] - [$die xMin]}]]
+set die_height [um [expr {[$die yMax] - [$die yMin]}]]
+set notch_dimensions [expr {[info exists notch_size] ? $notch_size : {0 0}}]
+set spanned {}
+foreach span $pin_spans {
+    lassign $span edge offset pitch layer_name items
+    lassign [span_edge $edge $die_width $die_height {*}$notch_dimensions] fixed line side first last
+    set track [expr {[[$tech findLayer $layer_name] getPitch]}]
+    set previous ""
+    foreach port [span_ports $items] {
+        dict incr spanned $port
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL"} {
+            fault "the $edge span names $port, which has no pin"
+            continue
         }
+        set boxes [concat {*}[lmap bpin [$bterm getBPins] { $bpin getBoxes }]]
+        if {[llength $boxes] != 1} {
+            fault "pin $port has [llength $boxes] shapes"
+            continue
+        }
+        set box [lindex $boxes 0]
+        if {[[$box getTechLayer] getName] ne $layer_name} {
+            fault "pin $port is on [[$box getTechLayer] getName], not on $layer_name"
+        }
+        if {$fixed eq "x"} {
+            set edge_side [expr {$side > 0 ? [$box xMin] : [$box xMax]}]
+            set along [expr {([$box yMin] + [$box yMax]) / 2}]
+        } else {
+            set edge_side [expr {$side > 0 ? [$box yMin] : [$box yMax]}]
+            set along [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+        if {$edge_side != [dbu $line] || $along < [dbu $first] || $along > [dbu $last]} {
+            fault "pin $port is not on the $edge edge"
+            set previous ""
+            continue
+        }
+        if {$previous eq ""} {
+            set distance [expr {$along - [dbu [expr {$first + $offset}]]}]
+            if {$distance < 0 || $distance >= $track} {
+                fault "pin $port starts the $edge span [format %.3f [um $distance]] um from its offset"
+            }
+        } elseif {$along - $previous_along != [dbu $pitch]} {
+            fault "pin $port is out of order: [format %.3f [um [expr {$along - $previous_along}]]] um\
+                from $previous, where the $edge span's pitch is $pitch um"
+        }
+        set previous $port
+        set previous_along $along
     }
-    if {!$on} { return 0 }
-    if {![llength $spans]} { return 1 }
-    foreach span $spans {
-        lassign $span low high
-        if {$along >= $low && $along <= $high} { return 1 }
-    }
-    return 0
 }
-
-set matched {}
+dict for {port count} $spanned {
+    if {$count > 1} {
+        fault "pin $port is in $count spans"
+    }
+}
 foreach bterm [$block getBTerms] {
     if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
-    set name [$bterm getName]
-    set rule ""
-    foreach candidate $rules {
-        foreach pattern [lindex $candidate 0] {
-            if {[string match [string map {[ \\[ ] \\]} $pattern] $name]} {
-                set rule $candidate
-                dict incr matched $pattern
-                break
-            }
-        }
-        if {$rule ne ""} break
-    }
-    if {$rule eq ""} {
-        fault "pin $name belongs to no pin group"
-        continue
-    }
-    lassign $rule patterns side spans layers
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            if {![on_edge $box $side $spans]} {
-                fault "pin $name is not on its $side edge span"
-            } elseif {$side ne "notch" && [[$box getTechLayer] getName] ni $layers} {
-                fault "pin $name is on [[$box getTechLayer] getName], not on $layers"
-            }
-        }
-    }
-}
-foreach rule $rules {
-    foreach pattern [lindex $rule 0] {
-        if {![dict exists $matched $pattern]} {
-            fault "no pin matches $pattern"
-        }
+    if {![dict exists $spanned [$bterm getName]]} {
+        fault "pin [$bterm getName] belongs to no pin span"
     }
 }
 

@@ -98,23 +98,25 @@ layout_check() {
     built "$level" check
 }
 
-# A copy of the lane's layout with one result pin moved to the middle of the die must fail.
+# A copy of a level's layout with one pin moved to the middle of the die, or with two pins
+# swapped, must fail for that reason.
 layout_check_fault() {
-    local bad=$out/bfa_lane.moved_pin.def
-    need build/bfa_lane/final.def || return 1
-    "$PYTHON" scripts/plant_fault.py moved_pin build/bfa_lane/final.def "$bad" res_valid || return 1
+    local level=$1 fault=$2 pins=$3 expected=$4
+    local bad=$out/$level.$fault.def
+    need "build/$level/final.def" || return 1
+    "$PYTHON" scripts/plant_fault.py "$fault" "build/$level/final.def" "$bad" "$pins" || return 1
     local output
-    if output=$(built bfa_lane check CHECK_DEF_OVERRIDE="$bad" 2>&1); then
+    if output=$(built "$level" check CHECK_DEF_OVERRIDE="$bad" 2>&1); then
         echo "$output"
-        echo "the layout check passed a pin off its edge"
+        echo "the layout check passed the planted fault $fault"
         return 1
     fi
     echo "$output"
-    grep -q "pin res_valid is not on" <<< "$output" || {
+    grep -q "$expected" <<< "$output" || {
         echo "the layout check failed for another reason"
         return 1
     }
-    echo "the layout check failed on the moved pin, as it must"
+    echo "the layout check failed on the planted fault $fault, as it must"
 }
 
 ir() {
@@ -143,7 +145,7 @@ step bfa_lane.early early bfa_lane &
 lane_jobs+=($!)
 step bfa_lane.check layout_check bfa_lane &
 lane_jobs+=($!)
-step bfa_lane.check_fault layout_check_fault &
+step bfa_lane.check_fault layout_check_fault bfa_lane moved_pin res_valid "pin res_valid is not on" &
 lane_jobs+=($!)
 step bfa_lane.scan_sim built bfa_lane scan_sim &
 lane_jobs+=($!)
@@ -158,6 +160,8 @@ lane_ir=$!
 step soracte_bfa.flow flow soracte_bfa
 step soracte_bfa.early early soracte_bfa &
 step soracte_bfa.check layout_check soracte_bfa &
+step soracte_bfa.check_fault layout_check_fault soracte_bfa swapped_pins "out_feat[4],out_feat[5]" \
+    "pin out_feat\[5\] is out of order" &
 step soracte_bfa.scan_sim built soracte_bfa scan_sim &
 step soracte_bfa.scan_sim_fault built soracte_bfa scan_sim_fault &
 step soracte_bfa.reset_sim built soracte_bfa reset_sim &

@@ -72,8 +72,26 @@ def moved_pin(source, target, name):
     open(target, "w").write(text)
 
 
+def swapped_pins(source, target, names):
+    first, second = names.split(",")
+    text = open(source).read()
+    points = {}
+    for name in (first, second):
+        match = re.search(r"^\s*-\s+" + re.escape(name) + r"\s+\+\s+NET\b.*?\+\s+(?:PLACED|FIXED)\s+\(\s*"
+                          r"(-?\d+\s+-?\d+)", text, re.S | re.M)
+        if not match:
+            sys.exit(f"plant_fault: no placed pin {name} in {source}")
+        points[name] = match
+    # The later match is replaced first, so that the earlier one's offsets still hold.
+    for name, other in sorted(((first, second), (second, first)), key=lambda pair: -points[pair[0]].start(1)):
+        match = points[name]
+        text = text[:match.start(1)] + points[other].group(1) + text[match.end(1):]
+    open(target, "w").write(text)
+
+
 FAULTS = {
     "moved_pin": moved_pin,
+    "swapped_pins": swapped_pins,
     "shrink_die": shrink_die,
     "slvt_netlist": slvt_netlist,
     "ir_report": ir_report,
