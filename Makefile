@@ -352,6 +352,25 @@ clock-skew-fault: $(CHECKS_DIR)/flat/func_SS.txt
 	@mkdir -p $(FAULTS_DIR)/late
 	$(PYTHON) scripts/plant_fault.py late_register $< $(FAULTS_DIR)/late/func_SS.txt 100
 	$(call expect_fail,clock_skew,$(PYTHON) scripts/flat_check.py clocks $(FAULTS_DIR)/late/func_SS.txt,port register)
+
+# SURVIVOR PROOF
+# The proof that a beat job starts in the cycle after its slot, on the RTL alone. Its fault run
+# lengthens a staging-pair job to six reads in a copy of the RTL. The surviving mutant itself
+# keeps the job start, so the proof passes on it and cannot serve as the fault.
+SURVIVOR_FAULT := $(FAULTS_DIR)/survivor
+
+.PHONY: survivor-proof survivor-proof-fault
+survivor-proof:
+	scripts/survivor_proof.sh tb/formal $(CHECKS_DIR)/survivor_proof
+
+survivor-proof-fault:
+	@rm -rf $(SURVIVOR_FAULT)
+	@mkdir -p $(SURVIVOR_FAULT)/rtl $(SURVIVOR_FAULT)/tb
+	cp rtl/*.sv $(SURVIVOR_FAULT)/rtl/
+	cp -r tb/formal $(SURVIVOR_FAULT)/tb/
+	$(PYTHON) scripts/plant_fault.py long_pair_job rtl/bfa_dispatch_reads.sv $(SURVIVOR_FAULT)/rtl/bfa_dispatch_reads.sv
+	$(call expect_fail,survivor_proof,scripts/survivor_proof.sh $(SURVIVOR_FAULT)/tb/formal $(SURVIVOR_FAULT)/work,\
+		failed assertion .* at job_start_check.sv)
 endif
 
 # HAND-OFF VIEWS

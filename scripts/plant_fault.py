@@ -72,6 +72,14 @@ def moved_pin(source, target, name):
     open(target, "w").write(text)
 
 
+def long_pair_job(source, target):
+    pattern = "job_turn_q ? 4'd2 : 4'd3"
+    text = open(source).read()
+    if text.count(pattern) != 1:
+        sys.exit(f"plant_fault: no single job length in {source}")
+    open(target, "w").write(text.replace(pattern, "job_turn_q ? 4'd2 : 4'd5"))
+
+
 FAULTS = {
     "moved_pin": moved_pin,
     "shrink_die": shrink_die,
@@ -80,6 +88,7 @@ FAULTS = {
     "barred_gds": barred_gds,
     "late_register": late_register,
     "tight_sdc": tight_sdc,
+    "long_pair_job": long_pair_job,
 }
 
 if __name__ == "__main__":
