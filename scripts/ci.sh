@@ -135,6 +135,8 @@ function_checks() {
 step bfa_lane.function function_checks bfa_lane &
 step soracte_bfa.function function_checks soracte_bfa &
 step soracte_bfa.three_lanes make --no-print-directory lanes-bench &
+step project.survivor_proof make --no-print-directory survivor-proof &
+step project.survivor_proof_fault make --no-print-directory survivor-proof-fault &
 
 # LANE
 step bfa_lane.flow flow bfa_lane
