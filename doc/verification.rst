@@ -251,10 +251,14 @@ or a staging pair. It stays a survivor, because it changes no output:
   them.
 
 ``tb/formal/job_start.sby`` proves the last point for ``bfa_dispatch`` with
-every input free, from any start after one reset cycle; the clock gates pass
-the clock, which touches only data registers. Run it from ``tb/formal`` with
-``sby -f job_start.sby -d`` and a work folder outside the project. It fails
-when a staging-pair job is lengthened to six reads.
+every input free, from any start after one reset cycle. The clock gates pass
+the clock, which touches only data registers. ``make survivor-proof`` runs the
+proof in ``build/checks/survivor_proof`` and fails unless it passes, which took
+4 s in that target. ``make survivor-proof-fault`` lengthens a staging-pair job
+to six reads in a copy of the RTL and passes only where the proof then fails
+on its assertion (6 s). The mutant itself keeps the job start, so the proof
+also passes with it planted and cannot serve as the fault. CI runs both
+targets.
 
 Three lanes
 -----------
@@ -265,7 +269,7 @@ parameter, and runs every run of the bench. The bench then expects the ID
 value 0x5BFA0103 and cell beats at least four cycles apart, and each tile's
 first cell beat counts as late only when it comes more than 15 cycles after
 both the tile before and the last beat of its own region. CI runs this target.
-The gate level, scan and the manual proof are not run at three lanes.
+The gate level, scan and the survivor proof are not run at three lanes.
 
 Known limits
 ------------
