@@ -57,6 +57,8 @@ puts $figures "hold_wns [worst_slack -min]"
 puts $figures "hold_tns [total_negative_slack -min]"
 report_checks -path_delay max -group_path_count 3 -digits 1 > $out.setup
 report_checks -path_delay min -group_path_count 3 -digits 1 > $out.hold
+report_checks -path_delay max -group_path_count 5 -format json > $out.setup.json
+report_checks -path_delay min -group_path_count 5 -format json > $out.hold.json
 report_check_types -violators > $out.violators
 check_setup -verbose > $out.check_setup
 
