@@ -371,6 +371,46 @@ survivor-proof-fault:
 	$(PYTHON) scripts/plant_fault.py long_pair_job rtl/bfa_dispatch_reads.sv $(SURVIVOR_FAULT)/rtl/bfa_dispatch_reads.sv
 	$(call expect_fail,survivor_proof,scripts/survivor_proof.sh $(SURVIVOR_FAULT)/tb/formal $(SURVIVOR_FAULT)/work,\
 		failed assertion .* at job_start_check.sv)
+
+# WORST PATHS
+# The five worst setup paths at SS and hold paths at FF in func, of the lane alone, of the top
+# with the lanes as their timing views, and flat from the flat timing sessions. One session a
+# level and corner.
+PATHS_DIR := $(CHECKS_DIR)/paths
+PATHS_SESSIONS := bfa_lane_SS bfa_lane_FF soracte_bfa_SS soracte_bfa_FF
+PATHS_DELAY_SS := max
+PATHS_DELAY_FF := min
+PATHS_LIBS_bfa_lane_SS := $(SLOW_LIBS)
+PATHS_LIBS_bfa_lane_FF := $(FAST_LIBS)
+PATHS_LIBS_soracte_bfa_SS := $(SLOW_LIBS) $(SRAM_LIBS) $(LANE_DIR)/views/bfa_lane_slow.lib
+PATHS_LIBS_soracte_bfa_FF := $(FAST_LIBS) $(SRAM_LIBS) $(LANE_DIR)/views/bfa_lane_fast.lib
+
+# paths_run: level, corner, level folder
+paths_run = PATHS_TOP=$(1) PATHS_LIBS="$(PATHS_LIBS_$(1)_$(2))" PATHS_NETLIST=$(3)/final.v \
+	PATHS_SPEF=$(3)/final.spef PATHS_SDC=constraints/$(1).sdc PATHS_DELAY=$(PATHS_DELAY_$(2)) PATHS_OUT=$@ \
+	sta -no_init -no_splash -exit scripts/worst_paths.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+
+$(PATHS_DIR)/bfa_lane_%.json: $(LANE_DIR)/final.v $(LANE_DIR)/final.spef constraints/bfa_lane.sdc \
+	scripts/worst_paths.tcl
+	@mkdir -p $(@D)
+	$(call paths_run,bfa_lane,$*,$(LANE_DIR))
+
+$(PATHS_DIR)/soracte_bfa_%.json: $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(LANE_DIR)/views/bfa_lane_slow.lib \
+	$(LANE_DIR)/views/bfa_lane_fast.lib constraints/soracte_bfa.sdc scripts/worst_paths.tcl
+	@mkdir -p $(@D)
+	$(call paths_run,soracte_bfa,$*,$(TOP_DIR))
+
+.PHONY: worst-paths
+worst-paths: $(foreach session,$(PATHS_SESSIONS),$(PATHS_DIR)/$(session).json) \
+	$(CHECKS_DIR)/flat/func_SS.txt $(CHECKS_DIR)/flat/func_FF.txt
+	@rm -f $(PATHS_DIR)/paths.txt
+	$(PYTHON) scripts/worst_paths.py --out $(PATHS_DIR)/paths.txt \
+		--section bfa_lane setup SS $(PATHS_DIR)/bfa_lane_SS.json \
+		--section bfa_lane hold FF $(PATHS_DIR)/bfa_lane_FF.json \
+		--section soracte_bfa setup SS $(PATHS_DIR)/soracte_bfa_SS.json \
+		--section soracte_bfa hold FF $(PATHS_DIR)/soracte_bfa_FF.json \
+		--section flat setup SS $(CHECKS_DIR)/flat/func_SS.txt.setup.json \
+		--section flat hold FF $(CHECKS_DIR)/flat/func_FF.txt.hold.json
 endif
 
 # HAND-OFF VIEWS
