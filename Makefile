@@ -32,13 +32,17 @@ ci:
 # scan and reset simulations and the project's own checks. Every step runs, and the target
 # fails at the end unless every level gave SIGNOFF PASS and every other step passed. The
 # top's run takes most of the machine's memory, so the levels are judged one at a time.
+# SIGNOFF_RELEASE=1 applies the release bars, which compare the figures with runs/signoff.csv
+# in place of writing them.
 SIGNOFF_CORES ?= 4
+SIGNOFF_RELEASE ?= 0
+SIGNOFF_MODE_FLAG := $(if $(filter 1,$(SIGNOFF_RELEASE)),--release,--record)
 .PHONY: signoff
 signoff: soracte_bfa
 	$(MAKE) LEVEL=soracte_bfa views
 	@failed=""; \
 	for level in $(LEVELS); do \
-		signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --record > $(BUILD)/signoff_$$level.log 2>&1 || true; \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_MODE_FLAG) > $(BUILD)/signoff_$$level.log 2>&1 || true; \
 		tail -3 $(BUILD)/signoff_$$level.log; \
 		tail -1 $(BUILD)/signoff_$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
 	done; \
@@ -411,6 +415,23 @@ worst-paths: $(foreach session,$(PATHS_SESSIONS),$(PATHS_DIR)/$(session).json) \
 		--section soracte_bfa hold FF $(PATHS_DIR)/soracte_bfa_FF.json \
 		--section flat setup SS $(CHECKS_DIR)/flat/func_SS.txt.setup.json \
 		--section flat hold FF $(CHECKS_DIR)/flat/func_FF.txt.hold.json
+endif
+
+# DRC WINDOWS
+# The deck runs on a draw of windows. The union of the draws given (sign-off output folders of
+# drc runs with their own --seed) over the top's GDS, with what the never-drawn windows hold.
+ifeq ($(LEVEL),)
+DRC_DRAWS ?= $(BUILD)/signoff/soracte_bfa $(sort $(wildcard $(BUILD)/drc_draws/seed*))
+.PHONY: drc-windows drc-windows-fault
+drc-windows:
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON_EXE) scripts/drc_windows.py --gds $(TOP_DIR)/final.gds --out $(CHECKS_DIR)/drc_windows.txt $(DRC_DRAWS)
+
+drc-windows-fault:
+	@mkdir -p $(FAULTS_DIR)/no_drc
+	echo '{"checks": {}}' > $(FAULTS_DIR)/no_drc/report.json
+	$(call expect_fail,drc_windows,$(PYTHON_EXE) scripts/drc_windows.py --gds $(TOP_DIR)/final.gds \
+		--out $(FAULTS_DIR)/drc_windows.txt $(FAULTS_DIR)/no_drc,has no drc check)
 endif
 
 # HAND-OFF VIEWS

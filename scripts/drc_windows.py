@@ -1,0 +1,176 @@
+"""Union of the DRC deck's window draws over the die, and what the never-drawn windows hold."""
+import argparse
+import json
+import math
+import sys
+from pathlib import Path
+
+import klayout.db as db
+
+WINDOW_UM = 10.0
+SMALL_UM = 1.0
+HALO_UM = 1.2
+UNDRAWN_LAYERS = {235, 31}
+
+
+def fail(text):
+    sys.exit(f"drc_windows: {text}")
+
+
+def window_of(path, columns, rows, width, height):
+    # A window's clip holds every shape that touches the window and a small halo round it, so
+    # the spread of its small shapes gives the window.
+    layout = db.Layout()
+    layout.read(str(path))
+    top = layout.top_cell()
+    xs, ys = [], []
+    for layer in layout.layer_indexes():
+        for shape in top.shapes(layer).each():
+            box = shape.bbox()
+            if box.width() * layout.dbu < SMALL_UM and box.height() * layout.dbu < SMALL_UM:
+                xs.append(box.center().x * layout.dbu)
+                ys.append(box.center().y * layout.dbu)
+    if len(xs) < 20:
+        fail(f"{path} holds {len(xs)} small shapes, too few to place its window")
+    step_x, step_y = width / columns, height / rows
+    counts = {}
+    for x, y in zip(xs, ys):
+        for column in range(int((x - HALO_UM) / step_x), int((x + HALO_UM) / step_x) + 1):
+            for row in range(int((y - HALO_UM) / step_y), int((y + HALO_UM) / step_y) + 1):
+                if 0 <= column < columns and 0 <= row < rows:
+                    counts[column, row] = counts.get((column, row), 0) + 1
+    # A clip with few shapes, such as one at the notch, can fit two windows equally; the caller
+    # settles it.
+    best = max(counts.values())
+    if best < 0.9 * len(xs):
+        fail(f"{path}: no window and its halo holds 90% of its {len(xs)} small shapes")
+    return sorted(key for key, count in counts.items() if count == best)
+
+
+def draw(folder, columns, rows, width, height):
+    report = folder / "report.json"
+    if not report.exists():
+        fail(f"{report} does not exist")
+    check = json.loads(report.read_text())["checks"].get("drc")
+    if not check:
+        fail(f"{report} has no drc check")
+    figures = check.get("figures", {})
+    if "drc_violations" not in figures:
+        fail(f"{report} has no drc_violations figure")
+    gds_files = sorted((folder / "drc").glob("window*.gds"))
+    if not gds_files:
+        fail(f"{folder}/drc holds no windows")
+    # A draw holds each window once, so a clip that fits two windows takes the one that no other
+    # clip holds.
+    candidates = {path: window_of(path, columns, rows, width, height) for path in gds_files}
+    windows = set()
+    for path, fits in candidates.items():
+        if len(fits) == 1:
+            windows.add(fits[0])
+    for path, fits in candidates.items():
+        if len(fits) > 1:
+            free = [window for window in fits if window not in windows]
+            if len(free) != 1:
+                fail(f"{path} fits windows {fits}, of which {len(free)} are held by no other clip")
+            windows.add(free[0])
+    if len(windows) != len(gds_files):
+        fail(f"{folder}: {len(gds_files)} clips fall in {len(windows)} windows")
+    failed = [item["name"] for item in check.get("items", []) if item.get("status") != "pass"]
+    return {
+        "status": check["status"],
+        "violations": int(figures["drc_violations"]["value"]),
+        "failed_items": failed,
+        "windows": windows,
+    }
+
+
+def contents(layout, top, box):
+    # Cells and macros that the window touches, and whether it holds a drawn shape. The outline
+    # and the placement blockages that the stream writes are no mask layers.
+    held = {}
+    for instance in top.each_overlapping_inst(box):
+        name = instance.cell.name
+        if name.startswith("VIA"):
+            continue
+        kind = "standard cells" if "ASAP7" in name else name
+        held[kind] = held.get(kind, 0) + 1
+    shapes = 0
+    for layer in layout.layer_indexes():
+        if layout.get_info(layer).layer in UNDRAWN_LAYERS:
+            continue
+        if not top.begin_shapes_rec_touching(layer, box).at_end():
+            shapes += 1
+    return held, shapes
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--gds", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("draws", nargs="+", help="sign-off output folders, one for each draw")
+    args = parser.parse_args()
+
+    layout = db.Layout()
+    layout.read(args.gds)
+    top = layout.top_cell()
+    die = top.dbbox()
+    width, height = die.width(), die.height()
+    columns, rows = math.ceil(width / WINDOW_UM), math.ceil(height / WINDOW_UM)
+
+    draws = {}
+    for folder in args.draws:
+        draws[folder] = draw(Path(folder), columns, rows, width, height)
+    union = set().union(*(result["windows"] for result in draws.values()))
+
+    lines = [f"die {width:.3f} x {height:.3f} um, {columns} x {rows} = {columns * rows} windows", ""]
+    lines.append(f"{'draw':40} {'windows':>7} {'new':>5} {'union':>5} {'judged':>6}  status")
+    seen = set()
+    for folder, result in draws.items():
+        new = result["windows"] - seen
+        seen |= result["windows"]
+        lines.append(f"{folder:40} {len(result['windows']):7d} {len(new):5d} {len(seen):5d} "
+                     f"{result['violations']:6d}  {result['status']}"
+                     + (f" ({', '.join(result['failed_items'])})" if result["failed_items"] else ""))
+    lines.append("")
+
+    never = []
+    empty = 0
+    for column in range(columns):
+        for row in range(rows):
+            if (column, row) in union:
+                continue
+            box = db.DBox(column * width / columns, row * height / rows,
+                          (column + 1) * width / columns, (row + 1) * height / rows).to_itype(layout.dbu)
+            held, shapes = contents(layout, top, box)
+            if not shapes:
+                empty += 1
+                continue
+            never.append(((column, row), held))
+    lines.append(f"windows drawn at least once: {len(union)} of {columns * rows}")
+    lines.append(f"never drawn and empty: {empty}")
+    lines.append(f"never drawn and holding shapes: {len(never)}")
+    kinds = {}
+    for _, held in never:
+        for kind in held:
+            kinds[kind] = kinds.get(kind, 0) + 1
+    for kind, count in sorted(kinds.items(), key=lambda pair: -pair[1]):
+        lines.append(f"  {count:4d} of them touch {kind}")
+    only_grid = sum(1 for _, held in never if not held)
+    lines.append(f"  {only_grid:4d} of them hold wires and grid only")
+    lines.append("")
+    lines.append("never-drawn windows holding shapes (column, row: x0 y0 um):")
+    for (column, row), held in never:
+        lines.append(f"  {column:2d},{row:2d}: {column * width / columns:7.2f} {row * height / rows:7.2f}  "
+                     + ", ".join(f"{kind} {count}" for kind, count in sorted(held.items())))
+    judged = sum(result["violations"] for result in draws.values())
+    lines.append("")
+    lines.append(f"judged markers over all draws: {judged}")
+    text = "\n".join(lines) + "\n"
+    Path(args.out).write_text(text)
+    print(text)
+    if judged or any(result["status"] != "pass" for result in draws.values()):
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
