@@ -354,6 +354,29 @@ clock-skew-fault: $(CHECKS_DIR)/flat/func_SS.txt
 	$(call expect_fail,clock_skew,$(PYTHON) scripts/flat_check.py clocks $(FAULTS_DIR)/late/func_SS.txt,port register)
 endif
 
+# PICTURES
+# The floorplan, placement and congestion pictures of the documents, drawn from the top's final
+# DEF without its wires and from its database after global routing.
+ifeq ($(LEVEL),)
+PICTURES_DIR := $(BUILD)/pictures
+PICTURE_INPUTS := $(TOP_DIR)/final.def $(TOP_DIR)/groute.odb $(TOP_DIR)/reports/groute_congestion_final.rpt \
+	$(LANE_LEF)
+PICTURE_GROUPS := --group 'u_gather.u_north.*=banks 0 and 1' --group 'u_gather.u_south.*=banks 2 and 3' \
+	--group 'u_emb_ring.*=embeddings'
+
+.PHONY: pictures
+pictures: $(PICTURE_INPUTS)
+	@mkdir -p $(PICTURES_DIR)
+	CONGESTION_DB=$(TOP_DIR)/groute.odb CONGESTION_OUT=$(PICTURES_DIR)/congestion.txt \
+		$(call pnr_run,scripts/congestion_map.tcl) > $(PICTURES_DIR)/congestion_map.log 2>&1 || \
+		{ tail -5 $(PICTURES_DIR)/congestion_map.log; exit 1; }
+	$(PYTHON_EXE) scripts/pictures.py --def $(TOP_DIR)/final.def --lef $(CELL_LEFS) $(SRAM_LEFS) $(LANE_LEF) \
+		--sram fakeram_256x64 --block bfa_lane $(PICTURE_GROUPS) --small doc/floorplan_small.png \
+		--placement doc/placement.png --congestion doc/congestion.png \
+		--congestion-map $(PICTURES_DIR)/congestion.txt \
+		--congestion-report $(TOP_DIR)/reports/groute_congestion_final.rpt
+endif
+
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty of each corner, netlists, parasitics and constraints of the signed-off
 # layout, collected from the level builds into one folder.
