@@ -282,6 +282,7 @@ sram-shapes:
 FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
 FLAT_FILES := $(foreach session,$(FLAT_SESSIONS),$(CHECKS_DIR)/flat/$(session).txt)
 FLAT_LIBS_SS := $(SLOW_LIBS) $(SRAM_LIBS)
+FLAT_LIBS_TT := $(TYPICAL_LIBS) $(SRAM_LIBS)
 FLAT_LIBS_FF := $(FAST_LIBS) $(SRAM_LIBS)
 FLAT_INPUTS := $(TOP_DIR)/final.v $(LANE_DIR)/final.v $(TOP_DIR)/final.spef $(LANE_DIR)/final.spef \
 	constraints/soracte_bfa.sdc scripts/flat_timing.tcl
@@ -375,6 +376,32 @@ pictures: $(PICTURE_INPUTS)
 		--placement doc/placement.png --congestion doc/congestion.png \
 		--congestion-map $(PICTURES_DIR)/congestion.txt \
 		--congestion-report $(TOP_DIR)/reports/groute_congestion_final.rpt
+endif
+
+# INTEGRATION TABLES
+# Clock pins and insertion at each corner, scan chains and supply pins of the top, for the
+# integration notes. The clock table takes one flat timing session a corner and the top's
+# sign-off report, which must be of the layout built.
+ifeq ($(LEVEL),)
+INTEGRATION_DIR := $(BUILD)/integration
+CLOCK_SESSIONS := $(CHECKS_DIR)/flat/func_SS.txt $(CHECKS_DIR)/flat/func_TT.txt $(CHECKS_DIR)/flat/func_FF.txt
+TOP_REPORT := $(BUILD)/signoff/soracte_bfa/report.json
+# Both clocks run at 10 ns in the shift mode.
+SHIFT_MHZ := 100
+
+.PHONY: integration-tables clock-report scan-report grid-report
+integration-tables: clock-report scan-report grid-report
+
+clock-report: $(CLOCK_SESSIONS) $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_REPORT)
+	$(PYTHON) scripts/clock_report.py --def $(TOP_DIR)/final.def --report $(TOP_REPORT) \
+		--netlist $(TOP_DIR)/final.v --macro fakeram_256x64 --out $(INTEGRATION_DIR)/clocks.rst $(CLOCK_SESSIONS)
+
+scan-report: $(TOP_DIR)/final.v $(LANE_DIR)/final.v
+	$(PYTHON) scripts/scan_report.py --top soracte_bfa --netlist $(TOP_DIR)/final.v --block $(LANE_DIR)/final.v \
+		--shift-mhz $(SHIFT_MHZ) --out $(INTEGRATION_DIR)/scan.rst
+
+grid-report: $(TOP_DIR)/final.def
+	$(PYTHON) scripts/grid_report.py --def $(TOP_DIR)/final.def --out $(INTEGRATION_DIR)/grid.rst
 endif
 
 # HAND-OFF VIEWS
