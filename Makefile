@@ -379,9 +379,10 @@ pictures: $(PICTURE_INPUTS)
 endif
 
 # INTEGRATION TABLES
-# Clock pins and insertion at each corner, scan chains and supply pins of the top, for the
-# integration notes. The clock table takes one flat timing session a corner and the top's
-# sign-off report, which must be of the layout built.
+# Clock pins and insertion at each corner, scan chains, supply pins and the notch keep-out of
+# the top, for the integration notes. The clock table takes one flat timing session a corner
+# and the top's sign-off report, which must be of the layout built. The notch table fails where
+# a drawn shape of the GDS reaches into the notch past the blockage of its layer.
 ifeq ($(LEVEL),)
 INTEGRATION_DIR := $(BUILD)/integration
 CLOCK_SESSIONS := $(CHECKS_DIR)/flat/func_SS.txt $(CHECKS_DIR)/flat/func_TT.txt $(CHECKS_DIR)/flat/func_FF.txt
@@ -389,8 +390,8 @@ TOP_REPORT := $(BUILD)/signoff/soracte_bfa/report.json
 # Both clocks run at 10 ns in the shift mode.
 SHIFT_MHZ := 100
 
-.PHONY: integration-tables clock-report scan-report grid-report
-integration-tables: clock-report scan-report grid-report
+.PHONY: integration-tables clock-report scan-report grid-report notch-report
+integration-tables: clock-report scan-report grid-report notch-report
 
 clock-report: $(CLOCK_SESSIONS) $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_REPORT)
 	$(PYTHON) scripts/clock_report.py --def $(TOP_DIR)/final.def --report $(TOP_REPORT) \
@@ -402,6 +403,10 @@ scan-report: $(TOP_DIR)/final.v $(LANE_DIR)/final.v
 
 grid-report: $(TOP_DIR)/final.def
 	$(PYTHON) scripts/grid_report.py --def $(TOP_DIR)/final.def --out $(INTEGRATION_DIR)/grid.rst
+
+notch-report: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
+	$(PYTHON_EXE) scripts/notch_report.py --def $(TOP_DIR)/final.def --gds $(TOP_DIR)/final.gds \
+		--layers $(KLAYOUT_TECH:.lyt=.lyp) --out $(INTEGRATION_DIR)/notch.rst
 endif
 
 # HAND-OFF VIEWS
