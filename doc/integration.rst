@@ -3,7 +3,10 @@ Soracte-BFA integration notes
 
 These notes are for the chip team that places ``soracte_bfa`` beside the
 fusion block. Function, ports and registers are in the specification and the
-interface document; the floorplan is derived in the floorplan note.
+interface document; the floorplan is derived in the floorplan note. The tables
+of these notes were made by ``make integration-tables`` on the build of the
+layout of commit ``137e717``, and each names the target that made it. They are
+made again from every new layout.
 
 Hand-off views
 --------------
@@ -36,13 +39,52 @@ Outline and edges
 -----------------
 
 The die is 298.08 x 186.30 um. The fusion block's notch, 119.232 x 83.70 um
-at the top right, is blocked for cells and for every routing layer from M1 to
-M9, so the fusion block can overlap it. The aligned output pins sit on the two
-notch edges within 21 um of the inside corner at (178.848, 102.60). The prior
+at the top right, holds no cell of this block, and the block's wires enter it
+by no more than 80 nm along its two inside edges, so the fusion block can
+overlap the rest of it. The aligned output pins sit on the two notch edges within 21 um of the
+inside corner at (178.848, 102.60). The prior
 stream enters on the west edge; the current stream, AXI4-Lite, clocks, resets
 and scan sit on the south edge, AXI at the south-west. Signals use M1 to M7;
 the supply grid ends on M8 and M9 straps, which the chip grid joins from
 above.
+
+Notch keep-out
+~~~~~~~~~~~~~~
+
+A hard placement blockage covers the notch. On each layer from M1 to M9 a
+routing blockage covers it from 80 nm inside its west and south edges, which
+keeps the output pins on those edges at the wide-metal spacing from the
+blockage. The router may still use that strip, and in this layout wires and
+vias of M2, M3, M5, M6 and V2 lie in it, up to 59 nm from the edges. The
+fusion block must keep its shapes on M1 to M9 at least 80 nm plus the layer's
+spacing from the two inside edges. Beyond that strip the notch is free on
+every layer.
+
+The table was made by ``make notch-report``, which reads the blockages from
+the final DEF and every drawn shape in the notch from the final GDS with both
+lanes merged. It fails where a shape reaches past its layer's blockage, or
+where a cell layer enters the notch at all.
+
+===== =================== =========== ============= ============
+layer blocked from x (um) from y (um) pieces inside deepest (nm)
+===== =================== =========== ============= ============
+cells 178.848             102.600     0
+M1    178.928             102.680     0
+M2    178.928             102.680     9             59
+M3    178.928             102.680     9             59
+M4    178.928             102.680     0
+M5    178.928             102.680     1             1
+M6    178.928             102.680     1             11
+M7    178.928             102.680     0
+M8    178.928             102.680     0
+M9    178.928             102.680     0
+V2                                    6             54
+===== =================== =========== ============= ============
+
+The abstract that ``make handoff`` writes does not show the L yet. The
+abstract writer obstructs the whole die rectangle on every layer from M1 to
+M9, notch included, so the chip's tools will see the notch as taken until the
+abstract is cut to the L.
 
 SRAM map
 --------
@@ -65,21 +107,143 @@ Word ``(121 k + 11 (j >> 1) + (i >> 1)) mod 256`` holds region cell ``(i, j)``
 of tile sequence number ``k``. Each macro is counted at 1.2 mW for the
 supply grid.
 
+Power grid
+----------
+
+The block has one supply, ``VDD`` and ``VSS``. Its pins are the M9 straps of
+its own grid, 1.6 um wide and one every 21.6 um for each net, with each
+``VSS`` strap 2.6 um west of a ``VDD`` strap. Eight straps of each net run the
+height of the west leg, and the six east of x 177 end at y 101.68, below the
+notch. The chip grid joins them from the Pad layer above M9 through V9, and
+nothing of the block lies above M9. The straps were listed by
+``make grid-report``.
+
+=== ===== ====== ========== ========== ==================== ==================
+net layer straps width (um) pitch (um) centres (um)         extent (um)
+=== ===== ====== ========== ========== ==================== ==================
+VDD M9    8      1.600      21.600     x 7.680 to 158.880   y 1.071 to 185.229
+VDD M9    6      1.600      21.600     x 180.480 to 288.480 y 1.071 to 101.680
+VSS M9    8      1.600      21.600     x 5.080 to 156.280   y 1.071 to 185.229
+VSS M9    6      1.600      21.600     x 177.880 to 285.880 y 1.071 to 101.680
+=== ===== ====== ========== ========== ==================== ==================
+
+The sign-off runs take the supply as ideal on these pins. They find a static
+drop of 1.66% on ``VDD`` and 1.71% on ``VSS`` in the top (top run 06, limit
+2%) and 0.46% and 0.50% in the lane (the lane's sign-off run on the same
+layout, limit 1%). The sum over both
+levels is 2.12% on ``VDD`` and 2.22% on ``VSS``, which ``make ir-sum`` holds
+to 3% of the 0.7 V supply. The chip must leave the block that 3% (21 mV) from
+its M9 pins to the cells and count the drop of its own grid on top of it.
+These drops rest on the power that the ``fakeram_256x64`` model states for
+each macro, so they are estimates.
+
 Clocks and resets
 -----------------
 
 ``axi_clk`` must come from the same source as ``core_clk``, divided by two and
 rising with it; the block times the two as one synchronous pair and has no
-synchronizer between them. Both resets are synchronous and must last at least
-8 ``core_clk`` cycles (``core_rst_n``) and 4 ``axi_clk`` cycles
-(``s_axi_aresetn``). After a core reset both stream sources restart at a
-frame start.
+synchronizer between them. Both clock pins are on the south edge on M5.
+
+============ ===== ======= ====== =====
+port         edge  x (um)  y (um) layer
+============ ===== ======= ====== =====
+``core_clk`` south 137.388 0.042  M5
+``axi_clk``  south 20.652  0.042  M5
+============ ===== ======= ====== =====
+
+Inside the block, ``axi_clk`` passes a chain of clock buffers at its pin, so
+that the mean arrival at its flops matches that of ``core_clk`` (within 9.6 ps
+at SS and 0.1 ps at FF, ``make clock-skew``). The chip must therefore deliver
+the rising edges of both clocks to their pins at the same time. The port budgets of the
+constraints are taken from each clock's mean arrival at the block's flops, so
+the chip's registers that face the block are clocked at the pin's arrival plus
+the mean below.
+
+The insertion delay from each pin to the flops of both levels was measured by
+``make clock-report`` with one flat timing session a corner on the two levels'
+routed netlists and parasitics (functional mode). Spread is the maximum less
+the minimum. The SRAMs are listed apart, since they are clocked ahead of the
+registers that drive them (floorplan note, Clock plan). Their arrival at SS
+and FF rests on the typical-only SRAM model and is an estimate. The last two
+columns are the mean arrival and the farthest port register from it of top
+run 06, which sees each lane through its timing view, so they are estimates
+too.
+
+============ ====== ====== ======== ========= ======== =========== ============== ============= ==============
+clock        corner flops  min (ps) mean (ps) max (ps) spread (ps) SRAMs (ps)     sign-off mean port registers
+============ ====== ====== ======== ========= ======== =========== ============== ============= ==============
+``core_clk`` SS     21,784 220.7    240.5     261.6    40.9        182.6 to 231.0 237.8         14.8
+``core_clk`` TT     21,784 169.8    184.6     200.8    31.0        140.0 to 175.2 182.8         9.1
+``core_clk`` FF     21,784 141.3    155.0     168.2    26.9        117.0 to 144.9 154.0         9.7
+``axi_clk``  SS     85     249.1    250.1     254.0    4.9         none           249.1         4.6
+``axi_clk``  TT     85     187.1    188.2     192.3    5.2         none           187.6         4.8
+``axi_clk``  FF     85     153.8    155.1     159.1    5.2         none           154.7         4.6
+============ ====== ====== ======== ========= ======== =========== ============== ============= ==============
+
+Both resets are synchronous and must last at least 8 ``core_clk`` cycles
+(``core_rst_n``) and 4 ``axi_clk`` cycles (``s_axi_aresetn``). They are timed
+as inputs of their own clock, with the budgets of the other ports. The reset
+run of the routed netlists (``make LEVEL=soracte_bfa reset_sim``, part of
+``make signoff``) holds each reset for exactly its minimum length and then
+finds no control output unknown. After a core reset both stream sources
+restart at a frame start.
+
+Timing views
+------------
+
+Each Liberty view is written in its own session with only its corner's
+libraries loaded, since a view written with several corners loaded took the
+slow corner's clock-to-output arcs. The session reads the routed database and
+its parasitics in the functional mode with the clock tree propagated. The
+constraints are read without the drivers of the input ports, which would
+otherwise add the clock pin's driver to every arc.
+
+=========================== ======== ===================================
+view                        corner   conditions of the cell libraries
+=========================== ======== ===================================
+``soracte_bfa_slow.lib``    SS       0.63 V, 100 C
+``soracte_bfa_typical.lib`` TT       0.70 V, 25 C
+``soracte_bfa_fast.lib``    FF       0.77 V, 0 C
+=========================== ======== ===================================
+
+Each view sees the lanes through their own views of the same corner and the
+SRAMs through ``fakeram_256x64``, whose model is typical only (0.7 V, 25 C)
+and carries twice the cells' derate in the constraints. Arcs that reach a lane
+rest on its abstract, and arcs through an SRAM at the slow and fast corners
+rest on the typical model, so those arcs are estimates.
 
 Test
 ----
 
 ``scan_en`` selects shift in every scan flop and the test enable of every
 clock gate. There are 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chains
-0 to 7 pass through the lanes' chains, chain 15 holds the ``axi_clk`` flops
-alone, and the ASAP7 scan flop has only an inverted output, so a chain of odd
-length inverts. Shift at 100 MHz.
+0 to 3 pass through the four chains of lane 0 and chains 4 to 7 through those
+of lane 1, chain 15 holds the ``axi_clk`` flops alone, and the ASAP7 scan flop has only an inverted output,
+so a chain of odd length inverts. The lengths were counted by
+``make scan-report`` from the final netlists of both levels.
+
+===== ============ ===== =========================== =======
+chain clock        flops of which in a lane          inverts
+===== ============ ===== =========================== =======
+0     ``core_clk`` 1,453 477 in ``g_lane[0].u_lane`` yes
+1     ``core_clk`` 1,453 478 in ``g_lane[0].u_lane`` yes
+2     ``core_clk`` 1,453 477 in ``g_lane[0].u_lane`` yes
+3     ``core_clk`` 1,453 478 in ``g_lane[0].u_lane`` yes
+4     ``core_clk`` 1,452 477 in ``g_lane[1].u_lane`` no
+5     ``core_clk`` 1,452 478 in ``g_lane[1].u_lane`` no
+6     ``core_clk`` 1,452 477 in ``g_lane[1].u_lane`` no
+7     ``core_clk`` 1,452 478 in ``g_lane[1].u_lane`` no
+8     ``core_clk`` 1,452 none                        no
+9     ``core_clk`` 1,452 none                        no
+10    ``core_clk`` 1,452 none                        no
+11    ``core_clk`` 1,452 none                        no
+12    ``core_clk`` 1,452 none                        no
+13    ``core_clk`` 1,452 none                        no
+14    ``core_clk`` 1,452 none                        no
+15    ``axi_clk``  85    none                        yes
+===== ============ ===== =========================== =======
+
+Shift runs at 100 MHz, with both clocks at 10 ns, so a load of the longest
+chain takes 1,453 cycles (14.53 us). Both clocks must pulse in shift, because
+chain 15 is on ``axi_clk``. In the shift mode the constraints leave 4 ns
+outside the block for ``scan_in`` and for ``scan_out``.
