@@ -55,8 +55,9 @@ from here on and does not grow with the netlist.
 The inside corner lies on a site boundary and a row pair boundary, and the
 rows that reach into the notch end one core margin before it. The routing
 blockage starts 80 nm inside the notch edges, which keeps the output pins on
-those edges at the wide-metal spacing of 72 nm from it and leaves no room for
-a wire between them.
+those edges at the wide-metal spacing of 72 nm from it. The strip still holds
+an M2 or M3 track, and the router uses it beside the inside corner (integration
+notes, Notch keep-out).
 
 Data flow and stack
 -------------------
@@ -76,18 +77,29 @@ The west leg stacks three bands between the south and north edges.
 band                                 height (um)   contents
 ==================================== ============= =========================================
 north macro row                      42.0          banks 0 and 1, eight SRAMs
-strip below the row                  25.6          x interpolation of the north group,
+strip below the row                  23.58         x interpolation of the north group,
                                                    halo included
 lanes                                55.62         two lanes side by side
-south band                           60.94         embedding SRAMs, window store and
-                                                   dispatcher, write bus to banks 2 and 3
-total                                184.16        the core height, and 12 nm of the
+south band                           62.95         embedding SRAMs, window store and
+                                                   dispatcher, write bus to banks 2 and 3,
+                                                   2 um of lift below the lanes
+total                                184.15        the core height, and 12 nm of the
                                                    north row beyond it
 ==================================== ============= =========================================
 
 The lane's outline is taken from its trial layout, 57.24 x 55.62 um. The
-stack fits with 25.6 um left for the north strip, so the outline needs no
-change for it.
+lanes stand 2 um above what the south band's contents need. With the other
+changes of that layout the lift took global-route overflow from 41 tracks
+(run top_03) to 6 (top_03b), and the stack still leaves 23.58 um for the north
+strip, so the outline needs no change for it.
+
+.. image:: placement.png
+   :width: 100%
+
+The picture shows the final placement, drawn by ``make pictures`` from the
+final DEF of the layout of commit ``137e717``: macros with their pin edges
+dark, the lanes, the notch, the pins by interface and the standard cells as
+area per 2.16 um bin.
 
 Macros
 ------
@@ -126,7 +138,7 @@ Lanes
 -----
 
 The two lanes ``g_lane[0].u_lane`` and ``g_lane[1].u_lane`` sit side by side
-in the west leg at y 62.02, lane 0 from x 3.12 and lane 1 from x 96.34. The
+in the west leg at y 64.03, lane 0 from x 3.12 and lane 1 from x 96.34. The
 lane routes on M1 to M6, and the top has only M7 above it, which runs north and
 south. No wire of the top can therefore cross a lane from west to east, and
 all such traffic passes through the strips above and below the lanes.
@@ -144,6 +156,15 @@ the window store into that column, from where its wires to the embedding ring
 and the lanes had to run round the lanes. Global routing then overflowed by
 6,295 tracks, mostly in the strip below the lanes and over the embedding
 macros; with the lanes at the west edge the overflow fell to 260 tracks.
+
+.. image:: congestion.png
+   :width: 100%
+
+The congestion map of the final layout, drawn by ``make pictures`` from its
+database after global routing, shades each gcell by its share of tracks in
+use, counting the tracks that blockages take. The router's ten overflowed
+gcells, each one track short, lie along the lanes' edges, seven of them at the
+east corners of lane 0, where the traffic that cannot cross a lane turns.
 
 Pins
 ----
@@ -186,6 +207,13 @@ meets timing. The placer closes a fence to all other cells, so the fence is
 only as large as the gate needs, and the floorplan stops unless exactly one
 cell matches it.
 
+Two soft blockages, 12 um wide, cover the mouths of the embedding channels
+from the top of the embedding macros up to the lanes. Global placement keeps
+out of them, while repair buffers may still use them. A blockage with a
+density cap would also bar the taps in those rows. With the clock tree built
+without wide-spacing rules, they took global-route overflow from 172 to 41
+tracks (runs top_02 and top_03).
+
 No other region or blockage guides the placement. The data flow alone puts
 the x interpolation beside each macro group, the y interpolation and the queue
 in the column below the inside corner, and the window store between the
@@ -220,8 +248,25 @@ Clock plan
 south-east group, near the middle of the L's mass. Its sinks are the
 registers of the top, the clock pins of the twenty SRAMs and the clock pins of
 the two lanes, which lie on the lanes' north edges. The lanes bring their own
-insertion delay, given in their timing views, so the top's tree is balanced to
-their clock pins. The SRAM clock pins are to be taken off the clock net while
-the tree is built and joined to the register tree afterwards, so that they are
-not clocked ahead of their address and data registers. ``axi_clk`` enters at the
-south-west beside the register file and drives only it.
+insertion delay, given in their timing views. In the flat timing of both
+levels the lanes' flops arrive on average 19 ps after the top's at SS and
+12 ps after them at FF (``make clock-skew``).
+
+The tree builder would put the SRAMs on a macro tree of their own and clock
+them well ahead of their address and data registers, which costs hold buffers
+on every input. The SRAM clock pins are therefore taken off the clock net while
+the tree is built. Afterwards each SRAM gets a ``BUFx4f`` clock buffer of its
+own, driven from a net of the tree that reaches the clock port through
+buffers alone, since a net behind a clock gate would gate the macro too. The
+net is the one whose arrival at the fast corner comes closest to 30 ps ahead
+of the earliest register that drives the macro's address and data, allowing
+20 ps for the macro's own buffer and charging 0.5 ps for each micron of
+distance. The lead is there because the macro needs its inputs held for
+50 ps after its clock.
+
+``axi_clk`` enters at the south-west beside the register file and drives only
+it. Its short tree would reach the registers well ahead of ``core_clk``'s, so
+after the tree is built the port net gets a chain of ``BUFx4f`` clock buffers,
+added in rounds until the mean arrivals of the two clocks at the slow corner
+lie within one buffer's delay. The means then lie 9.6 ps apart at SS and
+0.1 ps at FF (``make clock-skew``).
