@@ -286,6 +286,7 @@ sram-shapes:
 FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
 FLAT_FILES := $(foreach session,$(FLAT_SESSIONS),$(CHECKS_DIR)/flat/$(session).txt)
 FLAT_LIBS_SS := $(SLOW_LIBS) $(SRAM_LIBS)
+FLAT_LIBS_TT := $(TYPICAL_LIBS) $(SRAM_LIBS)
 FLAT_LIBS_FF := $(FAST_LIBS) $(SRAM_LIBS)
 FLAT_INPUTS := $(TOP_DIR)/final.v $(LANE_DIR)/final.v $(TOP_DIR)/final.spef $(LANE_DIR)/final.spef \
 	constraints/soracte_bfa.sdc scripts/flat_timing.tcl
@@ -432,6 +433,60 @@ drc-windows-fault:
 	echo '{"checks": {}}' > $(FAULTS_DIR)/no_drc/report.json
 	$(call expect_fail,drc_windows,$(PYTHON_EXE) scripts/drc_windows.py --gds $(TOP_DIR)/final.gds \
 		--out $(FAULTS_DIR)/drc_windows.txt $(FAULTS_DIR)/no_drc,has no drc check)
+endif
+
+# PICTURES
+# The floorplan, placement and congestion pictures of the documents, drawn from the top's final
+# DEF without its wires and from its database after global routing.
+ifeq ($(LEVEL),)
+PICTURES_DIR := $(BUILD)/pictures
+PICTURE_INPUTS := $(TOP_DIR)/final.def $(TOP_DIR)/groute.odb $(TOP_DIR)/reports/groute_congestion_final.rpt \
+	$(LANE_LEF)
+PICTURE_GROUPS := --group 'u_gather.u_north.*=banks 0 and 1' --group 'u_gather.u_south.*=banks 2 and 3' \
+	--group 'u_emb_ring.*=embeddings'
+
+.PHONY: pictures
+pictures: $(PICTURE_INPUTS)
+	@mkdir -p $(PICTURES_DIR)
+	CONGESTION_DB=$(TOP_DIR)/groute.odb CONGESTION_OUT=$(PICTURES_DIR)/congestion.txt \
+		$(call pnr_run,scripts/congestion_map.tcl) > $(PICTURES_DIR)/congestion_map.log 2>&1 || \
+		{ tail -5 $(PICTURES_DIR)/congestion_map.log; exit 1; }
+	$(PYTHON_EXE) scripts/pictures.py --def $(TOP_DIR)/final.def --lef $(CELL_LEFS) $(SRAM_LEFS) $(LANE_LEF) \
+		--sram fakeram_256x64 --block bfa_lane $(PICTURE_GROUPS) --small doc/floorplan_small.png \
+		--placement doc/placement.png --congestion doc/congestion.png \
+		--congestion-map $(PICTURES_DIR)/congestion.txt \
+		--congestion-report $(TOP_DIR)/reports/groute_congestion_final.rpt
+endif
+
+# INTEGRATION TABLES
+# Clock pins and insertion at each corner, scan chains, supply pins and the notch keep-out of
+# the top, for the integration notes. The clock table takes one flat timing session a corner
+# and the top's sign-off report, which must be of the layout built. The notch table fails where
+# a drawn shape of the GDS reaches into the notch past the blockage of its layer.
+ifeq ($(LEVEL),)
+INTEGRATION_DIR := $(BUILD)/integration
+CLOCK_SESSIONS := $(CHECKS_DIR)/flat/func_SS.txt $(CHECKS_DIR)/flat/func_TT.txt $(CHECKS_DIR)/flat/func_FF.txt
+TOP_REPORT := $(BUILD)/signoff/soracte_bfa/report.json
+# Both clocks run at 10 ns in the shift mode.
+SHIFT_MHZ := 100
+
+.PHONY: integration-tables clock-report scan-report grid-report notch-report
+integration-tables: clock-report scan-report grid-report notch-report
+
+clock-report: $(CLOCK_SESSIONS) $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_REPORT)
+	$(PYTHON) scripts/clock_report.py --def $(TOP_DIR)/final.def --report $(TOP_REPORT) \
+		--netlist $(TOP_DIR)/final.v --macro fakeram_256x64 --out $(INTEGRATION_DIR)/clocks.rst $(CLOCK_SESSIONS)
+
+scan-report: $(TOP_DIR)/final.v $(LANE_DIR)/final.v
+	$(PYTHON) scripts/scan_report.py --top soracte_bfa --netlist $(TOP_DIR)/final.v --block $(LANE_DIR)/final.v \
+		--shift-mhz $(SHIFT_MHZ) --out $(INTEGRATION_DIR)/scan.rst
+
+grid-report: $(TOP_DIR)/final.def
+	$(PYTHON) scripts/grid_report.py --def $(TOP_DIR)/final.def --out $(INTEGRATION_DIR)/grid.rst
+
+notch-report: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
+	$(PYTHON_EXE) scripts/notch_report.py --def $(TOP_DIR)/final.def --gds $(TOP_DIR)/final.gds \
+		--layers $(KLAYOUT_TECH:.lyt=.lyp) --out $(INTEGRATION_DIR)/notch.rst
 endif
 
 # HAND-OFF VIEWS
