@@ -140,7 +140,7 @@ KEY_droute := $(DIR)/groute.key $(FLOW_COMMON) flow/droute.tcl
 KEY_eco := $(DIR)/droute.key $(FLOW_COMMON) flow/eco.tcl
 KEY_final := $(DIR)/eco.key $(FLOW_COMMON) flow/final.tcl
 KEY_gds := $(DIR)/final.key flow/def2gds.py $(CELL_GDS) $(KLAYOUT_TECH)
-KEY_views := $(DIR)/final.key flow/views.tcl $(TYPICAL_LIBS)
+KEY_views := $(DIR)/final.key flow/views.tcl scripts/lef_notch.py $(TYPICAL_LIBS)
 KEY_equiv := $(DIR)/final.key $(RTL) tools/equiv.sh
 
 $(DIR)/%.key: FORCE
@@ -183,6 +183,7 @@ $(DIR)/views/$(LEVEL).lef: $(DIR)/views.key $(DIR)/final.odb
 		$(call pnr_run,flow/views.tcl) > $(DIR)/logs/views_typical.log 2>&1
 	FLOW_CORNER=fast CORNER_LIBS="$(FAST_LIBS) $(MACRO_LIBS) $(BLOCK_FAST_LIBS)" \
 		$(call pnr_run,flow/views.tcl) > $(DIR)/logs/views_fast.log 2>&1
+	$(if $(filter soracte_bfa,$(LEVEL)),$(PYTHON) scripts/lef_notch.py --def $(DIR)/final.def $@)
 
 # EQUIVALENCE
 # The proof is redone for a new RTL even where synthesis gave the same netlist.

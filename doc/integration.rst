@@ -81,10 +81,11 @@ M9    178.928             102.680     0
 V2                                    6             54
 ===== =================== =========== ============= ============
 
-The abstract that ``make handoff`` writes does not show the L yet. The
-abstract writer obstructs the whole die rectangle on every layer from M1 to
-M9, notch included, so the chip's tools will see the notch as taken until the
-abstract is cut to the L.
+The abstract that ``make handoff`` writes shows the L. The abstract writer
+obstructs the whole die rectangle on every layer, so the views step cuts the
+notch out of each obstruction after the final DEF's blockages: the metal
+layers keep the 80 nm strip along the inside edges, and the other layers end
+at the edges.
 
 SRAM map
 --------
