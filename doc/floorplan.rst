@@ -143,12 +143,12 @@ lane routes on M1 to M6, and the top has only M7 above it, which runs north and
 south. No wire of the top can therefore cross a lane from west to east, and
 all such traffic passes through the strips above and below the lanes.
 
-The lane's inputs are on its west edge and its results on its east edge, so
-lane 0 is mirrored (MY) and the two input edges face a gap of 36 um. The window
-store fills the gap and the strip below it, right above the channels of the
-embedding ring, and feeds both lanes from there. Lane 1's results leave towards
-the inside corner; lane 0's leave at the west edge and reach the gather through
-the strips.
+The lane's inputs are on its west edge, so lane 0 is mirrored (MY) and the
+two input edges face a gap of 36 um. The window store fills the gap and the
+strip below it, right above the channels of the embedding ring, and feeds both
+lanes from there. The results leave on each lane's south edge, lane 1's at
+x 118 to 143 and lane 0's at x 14 to 38, and reach the gather through the
+strip below the lanes.
 
 Lane 0 stands 2 um from the west core edge, so that no column is left beside
 it. A first placement with lane 0 at x 24 and a gap of 18.36 um had put most of
@@ -162,9 +162,25 @@ macros; with the lanes at the west edge the overflow fell to 260 tracks.
 
 The congestion map of the final layout, drawn by ``make pictures`` from its
 database after global routing, shades each gcell by its share of tracks in
-use, counting the tracks that blockages take. The router's ten overflowed
-gcells, each one track short, lie along the lanes' edges, seven of them at the
-east corners of lane 0, where the traffic that cannot cross a lane turns.
+use, counting the tracks that blockages take. We route globally with a quarter
+of the M2 to M6 tracks and 15% of M7 held back for the detailed router. The
+final global route leaves 16 gcell edges one track over that adjusted
+capacity. Every one of them still has free tracks, and the detailed router
+ends with no violation.
+
+The overflowed gcells lie at the east corners of lane 0, the north-east corner
+and the south-west corner of lane 1, the mouth of the strip between the rows of
+the south-east group, and the inside corner. At the lane corners the window
+store's column between the lanes opens into the strips above and below them,
+which carry the loader's writes, the feed of the embedding ring and the
+lanes' results. Since no wire of the top crosses a lane, all of it turns at
+these corners, in gcells that the lanes' edges leave partly blocked. The count
+was 10 before the pins got their fixed order and is 16 after, at the same
+corners. Soft placement blockages of 10 x 10 um on every lane corner, tried at
+global route, raised it to 22, with the new overflow in the same strips just
+outside the blockages. The overflow goes only with a wider
+window-store column or strips, which reopens the floorplan, so it is listed
+as open.
 
 Pins
 ----

@@ -87,6 +87,53 @@ notch out of each obstruction after the final DEF's blockages: the metal
 layers keep the 80 nm strip along the inside edges, and the other layers end
 at the edges.
 
+Pin order
+---------
+
+Every signal pin has a fixed place, set by the floorplan from the spans below
+and held by the layout check, so the LEF does not change with the netlist.
+Spans on the die edges start from the south-west corner, those on the notch
+edges from the inside corner at (178.848, 102.600), and every span runs north
+or east. Pins sit on the layer's tracks at the span's pitch and reach 0.24 um
+into the block. A bus runs from its lowest bit, nearest the span's start, so
+``out_feat[0]`` is the pin nearest the inside corner after the handshake and
+the two words. The north and east edges carry no signal pins.
+
+============ ===================== ============= ======= =========================================================
+edge         first pin, last pin   pitch um      layer   order from the start
+============ ===================== ============= ======= =========================================================
+west         y 2.028, 52.764       0.336         M4      ``prior_data[0]`` to ``prior_data[151]``
+west         y 120.012, 176.796    0.336         M4      ``prior_data[152]`` to ``prior_data[319]``,
+                                                         ``prior_ready``, ``prior_valid``
+south        x 2.028, 27.708       0.240         M5      write address (``s_axi_awvalid``, ``s_axi_awready``,
+                                                         ``s_axi_awaddr[0:11]``), write data (``s_axi_wvalid``,
+                                                         ``s_axi_wready``, ``s_axi_wdata[0:31]``,
+                                                         ``s_axi_wstrb[0:3]``), write response (``s_axi_bvalid``,
+                                                         ``s_axi_bready``, ``s_axi_bresp[0:1]``),
+                                                         ``s_axi_aresetn``, ``axi_clk``, read address
+                                                         (``s_axi_arvalid``, ``s_axi_arready``,
+                                                         ``s_axi_araddr[0:11]``), read data (``s_axi_rvalid``,
+                                                         ``s_axi_rready``, ``s_axi_rdata[0:31]``,
+                                                         ``s_axi_rresp[0:1]``)
+south        x 124.044, 194.892    0.432         M5      ``scan_en``, ``scan_in[0:15]``, ``scan_out[0:15]``,
+                                                         ``core_rst_n``, ``core_clk``, ``cur_valid``,
+                                                         ``cur_ready``, ``cur_data[0:127]``
+notch west   y 102.924, 123.804    0.144         M4      ``out_ready``, ``out_valid``, ``out_offset[0:15]``,
+                                                         ``out_cost[0:15]``, ``out_feat[0:111]``
+notch south  x 179.181, 199.773    0.144         M3      ``out_feat[112:255]``
+============ ===================== ============= ======= =========================================================
+
+The fusion block sees the output handshake at its south-west corner, the
+offset and cost words next along its west side, and then the blended
+channels in order: channels 0 to 13 up its west side and channels 14 to 31
+along its south side, each channel ``c`` as eight adjacent pins
+(``out_feat[8c]`` to ``out_feat[8c+7]``). ``out_ready`` is the pin nearest the
+corner because it is the one input that is not registered first: it reaches
+the output register's clock gate, which is fenced at the corner, within its
+cycle. The prior stream splits at a byte below and above the lanes, and the
+AXI port keeps its five channels together with the clock and reset between
+the write and the read side.
+
 SRAM map
 --------
 
