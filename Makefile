@@ -32,13 +32,17 @@ ci:
 # scan and reset simulations and the project's own checks. Every step runs, and the target
 # fails at the end unless every level gave SIGNOFF PASS and every other step passed. The
 # top's run takes most of the machine's memory, so the levels are judged one at a time.
+# SIGNOFF_RELEASE=1 applies the release bars, which compare the figures with runs/signoff.csv
+# in place of writing them.
 SIGNOFF_CORES ?= 4
+SIGNOFF_RELEASE ?= 0
+SIGNOFF_MODE_FLAG := $(if $(filter 1,$(SIGNOFF_RELEASE)),--release,--record)
 .PHONY: signoff
 signoff: soracte_bfa
 	$(MAKE) LEVEL=soracte_bfa views
 	@failed=""; \
 	for level in $(LEVELS); do \
-		signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --record > $(BUILD)/signoff_$$level.log 2>&1 || true; \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_MODE_FLAG) > $(BUILD)/signoff_$$level.log 2>&1 || true; \
 		tail -3 $(BUILD)/signoff_$$level.log; \
 		tail -1 $(BUILD)/signoff_$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
 	done; \
@@ -127,7 +131,7 @@ check: $(DIR)/final.odb $(DIR)/final.gds
 # STAGE KEYS
 # Each stage's key hashes the content of its inputs and the key of the stage before it.
 KEY_synth := $(RTL) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk $(SLOW_LIBS) $(MACRO_LIBS) $(BLOCK_SLOW_LIBS)
-KEY_floorplan := $(DIR)/synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(SETUP)
+KEY_floorplan := $(DIR)/synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/pin_order.tcl flow/pdn.tcl flow/scan_swap.tcl $(SETUP)
 KEY_place := $(DIR)/floorplan.key $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl
 KEY_cts := $(DIR)/place.key $(FLOW_COMMON) flow/cts.tcl
 KEY_repair := $(DIR)/cts.key $(FLOW_COMMON) flow/repair.tcl
@@ -136,7 +140,7 @@ KEY_droute := $(DIR)/groute.key $(FLOW_COMMON) flow/droute.tcl
 KEY_eco := $(DIR)/droute.key $(FLOW_COMMON) flow/eco.tcl
 KEY_final := $(DIR)/eco.key $(FLOW_COMMON) flow/final.tcl
 KEY_gds := $(DIR)/final.key flow/def2gds.py $(CELL_GDS) $(KLAYOUT_TECH)
-KEY_views := $(DIR)/final.key flow/views.tcl $(TYPICAL_LIBS)
+KEY_views := $(DIR)/final.key flow/views.tcl scripts/lef_notch.py $(TYPICAL_LIBS)
 KEY_equiv := $(DIR)/final.key $(RTL) tools/equiv.sh
 
 $(DIR)/%.key: FORCE
@@ -179,6 +183,7 @@ $(DIR)/views/$(LEVEL).lef: $(DIR)/views.key $(DIR)/final.odb
 		$(call pnr_run,flow/views.tcl) > $(DIR)/logs/views_typical.log 2>&1
 	FLOW_CORNER=fast CORNER_LIBS="$(FAST_LIBS) $(MACRO_LIBS) $(BLOCK_FAST_LIBS)" \
 		$(call pnr_run,flow/views.tcl) > $(DIR)/logs/views_fast.log 2>&1
+	$(if $(filter soracte_bfa,$(LEVEL)),$(PYTHON) scripts/lef_notch.py --def $(DIR)/final.def $@)
 
 # EQUIVALENCE
 # The proof is redone for a new RTL even where synthesis gave the same netlist.
@@ -282,6 +287,7 @@ sram-shapes:
 FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
 FLAT_FILES := $(foreach session,$(FLAT_SESSIONS),$(CHECKS_DIR)/flat/$(session).txt)
 FLAT_LIBS_SS := $(SLOW_LIBS) $(SRAM_LIBS)
+FLAT_LIBS_TT := $(TYPICAL_LIBS) $(SRAM_LIBS)
 FLAT_LIBS_FF := $(FAST_LIBS) $(SRAM_LIBS)
 FLAT_INPUTS := $(TOP_DIR)/final.v $(LANE_DIR)/final.v $(TOP_DIR)/final.spef $(LANE_DIR)/final.spef \
 	constraints/soracte_bfa.sdc scripts/flat_timing.tcl
@@ -352,6 +358,136 @@ clock-skew-fault: $(CHECKS_DIR)/flat/func_SS.txt
 	@mkdir -p $(FAULTS_DIR)/late
 	$(PYTHON) scripts/plant_fault.py late_register $< $(FAULTS_DIR)/late/func_SS.txt 100
 	$(call expect_fail,clock_skew,$(PYTHON) scripts/flat_check.py clocks $(FAULTS_DIR)/late/func_SS.txt,port register)
+
+# SURVIVOR PROOF
+# The proof that a beat job starts in the cycle after its slot, on the RTL alone. Its fault run
+# lengthens a staging-pair job to six reads in a copy of the RTL. The surviving mutant itself
+# keeps the job start, so the proof passes on it and cannot serve as the fault.
+SURVIVOR_FAULT := $(FAULTS_DIR)/survivor
+
+.PHONY: survivor-proof survivor-proof-fault
+survivor-proof:
+	scripts/survivor_proof.sh tb/formal $(CHECKS_DIR)/survivor_proof
+
+survivor-proof-fault:
+	@rm -rf $(SURVIVOR_FAULT)
+	@mkdir -p $(SURVIVOR_FAULT)/rtl $(SURVIVOR_FAULT)/tb
+	cp rtl/*.sv $(SURVIVOR_FAULT)/rtl/
+	cp -r tb/formal $(SURVIVOR_FAULT)/tb/
+	$(PYTHON) scripts/plant_fault.py long_pair_job rtl/bfa_dispatch_reads.sv $(SURVIVOR_FAULT)/rtl/bfa_dispatch_reads.sv
+	$(call expect_fail,survivor_proof,scripts/survivor_proof.sh $(SURVIVOR_FAULT)/tb/formal $(SURVIVOR_FAULT)/work,\
+		failed assertion .* at job_start_check.sv)
+
+# WORST PATHS
+# The five worst setup paths at SS and hold paths at FF in func, of the lane alone, of the top
+# with the lanes as their timing views, and flat from the flat timing sessions. One session a
+# level and corner.
+PATHS_DIR := $(CHECKS_DIR)/paths
+PATHS_SESSIONS := bfa_lane_SS bfa_lane_FF soracte_bfa_SS soracte_bfa_FF
+PATHS_DELAY_SS := max
+PATHS_DELAY_FF := min
+PATHS_LIBS_bfa_lane_SS := $(SLOW_LIBS)
+PATHS_LIBS_bfa_lane_FF := $(FAST_LIBS)
+PATHS_LIBS_soracte_bfa_SS := $(SLOW_LIBS) $(SRAM_LIBS) $(LANE_DIR)/views/bfa_lane_slow.lib
+PATHS_LIBS_soracte_bfa_FF := $(FAST_LIBS) $(SRAM_LIBS) $(LANE_DIR)/views/bfa_lane_fast.lib
+
+# paths_run: level, corner, level folder
+paths_run = PATHS_TOP=$(1) PATHS_LIBS="$(PATHS_LIBS_$(1)_$(2))" PATHS_NETLIST=$(3)/final.v \
+	PATHS_SPEF=$(3)/final.spef PATHS_SDC=constraints/$(1).sdc PATHS_DELAY=$(PATHS_DELAY_$(2)) PATHS_OUT=$@ \
+	sta -no_init -no_splash -exit scripts/worst_paths.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+
+$(PATHS_DIR)/bfa_lane_%.json: $(LANE_DIR)/final.v $(LANE_DIR)/final.spef constraints/bfa_lane.sdc \
+	scripts/worst_paths.tcl
+	@mkdir -p $(@D)
+	$(call paths_run,bfa_lane,$*,$(LANE_DIR))
+
+$(PATHS_DIR)/soracte_bfa_%.json: $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(LANE_DIR)/views/bfa_lane_slow.lib \
+	$(LANE_DIR)/views/bfa_lane_fast.lib constraints/soracte_bfa.sdc scripts/worst_paths.tcl
+	@mkdir -p $(@D)
+	$(call paths_run,soracte_bfa,$*,$(TOP_DIR))
+
+.PHONY: worst-paths
+worst-paths: $(foreach session,$(PATHS_SESSIONS),$(PATHS_DIR)/$(session).json) \
+	$(CHECKS_DIR)/flat/func_SS.txt $(CHECKS_DIR)/flat/func_FF.txt
+	@rm -f $(PATHS_DIR)/paths.txt
+	$(PYTHON) scripts/worst_paths.py --out $(PATHS_DIR)/paths.txt \
+		--section bfa_lane setup SS $(PATHS_DIR)/bfa_lane_SS.json \
+		--section bfa_lane hold FF $(PATHS_DIR)/bfa_lane_FF.json \
+		--section soracte_bfa setup SS $(PATHS_DIR)/soracte_bfa_SS.json \
+		--section soracte_bfa hold FF $(PATHS_DIR)/soracte_bfa_FF.json \
+		--section flat setup SS $(CHECKS_DIR)/flat/func_SS.txt.setup.json \
+		--section flat hold FF $(CHECKS_DIR)/flat/func_FF.txt.hold.json
+endif
+
+# DRC WINDOWS
+# The deck runs on a draw of windows. The union of the draws given (sign-off output folders of
+# drc runs with their own --seed) over the top's GDS, with what the never-drawn windows hold.
+ifeq ($(LEVEL),)
+DRC_DRAWS ?= $(BUILD)/signoff/soracte_bfa $(sort $(wildcard $(BUILD)/drc_draws/seed*))
+.PHONY: drc-windows drc-windows-fault
+drc-windows:
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON_EXE) scripts/drc_windows.py --gds $(TOP_DIR)/final.gds --out $(CHECKS_DIR)/drc_windows.txt $(DRC_DRAWS)
+
+drc-windows-fault:
+	@mkdir -p $(FAULTS_DIR)/no_drc
+	echo '{"checks": {}}' > $(FAULTS_DIR)/no_drc/report.json
+	$(call expect_fail,drc_windows,$(PYTHON_EXE) scripts/drc_windows.py --gds $(TOP_DIR)/final.gds \
+		--out $(FAULTS_DIR)/drc_windows.txt $(FAULTS_DIR)/no_drc,has no drc check)
+endif
+
+# PICTURES
+# The floorplan, placement and congestion pictures of the documents, drawn from the top's final
+# DEF without its wires and from its database after global routing.
+ifeq ($(LEVEL),)
+PICTURES_DIR := $(BUILD)/pictures
+PICTURE_INPUTS := $(TOP_DIR)/final.def $(TOP_DIR)/groute.odb $(TOP_DIR)/reports/groute_congestion_final.rpt \
+	$(LANE_LEF)
+PICTURE_GROUPS := --group 'u_gather.u_north.*=banks 0 and 1' --group 'u_gather.u_south.*=banks 2 and 3' \
+	--group 'u_emb_ring.*=embeddings'
+
+.PHONY: pictures
+pictures: $(PICTURE_INPUTS)
+	@mkdir -p $(PICTURES_DIR)
+	CONGESTION_DB=$(TOP_DIR)/groute.odb CONGESTION_OUT=$(PICTURES_DIR)/congestion.txt \
+		$(call pnr_run,scripts/congestion_map.tcl) > $(PICTURES_DIR)/congestion_map.log 2>&1 || \
+		{ tail -5 $(PICTURES_DIR)/congestion_map.log; exit 1; }
+	$(PYTHON_EXE) scripts/pictures.py --def $(TOP_DIR)/final.def --lef $(CELL_LEFS) $(SRAM_LEFS) $(LANE_LEF) \
+		--sram fakeram_256x64 --block bfa_lane $(PICTURE_GROUPS) --small doc/floorplan_small.png \
+		--placement doc/placement.png --congestion doc/congestion.png \
+		--congestion-map $(PICTURES_DIR)/congestion.txt \
+		--congestion-report $(TOP_DIR)/reports/groute_congestion_final.rpt
+endif
+
+# INTEGRATION TABLES
+# Clock pins and insertion at each corner, scan chains, supply pins and the notch keep-out of
+# the top, for the integration notes. The clock table takes one flat timing session a corner
+# and the top's sign-off report, which must be of the layout built. The notch table fails where
+# a drawn shape of the GDS reaches into the notch past the blockage of its layer.
+ifeq ($(LEVEL),)
+INTEGRATION_DIR := $(BUILD)/integration
+CLOCK_SESSIONS := $(CHECKS_DIR)/flat/func_SS.txt $(CHECKS_DIR)/flat/func_TT.txt $(CHECKS_DIR)/flat/func_FF.txt
+TOP_REPORT := $(BUILD)/signoff/soracte_bfa/report.json
+# Both clocks run at 10 ns in the shift mode.
+SHIFT_MHZ := 100
+
+.PHONY: integration-tables clock-report scan-report grid-report notch-report
+integration-tables: clock-report scan-report grid-report notch-report
+
+clock-report: $(CLOCK_SESSIONS) $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_REPORT)
+	$(PYTHON) scripts/clock_report.py --def $(TOP_DIR)/final.def --report $(TOP_REPORT) \
+		--netlist $(TOP_DIR)/final.v --macro fakeram_256x64 --out $(INTEGRATION_DIR)/clocks.rst $(CLOCK_SESSIONS)
+
+scan-report: $(TOP_DIR)/final.v $(LANE_DIR)/final.v
+	$(PYTHON) scripts/scan_report.py --top soracte_bfa --netlist $(TOP_DIR)/final.v --block $(LANE_DIR)/final.v \
+		--shift-mhz $(SHIFT_MHZ) --out $(INTEGRATION_DIR)/scan.rst
+
+grid-report: $(TOP_DIR)/final.def
+	$(PYTHON) scripts/grid_report.py --def $(TOP_DIR)/final.def --out $(INTEGRATION_DIR)/grid.rst
+
+notch-report: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
+	$(PYTHON_EXE) scripts/notch_report.py --def $(TOP_DIR)/final.def --gds $(TOP_DIR)/final.gds \
+		--layers $(KLAYOUT_TECH:.lyt=.lyp) --out $(INTEGRATION_DIR)/notch.rst
 endif
 
 # HAND-OFF VIEWS

@@ -55,8 +55,9 @@ from here on and does not grow with the netlist.
 The inside corner lies on a site boundary and a row pair boundary, and the
 rows that reach into the notch end one core margin before it. The routing
 blockage starts 80 nm inside the notch edges, which keeps the output pins on
-those edges at the wide-metal spacing of 72 nm from it and leaves no room for
-a wire between them.
+those edges at the wide-metal spacing of 72 nm from it. The strip still holds
+an M2 or M3 track, and the router uses it beside the inside corner (integration
+notes, Notch keep-out).
 
 Data flow and stack
 -------------------
@@ -76,18 +77,29 @@ The west leg stacks three bands between the south and north edges.
 band                                 height (um)   contents
 ==================================== ============= =========================================
 north macro row                      42.0          banks 0 and 1, eight SRAMs
-strip below the row                  25.6          x interpolation of the north group,
+strip below the row                  23.58         x interpolation of the north group,
                                                    halo included
 lanes                                55.62         two lanes side by side
-south band                           60.94         embedding SRAMs, window store and
-                                                   dispatcher, write bus to banks 2 and 3
-total                                184.16        the core height, and 12 nm of the
+south band                           62.95         embedding SRAMs, window store and
+                                                   dispatcher, write bus to banks 2 and 3,
+                                                   2 um of lift below the lanes
+total                                184.15        the core height, and 12 nm of the
                                                    north row beyond it
 ==================================== ============= =========================================
 
 The lane's outline is taken from its trial layout, 57.24 x 55.62 um. The
-stack fits with 25.6 um left for the north strip, so the outline needs no
-change for it.
+lanes stand 2 um above what the south band's contents need. With the other
+changes of that layout the lift took global-route overflow from 41 tracks
+(run top_03) to 6 (top_03b), and the stack still leaves 23.58 um for the north
+strip, so the outline needs no change for it.
+
+.. image:: placement.png
+   :width: 100%
+
+The picture shows the final placement, drawn by ``make pictures`` from the
+final DEF of the layout of commit ``137e717``: macros with their pin edges
+dark, the lanes, the notch, the pins by interface and the standard cells as
+area per 2.16 um bin.
 
 Macros
 ------
@@ -126,17 +138,17 @@ Lanes
 -----
 
 The two lanes ``g_lane[0].u_lane`` and ``g_lane[1].u_lane`` sit side by side
-in the west leg at y 62.02, lane 0 from x 3.12 and lane 1 from x 96.34. The
+in the west leg at y 64.03, lane 0 from x 3.12 and lane 1 from x 96.34. The
 lane routes on M1 to M6, and the top has only M7 above it, which runs north and
 south. No wire of the top can therefore cross a lane from west to east, and
 all such traffic passes through the strips above and below the lanes.
 
-The lane's inputs are on its west edge and its results on its east edge, so
-lane 0 is mirrored (MY) and the two input edges face a gap of 36 um. The window
-store fills the gap and the strip below it, right above the channels of the
-embedding ring, and feeds both lanes from there. Lane 1's results leave towards
-the inside corner; lane 0's leave at the west edge and reach the gather through
-the strips.
+The lane's inputs are on its west edge, so lane 0 is mirrored (MY) and the
+two input edges face a gap of 36 um. The window store fills the gap and the
+strip below it, right above the channels of the embedding ring, and feeds both
+lanes from there. The results leave on each lane's south edge, lane 1's at
+x 118 to 143 and lane 0's at x 14 to 38, and reach the gather through the
+strip below the lanes.
 
 Lane 0 stands 2 um from the west core edge, so that no column is left beside
 it. A first placement with lane 0 at x 24 and a gap of 18.36 um had put most of
@@ -145,34 +157,73 @@ and the lanes had to run round the lanes. Global routing then overflowed by
 6,295 tracks, mostly in the strip below the lanes and over the embedding
 macros; with the lanes at the west edge the overflow fell to 260 tracks.
 
+.. image:: congestion.png
+   :width: 100%
+
+The congestion map of the final layout, drawn by ``make pictures`` from its
+database after global routing, shades each gcell by its share of tracks in
+use, counting the tracks that blockages take. We route globally with a quarter
+of the M2 to M6 tracks and 15% of M7 held back for the detailed router. The
+final global route leaves 16 gcell edges one track over that adjusted
+capacity. Every one of them still has free tracks, and the detailed router
+ends with no violation.
+
+The overflowed gcells lie at the east corners of lane 0, the north-east corner
+and the south-west corner of lane 1, the mouth of the strip between the rows of
+the south-east group, and the inside corner. At the lane corners the window
+store's column between the lanes opens into the strips above and below them,
+which carry the loader's writes, the feed of the embedding ring and the
+lanes' results. Since no wire of the top crosses a lane, all of it turns at
+these corners, in gcells that the lanes' edges leave partly blocked. The count
+was 10 before the pins got their fixed order and is 16 after, at the same
+corners. Soft placement blockages of 10 x 10 um on every lane corner, tried at
+global route, raised it to 22, with the new overflow in the same strips just
+outside the blockages. The overflow goes only with a wider
+window-store column or strips, which reopens the floorplan, so it is listed
+as open.
+
 Pins
 ----
 
-Pins are assigned by interface and edge; the pin placer orders them within
-their span for short wires.
+Every pin has a fixed place. The floorplan places each span's pins in the
+order of the settings, on tracks at a fixed pitch from the span's offset, so
+the same netlist always gives the same LEF, and it stops if a port is in no
+span or in two. The layout check holds the routed design to the same order.
+The order, the layer and the pitch of each span are tabled in the integration
+notes (Pin order).
 
-============================================ =========================== ==================
-ports                                        place                       layer
-============================================ =========================== ==================
-``prior_*`` (322), in name order             west edge, y 2 to 60 and    M4
-                                             120 to 184, beside the
-                                             lanes
-``s_axi_*``, ``axi_clk`` (116)               south edge, x 2 to 33       M5
-``cur_*``, ``core_clk``, ``core_rst_n``,     south edge, x 124 to 205    M5
-``scan_*`` (165)
-``out_*`` (290), first half                  west notch edge, 0.3 to     M4, 0.144 um apart
-                                             21 um above the corner
-``out_*``, second half                       south notch edge, 0.3 to    M3, 0.144 um apart
-                                             21 um east of the corner
-============================================ =========================== ==================
+================================== =========================== ========= =========
+ports                              place                       layer     pitch um
+================================== =========================== ========= =========
+``prior_data[151:0]``              west edge, y 2.0 to 52.8    M4        0.336
+``prior_data[319:152]``,           west edge, y 120.0 to 176.8 M4        0.336
+``prior_ready``, ``prior_valid``
+``s_axi_*``, ``axi_clk`` (108)     south edge, x 2.0 to 27.7   M5        0.240
+``scan_*``, ``core_rst_n``,        south edge, x 124.0 to      M5        0.432
+``core_clk``, ``cur_*`` (165)      194.9
+``out_ready``, ``out_valid``,      west notch edge, 0.3 to     M4        0.144
+``out_offset``, ``out_cost``,      21.2 um above the corner
+``out_feat[111:0]`` (146)
+``out_feat[255:112]`` (144)        south notch edge, 0.3 to    M3        0.144
+                                   20.9 um east of the corner
+================================== =========================== ========= =========
 
-The AXI port sits at the south-west, next to the register file's place beside
-the loader. The current stream sits between the embedding macros and the
-south-east group, by the dispatcher. Every span has at least three tracks a
-pin. The output pins are packed towards the inside corner, so that the output
-register stays compact, and the floorplan stops if they would reach past 40 um
-on the west notch edge or past the halo of the south-east group on the south
-one, where the macros leave no room for their wires.
+The prior stream takes the west edge below and above the lanes, split at a
+byte so that no channel straddles the lanes. The AXI port sits at the
+south-west, next to the register file's place beside the loader, with
+``axi_clk`` in the middle of its span. The current stream sits between the
+embedding macros and the south-east group, by the dispatcher, with
+``core_clk`` at x 138.7, where the free placement had put it. Every span on a
+die edge has at least five tracks a pin. The output pins are packed towards
+the inside corner, so that the output register stays compact, and
+``out_ready``, the one input that is not registered first, is the pin nearest
+the corner. The south notch span ends at x 199.8, short of the halo of the
+south-east group, where the macros leave no room for wires.
+
+The lane's inputs take 40 um in the middle of its west edge at a pitch of
+0.096 um (two M4 tracks), which keeps them 7.8 um from each corner, where the
+top's wires turn round the lane. Its results sit on the south edge, and its
+clock, reset and scan pins on the north edge.
 
 Placement guidance
 ------------------
@@ -185,6 +236,13 @@ centred on the inside corner, now holds the gate next to the pin, and the path
 meets timing. The placer closes a fence to all other cells, so the fence is
 only as large as the gate needs, and the floorplan stops unless exactly one
 cell matches it.
+
+Two soft blockages, 12 um wide, cover the mouths of the embedding channels
+from the top of the embedding macros up to the lanes. Global placement keeps
+out of them, while repair buffers may still use them. A blockage with a
+density cap would also bar the taps in those rows. With the clock tree built
+without wide-spacing rules, they took global-route overflow from 172 to 41
+tracks (runs top_02 and top_03).
 
 No other region or blockage guides the placement. The data flow alone puts
 the x interpolation beside each macro group, the y interpolation and the queue
@@ -220,8 +278,25 @@ Clock plan
 south-east group, near the middle of the L's mass. Its sinks are the
 registers of the top, the clock pins of the twenty SRAMs and the clock pins of
 the two lanes, which lie on the lanes' north edges. The lanes bring their own
-insertion delay, given in their timing views, so the top's tree is balanced to
-their clock pins. The SRAM clock pins are to be taken off the clock net while
-the tree is built and joined to the register tree afterwards, so that they are
-not clocked ahead of their address and data registers. ``axi_clk`` enters at the
-south-west beside the register file and drives only it.
+insertion delay, given in their timing views. In the flat timing of both
+levels the lanes' flops arrive on average 19 ps after the top's at SS and
+12 ps after them at FF (``make clock-skew``).
+
+The tree builder would put the SRAMs on a macro tree of their own and clock
+them well ahead of their address and data registers, which costs hold buffers
+on every input. The SRAM clock pins are therefore taken off the clock net while
+the tree is built. Afterwards each SRAM gets a ``BUFx4f`` clock buffer of its
+own, driven from a net of the tree that reaches the clock port through
+buffers alone, since a net behind a clock gate would gate the macro too. The
+net is the one whose arrival at the fast corner comes closest to 30 ps ahead
+of the earliest register that drives the macro's address and data, allowing
+20 ps for the macro's own buffer and charging 0.5 ps for each micron of
+distance. The lead is there because the macro needs its inputs held for
+50 ps after its clock.
+
+``axi_clk`` enters at the south-west beside the register file and drives only
+it. Its short tree would reach the registers well ahead of ``core_clk``'s, so
+after the tree is built the port net gets a chain of ``BUFx4f`` clock buffers,
+added in rounds until the mean arrivals of the two clocks at the slow corner
+lie within one buffer's delay. The means then lie 9.6 ps apart at SS and
+0.1 ps at FF (``make clock-skew``).

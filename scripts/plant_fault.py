@@ -72,6 +72,31 @@ def moved_pin(source, target, name):
     open(target, "w").write(text)
 
 
+def swapped_pins(source, target, names):
+    first, second = names.split(",")
+    text = open(source).read()
+    points = {}
+    for name in (first, second):
+        match = re.search(r"^\s*-\s+" + re.escape(name) + r"\s+\+\s+NET\b.*?\+\s+(?:PLACED|FIXED)\s+\(\s*"
+                          r"(-?\d+\s+-?\d+)", text, re.S | re.M)
+        if not match:
+            sys.exit(f"plant_fault: no placed pin {name} in {source}")
+        points[name] = match
+    # The later match is replaced first, so that the earlier one's offsets still hold.
+    for name, other in sorted(((first, second), (second, first)), key=lambda pair: -points[pair[0]].start(1)):
+        match = points[name]
+        text = text[:match.start(1)] + points[other].group(1) + text[match.end(1):]
+    open(target, "w").write(text)
+
+
+def long_pair_job(source, target):
+    pattern = "job_turn_q ? 4'd2 : 4'd3"
+    text = open(source).read()
+    if text.count(pattern) != 1:
+        sys.exit(f"plant_fault: no single job length in {source}")
+    open(target, "w").write(text.replace(pattern, "job_turn_q ? 4'd2 : 4'd5"))
+
+
 def sram_master(source, target, master):
     text, count = re.subn(r"^(\s*-\s+\S+\s+)fakeram_256x64\b", lambda m: m.group(1) + master, open(source).read(),
                           count=1, flags=re.M)
@@ -139,12 +164,14 @@ def drawn_macro(source, target, name):
 
 FAULTS = {
     "moved_pin": moved_pin,
+    "swapped_pins": swapped_pins,
     "shrink_die": shrink_die,
     "slvt_netlist": slvt_netlist,
     "ir_report": ir_report,
     "barred_gds": barred_gds,
     "late_register": late_register,
     "tight_sdc": tight_sdc,
+    "long_pair_job": long_pair_job,
     "sram_master": sram_master,
     "doc_group": doc_group,
     "liberty_setup": liberty_setup,
