@@ -509,13 +509,13 @@ handoff: soracte_bfa
 	$(MAKE) handoff-collect
 	$(MAKE) handoff-check
 
-# The abstract is written with every routing layer blocked over the whole die, the notch too,
-# which leaves the output pins on the notch edges out of the chip router's reach. The hand-off
-# copy opens the notch as the layout keeps it free.
+# The abstract keeps the notch's 80 nm strip obstructed on every metal layer, so the output pins on
+# the notch edges would be out of the chip router's reach. The hand-off copy opens the strip in
+# front of each of them on its layer.
 handoff-collect:
 	@mkdir -p $(HANDOFF)
 	cp $(TOP_DIR)/final.gds $(HANDOFF)/soracte_bfa.gds
-	$(PYTHON) scripts/open_keepout.py --def $(TOP_DIR)/final.def $(TOP_DIR)/views/soracte_bfa.lef \
+	$(PYTHON) scripts/lef_pin_strips.py --def $(TOP_DIR)/final.def $(TOP_DIR)/views/soracte_bfa.lef \
 		$(HANDOFF)/soracte_bfa.lef
 	for corner in $(CORNERS); do cp $(TOP_DIR)/views/soracte_bfa_$$corner.lib $(HANDOFF)/; done
 	cp $(TOP_DIR)/final.v $(HANDOFF)/soracte_bfa.v
@@ -542,7 +542,8 @@ handoff-check:
 
 # lef_run: LEF
 lef_run = openroad -python -exit scripts/handoff_lef.py --lef $(1) --def $(TOP_DIR)/final.def --tech $(TECH_LEF) \
-	--cells $(CELL_LEFS) --macros $(SRAM_LEFS) $(LANE_LEF)
+	--cells $(CELL_LEFS) --macros $(SRAM_LEFS) $(LANE_LEF) --settings flow/soracte_bfa_settings.tcl \
+	--doc doc/integration.rst
 
 readback-lef:
 	@mkdir -p $(READBACK)
@@ -604,14 +605,20 @@ readback-sram:
 # Each read-back step fails on a damaged copy of its input, for the reason planted. The raw
 # abstract of the views rule is the LEF step's damaged input.
 HANDOFF_FAULTS := $(FAULTS_DIR)/handoff
-.PHONY: readback-lef-fault readback-liberty-fault readback-netlists-fault readback-gds-fault \
-	readback-sram-fault readback-sram-doc-fault
-handoff-faults: readback-lef-fault readback-liberty-fault readback-netlists-fault readback-gds-fault \
-	readback-sram-fault readback-sram-doc-fault
+.PHONY: readback-lef-fault readback-lef-order-fault readback-liberty-fault readback-netlists-fault \
+	readback-gds-fault readback-sram-fault readback-sram-doc-fault
+handoff-faults: readback-lef-fault readback-lef-order-fault readback-liberty-fault readback-netlists-fault \
+	readback-gds-fault readback-sram-fault readback-sram-doc-fault
 
 readback-lef-fault:
 	@mkdir -p $(HANDOFF_FAULTS)
 	$(call expect_fail,handoff_lef,$(call lef_run,$(TOP_DIR)/views/soracte_bfa.lef),pins face the area)
+
+readback-lef-order-fault:
+	@mkdir -p $(HANDOFF_FAULTS)
+	$(PYTHON) scripts/plant_fault.py swapped_lef_pins $(HANDOFF)/soracte_bfa.lef $(HANDOFF_FAULTS)/swapped.lef \
+		"out_feat[4],out_feat[5]"
+	$(call expect_fail,handoff_lef_order,$(call lef_run,$(HANDOFF_FAULTS)/swapped.lef),pin out_feat\[5\] is out of order)
 
 readback-liberty-fault: $(READBACK)/timing/block_slow.txt
 	@mkdir -p $(HANDOFF_FAULTS)

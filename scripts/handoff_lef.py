@@ -3,13 +3,15 @@ size, pins and obstructions with the block's routed layout."""
 import argparse
 import os
 import pathlib
+import re
+import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import odb  # noqa: E402
 from openroad import Design, Tech  # noqa: E402
-from project_check import CannotRun, run  # noqa: E402
+from project_check import CannotRun, read_text, run, section, simple_table  # noqa: E402
 
 MICRON = 1000
 
@@ -62,6 +64,70 @@ def shapes(boxes):
     return sorted((box.getTechLayer().getName(), *box_rect(box)) for box in boxes)
 
 
+def shape_text(items):
+    return ", ".join(f"{layer} {rect_text(rect)}" for layer, *rect in items)
+
+
+def bus_ports(item):
+    """A bus written name[first:last] as its bits from first to last"""
+    match = re.fullmatch(r"(.+)\[(\d+):(\d+)\]", item)
+    if not match:
+        return [item]
+    name, first, last = match.group(1), int(match.group(2)), int(match.group(3))
+    step = 1 if last >= first else -1
+    return [f"{name}[{bit}]" for bit in range(first, last + step, step)]
+
+
+def read_spans(settings, width, height):
+    """The pin spans of the settings as the floorplan reads them, each with its ports in order"""
+    script = pathlib.Path(__file__).with_name("pin_spans.tcl")
+    result = subprocess.run(["tclsh", str(script), settings, width, height], capture_output=True, text=True)
+    if result.returncode:
+        raise CannotRun(f"pin_spans.tcl: {result.stderr.strip() or result.stdout.strip()}")
+    spans = []
+    for line in result.stdout.splitlines():
+        fields = line.split()
+        if fields[0] == "span":
+            edge, offset, pitch, layer, fixed, value, side, first, last = fields[1:10]
+            spans.append({"edge": edge, "offset": float(offset), "pitch": float(pitch), "layer": layer,
+                          "fixed": fixed, "line": float(value), "side": int(side), "first": float(first),
+                          "last": float(last), "ports": []})
+        elif fields[0] == "port" and spans:
+            spans[-1]["ports"].append(fields[1])
+        else:
+            raise CannotRun(f"pin_spans.tcl: unread line '{line}'")
+    if not spans:
+        raise CannotRun(f"{settings} gives no pin spans")
+    return spans
+
+
+def doc_spans(path):
+    """Rows of the notes' pin order table: edge, axis, first and last pin, pitch, layer, ports"""
+    rows = []
+    for cells in simple_table(section(read_text(path), "Pin order")):
+        if len(cells) != 5:
+            raise CannotRun(f"{path}: the pin order row '{cells[0]}' has {len(cells)} columns")
+        edge, pins, pitch, layer, order = cells
+        place = re.fullmatch(r"([xy])\s+([\d.]+),\s*([\d.]+)", pins)
+        if not place:
+            raise CannotRun(f"{path}: unread first and last pin '{pins}' of the {edge} row")
+        ports = []
+        for match in re.finditer(r"``([^`]+)``(?:\s+to\s+``([^`]+)``)?", order):
+            if match.group(2):
+                first = re.fullmatch(r"(.+)\[(\d+)\]", match.group(1))
+                last = re.fullmatch(r"(.+)\[(\d+)\]", match.group(2))
+                if not (first and last and first.group(1) == last.group(1)):
+                    raise CannotRun(f"{path}: unread range '{match.group(0)}' of the {edge} row")
+                ports += bus_ports(f"{first.group(1)}[{first.group(2)}:{last.group(2)}]")
+            else:
+                ports += bus_ports(match.group(1))
+        rows.append({"edge": edge.replace(" ", "_"), "axis": place.group(1), "first": float(place.group(2)),
+                     "last": float(place.group(3)), "pitch": float(pitch), "layer": layer, "ports": ports})
+    if not rows:
+        raise CannotRun(f"{path}: the pin order table has no rows")
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True, help="the block's hand-off LEF")
@@ -69,10 +135,12 @@ def main():
     parser.add_argument("--tech", required=True)
     parser.add_argument("--cells", nargs="+", required=True)
     parser.add_argument("--macros", nargs="*", default=[], help="LEFs of the macros that the DEF places")
+    parser.add_argument("--settings", required=True, help="the level's settings, which give its pin spans")
+    parser.add_argument("--doc", required=True, help="the integration notes, whose pin order table must agree")
     args = parser.parse_args()
 
     def check():
-        for path in [args.tech, *args.cells, args.lef, *args.macros, args.layout]:
+        for path in [args.tech, *args.cells, args.lef, *args.macros, args.layout, args.settings, args.doc]:
             if not pathlib.Path(path).is_file():
                 raise CannotRun(f"no file {path}")
         tech = Tech()
@@ -120,7 +188,8 @@ def main():
             elif found[0] != expected[0]:
                 misses.append(f"pin {pin} is {found[0]} in the LEF, {expected[0]} in the layout")
             elif found[1] != expected[1]:
-                misses.append(f"pin {pin} has the shapes {found[1]} in the LEF, {expected[1]} in the layout")
+                misses.append(f"pin {pin} has the shapes {shape_text(found[1])} in the LEF, "
+                              f"{shape_text(expected[1])} in the layout")
             else:
                 matched += 1
         for pin in lef_pins:
@@ -128,6 +197,86 @@ def main():
         print(f"lef: macro {name}, {um(size[2])} x {um(size[3])} um, die {um(die[2])} x {um(die[3])} um")
         print(f"lef: {matched} of {len(block.getBTerms())} pins match the layout in direction, "
               f"layer and shape")
+
+        # PIN ORDER
+        # Each span's pins lie on its edge and layer, the first within one track of the span's
+        # offset and each next exactly one pitch further, and the notes' table states the same.
+        spans = read_spans(args.settings, um(size[2]), um(size[3]))
+        centres = {}
+        ordered = 0
+        for span in spans:
+            layer = tech.getDB().getTech().findLayer(span["layer"])
+            if layer is None:
+                raise CannotRun(f"the {span['edge']} span's layer {span['layer']} is not in the kit")
+            track = layer.getPitch()
+            line = round(span["line"] * MICRON)
+            previous = None
+            for port in span["ports"]:
+                mterm = master.findMTerm(port)
+                boxes = [box for mpin in mterm.getMPins() for box in mpin.getGeometry()] if mterm else []
+                if len(boxes) != 1:
+                    misses.append(f"pin {port} of the {span['edge']} span has {len(boxes)} shapes in the LEF")
+                    previous = None
+                    continue
+                box = box_rect(boxes[0])
+                if span["fixed"] == "x":
+                    edge_side = box[0] if span["side"] > 0 else box[2]
+                    along = (box[1] + box[3]) // 2
+                else:
+                    edge_side = box[1] if span["side"] > 0 else box[3]
+                    along = (box[0] + box[2]) // 2
+                centres[port] = along
+                layer_name = boxes[0].getTechLayer().getName()
+                if layer_name != span["layer"] or edge_side != line \
+                        or not round(span["first"] * MICRON) <= along <= round(span["last"] * MICRON):
+                    misses.append(f"pin {port} is on {layer_name} at {rect_text(box)}, off the {span['edge']} "
+                                  f"span on {span['layer']}")
+                    previous = None
+                    continue
+                if port == span["ports"][0]:
+                    distance = along - round((span["first"] + span["offset"]) * MICRON)
+                    if 0 <= distance < track:
+                        ordered += 1
+                    else:
+                        misses.append(f"pin {port} starts the {span['edge']} span {um(distance)} um from its offset")
+                elif previous is not None and along - previous[1] != round(span["pitch"] * MICRON):
+                    misses.append(f"pin {port} is out of order on the {span['edge']} edge: {um(along - previous[1])} "
+                                  f"um from {previous[0]}, where the span's pitch is {span['pitch']:g} um")
+                elif previous is not None:
+                    ordered += 1
+                previous = (port, along)
+        spanned = [port for span in spans for port in span["ports"]]
+        signals = [mterm.getName() for mterm in master.getMTerms() if mterm.getSigType() not in ("POWER", "GROUND")]
+        for port in sorted(set(signals) - set(spanned)):
+            misses.append(f"pin {port} belongs to no pin span")
+        for port in sorted({port for port in spanned if spanned.count(port) > 1}):
+            misses.append(f"pin {port} is in {spanned.count(port)} spans")
+        print(f"lef: {ordered} of {len(signals)} signal pins in the order of {len(spans)} pin spans")
+
+        rows = doc_spans(args.doc)
+        before = len(misses)
+        if len(rows) != len(spans):
+            misses.append(f"the notes' pin order table has {len(rows)} rows, the settings {len(spans)} spans")
+        for row, span in zip(rows, spans):
+            label = f"the notes' {row['edge'].replace('_', ' ')} row"
+            if (row["edge"], row["layer"], row["pitch"]) != (span["edge"], span["layer"], span["pitch"]):
+                misses.append(f"{label} gives {row['layer']} at {row['pitch']:g} um, the {span['edge']} span "
+                              f"{span['layer']} at {span['pitch']:g} um")
+            if row["ports"] != span["ports"]:
+                doc, own = next(((doc, own) for doc, own in zip(row["ports"] + ["none"], span["ports"] + ["none"])
+                                 if doc != own))
+                misses.append(f"{label} lists {len(row['ports'])} pins, the span {len(span['ports'])}, and gives "
+                              f"{doc} where the span has {own}")
+                continue
+            axis = "y" if span["fixed"] == "x" else "x"
+            ends = [centres.get(span["ports"][0]), centres.get(span["ports"][-1])]
+            stated = [round(row["first"] * MICRON), round(row["last"] * MICRON)]
+            if None in ends or row["axis"] != axis or stated != ends:
+                misses.append(f"{label} gives {row['axis']} {row['first']:.3f}, {row['last']:.3f}, the LEF's first "
+                              f"and last pins lie at {axis} "
+                              + ", ".join("none" if end is None else um(end) for end in ends))
+        if len(misses) == before:
+            print(f"lef: the notes' pin order table agrees with the spans and the LEF in all {len(rows)} rows")
 
         # OBSTRUCTIONS
         layers = {layer.getName(): layer.getWidth() for layer in tech.getDB().getTech().getLayers()
@@ -159,6 +308,7 @@ def main():
         # On the pin's layer, nothing may lie between a pin and the routing blockage in front of it.
         facing = 0
         blocked = {}
+        strips = {layer: [] for layer in layers}
         for layer, layer_pins in pins.items():
             for pin, (x0, y0, x1, y1) in layer_pins:
                 for area in areas:
@@ -178,6 +328,7 @@ def main():
                     else:
                         continue
                     facing += 1
+                    strips[layer].append((pin, probe))
                     if any(overlaps(probe, rect) for rect in obstructions[layer]):
                         blocked.setdefault((layer, area), []).append(pin)
         for (layer, area), names in blocked.items():
@@ -190,7 +341,9 @@ def main():
         open_bounds = {layer: (min(r[0] for r in rects), min(r[1] for r in rects), max(r[2] for r in rects),
                                max(r[3] for r in rects)) for layer, rects in open_areas.items() if rects}
         uncovered = []
+        extensions = []
         searched = 0
+        pin_nets = {bterm.getName(): bterm.getNet().getName() for bterm in block.getBTerms() if bterm.getNet()}
 
         # Shapes of the layout inside a keep-out area are reported, since the block beside it
         # must keep clear of them where the abstract covers them.
@@ -209,6 +362,13 @@ def main():
                 return
             rest = [intersect(rect, area) for area in open_areas[layer] if overlaps(rect, area)]
             rest = subtract_all(rest, [pin_rect for _, pin_rect in pins[layer]])
+
+            # A wire of a pin's own net may end in the open strip in front of that pin, where only
+            # the chip's wire to the same pin can reach.
+            own = [strip for pin, strip in strips[layer] if owner == f"net {pin_nets.get(pin)}"]
+            if rest and own and not subtract_all(rest, own):
+                extensions.append(f"{owner} on {layer} at {rect_text(rest[0])}")
+                return
             if rest:
                 uncovered.append(f"{layer}: {owner} has the shape {rect_text(rest[0])} outside the obstructions "
                                  f"and pins")
@@ -254,6 +414,9 @@ def main():
                         via_shapes(via, *item.getViaXY(), owner)
                     else:
                         shape(path_shape.layer.getName(), box_rect(item), owner)
+        if extensions:
+            print(f"lef: shapes that end in the open strip in front of their own net's pin: "
+                  f"{', '.join(extensions[:4])}{' ...' if len(extensions) > 4 else ''}")
         misses += uncovered[:20]
         if len(uncovered) > 20:
             misses.append(f"and {len(uncovered) - 20} more shapes outside the obstructions and pins")

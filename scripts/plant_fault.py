@@ -89,6 +89,23 @@ def swapped_pins(source, target, names):
     open(target, "w").write(text)
 
 
+def swapped_lef_pins(source, target, names):
+    first, second = names.split(",")
+    text = open(source).read()
+    ports = {}
+    for name in (first, second):
+        match = re.search(r"^\s*PIN\s+" + re.escape(name) + r"\s*\n.*?(^\s*PORT\s*\n.*?^\s*END\s*\n)", text,
+                          re.S | re.M)
+        if not match:
+            sys.exit(f"plant_fault: no pin {name} with a port in {source}")
+        ports[name] = match
+    # The later port is replaced first, so that the earlier one's offsets still hold.
+    for name, other in sorted(((first, second), (second, first)), key=lambda pair: -ports[pair[0]].start(1)):
+        match = ports[name]
+        text = text[:match.start(1)] + ports[other].group(1) + text[match.end(1):]
+    open(target, "w").write(text)
+
+
 def long_pair_job(source, target):
     pattern = "job_turn_q ? 4'd2 : 4'd3"
     text = open(source).read()
@@ -165,6 +182,7 @@ def drawn_macro(source, target, name):
 FAULTS = {
     "moved_pin": moved_pin,
     "swapped_pins": swapped_pins,
+    "swapped_lef_pins": swapped_lef_pins,
     "shrink_die": shrink_die,
     "slvt_netlist": slvt_netlist,
     "ir_report": ir_report,

@@ -62,6 +62,33 @@ def read_text(path):
         return file.read()
 
 
+# DOCUMENTS
+def section(text, title):
+    match = re.search(r"^" + re.escape(title) + r"\n-+\n(.*?)(?=^[^\n]+\n-+\n|\Z)", text, re.S | re.M)
+    if not match:
+        raise CannotRun(f"no section {title}")
+    return match.group(1)
+
+
+def simple_table(text):
+    """Rows of the first reStructuredText simple table, each a list of column texts"""
+    lines = text.splitlines()
+    borders = [index for index, line in enumerate(lines) if re.fullmatch(r"=+( +=+)+", line.strip())]
+    if len(borders) < 3:
+        raise CannotRun("no table")
+    columns = [(match.start(), match.end()) for match in re.finditer(r"=+", lines[borders[0]])]
+    rows = []
+    for line in lines[borders[1] + 1:borders[2]]:
+        cells = [line[start:columns[index + 1][0]] if index + 1 < len(columns) else line[start:]
+                 for index, (start, _) in enumerate(columns)]
+        cells = [cell.strip() for cell in cells]
+        if cells[0]:
+            rows.append(cells)
+        elif rows:
+            rows[-1] = [" ".join(filter(None, (old, new))) for old, new in zip(rows[-1], cells)]
+    return rows
+
+
 # LEF
 def lef_sizes(paths):
     """{macro: (width, height, class)} in um"""

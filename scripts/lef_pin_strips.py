@@ -1,5 +1,5 @@
-"""Writes a copy of a block's abstract LEF whose obstructions leave free the routing blockages of
-its layout and the strip between each pin on a keep-out edge and the routing blockage before it."""
+"""Writes a copy of a block's abstract whose obstructions leave free the strip between each pin on a
+keep-out edge and the routing blockage of its layer in front of it."""
 import argparse
 import re
 import sys
@@ -42,7 +42,7 @@ def main():
         kept.setdefault(match.group(1), []).append(tuple(int(value) for value in match.groups()[1:]))
     areas = [tuple(round(value * micron) for value in rect) for rect in layout.placement_blockages]
     if not kept:
-        sys.exit(f"open_keepout: {args.layout} has no routing blockage")
+        sys.exit(f"lef_pin_strips: {args.layout} has no routing blockage")
 
     lef = read_text(args.lef)
     pins = []
@@ -56,10 +56,10 @@ def main():
                 pins.append((layer, tuple(round(float(value) * micron) for value in fields[1:5])))
     obstruction = re.search(r"^(\s*OBS\s*\n)(.*?)(^\s*END\s*\n)", lef, re.S | re.M)
     if not pins or not obstruction:
-        sys.exit(f"open_keepout: {args.lef} has no pins or no obstructions")
+        sys.exit(f"lef_pin_strips: {args.lef} has no pins or no obstructions")
 
     # STRIPS BEFORE THE PINS
-    cuts = {layer: list(rects) for layer, rects in kept.items()}
+    cuts = {}
     opened = 0
     for layer, (x0, y0, x1, y1) in pins:
         for ax0, ay0, ax1, ay1 in areas:
@@ -67,13 +67,13 @@ def main():
                 if not (kx1 > ax0 and kx0 < ax1 and ky1 > ay0 and ky0 < ay1):
                     continue
                 if x1 == ax0 and ay0 <= y0 and y1 <= ay1 and kx0 > x1:
-                    cuts[layer].append((x1, y0, kx0, y1))
+                    cuts.setdefault(layer, []).append((x1, y0, kx0, y1))
                 elif x0 == ax1 and ay0 <= y0 and y1 <= ay1 and kx1 < x0:
-                    cuts[layer].append((kx1, y0, x0, y1))
+                    cuts.setdefault(layer, []).append((kx1, y0, x0, y1))
                 elif y1 == ay0 and ax0 <= x0 and x1 <= ax1 and ky0 > y1:
-                    cuts[layer].append((x0, y1, x1, ky0))
+                    cuts.setdefault(layer, []).append((x0, y1, x1, ky0))
                 elif y0 == ay1 and ax0 <= x0 and x1 <= ax1 and ky1 < y0:
-                    cuts[layer].append((x0, ky1, x1, y0))
+                    cuts.setdefault(layer, []).append((x0, ky1, x1, y0))
                 else:
                     continue
                 opened += 1
@@ -92,7 +92,7 @@ def main():
         elif fields[:1] == ["RECT"] and layer:
             rects[layer].append(tuple(round(float(value) * micron) for value in fields[1:5]))
         else:
-            sys.exit(f"open_keepout: unread obstruction line '{line.strip()}' in {args.lef}")
+            sys.exit(f"lef_pin_strips: unread obstruction line '{line.strip()}' in {args.lef}")
     for layer in order:
         lines.append(f"    LAYER {layer} ;")
         pieces = rects[layer]
@@ -104,8 +104,9 @@ def main():
     result = lef[:obstruction.start(2)] + body + lef[obstruction.end(2):]
     with open(args.out, "w") as file:
         file.write(result)
-    print(f"open_keepout: {len(kept)} layers kept free over {len(areas)} keep-out areas, "
-          f"{opened} pin strips opened, wrote {args.out}")
+    if not opened:
+        sys.exit(f"lef_pin_strips: no pin of {args.lef} faces a routing blockage")
+    print(f"lef_pin_strips: opened the strips in front of {opened} pins, wrote {args.out}")
 
 
 if __name__ == "__main__":
