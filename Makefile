@@ -598,8 +598,8 @@ SRAM_MAP := $(PYTHON) scripts/sram_map.py --lef $(SRAM_LEFS)
 
 readback-sram:
 	@mkdir -p $(READBACK)
-	$(SRAM_MAP) --def $(TOP_DIR)/final.def --doc doc/integration.rst > $(READBACK)/sram_map.log 2>&1 || \
-		{ cat $(READBACK)/sram_map.log; exit 1; }
+	$(SRAM_MAP) --def $(TOP_DIR)/final.def --collected $(HANDOFF)/soracte_bfa_sram_map.csv --doc doc/integration.rst \
+		--table $(READBACK)/sram_map.rst > $(READBACK)/sram_map.log 2>&1 || { cat $(READBACK)/sram_map.log; exit 1; }
 
 # HAND-OFF FAULTS
 # Each read-back step fails on a damaged copy of its input, for the reason planted. The raw
@@ -651,5 +651,5 @@ readback-sram-doc-fault:
 	@mkdir -p $(HANDOFF_FAULTS)
 	$(PYTHON) scripts/plant_fault.py doc_group doc/integration.rst $(HANDOFF_FAULTS)/integration.rst
 	$(call expect_fail,handoff_sram_doc,$(SRAM_MAP) --def $(TOP_DIR)/final.def \
-		--doc $(HANDOFF_FAULTS)/integration.rst,is in the north row group)
+		--doc $(HANDOFF_FAULTS)/integration.rst,the notes give group south band)
 endif

@@ -194,23 +194,41 @@ SRAM map
 
 All twenty macros are ``fakeram_256x64``; no other SRAM shape is used. Bank
 ``b`` holds the region cells of x parity ``b & 1`` and y parity ``b >> 1``.
+Slice ``s`` of a feature bank holds channels ``8s`` to ``8s+7``
+(``prior_data`` bits ``64s+63:64s``), and each embedding bank holds all eight
+embedding channels (bits ``319:256``). The table gives the lower-left corner
+and orientation of each macro in the layout of commit ``d96d5ec``. It is the
+map that ``make handoff-collect`` writes as ``soracte_bfa_sram_map.csv``, and
+``make handoff-check`` fails where the two differ.
 
-========================================= ================ ===========================
-instance                                  group            data
-========================================= ================ ===========================
-``u_gather.u_north.u_feat_b0_s*.u_macro`` north row        features, bank 0, slice s:
-                                                           channels 8s to 8s+7
-``u_gather.u_north.u_feat_b1_s*.u_macro`` north row        features, bank 1
-``u_gather.u_south.u_feat_b2_s*.u_macro`` south-east       features, bank 2
-``u_gather.u_south.u_feat_b3_s*.u_macro`` south-east       features, bank 3
-``u_emb_ring.u_emb_b*.u_macro``           south band       embeddings, bank b
-========================================= ================ ===========================
+========================================= ========== ========= ==== ===== ======== ======= ======= ======
+instance                                  group      ring      bank slice channels x (um)  y (um)  orient
+========================================= ========== ========= ==== ===== ======== ======= ======= ======
+``u_gather.u_north.u_feat_b0_s0.u_macro`` north row  feature   0    0     0-7      1.080   143.232 FN
+``u_gather.u_north.u_feat_b0_s1.u_macro`` north row  feature   0    1     8-15     46.163  143.232 FN
+``u_gather.u_north.u_feat_b0_s2.u_macro`` north row  feature   0    2     16-23    91.245  143.232 FN
+``u_gather.u_north.u_feat_b0_s3.u_macro`` north row  feature   0    3     24-31    136.328 143.232 FN
+``u_gather.u_north.u_feat_b1_s0.u_macro`` north row  feature   1    0     0-7      25.800  143.232 N
+``u_gather.u_north.u_feat_b1_s1.u_macro`` north row  feature   1    1     8-15     70.883  143.232 N
+``u_gather.u_north.u_feat_b1_s2.u_macro`` north row  feature   1    2     16-23    115.965 143.232 N
+``u_gather.u_north.u_feat_b1_s3.u_macro`` north row  feature   1    3     24-31    161.048 143.232 N
+``u_gather.u_south.u_feat_b2_s0.u_macro`` south-east feature   2    0     0-7      211.340 59.520  FN
+``u_gather.u_south.u_feat_b2_s1.u_macro`` south-east feature   2    1     8-15     255.560 59.520  FN
+``u_gather.u_south.u_feat_b2_s2.u_macro`` south-east feature   2    2     16-23    211.340 1.104   FN
+``u_gather.u_south.u_feat_b2_s3.u_macro`` south-east feature   2    3     24-31    255.560 1.104   FN
+``u_gather.u_south.u_feat_b3_s0.u_macro`` south-east feature   3    0     0-7      236.060 59.520  N
+``u_gather.u_south.u_feat_b3_s1.u_macro`` south-east feature   3    1     8-15     280.280 59.520  N
+``u_gather.u_south.u_feat_b3_s2.u_macro`` south-east feature   3    2     16-23    236.060 1.104   N
+``u_gather.u_south.u_feat_b3_s3.u_macro`` south-east feature   3    3     24-31    280.280 1.104   N
+``u_emb_ring.u_emb_b0.u_macro``           south band embedding 0          0-7      35.490  1.104   FN
+``u_emb_ring.u_emb_b1.u_macro``           south band embedding 1          0-7      60.210  1.104   N
+``u_emb_ring.u_emb_b2.u_macro``           south band embedding 2          0-7      79.710  1.104   FN
+``u_emb_ring.u_emb_b3.u_macro``           south band embedding 3          0-7      104.430 1.104   N
+========================================= ========== ========= ==== ===== ======== ======= ======= ======
 
 Word ``(121 k + 11 (j >> 1) + (i >> 1)) mod 256`` holds region cell ``(i, j)``
 of tile sequence number ``k``. Each macro is counted at 1.2 mW for the
-supply grid. ``soracte_bfa_sram_map.csv`` gives every macro with its bank,
-slice, channels, ``prior_data`` bits and placement, generated from the routed
-DEF, and the read-back fails where this table disagrees with it.
+supply grid.
 
 Power grid
 ----------

@@ -123,7 +123,7 @@ def sram_master(source, target, master):
 
 
 def doc_group(source, target):
-    text, count = re.subn(r"(``u_gather\.u_north\.\S+``\s+)north row", r"\1south band", open(source).read(), count=1)
+    text, count = re.subn(r"(``u_gather\.u_north\.\S+``\s+)north row ", r"\1south band", open(source).read(), count=1)
     if not count:
         sys.exit(f"plant_fault: no north row in the SRAM map of {source}")
     open(target, "w").write(text)

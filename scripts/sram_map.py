@@ -4,9 +4,10 @@ the map."""
 import argparse
 import csv
 import fnmatch
+import pathlib
 import re
 
-from project_check import CannotRun, Def, lef_sizes, read_text, run
+from project_check import CannotRun, Def, lef_sizes, read_text, run, section, simple_table
 
 WORD = "(121 k + 11 (j >> 1) + (i >> 1)) mod 256"
 BANK_RULE = "x parity ``b & 1`` and y parity ``b >> 1``"
@@ -66,6 +67,8 @@ def build_map(layout, master, family, sizes):
             "x_um": f"{x:.3f}", "y_um": f"{y:.3f}", "orientation": orientation,
             "region_cells": f"i {PARITY[bank & 1]} and j {PARITY[bank >> 1]}", "word": WORD})
 
+    rows.sort(key=lambda row: (row["ring"] != "feature", row["bank"], str(row["slice"])))
+
     # Every bank of each ring once, and every slice of each feature bank once
     expected = {("feature", bank, slice_) for bank in range(4) for slice_ in range(4)}
     expected |= {("embedding", bank, "") for bank in range(4)}
@@ -80,30 +83,23 @@ def build_map(layout, master, family, sizes):
     return rows, misses
 
 
-def section(text, title):
-    match = re.search(r"^" + re.escape(title) + r"\n-+\n(.*?)(?=^[^\n]+\n-+\n|\Z)", text, re.S | re.M)
-    if not match:
-        raise CannotRun(f"no section {title}")
-    return match.group(1)
+# The notes' table: column title, key of the map, and how the map's value is written in it
+DOC_COLUMNS = (("instance", "instance", "``{}``"), ("group", "group", "{}"), ("ring", "ring", "{}"),
+               ("bank", "bank", "{}"), ("slice", "slice", "{}"), ("channels", "channels", "{}"),
+               ("x (um)", "x_um", "{}"), ("y (um)", "y_um", "{}"), ("orient", "orientation", "{}"))
 
 
-def simple_table(text):
-    """Rows of the first reStructuredText simple table, each a list of column texts"""
-    lines = text.splitlines()
-    borders = [index for index, line in enumerate(lines) if re.fullmatch(r"=+( +=+)+", line.strip())]
-    if len(borders) < 3:
-        raise CannotRun("no table")
-    columns = [(match.start(), match.end()) for match in re.finditer(r"=+", lines[borders[0]])]
-    rows = []
-    for line in lines[borders[1] + 1:borders[2]]:
-        cells = [line[start:columns[index + 1][0]] if index + 1 < len(columns) else line[start:]
-                 for index, (start, _) in enumerate(columns)]
-        cells = [cell.strip() for cell in cells]
-        if cells[0]:
-            rows.append(cells)
-        elif rows:
-            rows[-1] = [" ".join(filter(None, (old, new))) for old, new in zip(rows[-1], cells)]
-    return rows
+def doc_cells(row):
+    return [form.format(row[key]) for _, key, form in DOC_COLUMNS]
+
+
+def doc_table(rows):
+    """The map as the notes' simple table"""
+    lines = [[title for title, _, _ in DOC_COLUMNS]] + [doc_cells(row) for row in rows]
+    widths = [max(len(line[index]) for line in lines) for index in range(len(DOC_COLUMNS))]
+    border = " ".join("=" * width for width in widths)
+    text = [" ".join(cell.ljust(width) for cell, width in zip(line, widths)).rstrip() for line in lines]
+    return "\n".join([border, text[0], border, *text[1:], border]) + "\n"
 
 
 def check_doc(path, rows, master):
@@ -114,34 +110,29 @@ def check_doc(path, rows, master):
         raise CannotRun(f"{path}: the SRAM map does not state the macro count and shape")
     if NUMBERS.get(count.group(1).lower()) != len(rows) or count.group(2) != master:
         misses.append(f"the notes state {count.group(1)} {count.group(2)} macros, the map has {len(rows)} {master}")
-    for phrase in (WORD, BANK_RULE, "channels 8s to 8s+7"):
+    for phrase in (WORD, BANK_RULE):
         if phrase not in " ".join(text.split()):
             misses.append(f"the notes do not state '{phrase}'")
-    matched = {row["instance"]: [] for row in rows}
-    for cells in simple_table(text):
-        pattern = re.search(r"``([^`]+)``", cells[0])
-        if not pattern:
-            raise CannotRun(f"{path}: no instance pattern in the row '{cells[0]}'")
-        # A star stands for one level of the hierarchy, so a pattern names whole instances.
-        regex = re.compile("^" + re.escape(pattern.group(1)).replace(r"\*", r"[^.]*") + "$")
-        hits = [row for row in rows if regex.match(row["instance"])]
-        if not hits:
-            misses.append(f"the row {pattern.group(1)} names no macro of the map")
-        data = re.search(r"(features|embeddings), bank (\w+)", cells[2])
-        if not data:
-            raise CannotRun(f"{path}: no ring and bank in the row '{cells[2]}'")
-        ring = {"features": "feature", "embeddings": "embedding"}[data.group(1)]
-        for row in hits:
-            matched[row["instance"]].append(pattern.group(1))
-            if row["group"] != cells[1]:
-                misses.append(f"{row['instance']} is in the {row['group']} group, the notes say {cells[1]}")
-            if row["ring"] != ring or data.group(2).isdigit() and int(data.group(2)) != row["bank"]:
-                misses.append(f"{row['instance']} holds {row['ring']} bank {row['bank']}, the notes say "
-                              f"{data.group(1)}, bank {data.group(2)}")
-    for instance, patterns in matched.items():
-        if len(patterns) != 1:
-            misses.append(f"{instance} matches {len(patterns)} rows of the notes' table")
-    print(f"sram_map: the notes' table has {len(simple_table(text))} rows for {len(rows)} macros")
+    table = simple_table(text)
+    own = {row["instance"]: doc_cells(row) for row in rows}
+    listed = set()
+    for cells in table:
+        name = re.fullmatch(r"``([^`]+)``", cells[0])
+        if not name or len(cells) != len(DOC_COLUMNS):
+            raise CannotRun(f"{path}: unread SRAM map row '{' '.join(cells)}'")
+        instance = name.group(1)
+        if instance in listed:
+            misses.append(f"the notes list {instance} twice")
+        listed.add(instance)
+        if instance not in own:
+            misses.append(f"the notes list {instance}, which is no macro of the map")
+            continue
+        for (title, _, _), doc, found in zip(DOC_COLUMNS, cells, own[instance]):
+            if doc != found:
+                misses.append(f"{instance}: the notes give {title} {doc or 'none'}, the map {found or 'none'}")
+    for instance in sorted(set(own) - listed):
+        misses.append(f"the notes do not list {instance}")
+    print(f"sram_map: the notes' table lists {len(listed)} of the map's {len(rows)} macros")
     return misses
 
 
@@ -153,6 +144,8 @@ def main():
     parser.add_argument("--family", default="fakeram_*", help="names of the kit's SRAM shapes")
     parser.add_argument("--out", help="the map, as CSV")
     parser.add_argument("--doc", help="the integration notes, whose SRAM map must agree")
+    parser.add_argument("--table", help="the map as the notes' table, written for them")
+    parser.add_argument("--collected", help="a map written before, which must equal this one")
     args = parser.parse_args()
 
     def check():
@@ -168,6 +161,19 @@ def main():
                 writer.writeheader()
                 writer.writerows(rows)
             print(f"sram_map: wrote {args.out}")
+        if args.table and not misses:
+            pathlib.Path(args.table).write_text(doc_table(rows))
+            print(f"sram_map: wrote {args.table}")
+        if args.collected:
+            with open(args.collected, newline="") as file:
+                collected = list(csv.DictReader(file))
+            own = [{key: str(value) for key, value in row.items()} for row in rows]
+            if collected != own:
+                differ = [row["instance"] for row, other in zip(own, collected) if row != other]
+                misses.append(f"{args.collected} holds {len(collected)} rows and differs from the map "
+                              f"({', '.join(differ[:3]) or 'in its length'})")
+            else:
+                print(f"sram_map: {args.collected} equals the map")
         if args.doc:
             misses += check_doc(args.doc, rows, args.master)
         return misses
