@@ -24,7 +24,7 @@ also runs alone on an existing collection). None of them is committed.
    * - ``soracte_bfa.gds``
      - the block with both lanes and the cells merged; SRAM macros as references to ``fakeram_256x64``
    * - ``soracte_bfa.lef``
-     - abstract with the pin order of the floorplan, open over the notch
+     - abstract with the pin order of the floorplan, open over the notch and in front of each notch pin
    * - ``soracte_bfa_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing views, each written in a session with one corner loaded
    * - ``soracte_bfa.v``
@@ -40,55 +40,66 @@ also runs alone on an existing collection). None of them is committed.
    * - ``readback.txt``
      - the verdict and figures of each read-back step
 
-The read-back takes each view as the chip team does:
+We read every view back as the chip's tools will read it. Each step gives
+its own PASS or FAIL, ``make handoff-check`` fails unless all of them pass,
+and ``make handoff-faults`` sees each step fail on a damaged copy of its
+input. The results below are from the layout of commit ``d96d5ec``.
 
-- The LEF is read by OpenROAD beside the kit's LEFs. Its size and every pin
-  (direction, layer and shape) must equal the routed DEF, every routed shape
-  must lie under an obstruction or a pin of its layer, no obstruction may enter
-  the DEF's routing blockages, and the strip between each notch pin and the
-  blockage must be free on the pin's layer.
-- Each Liberty view is timed through a wrapper that instances it, with the
-  SDC's port budgets, and compared with the block's own timing at the same
-  corner (final netlist, SPEF and the lane's view of that corner).
-- Both netlists are linked against the kit's cells and the SRAM view, and each
-  level's SPEF must annotate every loaded net without a message.
-- The GDS must hold each lane as merged from the lane's own GDS, at its DEF
-  point, and every ``fakeram_256x64`` as an empty reference.
-- The SRAM map is generated again and held against the table below.
+======== =============================================== =================================================
+step     reads, and by what                              result
+======== =============================================== =================================================
+LEF      the LEF beside the kit's LEFs and the final     size 298.080 x 186.300 um and all 887 pins as in
+         DEF, in OpenROAD's database                     the DEF, the 885 signal pins in the order and
+                                                         pitch of the six spans of the pin order table,
+                                                         the 2,318,182 shapes of the layout under an
+                                                         obstruction or a pin but for the one below, and
+                                                         the strip in front of each of the 290 notch pins
+                                                         free
+Liberty  each view in OpenSTA, through a wrapper that    worst slack of every port group within 1.8 ps of
+         instances it, against the final netlist and     the block's at every corner (the step allows 5 ps)
+         SPEF with the lane's view of the same corner
+netlists both netlists, linked in OpenSTA against the    97,755 cells, 98,652 physical-only cells and both
+         kit's cells and ``fakeram_256x64``              ``bfa_lane`` instances resolved
+SPEF     the top's SPEF, and the lane's under each       3 reads, 105,814 nets, no loaded driver without
+         lane instance, on the linked netlists           parasitics and no message
+GDS      the GDS in KLayout, against the final DEF and   both lanes equal to the lane's GDS and at their
+         the lane's own GDS, and the netlists            DEF points, ``fakeram_256x64`` an empty cell
+                                                         placed 20 times, and no other SRAM shape in the
+                                                         GDS or the netlists
+SRAM map the final DEF and the SRAM LEFs, by the map     20 macros, and the collected file and the SRAM
+         script                                          map table equal to the map
+======== =============================================== =================================================
 
-The abstract that the views step writes blocks every routing layer over the
-whole die, the notch included, which leaves the 290 aligned-output pins out of
-the chip router's reach. The hand-off LEF opens the notch as the DEF keeps it
-free (from 178.928, 102.68 um) and, on each pin's layer, the 80 nm strip in
-front of the pin. The rest of the strip stays blocked, because the top's own
-wiring of four nets enters the notch there by up to 59 nm on M2, M3 and M6
-(``make handoff-check``), so the fusion block must keep its wiring out of it.
+The abstract of the views step obstructs the 80 nm strip along the notch's
+inside edges on every metal layer (Notch keep-out), and with it the front of
+the 290 output pins on those edges. The hand-off LEF opens the strip in front
+of each of these pins on its layer, so that the chip router can reach them
+from the notch. The rest of the strip stays obstructed. Four nets of this
+layout enter the notch by up to 59 nm on M2 and M3. Only the end of the
+``out_feat[112]`` wire on M3 lies in an opened strip, 5 nm deep and in front
+of its own pin.
 
 Timing with the Liberty views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The port budgets of the SDC count from the clock arrival at one register of
 the block near the mean of all its registers, not from the clock pin. The
-views time the clock from the pin through the block's own tree and carry no
-derate. The chip must therefore time them with propagated clocks, the block's
-derates, and the budgets moved by the arrival of that register. With that,
-the views give the block's own worst port slack within 1.3 ps in every port
-group at every corner (``make handoff-check`` on the layout of ``137e717``).
+views time the clock from the pin through the block's own tree. The chip must
+therefore time them as the read-back does: with the SDC's derates,
+propagated clocks, and the budgets moved by the arrival of that register. An
+input budget moves later by the late arrival for setup and by the early
+arrival for hold, and an output budget moves the other way. Timed with ideal
+clocks, the views read 1.4 to 68.2 ps more slack than the block has. The SDC
+sources the sign-off helper for ``at_mean_arrival``, so a chip session
+without it needs the arrivals below.
 
-========= ========================= =========================
-corner    core_clk early / late     axi_clk early / late
-========= ========================= =========================
-slow      217.2 / 257.2 ps          232.3 / 267.9 ps
-typical   167.7 / 196.2 ps          175.3 / 201.1 ps
-fast      142.0 / 163.8 ps          145.0 / 165.1 ps
-========= ========================= =========================
-
-An input budget moves later by the late arrival for setup and by the early
-arrival for hold. An output budget moves the other way. Timed with ideal
-clocks, the views take their Liberty clock-tree delay off instead (172 and
-260 ps for ``core_clk`` at SS), which reads 5 to 74 ps more slack than the
-block has. The SDC sources the sign-off helper for ``at_mean_arrival``, so
-a chip session without it needs the arrivals above.
+======= ==================== ====================
+corner  core_clk early, late axi_clk early, late
+======= ==================== ====================
+slow    228.8, 268.3 ps      249.4, 287.2 ps
+typical 176.6, 205.3 ps      188.7, 216.2 ps
+fast    148.8, 171.5 ps      156.3, 177.9 ps
+======= ==================== ====================
 
 Outline and edges
 -----------------

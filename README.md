@@ -70,7 +70,8 @@ Open:
 The test command is `make ci` (called by `.ci/run`). `make` builds both
 levels; `make signoff` rebuilds them and runs the sign-off command at each
 level, the scan and reset simulations and the project checks; `make handoff`
-collects GDS, LEF, Liberty, netlists, SPEF and SDC. The project needs the
-installed `signoff` command for sign-off and the synthesis, layout,
-simulation and equivalence tools named in tools/README.rst; tools/ holds
+collects GDS, LEF, Liberty, netlists, SPEF, SDC and the SRAM map and reads
+them back (`make handoff-check`, integration notes, Hand-off views). The
+project needs the installed `signoff` command for sign-off and the synthesis,
+layout, simulation and equivalence tools named in tools/README.rst; tools/ holds
 everything specific to them. `build/` may be a link to a cache folder.
