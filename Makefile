@@ -382,7 +382,7 @@ survivor-proof-fault:
 # The five worst setup paths at SS and hold paths at FF in func, of the lane alone, of the top
 # with the lanes as their timing views, and flat from the flat timing sessions. One session a
 # level and corner.
-PATHS_DIR := $(CHECKS_DIR)/paths
+PATHS_DIR = $(CHECKS_DIR)/paths$(if $(filter signoff,$(PATHS_EXTRACTION)),_signoff)
 PATHS_SESSIONS := bfa_lane_SS bfa_lane_FF soracte_bfa_SS soracte_bfa_FF
 PATHS_DELAY_SS := max
 PATHS_DELAY_FF := min
@@ -391,10 +391,15 @@ PATHS_LIBS_bfa_lane_FF := $(FAST_LIBS)
 PATHS_LIBS_soracte_bfa_SS := $(SLOW_LIBS) $(SRAM_LIBS) $(LANE_DIR)/views/bfa_lane_slow.lib
 PATHS_LIBS_soracte_bfa_FF := $(FAST_LIBS) $(SRAM_LIBS) $(LANE_DIR)/views/bfa_lane_fast.lib
 
+# Parasitics from the flow's extraction, or with PATHS_EXTRACTION=signoff from the last sign-off
+# run of each level, whose own extraction ranks the wire-bound paths as its verdict does.
+PATHS_EXTRACTION ?= flow
+paths_spef = $(if $(filter signoff,$(PATHS_EXTRACTION)),$(BUILD)/signoff/$(1)/parasitics/$(2).spef,$(3)/final.spef)
+
 # paths_run: level, corner, level folder
 paths_run = PATHS_TOP=$(1) PATHS_LIBS="$(PATHS_LIBS_$(1)_$(2))" PATHS_NETLIST=$(3)/final.v \
-	PATHS_SPEF=$(3)/final.spef PATHS_SDC=constraints/$(1).sdc PATHS_DELAY=$(PATHS_DELAY_$(2)) PATHS_OUT=$@ \
-	sta -no_init -no_splash -exit scripts/worst_paths.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+	PATHS_SPEF=$(call paths_spef,$(1),$(2),$(3)) PATHS_SDC=constraints/$(1).sdc PATHS_DELAY=$(PATHS_DELAY_$(2)) \
+	PATHS_OUT=$@ sta -no_init -no_splash -exit scripts/worst_paths.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 
 $(PATHS_DIR)/bfa_lane_%.json: $(LANE_DIR)/final.v $(LANE_DIR)/final.spef constraints/bfa_lane.sdc \
 	scripts/worst_paths.tcl
