@@ -22,9 +22,10 @@ lane_03 bfa_lane    137e717 GDS       +28.1  0      +17.5  0        0    2,028  
 top_05  soracte_bfa 137e717 GDS       +31.5  0      +9.5   10       0    11,944    FAIL, levels
 top_06  soracte_bfa 137e717 GDS       +31.5  0      +9.5   10       0    11,944    PASS
 lane_04 bfa_lane    d96d5ec GDS       +29.8  0      +17.9  0        0    2,035     PASS
+top_07  soracte_bfa d96d5ec GDS       +22.6  0      +7.9   16       0    11,739    PASS
 ======= =========== ======= ========= ====== ====== ====== ======== ==== ========= ==============
 
-Records: ``lane_01.rst``, ``lane_02.rst``, ``lane_04.rst``, ``top_01.rst`` to ``top_06.rst``, and ``release_01.rst`` for ``make signoff``
+Records: ``lane_01.rst``, ``lane_02.rst``, ``lane_04.rst``, ``top_01.rst`` to ``top_07.rst``, and ``release_01.rst`` for ``make signoff``
 on a clean checkout of ``fdf3bc9``, which rebuilt the layout of ``137e717`` and passed. Lane run 03
 judged the lane GDS of commit ``137e717``, which has the layout of lane run 02, and gave the
 same figures. Row ``top_03b``
