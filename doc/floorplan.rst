@@ -97,7 +97,7 @@ strip, so the outline needs no change for it.
    :width: 100%
 
 The picture shows the final placement, drawn by ``make pictures`` from the
-final DEF of the layout of commit ``137e717``: macros with their pin edges
+final DEF of the layout of commit ``d96d5ec``: macros with their pin edges
 dark, the lanes, the notch, the pins by interface and the standard cells as
 area per 2.16 um bin.
 
@@ -279,8 +279,9 @@ south-east group, near the middle of the L's mass. Its sinks are the
 registers of the top, the clock pins of the twenty SRAMs and the clock pins of
 the two lanes, which lie on the lanes' north edges. The lanes bring their own
 insertion delay, given in their timing views. In the flat timing of both
-levels the lanes' flops arrive on average 19 ps after the top's at SS and
-12 ps after them at FF (``make clock-skew``).
+levels the lanes' flops arrive on average 3.2 ps after the top's at SS and
+4.5 ps after them at FF (``make clock-skew`` on the layout of commit
+``d96d5ec``).
 
 The tree builder would put the SRAMs on a macro tree of their own and clock
 them well ahead of their address and data registers, which costs hold buffers

@@ -5,7 +5,7 @@ These notes are for the chip team that places ``soracte_bfa`` beside the
 fusion block. Function, ports and registers are in the specification and the
 interface document; the floorplan is derived in the floorplan note. The tables
 of these notes were made by ``make integration-tables`` on the build of the
-layout of commit ``137e717``, and each names the target that made it. They are
+layout of commit ``d96d5ec``, and each names the target that made it. They are
 made again from every new layout.
 
 Hand-off views
@@ -121,7 +121,7 @@ A hard placement blockage covers the notch. On each layer from M1 to M9 a
 routing blockage covers it from 80 nm inside its west and south edges, which
 keeps the output pins on those edges at the wide-metal spacing from the
 blockage. The router may still use that strip, and in this layout wires and
-vias of M2, M3, M5, M6 and V2 lie in it, up to 59 nm from the edges. The
+vias of M2, M3 and V2 lie in it, up to 59 nm from the edges. The
 fusion block must keep its shapes on M1 to M9 at least 80 nm plus the layer's
 spacing from the two inside edges. Beyond that strip the notch is free on
 every layer.
@@ -137,10 +137,10 @@ layer blocked from x (um) from y (um) pieces inside deepest (nm)
 cells 178.848             102.600     0
 M1    178.928             102.680     0
 M2    178.928             102.680     9             59
-M3    178.928             102.680     9             59
+M3    178.928             102.680     17            59
 M4    178.928             102.680     0
-M5    178.928             102.680     1             1
-M6    178.928             102.680     1             11
+M5    178.928             102.680     0
+M6    178.928             102.680     0
 M7    178.928             102.680     0
 M8    178.928             102.680     0
 M9    178.928             102.680     0
@@ -262,10 +262,10 @@ VSS M9    6      1.600      21.600     x 177.880 to 285.880 y 1.071 to 101.680
 === ===== ====== ========== ========== ==================== ==================
 
 The sign-off runs take the supply as ideal on these pins. They find a static
-drop of 1.66% on ``VDD`` and 1.71% on ``VSS`` in the top (top run 06, limit
-2%) and 0.46% and 0.50% in the lane (the lane's sign-off run on the same
+drop of 1.66% on ``VDD`` and 1.71% on ``VSS`` in the top (top run 07, limit
+2%) and 0.52% and 0.48% in the lane (the lane's sign-off run on the same
 layout, limit 1%). The sum over both
-levels is 2.12% on ``VDD`` and 2.22% on ``VSS``, which ``make ir-sum`` holds
+levels is 2.18% on ``VDD`` and 2.19% on ``VSS``, which ``make ir-sum`` holds
 to 3% of the 0.7 V supply. The chip must leave the block that 3% (21 mV) from
 its M9 pins to the cells and count the drop of its own grid on top of it.
 These drops rest on the power that the ``fakeram_256x64`` model states for
@@ -281,13 +281,13 @@ synchronizer between them. Both clock pins are on the south edge on M5.
 ============ ===== ======= ====== =====
 port         edge  x (um)  y (um) layer
 ============ ===== ======= ====== =====
-``core_clk`` south 137.388 0.042  M5
-``axi_clk``  south 20.652  0.042  M5
+``core_clk`` south 138.732 0.120  M5
+``axi_clk``  south 15.708  0.120  M5
 ============ ===== ======= ====== =====
 
 Inside the block, ``axi_clk`` passes a chain of clock buffers at its pin, so
-that the mean arrival at its flops matches that of ``core_clk`` (within 9.6 ps
-at SS and 0.1 ps at FF, ``make clock-skew``). The chip must therefore deliver
+that the mean arrival at its flops matches that of ``core_clk`` (within 19.1 ps
+at SS and 6.2 ps at FF, ``make clock-skew``). The chip must therefore deliver
 the rising edges of both clocks to their pins at the same time. The port budgets of the
 constraints are taken from each clock's mean arrival at the block's flops, so
 the chip's registers that face the block are clocked at the pin's arrival plus
@@ -300,18 +300,18 @@ the minimum. The SRAMs are listed apart, since they are clocked ahead of the
 registers that drive them (floorplan note, Clock plan). Their arrival at SS
 and FF rests on the typical-only SRAM model and is an estimate. The last two
 columns are the mean arrival and the farthest port register from it of top
-run 06, which sees each lane through its timing view, so they are estimates
+run 07, which sees each lane through its timing view, so they are estimates
 too.
 
 ============ ====== ====== ======== ========= ======== =========== ============== ============= ==============
 clock        corner flops  min (ps) mean (ps) max (ps) spread (ps) SRAMs (ps)     sign-off mean port registers
 ============ ====== ====== ======== ========= ======== =========== ============== ============= ==============
-``core_clk`` SS     21,784 220.7    240.5     261.6    40.9        182.6 to 231.0 237.8         14.8
-``core_clk`` TT     21,784 169.8    184.6     200.8    31.0        140.0 to 175.2 182.8         9.1
-``core_clk`` FF     21,784 141.3    155.0     168.2    26.9        117.0 to 144.9 154.0         9.7
-``axi_clk``  SS     85     249.1    250.1     254.0    4.9         none           249.1         4.6
-``axi_clk``  TT     85     187.1    188.2     192.3    5.2         none           187.6         4.8
-``axi_clk``  FF     85     153.8    155.1     159.1    5.2         none           154.7         4.6
+``core_clk`` SS     21,784 230.1    249.2     267.2    37.0        199.8 to 220.5 250.8         10.5
+``core_clk`` TT     21,784 177.9    191.7     205.8    27.9        152.5 to 169.0 193.0         9.4
+``core_clk`` FF     21,784 147.6    161.0     173.4    25.8        125.8 to 141.9 162.3         9.9
+``axi_clk``  SS     85     267.8    268.3     269.1    1.3         none           267.1         0.7
+``axi_clk``  TT     85     202.0    202.5     203.2    1.2         none           201.6         0.7
+``axi_clk``  FF     85     166.5    167.1     167.8    1.3         none           166.6         0.7
 ============ ====== ====== ======== ========= ======== =========== ============== ============= ==============
 
 Both resets are synchronous and must last at least 8 ``core_clk`` cycles
