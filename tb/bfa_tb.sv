@@ -136,6 +136,9 @@ module bfa_tb #(
   longint axi_reset_release = -1;
   bit     core_in_reset = 1'b0;
   bit     axi_in_reset = 1'b0;
+  int     source_hold = 0;           // edges from the reset on at which a held beat may still move
+  longint source_stop_edge = -1;     // last of them
+  bit [3:0] held_beat_moved = '0;    // bit k: a held current beat moved k edges after the reset edge
 
   // STREAM SOURCES
   bfa_tile prior_queue[$];
@@ -423,6 +426,12 @@ module bfa_tb #(
     cells_at_edge[edge_count % 16] = cells_handed;
     stalls_at_edge[edge_count % 16] = stalls_counted;
 
+    if (core_in_reset && source_hold > 0 && cur_fire && edge_count <= source_stop_edge) begin
+      $display("RESET held current beat moved at reset edge + %0d", edge_count - core_reset_assert);
+      held_beat_moved[edge_count - core_reset_assert] = 1'b1;
+    end
+    if (core_in_reset && source_hold > 0 && edge_count == source_stop_edge)
+      abort_streams();
     if (core_reset_assert >= 0 && edge_count == core_flush_edge)
       flush_after_core_reset();
 
@@ -1053,6 +1062,15 @@ module bfa_tb #(
         status_state[b] = 2;
     axi_block_until = edge_count + 1000000;
     core_in_reset = 1'b1;
+    counters_blur_until = edge_count + 1000000;
+    source_stop_edge = core_reset_assert + source_hold - 1;
+    if (source_hold == 0)
+      abort_streams();
+  endtask
+
+  // A beat that moves between the reset edge and the abort is discarded with the cells in
+  // flight, so its expected outputs go at the flush like theirs.
+  function automatic void abort_streams();
     prior_valid = 1'b0;
     cur_valid = 1'b0;
     prior_queue.delete();
@@ -1061,8 +1079,7 @@ module bfa_tb #(
     cur_index = -1;
     prior_beats_epoch = 0;
     tiles_ended = 0;
-    counters_blur_until = edge_count + 1000000;
-  endtask
+  endfunction
 
   task automatic core_reset_end();
     core_rst_n = 1'b1;
@@ -1497,7 +1514,8 @@ module bfa_tb #(
     cur_hold_beat = -2;
   endtask
 
-  // Core reset alone: random points, the cycles of an AXI transfer, and out_ready low.
+  // Core reset alone: random points, the cycles of an AXI transfer, out_ready low, and
+  // sources that hold their beats into the reset.
   task automatic test_core_reset();
     logic [31:0] data;
     watchdog_edges = 60000;
@@ -1537,6 +1555,24 @@ module bfa_tb #(
       axi_check(ADDR_GRID, 32'h0000_0100 | offset % 2);
       axi_write(ADDR_GRID, 32'h0000_0001);
     end
+
+    // Sources that keep offering the beat they hold for four edges into the reset. The reset
+    // edge walks over the five cycles after a cell beat, so the next beat moves at each of
+    // the edges at which the tree still carries the reset. Its cells must never come out.
+    source_hold = 4;
+    held_beat_moved = '0;
+    for (int offset = 0; offset < 5; offset++) begin
+      queue_frame_tiles(2, 1);
+      do
+        step();
+      while (!(cur_fire && cur_index == 20));
+      wait_cycles(offset);
+      core_reset();
+    end
+    source_hold = 0;
+    if (!held_beat_moved[0] || !held_beat_moved[1])
+      fail($sformatf("no held current beat moved at the reset edge or the one after it (%b)",
+                     held_beat_moved));
 
     // An access in the first cycle that the readies may rise.
     queue_frame_tiles(2, 1);
