@@ -53,7 +53,8 @@
   "seconds": 40,
   "instance": "dut.g_lane[0].u_lane",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=core_reset +seed=8"
   ]
  },
  "spec": "doc/specification.rst",
