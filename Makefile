@@ -378,6 +378,21 @@ survivor-proof-fault:
 	$(call expect_fail,survivor_proof,scripts/survivor_proof.sh $(SURVIVOR_FAULT)/tb/formal $(SURVIVOR_FAULT)/work,\
 		failed assertion .* at job_start_check.sv)
 
+# RESET HOLD
+# The core reset run on a copy of the RTL whose lane keeps its valid pipe through the reset
+# and clears only its result flag. The cells of a beat that moved one or two edges after the
+# reset edge then come out after the reset, and the run must fail on them.
+RESET_HOLD_FAULT := $(FAULTS_DIR)/reset_hold
+
+.PHONY: reset-hold-fault
+reset-hold-fault:
+	@rm -rf $(RESET_HOLD_FAULT)
+	@mkdir -p $(RESET_HOLD_FAULT)/rtl
+	cp rtl/*.sv $(RESET_HOLD_FAULT)/rtl/
+	$(PYTHON) scripts/plant_fault.py lane_pipe_kept rtl/bfa_lane.sv $(RESET_HOLD_FAULT)/rtl/bfa_lane.sv
+	$(call expect_fail,reset_hold,scripts/planted_bench.sh $(RESET_HOLD_FAULT)/rtl $(RESET_HOLD_FAULT)/work core_reset,\
+		output beat without a cell)
+
 # WORST PATHS
 # The five worst setup paths at SS and hold paths at FF in func, of the lane alone, of the top
 # with the lanes as their timing views, and flat from the flat timing sessions. One session a

@@ -114,6 +114,18 @@ def long_pair_job(source, target):
     open(target, "w").write(text.replace(pattern, "job_turn_q ? 4'd2 : 4'd5"))
 
 
+def lane_pipe_kept(source, target):
+    """Takes the lane's valid pipe out of the reset branch, so that only the result flag clears."""
+    old = ("    if (!reset_n) begin\n      valid_pipe <= '0;\n      res_valid <= 1'b0;\n"
+           "    end else begin\n      valid_pipe <= {valid_pipe[8:0], cell_valid};\n")
+    new = ("    valid_pipe <= {valid_pipe[8:0], cell_valid};\n    if (!reset_n) begin\n"
+           "      res_valid <= 1'b0;\n    end else begin\n")
+    text = open(source).read()
+    if text.count(old) != 1:
+        sys.exit(f"plant_fault: no single reset of the valid pipe in {source}")
+    open(target, "w").write(text.replace(old, new))
+
+
 def sram_master(source, target, master):
     text, count = re.subn(r"^(\s*-\s+\S+\s+)fakeram_256x64\b", lambda m: m.group(1) + master, open(source).read(),
                           count=1, flags=re.M)
@@ -190,6 +202,7 @@ FAULTS = {
     "late_register": late_register,
     "tight_sdc": tight_sdc,
     "long_pair_job": long_pair_job,
+    "lane_pipe_kept": lane_pipe_kept,
     "sram_master": sram_master,
     "doc_group": doc_group,
     "liberty_setup": liberty_setup,
