@@ -151,7 +151,9 @@ Runs
 ----
 
 Each run is one entry of the bench's plusargs in ``design.json``, with
-``+period_ns`` added last.
+``+period_ns`` added last. The lane level uses the same bench with the lane in
+place and runs the workload and the core reset run
+(``designs/bfa_lane.json``).
 
 .. list-table::
    :header-rows: 1
@@ -191,7 +193,7 @@ Each run is one entry of the bench's plusargs in ``design.json``, with
      - Interface, Prior stream, Current stream and Requests that meet
    * - 8
      - ``+test=core_reset``
-     - 8-cycle core resets at random points, with the queue full and ``out_ready`` low, and on each of ten cycles around an AXI write and read issued together. The streams restart with a first-tile header and region 0, the counters restart, the registers keep their contents, and a read is issued in the first cycle the readies may rise.
+     - 8-cycle core resets at random points, with the queue full and ``out_ready`` low, and on each of ten cycles around an AXI write and read issued together. Five more resets come while both sources keep offering the beat they hold for four edges, with the reset edge walked over the five cycles after a cell beat. The cells of a held beat that moves must never come out, and the run fails unless one moved at the reset edge and one at the edge after it. The streams restart with a first-tile header and region 0, the counters restart, the registers keep their contents, and a read is issued in the first cycle the readies may rise.
      - Interface, Core reset alone
    * - 9
      - ``+test=axi_reset``
@@ -225,8 +227,9 @@ not randomised.
 Mutants
 -------
 
-The runs catch 30 of the 30 mutants that the sign-off draw takes over all
-modules and 19 of the 20 in control logic. Two of them need a word.
+At the top level the runs catch 30 of the 30 mutants that the sign-off draw
+takes over all modules and 19 of the 20 in control logic. Two of them need a
+word.
 
 Mutant 98 inverts bit 2 of the count of released tiles. It never lets the
 loader run ahead: the count it shows alternates between the true one and one
@@ -260,6 +263,36 @@ on its assertion (6 s). The mutant itself keeps the job start, so the proof
 also passes with it planted and cannot serve as the fault. CI runs both
 targets.
 
+At the lane level the draw takes the lane's own modules, and the two runs
+catch 30 of the 30 and 20 of the 20 in control logic. With the workload alone
+two mutants of the lane's reset survived:
+
+- Mutant 94 holds the ``reset_n`` register at 1, so neither ``valid_pipe`` nor
+  ``res_valid`` clears.
+- Mutant 109 holds the reset condition of ``valid_pipe`` alone, so only
+  ``res_valid`` clears.
+
+Both carry a cell in flight through a core reset. The lane registers its reset
+once more than the gather, so after a reset of the minimum length the gather
+works again from the eleventh edge after the reset edge (the first
+``core_clk`` edge that samples ``core_rst_n`` low) and the lane from the
+twelfth. A cell raises ``res_valid`` twelve edges after the edge that accepted
+its beat, and the gather takes it as a result. Under mutant 94 a beat accepted
+from two edges before the reset edge to one edge after it therefore comes out
+after the reset. Under mutant 109 ``res_valid`` stays low until the lane leaves
+reset, so only a beat accepted at the reset edge or the edge after it shows.
+
+The workload holds no reset in traffic. The random resets of run 8 catch
+mutant 94, but their sources stop at the reset edge, so no beat is accepted at
+it or after it. The interface lets a source keep its beat offered into a reset,
+and such a beat is not part of the new frame (Interface, Core reset alone).
+The held-beat resets of run 8 do this. Over their walk a beat moves at each
+edge from the reset edge to three edges after it, and under mutant 109 the two
+cells of each of the first two of those beats come out as output beats without
+a cell.
+``make reset-hold-fault`` plants mutant 109 in a copy of the RTL and passes
+only where the core reset run then fails on such beats (44 s). CI runs it.
+
 Three lanes
 -----------
 
@@ -284,6 +317,8 @@ Known limits
 - ``LANES`` = 1 is not simulated. Sign-off's bench may not override the
   design's parameters, so ``LANES`` = 3 runs outside it (below).
 - Scan shift is not exercised; ``scan_en`` and ``scan_in`` are held at 0.
+- A source holds its beat into a core reset only inside a tile's cell beats.
+  A header held into a reset is not run.
 - The tile change is checked only in the workload, the one run with both
   streams offered without a gap.
 - Sign-off's gate-level runs add their own start state after these plusargs
