@@ -443,11 +443,12 @@ endif
 # The deck runs on a draw of windows. The union of the draws given (sign-off output folders of
 # drc runs with their own --seed) over the top's GDS, with what the never-drawn windows hold.
 ifeq ($(LEVEL),)
-DRC_DRAWS ?= $(BUILD)/signoff/soracte_bfa $(sort $(wildcard $(BUILD)/drc_draws/seed*))
+DRC_DRAWS ?= $(BUILD)/signoff/soracte_bfa $(patsubst %/,%,$(sort $(wildcard $(BUILD)/drc_draws/seed*/)))
 .PHONY: drc-windows drc-windows-fault
 drc-windows:
 	@mkdir -p $(CHECKS_DIR)
-	$(PYTHON_EXE) scripts/drc_windows.py --gds $(TOP_DIR)/final.gds --out $(CHECKS_DIR)/drc_windows.txt $(DRC_DRAWS)
+	$(PYTHON_EXE) scripts/drc_windows.py --gds $(TOP_DIR)/final.gds $(addprefix --macro-lef ,$(SRAM_LEFS)) \
+		--out $(CHECKS_DIR)/drc_windows.txt $(DRC_DRAWS)
 
 drc-windows-fault:
 	@mkdir -p $(FAULTS_DIR)/no_drc

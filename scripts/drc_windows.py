@@ -44,7 +44,19 @@ def window_of(path, columns, rows, width, height):
     best = max(counts.values())
     if best < 0.9 * len(xs):
         fail(f"{path}: no window and its halo holds 90% of its {len(xs)} small shapes")
-    return sorted(key for key, count in counts.items() if count == best)
+    fits = sorted(key for key, count in counts.items() if count == best)
+    if len(fits) == 1:
+        return fits
+    # When all the small shapes lie in the halos of two windows, the clip is that of the window
+    # whose inside holds none of them: the other window's clip would also hold shapes from the
+    # rest of its inside. Pins on a notch edge give such clips.
+    inside = {}
+    for column, row in fits:
+        inside[column, row] = sum(1 for x, y in zip(xs, ys)
+                                  if column * step_x <= x < (column + 1) * step_x
+                                  and row * step_y <= y < (row + 1) * step_y)
+    empty = [key for key in fits if inside[key] == 0]
+    return empty if len(empty) == 1 else fits
 
 
 def draw(folder, columns, rows, width, height):
@@ -61,39 +73,62 @@ def draw(folder, columns, rows, width, height):
     if not gds_files:
         fail(f"{folder}/drc holds no windows")
     # A draw holds each window once, so a clip that fits two windows takes the one that no other
-    # clip holds.
+    # clip holds. A clip that can't be placed so, such as one holding a single cell between two
+    # macros, is left out of the union: the union is then a lower bound.
     candidates = {path: window_of(path, columns, rows, width, height) for path in gds_files}
     windows = set()
+    unplaced = []
     for path, fits in candidates.items():
         if len(fits) == 1:
+            if fits[0] in windows:
+                unplaced.append(path.name)
             windows.add(fits[0])
     for path, fits in candidates.items():
         if len(fits) > 1:
             free = [window for window in fits if window not in windows]
             if len(free) != 1:
-                fail(f"{path} fits windows {fits}, of which {len(free)} are held by no other clip")
+                unplaced.append(path.name)
+                continue
             windows.add(free[0])
-    if len(windows) != len(gds_files):
-        fail(f"{folder}: {len(gds_files)} clips fall in {len(windows)} windows")
+    if len(windows) + len(unplaced) != len(gds_files):
+        fail(f"{folder}: {len(gds_files)} clips, {len(windows)} windows and {len(unplaced)} unplaced")
     failed = [item["name"] for item in check.get("items", []) if item.get("status") != "pass"]
     return {
         "status": check["status"],
         "violations": int(figures["drc_violations"]["value"]),
         "failed_items": failed,
         "windows": windows,
+        "unplaced": unplaced,
     }
 
 
-def contents(layout, top, box):
+def macro_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                name = words[1]
+            elif words[:1] == ["SIZE"] and name:
+                sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def contents(layout, top, box, macros, sizes):
     # Cells and macros that the window touches, and whether it holds a drawn shape. The outline
-    # and the placement blockages that the stream writes are no mask layers.
+    # and the placement blockages that the stream writes are no mask layers. The SRAMs are empty
+    # cells in the GDS, so their outlines come from their LEF.
     held = {}
     for instance in top.each_overlapping_inst(box):
         name = instance.cell.name
-        if name.startswith("VIA"):
+        if name.startswith("VIA") or name in sizes:
             continue
         kind = "standard cells" if "ASAP7" in name else name
         held[kind] = held.get(kind, 0) + 1
+    for name, outline in macros:
+        if outline.overlaps(box):
+            held[name] = held.get(name, 0) + 1
     shapes = 0
     for layer in layout.layer_indexes():
         if layout.get_info(layer).layer in UNDRAWN_LAYERS:
@@ -107,6 +142,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--macro-lef", action="append", default=[], help="LEF of a macro drawn empty")
     parser.add_argument("draws", nargs="+", help="sign-off output folders, one for each draw")
     args = parser.parse_args()
 
@@ -115,6 +151,13 @@ def main():
     top = layout.top_cell()
     die = top.dbbox()
     width, height = die.width(), die.height()
+    sizes = macro_sizes(args.macro_lef)
+    macros = []
+    for instance in top.each_inst():
+        name = instance.cell.name
+        if name in sizes:
+            outline = db.DBox(0, 0, *sizes[name]).to_itype(layout.dbu).transformed(instance.cplx_trans)
+            macros.append((name, outline))
     columns, rows = math.ceil(width / WINDOW_UM), math.ceil(height / WINDOW_UM)
 
     draws = {}
@@ -123,12 +166,13 @@ def main():
     union = set().union(*(result["windows"] for result in draws.values()))
 
     lines = [f"die {width:.3f} x {height:.3f} um, {columns} x {rows} = {columns * rows} windows", ""]
-    lines.append(f"{'draw':40} {'windows':>7} {'new':>5} {'union':>5} {'judged':>6}  status")
+    lines.append(f"{'draw':40} {'windows':>7} {'new':>5} {'union':>5} {'unplaced':>8} {'judged':>6}  status")
     seen = set()
     for folder, result in draws.items():
         new = result["windows"] - seen
         seen |= result["windows"]
         lines.append(f"{folder:40} {len(result['windows']):7d} {len(new):5d} {len(seen):5d} "
+                     f"{len(result['unplaced']):8d} "
                      f"{result['violations']:6d}  {result['status']}"
                      + (f" ({', '.join(result['failed_items'])})" if result["failed_items"] else ""))
     lines.append("")
@@ -141,12 +185,17 @@ def main():
                 continue
             box = db.DBox(column * width / columns, row * height / rows,
                           (column + 1) * width / columns, (row + 1) * height / rows).to_itype(layout.dbu)
-            held, shapes = contents(layout, top, box)
+            held, shapes = contents(layout, top, box, macros, sizes)
             if not shapes:
                 empty += 1
                 continue
             never.append(((column, row), held))
-    lines.append(f"windows drawn at least once: {len(union)} of {columns * rows}")
+    unplaced = sum(len(result["unplaced"]) for result in draws.values())
+    lines.append(f"windows drawn at least once: {len(union)} of {columns * rows}, "
+                 f"not counting {unplaced} clips whose window could not be told")
+    for folder, result in draws.items():
+        if result["unplaced"]:
+            lines.append(f"  unplaced in {folder}: {', '.join(result['unplaced'])}")
     lines.append(f"never drawn and empty: {empty}")
     lines.append(f"never drawn and holding shapes: {len(never)}")
     kinds = {}
