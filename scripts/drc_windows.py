@@ -43,7 +43,7 @@ def window_of(path, columns, rows, width, height):
     # settles it.
     best = max(counts.values())
     if best < 0.9 * len(xs):
-        fail(f"{path}: no window and its halo holds 90% of its {len(xs)} small shapes")
+        return []
     fits = sorted(key for key, count in counts.items() if count == best)
     if len(fits) == 1:
         return fits
@@ -74,7 +74,8 @@ def draw(folder, columns, rows, width, height):
         fail(f"{folder}/drc holds no windows")
     # A draw holds each window once, so a clip that fits two windows takes the one that no other
     # clip holds. A clip that can't be placed so, such as one holding a single cell between two
-    # macros, is left out of the union: the union is then a lower bound.
+    # macros, or one whose shapes no window and its halo gather, is left out of the union, which
+    # is then a lower bound.
     candidates = {path: window_of(path, columns, rows, width, height) for path in gds_files}
     windows = set()
     unplaced = []
@@ -84,7 +85,9 @@ def draw(folder, columns, rows, width, height):
                 unplaced.append(path.name)
             windows.add(fits[0])
     for path, fits in candidates.items():
-        if len(fits) > 1:
+        if not fits:
+            unplaced.append(path.name)
+        elif len(fits) > 1:
             free = [window for window in fits if window not in windows]
             if len(free) != 1:
                 unplaced.append(path.name)
