@@ -25,10 +25,13 @@ lane_04 bfa_lane    d96d5ec GDS       +29.8  0      +17.9  0        0    2,035  
 top_07  soracte_bfa d96d5ec GDS       +22.6  0      +7.9   16       0    11,739    PASS
 ======= =========== ======= ========= ====== ====== ====== ======== ==== ========= ==============
 
-Records: ``lane_01.rst``, ``lane_02.rst``, ``lane_04.rst``, ``top_01.rst`` to ``top_07.rst``, and ``release_01.rst`` for ``make signoff``
-on a clean checkout of ``fdf3bc9``, which rebuilt the layout of ``137e717`` and passed. Lane run 03
+Records: ``lane_01.rst``, ``lane_02.rst``, ``lane_04.rst`` and ``top_01.rst`` to ``top_07.rst``
+for the rows. ``release_01.rst`` records ``make signoff`` on a clean checkout of ``fdf3bc9``,
+which rebuilt the layout of ``137e717`` and passed. ``release_02.rst`` records release 1.0:
+``make signoff`` with the release bars and ``make handoff`` on a clean checkout of ``2fa4e5b``,
+which rebuilt the layout of lane run 04 and top run 07 and passed at both levels.
+``drc_draws.rst`` records the ten draws of the DRC deck's windows over that layout. Lane run 03
 judged the lane GDS of commit ``137e717``, which has the layout of lane run 02, and gave the
-same figures. Row ``top_03b``
-is the layout of commit ``8df7f3c``, which lifted the lanes 2 um off the embedding band and
-added the hold ECO on the routed database; its commit message carries its figures and it has
-no record of its own.
+same figures. Row ``top_03b`` is the layout of commit ``8df7f3c``, which lifted the lanes 2 um
+off the embedding band and added the hold ECO on the routed database; its commit message
+carries its figures and it has no record of its own.
