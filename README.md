@@ -94,8 +94,8 @@ Open:
   in simulation only: it is not synthesized or laid out.
 - The core reset run's check that a held beat moved at the reset edge and
   the edge after it, and the read-back's comparison of the pin order table
-  with the LEF, have no fault target. The comparison failed once on a
-  damaged copy of the notes, by hand.
+  with the LEF, have no fault target. The comparison was seen to fail once,
+  on a damaged copy of the notes, outside any make target.
 - Power, IR drop, the SRAMs' clock arrival at SS and FF, and every Liberty
   arc through an SRAM or a lane rest on the typical-only SRAM model or on an
   abstract, and are estimates.
