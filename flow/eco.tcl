@@ -11,11 +11,14 @@ set hold_before [worst_slack -min -corner fast]
 set setup_before [worst_slack -max -corner slow]
 puts [format "eco: extracted setup %.1f ps at slow, hold %.1f ps at fast" $setup_before $hold_before]
 
-# HOLD ECO
-# The estimates before routing leave a few picoseconds of hold to the extracted wires, so the
-# ends that still miss are padded on the routed database and only their nets are routed again.
-if {$hold_before < $eco_hold_margin} {
+# TIMING ECO
+# The estimates before routing leave a few picoseconds to the extracted wires, so the ends
+# that still miss are repaired on the routed database and only their nets are routed again.
+if {$hold_before < $eco_hold_margin || $setup_before < $eco_setup_margin} {
     global_route -start_incremental
+    if {$setup_before < $eco_setup_margin} {
+        repair_timing -setup -setup_margin $eco_setup_margin
+    }
     repair_timing -hold -hold_margin $eco_hold_margin
     detailed_placement
     check_placement
