@@ -17,7 +17,7 @@ ifeq ($(LEVEL),)
 all: $(LEVELS)
 
 bfa_lane:
-	$(MAKE) LEVEL=bfa_lane final views image
+	$(MAKE) LEVEL=bfa_lane final views base_views image
 
 soracte_bfa: bfa_lane
 	@test -f rtl/soracte_bfa.sv || { echo "soracte_bfa: rtl/soracte_bfa.sv does not exist yet" >&2; exit 1; }
@@ -74,6 +74,7 @@ LEVEL_SCRIPTS := $(sort $(wildcard flow/$(LEVEL)_*.tcl))
 
 ifeq ($(LEVEL),soracte_bfa)
 LANE_VIEWS := $(BUILD)/bfa_lane/views
+LANE_BASE_VIEWS := $(BUILD)/bfa_lane/base_views
 BLACKBOXES := bfa_lane
 MACRO_LEFS := $(SRAM_LEFS)
 MACRO_LIBS := $(SRAM_LIBS)
@@ -81,6 +82,9 @@ BLOCK_LEFS := $(LANE_VIEWS)/bfa_lane.lef
 BLOCK_SLOW_LIBS := $(LANE_VIEWS)/bfa_lane_slow.lib
 BLOCK_TYPICAL_LIBS := $(LANE_VIEWS)/bfa_lane_typical.lib
 BLOCK_FAST_LIBS := $(LANE_VIEWS)/bfa_lane_fast.lib
+BASE_SLOW_LIBS := $(LANE_BASE_VIEWS)/bfa_lane_slow.lib
+BASE_FAST_LIBS := $(LANE_BASE_VIEWS)/bfa_lane_fast.lib
+BASE_NETLIST := $(BUILD)/bfa_lane/base.v
 BLOCK_GDS := $(BUILD)/bfa_lane/final.gds
 CLOCKS := core_clk axi_clk
 else
@@ -92,6 +96,9 @@ BLOCK_LEFS :=
 BLOCK_SLOW_LIBS :=
 BLOCK_TYPICAL_LIBS :=
 BLOCK_FAST_LIBS :=
+BASE_SLOW_LIBS :=
+BASE_FAST_LIBS :=
+BASE_NETLIST :=
 BLOCK_GDS :=
 endif
 
@@ -102,12 +109,20 @@ export FLOW_THREADS := $(PNR_THREADS)
 export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS BLOCK_LEFS SLOW_LIBS FAST_LIBS \
 	BLOCK_SLOW_LIBS BLOCK_FAST_LIBS
 
-PNR_STAGES := floorplan place cts repair groute droute eco final
+PNR_STAGES := floorplan place cts repair groute droute eco spares final
 FLOW_COMMON := flow/common.tcl $(SETTINGS) $(LEVEL_SCRIPTS) $(SDC) flow/platform.mk tools/tools.mk
 SETUP := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS) \
-	$(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS)
+	$(BASE_SLOW_LIBS) $(BASE_FAST_LIBS)
 
-.PHONY: synth $(PNR_STAGES) gds views image equiv check FORCE
+# A block's spares change its views by hundredths of a picosecond, and synthesis of the top
+# answers such a change with a different netlist. The top is therefore synthesized and laid
+# out up to its routed ECO against the views of the block's layout without spares, and its
+# spare and final stages, its own views and sign-off read the block's final views.
+BASE_STAGES := floorplan place cts repair groute droute eco
+$(foreach stage,$(BASE_STAGES),$(DIR)/$(stage).odb): export BLOCK_SLOW_LIBS := $(BASE_SLOW_LIBS)
+$(foreach stage,$(BASE_STAGES),$(DIR)/$(stage).odb): export BLOCK_FAST_LIBS := $(BASE_FAST_LIBS)
+
+.PHONY: synth $(PNR_STAGES) gds views base_views image equiv check FORCE
 synth: $(DIR)/synth.v
 floorplan: $(DIR)/floorplan.odb
 place: $(DIR)/place.odb
@@ -116,9 +131,11 @@ repair: $(DIR)/repair.odb
 groute: $(DIR)/groute.odb
 droute: $(DIR)/droute.odb
 eco: $(DIR)/eco.odb
+spares: $(DIR)/spares.odb
 final: $(DIR)/final.odb $(DIR)/final.gds
 gds: $(DIR)/final.gds
 views: $(DIR)/views/$(LEVEL).lef
+base_views: $(DIR)/base_views/$(LEVEL)_slow.lib
 image: $(DIR)/final.png
 equiv: $(DIR)/equiv/passed
 check: $(DIR)/final.odb $(DIR)/final.gds
@@ -130,15 +147,18 @@ check: $(DIR)/final.odb $(DIR)/final.gds
 
 # STAGE KEYS
 # Each stage's key hashes the content of its inputs and the key of the stage before it.
-KEY_synth := $(RTL) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk $(SLOW_LIBS) $(MACRO_LIBS) $(BLOCK_SLOW_LIBS)
+KEY_synth := $(RTL) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk $(SLOW_LIBS) $(MACRO_LIBS) $(BASE_SLOW_LIBS)
 KEY_floorplan := $(DIR)/synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/pin_order.tcl flow/pdn.tcl flow/scan_swap.tcl $(SETUP)
-KEY_place := $(DIR)/floorplan.key $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl
+KEY_place := $(DIR)/floorplan.key $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl $(BASE_NETLIST)
 KEY_cts := $(DIR)/place.key $(FLOW_COMMON) flow/cts.tcl
 KEY_repair := $(DIR)/cts.key $(FLOW_COMMON) flow/repair.tcl
 KEY_groute := $(DIR)/repair.key $(FLOW_COMMON) flow/groute.tcl
 KEY_droute := $(DIR)/groute.key $(FLOW_COMMON) flow/droute.tcl
 KEY_eco := $(DIR)/droute.key $(FLOW_COMMON) flow/eco.tcl
-KEY_final := $(DIR)/eco.key $(FLOW_COMMON) flow/final.tcl
+KEY_spares := $(DIR)/eco.key $(FLOW_COMMON) flow/spares.tcl $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS)
+KEY_final := $(DIR)/spares.key $(FLOW_COMMON) flow/final.tcl
+KEY_base := $(DIR)/eco.key $(FLOW_COMMON) flow/final.tcl
+KEY_base_views := $(DIR)/base.key flow/views.tcl $(TYPICAL_LIBS)
 KEY_gds := $(DIR)/final.key flow/def2gds.py $(CELL_GDS) $(KLAYOUT_TECH)
 KEY_views := $(DIR)/final.key flow/views.tcl scripts/lef_notch.py $(TYPICAL_LIBS)
 KEY_equiv := $(DIR)/final.key $(RTL) tools/equiv.sh
@@ -153,14 +173,17 @@ $(DIR)/repair.key: | $(DIR)/cts.odb
 $(DIR)/groute.key: | $(DIR)/repair.odb
 $(DIR)/droute.key: | $(DIR)/groute.odb
 $(DIR)/eco.key: | $(DIR)/droute.odb
-$(DIR)/final.key: | $(DIR)/eco.odb
+$(DIR)/spares.key: | $(DIR)/eco.odb
+$(DIR)/final.key: | $(DIR)/spares.odb
+$(DIR)/base.key: | $(DIR)/eco.odb
+$(DIR)/base_views.key: | $(DIR)/base.odb
 $(DIR)/gds.key $(DIR)/views.key $(DIR)/equiv.key: | $(DIR)/final.odb
 
 # SYNTHESIS
 $(DIR)/synth.v: $(DIR)/synth.key
 	@mkdir -p $(DIR)/logs
 	@test -n "$(RTL)" || { echo "$(LEVEL): no RTL files" >&2; exit 1; }
-	$(call synth_run,$(LEVEL),$(RTL),$(SLOW_LIBS) $(MACRO_LIBS) $(BLOCK_SLOW_LIBS),$(BLACKBOXES),$(SDC),$(DIR)) \
+	$(call synth_run,$(LEVEL),$(RTL),$(SLOW_LIBS) $(MACRO_LIBS) $(BASE_SLOW_LIBS),$(BLACKBOXES),$(SDC),$(DIR)) \
 		> $(DIR)/logs/synth.log 2>&1 || { tail -20 $(DIR)/logs/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(DIR)/logs/synth.log || true
 
@@ -174,6 +197,24 @@ $(DIR)/%.odb: $(DIR)/%.key
 $(DIR)/final.gds: $(DIR)/gds.key $(DIR)/final.odb
 	$(PYTHON_EXE) flow/def2gds.py $(DIR)/final.def $@ $(KLAYOUT_TECH) "$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS)" \
 		"$(CELL_GDS) $(BLOCK_GDS)" "$(BLACKBOXES)" > $(DIR)/logs/gds.log 2>&1 || { tail -20 $(DIR)/logs/gds.log; exit 1; }
+
+# BASE
+# The level's layout without its spares, filled and extracted as the final stage does, and its
+# timing views, one corner a session.
+$(DIR)/base.odb: $(DIR)/base.key
+	@mkdir -p $(DIR)/logs $(DIR)/reports
+	FLOW_FINAL_FROM=eco FLOW_FINAL_STAGE=base $(call pnr_run,flow/final.tcl) > $(DIR)/logs/base.log 2>&1 || \
+		{ tail -30 $(DIR)/logs/base.log; exit 1; }
+	@scripts/check_stage.sh base $(DIR) '$(PNR_FATAL)'
+
+$(DIR)/base_views/$(LEVEL)_slow.lib: $(DIR)/base_views.key $(DIR)/base.odb
+	@mkdir -p $(DIR)/base_views
+	FLOW_VIEW_STAGE=base FLOW_CORNER=slow CORNER_LIBS="$(SLOW_LIBS) $(MACRO_LIBS) $(BLOCK_SLOW_LIBS)" \
+		$(call pnr_run,flow/views.tcl) > $(DIR)/logs/base_views_slow.log 2>&1
+	FLOW_VIEW_STAGE=base FLOW_CORNER=typical CORNER_LIBS="$(TYPICAL_LIBS) $(MACRO_LIBS) $(BLOCK_TYPICAL_LIBS)" \
+		$(call pnr_run,flow/views.tcl) > $(DIR)/logs/base_views_typical.log 2>&1
+	FLOW_VIEW_STAGE=base FLOW_CORNER=fast CORNER_LIBS="$(FAST_LIBS) $(MACRO_LIBS) $(BLOCK_FAST_LIBS)" \
+		$(call pnr_run,flow/views.tcl) > $(DIR)/logs/base_views_fast.log 2>&1
 
 $(DIR)/views/$(LEVEL).lef: $(DIR)/views.key $(DIR)/final.odb
 	@mkdir -p $(DIR)/views

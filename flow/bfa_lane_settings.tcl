@@ -39,6 +39,12 @@ set clock_sink_slew 45
 set setup_margin 10
 set hold_margin 20              ;# routed wires took 12 ps from the estimate at the fast corner
 set eco_hold_margin 5          ;# on extracted wires, after detailed routing
+set eco_setup_margin 5
+
+# SPARES
+# Clusters on a grid over the rows, so that a metal-only change finds every cell kind nearby.
+set spare_pitch 13.5
+set spare_reach 14.0            ;# farthest row point from a cluster, against 15 um asked
 
 # ROUTING
 set signal_layers M2-M6

@@ -1,5 +1,10 @@
 source flow/common.tcl
-load_stage eco 1
+
+# The base is the same layout without its spares, from which the top's implementation views
+# of a block are written.
+set from [expr {[info exists ::env(FLOW_FINAL_FROM)] ? $::env(FLOW_FINAL_FROM) : "spares"}]
+set stage [expr {[info exists ::env(FLOW_FINAL_STAGE)] ? $::env(FLOW_FINAL_STAGE) : "final"}]
+load_stage $from 1
 
 # FILL
 filler_placement $fill_cells
@@ -7,11 +12,11 @@ global_connect
 
 # LAYOUT CHECKS
 set placement_faults [catch {check_placement -verbose} message]
-if {$placement_faults} { puts "final: $message" }
+if {$placement_faults} { puts "$stage: $message" }
 set supply_faults 0
 foreach net {VDD VSS} {
     if {[catch {check_power_grid -net $net} message]} {
-        puts "final: $net: $message"
+        puts "$stage: $net: $message"
         incr supply_faults
     }
 }
@@ -20,20 +25,20 @@ foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
     if {[$net getWire] eq "NULL"} {
-        puts "final: unrouted net [$net getName]"
+        puts "$stage: unrouted net [$net getName]"
         incr unrouted
     }
 }
 
-save_stage final
-write_verilog $build/final.v
+save_stage $stage
+write_verilog $build/$stage.v
 
 # EXTRACTION
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef $build/final.spef
-report_stage final
-set out [open $build/reports/final.rpt a]
+write_spef $build/$stage.spef
+read_spef $build/$stage.spef
+report_stage $stage
+set out [open $build/reports/$stage.rpt a]
 puts $out "placement_faults $placement_faults"
 puts $out "supply_faults $supply_faults"
 puts $out "unrouted_nets $unrouted"

@@ -56,8 +56,8 @@ foreach inst [$block getInsts] {
 
 # LANE CHAINS
 # The lane's stitch cuts its flops into chains of equal count, so the lengths follow from the
-# flops in its routed netlist.
-set lane_netlist [file join [file dirname $build] bfa_lane final.v]
+# flops in its routed netlist without spares.
+set lane_netlist [file join [file dirname $build] bfa_lane base.v]
 if {![file readable $lane_netlist]} {
     error "scan stitch: no lane netlist $lane_netlist"
 }

@@ -83,6 +83,12 @@ set setup_margin 10
 # Most scan links meet hold by under 20 ps, and a margin of 20 padded 10,000 of them.
 set hold_margin 8
 set eco_hold_margin 2          ;# on extracted wires, after detailed routing
+set eco_setup_margin 5
+
+# SPARES
+# Clusters on a grid over the rows, so that a metal-only change finds every cell kind nearby.
+set spare_pitch 18.0
+set spare_reach 14.0            ;# farthest row point from a cluster, against 15 um asked
 set port_hold_margin 12        ;# below the minimum input delay, in the flow only
 set port_hold_ports {
     core_clk {prior_valid prior_data[*] cur_valid cur_data[*] core_rst_n out_ready scan_en scan_in[*]}

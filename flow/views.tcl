@@ -2,6 +2,8 @@
 set corner $::env(FLOW_CORNER)
 set level $::env(FLOW_LEVEL)
 set build $::env(FLOW_DIR)
+set stage [expr {[info exists ::env(FLOW_VIEW_STAGE)] ? $::env(FLOW_VIEW_STAGE) : "final"}]
+set views [expr {$stage eq "final" ? "$build/views" : "$build/${stage}_views"}]
 set_thread_count $::env(FLOW_THREADS)
 
 read_lef $::env(TECH_LEF)
@@ -11,7 +13,7 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {
 foreach lib $::env(CORNER_LIBS) {
     read_liberty $lib
 }
-read_db $build/final.odb
+read_db $build/$stage.odb
 
 # CONSTRAINTS
 # The views leave out the port drivers, which would add the clock driver to every arc.
@@ -19,11 +21,11 @@ set ::sdc_without_drivers 1
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 read_sdc $::env(FLOW_SDC)
-read_spef $build/final.spef
+read_spef $build/$stage.spef
 
 # VIEWS
-file mkdir $build/views
-write_timing_model -library_name ${level}_$corner $build/views/${level}_$corner.lib
+file mkdir $views
+write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
+    write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }

@@ -65,7 +65,7 @@ built() {
     local dir=build/$level
     local options=()
     local file
-    for file in synth.v floorplan.odb place.odb cts.odb repair.odb groute.odb droute.odb final.odb \
+    for file in synth.v floorplan.odb place.odb cts.odb repair.odb groute.odb droute.odb eco.odb spares.odb final.odb \
         final.gds views/$level.lef; do
         options+=(-o "$dir/$file")
     done

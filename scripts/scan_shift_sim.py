@@ -160,10 +160,20 @@ class Level:
         self.loads = defaultdict(list)       # net: [(kind, instance, pin)]
         self.drivers = {}                    # net: (kind, instance, pin)
         self.flops = {}
+        self.spares = {}
         self.gates = {}
         self.block_instances = {}
+        # A spare flop has its clock and every input on tie cells and its output open. It
+        # belongs to no chain until a change wires it in.
+        tied = {net for cell, name, pins in module.instances if cell.startswith("TIE")
+                for net in pins.get("H", []) + pins.get("L", [])}
         for cell, name, pins in module.instances:
-            if cell.startswith("SDF"):
+            if cell.startswith("SDF") and set(pins.get("CLK", [])) <= tied and pins.get("CLK"):
+                if not all(set(pins.get(pin, [None])) <= tied for pin in ("D", "SI", "SE")) or \
+                        any(pins.get("QN", [])):
+                    raise Fault(f"{module.name}: {name} has a tied clock but is not a whole spare")
+                self.spares[name] = pins
+            elif cell.startswith("SDF"):
                 self.flops[name] = pins
                 self.connect("flop", name, pins, ["SI", "SE", "CLK"], ["QN"])
             elif cell.startswith("ICG"):
@@ -294,6 +304,12 @@ class Level:
         names = list(self.flops)
         for name, cell in self.block_instances.items():
             names += [f"{name}/{flop}" for flop in self.blocks[cell].all_flops()]
+        return names
+
+    def all_spares(self):
+        names = list(self.spares)
+        for name, cell in self.block_instances.items():
+            names += [f"{name}/{flop}" for flop in self.blocks[cell].all_spares()]
         return names
 
     def clock_of(self, flop):
@@ -541,6 +557,7 @@ def main():
     total = sum(len(chain.get("flops", [])) for chain in chains.values())
     print(f"{total} of {len(level.all_flops())} scan flops on {len(chains)} chains, "
           f"{cycles} shift cycles")
+    print(f"{len(level.all_spares())} spare flops with a tied clock, off the chains")
 
     for fault in faults:
         print(f"FAULT {fault}")

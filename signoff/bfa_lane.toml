@@ -6,6 +6,11 @@ synth = "build/bfa_lane/synth.v"
 def = "build/bfa_lane/final.def"
 gds = "build/bfa_lane/final.gds"
 
+[frozen]
+start = "build/bfa_lane/eco.def"
+keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the spare cells are placed into free sites of the routed database after its timing ECO, so no cell of that layout moves and its clock tree stands"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bfa_lane.sdc"]

@@ -7,6 +7,11 @@ synth = "build/soracte_bfa/synth.v"
 def = "build/soracte_bfa/final.def"
 gds = "build/soracte_bfa/final.gds"
 
+[frozen]
+start = "build/soracte_bfa/eco.def"
+keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the spare cells are placed into free sites of the routed database after its timing ECO, so no cell of that layout moves and its clock tree stands"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/soracte_bfa.sdc"]
