@@ -95,6 +95,7 @@ foreach bterm [$block getBTerms] {
         error "floorplan: port [$bterm getName] is in no pin span"
     }
 }
+run_level_script pins
 
 save_stage floorplan
 # The scan inputs stay open until the chains are stitched, so timing starts at placement.

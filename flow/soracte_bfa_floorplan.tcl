@@ -30,15 +30,13 @@ foreach row [$block getRows] {
     odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $spacing
 }
 
-# The fusion block owns the notch: no cell and no wire of any layer may enter it. The routing
-# blockage starts 80 nm inside the notch edges, which keeps the output pins on those edges at
-# the wide-metal spacing from it while leaving no room for a wire.
+# The fusion block owns the notch: no cell and no wire of any layer may enter it. The grid
+# and the router stop at its edges, and the pin layers step back in front of the pins once
+# these are placed.
 create_blockage -region [list $notch_x $notch_y $die_width $die_height]
-set inset 0.08
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-        [dbu [expr {$notch_x + $inset}]] [dbu [expr {$notch_y + $inset}]] \
-        [dbu $die_width] [dbu $die_height]
+        [dbu $notch_x] [dbu $notch_y] [dbu $die_width] [dbu $die_height]
 }
 
 # MACROS

@@ -31,7 +31,7 @@ def blockages(path):
                     raise CannotRun(f"{path}: unread blockage line '{line.strip()}'")
                 box = tuple(int(value) / 1000 for value in box.groups())
                 if fields[1] == "LAYER":
-                    routing[fields[2]] = box
+                    routing.setdefault(fields[2], []).append(box)
                 elif fields[1] == "PLACEMENT" and "SOFT" not in fields and "PARTIAL" not in fields:
                     placement.append(box)
     if len(placement) != 1:
@@ -88,28 +88,24 @@ def main():
         depth = max(min(piece.bbox().right - box.left, piece.bbox().top - box.bottom) for piece in region.each())
         inside[name] = (region.count(), depth * layout.dbu * 1000)
 
-    inset = {layer: round((rect[0] - notch[0]) * 1000) for layer, rect in routing.items()}
-    cell_layers = [layer for layer in inside if layer not in routing and not re.fullmatch(r"V\d", layer)]
-    rows = [("cells", f"{notch[0]:.3f}", f"{notch[1]:.3f}", str(sum(inside[layer][0] for layer in cell_layers)),
-             "")]
+    rows = [("cells", "", f"{notch[0]:.3f}", f"{notch[1]:.3f}",
+             str(sum(count for layer, (count, _) in inside.items() if layer not in routing and not re.fullmatch(r"V\d", layer))))]
     for layer in sorted(routing, key=lambda name: (len(name), name)):
-        x0, y0 = routing[layer][:2]
-        count, depth = inside.get(layer, (0, 0))
-        rows.append((layer, f"{x0:.3f}", f"{y0:.3f}", str(count), f"{depth:.0f}" if count else ""))
-    for layer in sorted(set(inside) - set(routing) - set(cell_layers)):
-        count, depth = inside[layer]
-        rows.append((layer, "", "", str(count), f"{depth:.0f}"))
-    lines = table(("layer", "blocked from x (um)", "from y (um)", "pieces inside", "deepest (nm)"), rows)
+        boxes = routing[layer]
+        count, _ = inside.get(layer, (0, 0))
+        rows.append((layer, str(len(boxes)), f"{min(box[0] for box in boxes):.3f}",
+                     f"{min(box[1] for box in boxes):.3f}", str(count)))
+    for layer in sorted(set(inside) - set(routing)):
+        if layer in routing or not re.fullmatch(r"V\d", layer):
+            continue
+        rows.append((layer, "", "", "", str(inside[layer][0])))
+    lines = table(("layer", "blockages", "from x (um)", "from y (um)", "drawn pieces inside"), rows)
     if markers:
         lines += ["", f"Marker layers over the notch, not drawn on a mask: {', '.join(markers)}."]
 
-    # A routing layer may use the strip outside its blockage and a via layer the narrowest such
-    # strip. Any other drawn layer belongs to cells, which the placement blockage keeps out.
-    faults = []
-    for layer, (count, depth) in sorted(inside.items()):
-        allowed = inset.get(layer, min(inset.values()) if re.fullmatch(r"V\d", layer) else 0)
-        if depth > allowed:
-            faults.append(f"{layer} reaches {depth:.0f} nm into the notch, {allowed} nm allowed")
+    # No drawn shape may enter the notch. A pin that ends on its edge adds no area.
+    faults = [f"{layer} has {count} pieces in the notch, up to {depth:.0f} nm deep"
+              for layer, (count, depth) in sorted(inside.items())]
     text = "\n".join(lines) + "\n"
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     with open(args.out, "w") as file:
