@@ -393,6 +393,20 @@ reset-hold-fault:
 	$(call expect_fail,reset_hold,scripts/planted_bench.sh $(RESET_HOLD_FAULT)/rtl $(RESET_HOLD_FAULT)/work core_reset,\
 		output beat without a cell)
 
+# The core reset run on a copy of the RTL whose current stream closes with the first stage of
+# the reset tree. No held beat can then move at the edge after the reset edge, and the run must
+# fail on its check that held beats moved at both edges.
+RESET_MOVED_FAULT := $(FAULTS_DIR)/reset_moved
+
+.PHONY: reset-moved-fault
+reset-moved-fault:
+	@rm -rf $(RESET_MOVED_FAULT)
+	@mkdir -p $(RESET_MOVED_FAULT)/rtl
+	cp rtl/*.sv $(RESET_MOVED_FAULT)/rtl/
+	$(PYTHON) scripts/plant_fault.py stream_closed_early rtl/soracte_bfa.sv $(RESET_MOVED_FAULT)/rtl/soracte_bfa.sv
+	$(call expect_fail,reset_moved,scripts/planted_bench.sh $(RESET_MOVED_FAULT)/rtl $(RESET_MOVED_FAULT)/work core_reset,\
+		no held current beat moved at the reset edge or the one after it)
+
 # WORST PATHS
 # The five worst setup paths at SS and hold paths at FF in func, of the lane alone, of the top
 # with the lanes as their timing views, and flat from the flat timing sessions. One session a

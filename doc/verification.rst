@@ -293,6 +293,13 @@ a cell.
 ``make reset-hold-fault`` plants mutant 109 in a copy of the RTL and passes
 only where the core reset run then fails on such beats (44 s). CI runs it.
 
+Mutant 109 shows only through the beats that move at the reset edge and the
+edge after it, so the run fails unless a held beat moved at each of the two.
+``make reset-moved-fault`` runs it on a copy of the RTL whose current stream
+closes with the first stage of the core reset tree, as the register side's
+ready flag does, so that no held beat can move after the reset edge. The
+target passes only where the run then fails on that check (54 s). CI runs it.
+
 Three lanes
 -----------
 

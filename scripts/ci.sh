@@ -140,6 +140,7 @@ step soracte_bfa.three_lanes make --no-print-directory lanes-bench &
 step project.survivor_proof make --no-print-directory survivor-proof &
 step project.survivor_proof_fault make --no-print-directory survivor-proof-fault &
 step project.reset_hold_fault make --no-print-directory reset-hold-fault &
+step project.reset_moved_fault make --no-print-directory reset-moved-fault &
 
 # LANE
 step bfa_lane.flow flow bfa_lane

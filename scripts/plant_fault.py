@@ -126,6 +126,23 @@ def lane_pipe_kept(source, target):
     open(target, "w").write(text.replace(old, new))
 
 
+def stream_closed_early(source, target):
+    """Closes the current stream with the first stage of the core reset tree, as the register flag does."""
+    text = open(source).read()
+    changes = [
+        ("  bfa_dispatch #(\n",
+         "  logic dispatch_cur_ready;\n  assign cur_ready = dispatch_cur_ready && core_early_rst_n;\n\n"
+         "  bfa_dispatch #(\n"),
+        ("    .cur_valid       (cur_valid),\n", "    .cur_valid       (cur_valid && core_early_rst_n),\n"),
+        ("    .cur_ready       (cur_ready),\n", "    .cur_ready       (dispatch_cur_ready),\n"),
+    ]
+    for old, new in changes:
+        if text.count(old) != 1:
+            sys.exit(f"plant_fault: no single '{old.strip()}' in {source}")
+        text = text.replace(old, new)
+    open(target, "w").write(text)
+
+
 def sram_master(source, target, master):
     text, count = re.subn(r"^(\s*-\s+\S+\s+)fakeram_256x64\b", lambda m: m.group(1) + master, open(source).read(),
                           count=1, flags=re.M)
@@ -203,6 +220,7 @@ FAULTS = {
     "tight_sdc": tight_sdc,
     "long_pair_job": long_pair_job,
     "lane_pipe_kept": lane_pipe_kept,
+    "stream_closed_early": stream_closed_early,
     "sram_master": sram_master,
     "doc_group": doc_group,
     "liberty_setup": liberty_setup,
