@@ -640,10 +640,10 @@ readback-sram:
 # Each read-back step fails on a damaged copy of its input, for the reason planted. The raw
 # abstract of the views rule is the LEF step's damaged input.
 HANDOFF_FAULTS := $(FAULTS_DIR)/handoff
-.PHONY: readback-lef-fault readback-lef-order-fault readback-liberty-fault readback-netlists-fault \
-	readback-gds-fault readback-sram-fault readback-sram-doc-fault
-handoff-faults: readback-lef-fault readback-lef-order-fault readback-liberty-fault readback-netlists-fault \
-	readback-gds-fault readback-sram-fault readback-sram-doc-fault
+.PHONY: readback-lef-fault readback-lef-order-fault readback-lef-table-fault readback-liberty-fault \
+	readback-netlists-fault readback-gds-fault readback-sram-fault readback-sram-doc-fault
+handoff-faults: readback-lef-fault readback-lef-order-fault readback-lef-table-fault readback-liberty-fault \
+	readback-netlists-fault readback-gds-fault readback-sram-fault readback-sram-doc-fault
 
 readback-lef-fault:
 	@mkdir -p $(HANDOFF_FAULTS)
@@ -654,6 +654,15 @@ readback-lef-order-fault:
 	$(PYTHON) scripts/plant_fault.py swapped_lef_pins $(HANDOFF)/soracte_bfa.lef $(HANDOFF_FAULTS)/swapped.lef \
 		"out_feat[4],out_feat[5]"
 	$(call expect_fail,handoff_lef_order,$(call lef_run,$(HANDOFF_FAULTS)/swapped.lef),pin out_feat\[5\] is out of order)
+
+# The collected LEF against a copy of the notes whose notch south row gives twice its pitch. The
+# second --doc takes the place of the notes that lef_run names, since the read-back keeps the last.
+readback-lef-table-fault:
+	@mkdir -p $(HANDOFF_FAULTS)
+	$(PYTHON) scripts/plant_fault.py pin_table_pitch doc/integration.rst $(HANDOFF_FAULTS)/pin_table.rst \
+		"notch south" 0.288
+	$(call expect_fail,handoff_lef_table,$(call lef_run,$(HANDOFF)/soracte_bfa.lef) --doc $(HANDOFF_FAULTS)/pin_table.rst,\
+		notch south row gives M3 at 0.288 um)
 
 readback-liberty-fault: $(READBACK)/timing/block_slow.txt
 	@mkdir -p $(HANDOFF_FAULTS)

@@ -158,6 +158,16 @@ def doc_group(source, target):
     open(target, "w").write(text)
 
 
+def pin_table_pitch(source, target, edge, pitch):
+    """Gives one row of the pin order table another pitch, in the same column width."""
+    pattern = re.compile(r"^(" + re.escape(edge) + r"\s+[xy]\s+[\d.]+,\s*[\d.]+\s+)([\d.]+)(\s+)", re.M)
+    text = open(source).read()
+    if len(pattern.findall(text)) != 1:
+        sys.exit(f"plant_fault: no single {edge} row in the pin order table of {source}")
+    text = pattern.sub(lambda m: m.group(1) + pitch.ljust(len(m.group(2) + m.group(3)) - 1) + " ", text)
+    open(target, "w").write(text)
+
+
 def liberty_setup(source, target, picoseconds):
     """Adds the time to every setup constraint of the prior stream's input pins."""
     lines = open(source).read().split("\n")
@@ -223,6 +233,7 @@ FAULTS = {
     "stream_closed_early": stream_closed_early,
     "sram_master": sram_master,
     "doc_group": doc_group,
+    "pin_table_pitch": pin_table_pitch,
     "liberty_setup": liberty_setup,
     "unknown_cell": unknown_cell,
     "spef_net": spef_net,
