@@ -434,6 +434,20 @@ reset-hold-fault:
 	$(call expect_fail,reset_hold,scripts/planted_bench.sh $(RESET_HOLD_FAULT)/rtl $(RESET_HOLD_FAULT)/work core_reset,\
 		output beat without a cell)
 
+# The core reset run on a copy of the RTL whose current stream closes with the first stage of
+# the reset tree. No held beat can then move at the edge after the reset edge, and the run must
+# fail on its check that held beats moved at both edges.
+RESET_MOVED_FAULT := $(FAULTS_DIR)/reset_moved
+
+.PHONY: reset-moved-fault
+reset-moved-fault:
+	@rm -rf $(RESET_MOVED_FAULT)
+	@mkdir -p $(RESET_MOVED_FAULT)/rtl
+	cp rtl/*.sv $(RESET_MOVED_FAULT)/rtl/
+	$(PYTHON) scripts/plant_fault.py stream_closed_early rtl/soracte_bfa.sv $(RESET_MOVED_FAULT)/rtl/soracte_bfa.sv
+	$(call expect_fail,reset_moved,scripts/planted_bench.sh $(RESET_MOVED_FAULT)/rtl $(RESET_MOVED_FAULT)/work core_reset,\
+		no held current beat moved at the reset edge or the one after it)
+
 # WORST PATHS
 # The five worst setup paths at SS and hold paths at FF in func, of the lane alone, of the top
 # with the lanes as their timing views, and flat from the flat timing sessions. One session a
@@ -667,10 +681,10 @@ readback-sram:
 # Each read-back step fails on a damaged copy of its input, for the reason planted. The raw
 # abstract of the views rule is the LEF step's damaged input.
 HANDOFF_FAULTS := $(FAULTS_DIR)/handoff
-.PHONY: readback-lef-fault readback-lef-order-fault readback-liberty-fault readback-netlists-fault \
-	readback-gds-fault readback-sram-fault readback-sram-doc-fault
-handoff-faults: readback-lef-fault readback-lef-order-fault readback-liberty-fault readback-netlists-fault \
-	readback-gds-fault readback-sram-fault readback-sram-doc-fault
+.PHONY: readback-lef-fault readback-lef-order-fault readback-lef-table-fault readback-liberty-fault \
+	readback-netlists-fault readback-gds-fault readback-sram-fault readback-sram-doc-fault
+handoff-faults: readback-lef-fault readback-lef-order-fault readback-lef-table-fault readback-liberty-fault \
+	readback-netlists-fault readback-gds-fault readback-sram-fault readback-sram-doc-fault
 
 readback-lef-fault:
 	@mkdir -p $(HANDOFF_FAULTS)
@@ -681,6 +695,15 @@ readback-lef-order-fault:
 	$(PYTHON) scripts/plant_fault.py swapped_lef_pins $(HANDOFF)/soracte_bfa.lef $(HANDOFF_FAULTS)/swapped.lef \
 		"out_feat[4],out_feat[5]"
 	$(call expect_fail,handoff_lef_order,$(call lef_run,$(HANDOFF_FAULTS)/swapped.lef),pin out_feat\[5\] is out of order)
+
+# The collected LEF against a copy of the notes whose notch south row gives twice its pitch. The
+# second --doc takes the place of the notes that lef_run names, since the read-back keeps the last.
+readback-lef-table-fault:
+	@mkdir -p $(HANDOFF_FAULTS)
+	$(PYTHON) scripts/plant_fault.py pin_table_pitch doc/integration.rst $(HANDOFF_FAULTS)/pin_table.rst \
+		"notch south" 0.288
+	$(call expect_fail,handoff_lef_table,$(call lef_run,$(HANDOFF)/soracte_bfa.lef) --doc $(HANDOFF_FAULTS)/pin_table.rst,\
+		notch south row gives M3 at 0.288 um)
 
 readback-liberty-fault: $(READBACK)/timing/block_slow.txt
 	@mkdir -p $(HANDOFF_FAULTS)
