@@ -35,3 +35,13 @@ judged the lane GDS of commit ``137e717``, which has the layout of lane run 02, 
 same figures. Row ``top_03b`` is the layout of commit ``8df7f3c``, which lifted the lanes 2 um
 off the embedding band and added the hold ECO on the routed database; its commit message
 carries its figures and it has no record of its own.
+
+The top's synthesized cell count rose from 52,126 in top run 06 to 52,349 in top run 07 with
+the same RTL, constraints and sign-off configuration. Sign-off's ``size`` check counts the
+flow's netlist and synthesizes nothing itself, and the flow's synthesis of the top reads the
+lane's slow timing view, which changed when ``d96d5ec`` laid the lane out again. Clean builds
+of ``137e717`` and ``d96d5ec`` (``make PNR_THREADS=4``, then ``signoff run
+signoff/soracte_bfa.toml --only size``) gave 52,126 and 52,349, and with the lane's views
+swapped between the two builds each top synthesis gave the other commit's netlist byte for
+byte. Synthesis repeats exactly on the same inputs. The record "Synthesized cell count of the
+top" holds the runs and shows how far the count moves with the view.

@@ -51,7 +51,7 @@ clock slew                     25.2        24.0        limit 60
 clock latency, SS              n/a         267
 IR drop, top                   1.71%       1.71%       2.19% in sum with the lane
 power, workload                164.3 mW    164.4 mW    lanes included, an estimate
-synthesized cells, top         52,126      52,349      sign-off's own synthesis
+synthesized cells, top         52,126      52,349      flow synthesis, sign-off size
 placed cells, top              n/a         69,961
 cell area, um2                 11,944      11,739
 wire length, um                n/a         668,812
@@ -59,10 +59,11 @@ router violations              0           0
 DRC, judged rules              0           0           114 of 570 windows drawn
 ============================== =========== =========== =====================================
 
-Sign-off's own synthesis counts 223 cells more than in top run 06 on the same RTL, constraints
-and configuration. We have not traced that difference. Setup lost 8.9 ps on the prior
-stream's inputs, whose wires now run from the fixed west spans to the loader, and hold lost
-1.6 ps on a scan link in the blend unit.
+The top's synthesis gives 223 cells more than in top run 06 on the same RTL, constraints and
+configuration, because it reads the lane's slow view, which the new lane layout changed
+(record "Synthesized cell count of the top"). Setup lost 8.9 ps on the prior stream's
+inputs, whose wires now run from the fixed west spans to the loader, and hold lost 1.6 ps on a
+scan link in the blend unit.
 
 Excerpt::
 
