@@ -134,7 +134,7 @@ lef_table_fault() {
     local options=()
     local file
     need "$dir/final.odb" "$dir/final.def" || return 1
-    for file in synth.v floorplan.odb place.odb cts.odb repair.odb groute.odb droute.odb eco.odb final.odb \
+    for file in synth.v floorplan.odb place.odb cts.odb repair.odb groute.odb droute.odb eco.odb spares.odb final.odb \
         final.gds; do
         options+=(-o "$dir/$file")
     done
