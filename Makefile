@@ -561,9 +561,35 @@ scan-report: $(TOP_DIR)/final.v $(LANE_DIR)/final.v
 grid-report: $(TOP_DIR)/final.def
 	$(PYTHON) scripts/grid_report.py --def $(TOP_DIR)/final.def --out $(INTEGRATION_DIR)/grid.rst
 
+notch_run = $(PYTHON_EXE) scripts/notch_report.py --def $(TOP_DIR)/final.def --gds $(1) \
+	--layers $(KLAYOUT_TECH:.lyt=.lyp) --out $(2)
+
 notch-report: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
-	$(PYTHON_EXE) scripts/notch_report.py --def $(TOP_DIR)/final.def --gds $(TOP_DIR)/final.gds \
-		--layers $(KLAYOUT_TECH:.lyt=.lyp) --out $(INTEGRATION_DIR)/notch.rst
+	$(call notch_run,$(TOP_DIR)/final.gds,$(INTEGRATION_DIR)/notch.rst)
+
+# The notch report on a copy of the GDS with a square of M2 just inside the notch
+.PHONY: notch-report-fault
+notch-report-fault: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
+	@mkdir -p $(FAULTS_DIR)
+	$(PYTHON_EXE) scripts/plant_fault.py notch_shape $(TOP_DIR)/final.gds $(FAULTS_DIR)/notch_shape.gds
+	$(call expect_fail,notch_report,$(call notch_run,$(FAULTS_DIR)/notch_shape.gds,$(FAULTS_DIR)/notch.rst),\
+		M2 has 1 pieces in the notch)
+
+# FROZEN CLOCK TREE
+# Each level's clock nets, the cells on them with their places, and their pins, held to the
+# database before the spare cells. Its fault run moves one clock buffer by a site.
+.PHONY: clock-tree-frozen clock-tree-frozen-fault
+clock-tree-frozen:
+	@for level in $(LEVELS); do \
+		$(PYTHON) scripts/clock_tree_frozen.py --level $$level --start $(BUILD)/$$level/eco.def \
+			--final $(BUILD)/$$level/final.def || exit 1; \
+	done
+
+clock-tree-frozen-fault:
+	@mkdir -p $(FAULTS_DIR)
+	$(PYTHON) scripts/plant_fault.py moved_clock_cell $(LANE_DIR)/final.def $(FAULTS_DIR)/moved_clock_cell.def
+	$(call expect_fail,clock_tree,$(PYTHON) scripts/clock_tree_frozen.py --level bfa_lane \
+		--start $(LANE_DIR)/eco.def --final $(FAULTS_DIR)/moved_clock_cell.def,clock cell clkbuf_.* moved)
 endif
 
 # HAND-OFF VIEWS

@@ -218,6 +218,27 @@ def drawn_macro(source, target, name):
     layout.write(target)
 
 
+def moved_clock_cell(source, target):
+    """Moves the first clock buffer of a DEF one site to the east."""
+    pattern = re.compile(r"^(\s*-\s+clkbuf_\S+\s+\S+\s+(?:\+\s+SOURCE\s+\S+\s+)?\+\s+PLACED\s+\(\s*)(\d+)", re.M)
+    text, count = pattern.subn(lambda m: f"{m.group(1)}{int(m.group(2)) + 54}", open(source).read(), count=1)
+    if count != 1:
+        sys.exit(f"plant_fault: no placed clock buffer in {source}")
+    open(target, "w").write(text)
+
+
+def notch_shape(source, target):
+    """Draws a 1 um square of M2 in the notch, 1 um inside its inside corner."""
+    import klayout.db
+
+    layout = klayout.db.Layout()
+    layout.read(source)
+    x, y = round(179.848 / layout.dbu), round(103.6 / layout.dbu)
+    size = round(1.0 / layout.dbu)
+    layout.top_cell().shapes(layout.layer(20, 0)).insert(klayout.db.Box(x, y, x + size, y + size))
+    layout.write(target)
+
+
 FAULTS = {
     "moved_pin": moved_pin,
     "swapped_pins": swapped_pins,
@@ -238,6 +259,8 @@ FAULTS = {
     "unknown_cell": unknown_cell,
     "spef_net": spef_net,
     "drawn_macro": drawn_macro,
+    "moved_clock_cell": moved_clock_cell,
+    "notch_shape": notch_shape,
 }
 
 if __name__ == "__main__":
