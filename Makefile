@@ -448,6 +448,41 @@ reset-moved-fault:
 	$(call expect_fail,reset_moved,scripts/planted_bench.sh $(RESET_MOVED_FAULT)/rtl $(RESET_MOVED_FAULT)/work core_reset,\
 		no held current beat moved at the reset edge or the one after it)
 
+# SPARE CELLS
+# The spare-cell table of each level, written from its final DEF, and the check of its spares
+# against their requirement. The lane's fault run takes one cluster's flop out and reads a DEF
+# that does not exist; the top's moves one spare input onto the next cluster's tie net.
+SPARES_DIR := $(CHECKS_DIR)/spares
+SPARE_FAULTS := $(FAULTS_DIR)/spares
+SPARE_LEFS_bfa_lane := $(CELL_LEFS)
+SPARE_LEFS_soracte_bfa := $(CELL_LEFS) $(SRAM_LEFS) $(LANE_LEF)
+SPARE_TABLES := $(addprefix spare-table-,$(LEVELS))
+SPARE_TABLE_FAULTS := $(addprefix spare-table-fault-,$(LEVELS))
+
+# spare_run: level, DEF, extra arguments
+spare_run = $(PYTHON) scripts/spare_table.py --def $(2) --lef $(SPARE_LEFS_$(1)) $(3)
+
+.PHONY: spare-tables spare-tables-fault $(SPARE_TABLES) $(SPARE_TABLE_FAULTS)
+spare-tables: $(SPARE_TABLES)
+spare-tables-fault: $(SPARE_TABLE_FAULTS)
+
+$(SPARE_TABLES): spare-table-%:
+	@mkdir -p $(SPARES_DIR)
+	$(call spare_run,$*,$(BUILD)/$*/final.def,--out $(SPARES_DIR)/$*_spares.csv)
+
+spare-table-fault-bfa_lane:
+	@mkdir -p $(SPARE_FAULTS)
+	$(PYTHON) scripts/plant_fault.py spare_flop_removed $(LANE_DIR)/final.def $(SPARE_FAULTS)/no_flop.def 3
+	$(call expect_fail,spares_flop,$(call spare_run,bfa_lane,$(SPARE_FAULTS)/no_flop.def),cluster 003 holds no scan flop)
+	$(call expect_fail,spares_no_def,$(call spare_run,bfa_lane,$(SPARE_FAULTS)/none.def),cannot run: no file)
+
+spare-table-fault-soracte_bfa:
+	@mkdir -p $(SPARE_FAULTS)
+	$(PYTHON) scripts/plant_fault.py spare_input_moved $(TOP_DIR)/final.def $(SPARE_FAULTS)/moved_input.def \
+		"spare_c010_nand0 A,spare_c011_hi"
+	$(call expect_fail,spares_input,$(call spare_run,soracte_bfa,$(SPARE_FAULTS)/moved_input.def),\
+		spare_c010_nand0 A is on spare_c011_hi)
+
 # WORST PATHS
 # The five worst setup paths at SS and hold paths at FF in func, of the lane alone, of the top
 # with the lanes as their timing views, and flat from the flat timing sessions. One session a

@@ -218,6 +218,50 @@ def drawn_macro(source, target, name):
     layout.write(target)
 
 
+def spare_flop_removed(source, target, cluster):
+    """Takes the scan flop out of one spare cluster, from the components and from its tie net."""
+    name = f"spare_c{int(cluster):03d}_flop0"
+    text = open(source).read()
+    text, count = re.subn(r"^\s*-\s+" + name + r"\s[^;]*;[ \t]*\n", "", text, count=1, flags=re.M)
+    if not count:
+        sys.exit(f"plant_fault: no component {name} in {source}")
+    text, count = re.subn(r"^(COMPONENTS\s+)(\d+)", lambda m: f"{m.group(1)}{int(m.group(2)) - 1}", text, count=1,
+                          flags=re.M)
+    text, pins = re.subn(r"\(\s*" + name + r"\s+\S+\s*\)\s*", "", text)
+    if not count or not pins:
+        sys.exit(f"plant_fault: no component count or no pin of {name} in {source}")
+    open(target, "w").write(text)
+
+
+def spare_input_moved(source, target, move):
+    """Moves one input of a spare from its tie net onto another net."""
+    pin, net = move.split(",")
+    instance, name = pin.split()
+    text = open(source).read()
+    pattern = re.compile(r"\(\s*" + re.escape(instance) + r"\s+" + re.escape(name) + r"\s*\)\s*")
+    if len(pattern.findall(text)) != 1:
+        sys.exit(f"plant_fault: no single pin {pin} in {source}")
+    text = pattern.sub("", text)
+    text, count = re.subn(r"^(\s*-\s+" + re.escape(net) + r")(\s)", lambda m: f"{m.group(1)} ( {pin} ){m.group(2)}",
+                          text, count=1, flags=re.M)
+    if not count:
+        sys.exit(f"plant_fault: no net {net} in {source}")
+    open(target, "w").write(text)
+
+
+def spare_table_damaged(source, target):
+    """Moves the first spare of a spare-cell table by two sites and drops the last row."""
+    lines = open(source).read().splitlines()
+    rows = [index for index, line in enumerate(lines) if line and not line.startswith(("#", "instance,"))]
+    if len(rows) < 2:
+        sys.exit(f"plant_fault: no two spares in {source}")
+    fields = lines[rows[0]].split(",")
+    fields[4] = f"{float(fields[4]) + 0.108:.3f}"
+    lines[rows[0]] = ",".join(fields)
+    del lines[rows[-1]]
+    open(target, "w").write("\n".join(lines) + "\n")
+
+
 FAULTS = {
     "moved_pin": moved_pin,
     "swapped_pins": swapped_pins,
@@ -238,6 +282,9 @@ FAULTS = {
     "unknown_cell": unknown_cell,
     "spef_net": spef_net,
     "drawn_macro": drawn_macro,
+    "spare_flop_removed": spare_flop_removed,
+    "spare_input_moved": spare_input_moved,
+    "spare_table_damaged": spare_table_damaged,
 }
 
 if __name__ == "__main__":
