@@ -602,10 +602,10 @@ notch-report: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
 endif
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty of each corner, netlists, parasitics, constraints and the SRAM map of the
-# signed-off layout, collected from the level builds into one folder and read back there as the
-# chip team reads them. handoff-check reads back an existing collection on its own, and each of
-# its steps fails on a damaged copy of its input in handoff-faults.
+# GDS, LEF, Liberty of each corner, netlists, parasitics, constraints, the SRAM map and the spare
+# tables of the signed-off layout, collected from the level builds into one folder and read back
+# there as the chip team reads them. handoff-check reads back an existing collection on its own,
+# and each of its steps fails on a damaged copy of its input in handoff-faults.
 ifeq ($(LEVEL),)
 HANDOFF := $(BUILD)/handoff
 READBACK := $(HANDOFF)/readback
@@ -623,7 +623,7 @@ handoff: soracte_bfa
 # The abstract keeps the notch's 80 nm strip obstructed on every metal layer, so the output pins on
 # the notch edges would be out of the chip router's reach. The hand-off copy opens the strip in
 # front of each of them on its layer.
-handoff-collect:
+handoff-collect: spare-tables
 	@mkdir -p $(HANDOFF)
 	cp $(TOP_DIR)/final.gds $(HANDOFF)/soracte_bfa.gds
 	$(PYTHON) scripts/lef_pin_strips.py --def $(TOP_DIR)/final.def $(TOP_DIR)/views/soracte_bfa.lef \
@@ -636,13 +636,14 @@ handoff-collect:
 	cp constraints/soracte_bfa.sdc $(HANDOFF)/soracte_bfa.sdc
 	$(PYTHON) scripts/sram_map.py --def $(TOP_DIR)/final.def --lef $(SRAM_LEFS) \
 		--out $(HANDOFF)/soracte_bfa_sram_map.csv
+	for level in $(LEVELS); do cp $(SPARES_DIR)/$${level}_spares.csv $(HANDOFF)/; done
 
 # READ-BACK
 # Every step runs, and the summary fails unless each step gave its own PASS.
-READBACK_STEPS := lef liberty netlists gds sram
+READBACK_STEPS := lef liberty netlists gds sram spares
 READBACK_LOGS := lef=$(READBACK)/lef.log liberty=$(READBACK)/liberty.log:$(READBACK)/liberty.txt \
 	netlists=$(READBACK)/netlists.log spef=$(READBACK)/netlists.log gds=$(READBACK)/gds.log \
-	sram_shapes=$(READBACK)/sram_shapes.log sram_map=$(READBACK)/sram_map.log
+	sram_shapes=$(READBACK)/sram_shapes.log sram_map=$(READBACK)/sram_map.log spares=$(READBACK)/spares.log
 
 .PHONY: $(addprefix readback-,$(READBACK_STEPS))
 handoff-check:
@@ -712,14 +713,24 @@ readback-sram:
 	$(SRAM_MAP) --def $(TOP_DIR)/final.def --collected $(HANDOFF)/soracte_bfa_sram_map.csv --doc doc/integration.rst \
 		--table $(READBACK)/sram_map.rst > $(READBACK)/sram_map.log 2>&1 || { cat $(READBACK)/sram_map.log; exit 1; }
 
+# Each collected spare table against its level's final DEF
+# spares_readback: table of the lane, table of the top
+spares_readback = $(PYTHON) scripts/spare_table.py --readback $(LANE_DIR)/final.def $(1) \
+	$(if $(2),--readback $(TOP_DIR)/final.def $(2))
+
+readback-spares:
+	@mkdir -p $(READBACK)
+	$(call spares_readback,$(HANDOFF)/bfa_lane_spares.csv,$(HANDOFF)/soracte_bfa_spares.csv) \
+		> $(READBACK)/spares.log 2>&1 || { cat $(READBACK)/spares.log; exit 1; }
+
 # HAND-OFF FAULTS
 # Each read-back step fails on a damaged copy of its input, for the reason planted. The raw
 # abstract of the views rule is the LEF step's damaged input.
 HANDOFF_FAULTS := $(FAULTS_DIR)/handoff
 .PHONY: readback-lef-fault readback-lef-order-fault readback-lef-table-fault readback-liberty-fault \
-	readback-netlists-fault readback-gds-fault readback-sram-fault readback-sram-doc-fault
+	readback-netlists-fault readback-gds-fault readback-sram-fault readback-sram-doc-fault readback-spares-fault
 handoff-faults: readback-lef-fault readback-lef-order-fault readback-lef-table-fault readback-liberty-fault \
-	readback-netlists-fault readback-gds-fault readback-sram-fault readback-sram-doc-fault
+	readback-netlists-fault readback-gds-fault readback-sram-fault readback-sram-doc-fault readback-spares-fault
 
 readback-lef-fault:
 	@mkdir -p $(HANDOFF_FAULTS)
@@ -772,4 +783,14 @@ readback-sram-doc-fault:
 	$(PYTHON) scripts/plant_fault.py doc_group doc/integration.rst $(HANDOFF_FAULTS)/integration.rst
 	$(call expect_fail,handoff_sram_doc,$(SRAM_MAP) --def $(TOP_DIR)/final.def \
 		--doc $(HANDOFF_FAULTS)/integration.rst,the notes give group south band)
+
+# The lane's collected table with its first spare moved by two sites and its last row left out
+readback-spares-fault:
+	@mkdir -p $(HANDOFF_FAULTS)
+	$(PYTHON) scripts/plant_fault.py spare_table_damaged $(HANDOFF)/bfa_lane_spares.csv \
+		$(HANDOFF_FAULTS)/bfa_lane_spares.csv
+	$(call expect_fail,handoff_spares_moved,$(call spares_readback,$(HANDOFF_FAULTS)/bfa_lane_spares.csv),\
+		is at ([0-9., ]*) [A-Z]* in the table)
+	$(call expect_fail,handoff_spares_missing,$(call spares_readback,$(HANDOFF_FAULTS)/bfa_lane_spares.csv),\
+		of the DEF is not in the table)
 endif

@@ -432,14 +432,14 @@ def main():
     def check():
         misses = []
         if args.layout:
-            if args.out:
-                pathlib.Path(args.out).unlink(missing_ok=True)
             layout = Layout(args.layout)
             cells, sites = read_cells(args.lef)
             table, misses = check_level(layout, cells, sites, args)
             if args.out and not misses:
                 write_table(args.out, layout.design, table)
                 print(f"spares: wrote {args.out}")
+            elif args.out:
+                pathlib.Path(args.out).unlink(missing_ok=True)
         for def_path, table_path in args.readback:
             misses += read_back(def_path, table_path)
         return misses
