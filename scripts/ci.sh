@@ -173,6 +173,10 @@ step bfa_lane.scan_sim_fault built bfa_lane scan_sim_fault &
 lane_jobs+=($!)
 step bfa_lane.equiv built bfa_lane equiv &
 lane_jobs+=($!)
+step bfa_lane.spare_table make --no-print-directory spare-table-bfa_lane &
+lane_jobs+=($!)
+step bfa_lane.spare_table_fault make --no-print-directory spare-table-fault-bfa_lane &
+lane_jobs+=($!)
 step bfa_lane.ir ir bfa_lane &
 lane_ir=$!
 
@@ -188,6 +192,8 @@ step soracte_bfa.scan_sim_fault built soracte_bfa scan_sim_fault &
 step soracte_bfa.reset_sim built soracte_bfa reset_sim &
 step soracte_bfa.reset_sim_fault built soracte_bfa reset_sim_fault &
 step soracte_bfa.equiv listed_miss top_equivalence built soracte_bfa equiv &
+step soracte_bfa.spare_table make --no-print-directory spare-table-soracte_bfa &
+step soracte_bfa.spare_table_fault make --no-print-directory spare-table-fault-soracte_bfa &
 step soracte_bfa.ir ir soracte_bfa &
 top_ir=$!
 
