@@ -37,6 +37,8 @@ also runs alone on an existing collection). None of them is committed.
      - the constraints of both modes, chosen by the Tcl variable ``SIGNOFF_MODE``
    * - ``soracte_bfa_sram_map.csv``
      - the SRAM map below, one row a macro, with its placement
+   * - ``soracte_bfa_spares.csv``, ``bfa_lane_spares.csv``
+     - the spare cells of each level, one row a spare, with its cluster and placement (Spare cells)
    * - ``readback.txt``
      - the verdict and figures of each read-back step
 
@@ -68,7 +70,13 @@ GDS      the GDS in KLayout, against the final DEF and   both lanes equal to the
                                                          GDS or the netlists
 SRAM map the final DEF and the SRAM LEFs, by the map     20 macros, and the collected file and the SRAM
          script                                          map table equal to the map
+spares   each table against its level's final DEF, by    256 rows in the lane and 1,312 at the top, each
+         the spare table script                          at its instance's master, place and orientation,
+                                                         and no spare of either DEF missing
 ======== =============================================== =================================================
+
+The spares row is from ``make readback-spares`` on the layout of commit
+``87eff58``.
 
 The abstract of the views step obstructs the 80 nm strip along the notch's
 inside edges on every metal layer (Notch keep-out), and with it the front of
@@ -270,6 +278,67 @@ to 3% of the 0.7 V supply. The chip must leave the block that 3% (21 mV) from
 its M9 pins to the cells and count the drop of its own grid on top of it.
 These drops rest on the power that the ``fakeram_256x64`` model states for
 each macro, so they are estimates.
+
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells for metal-only changes. A stage
+after the routed timing ECO and before fill places one cluster at each point
+of a grid over the rows, 13.5 um apart in the lane and 18 um at the top, in
+the free sites nearest the point. No cluster lies under an SRAM or a lane.
+Every cell is LVT (``_ASAP7_75t_L``) and is named ``spare_cNNN_KIND`` after
+its cluster ``NNN``. Each cluster holds the cells below.
+
+======== =========== ===== ========= ========
+kind     master      count function  tie net
+======== =========== ===== ========= ========
+flop0    ``SDFHx1``  1     scan flop lo0
+inv0-1   ``INVx2``   2     inverter  lo0
+buf0     ``BUFx2``   1     buffer    lo0
+nand0-2  ``NAND2x1`` 3     NAND2     hi
+nor0-1   ``NOR2x1``  2     NOR2      lo1
+aoi0     ``AOI22x1`` 1     AOI22     hi
+oai0     ``OAI21x1`` 1     OAI21     hi
+xor0     ``XOR2x1``  1     XOR2      lo1
+xnor0    ``XNOR2x1`` 1     XNOR2     lo1
+tie_lo0  ``TIELOx1`` 1     tie low   drives lo0
+tie_lo1  ``TIELOx1`` 1     tie low   drives lo1
+tie_hi   ``TIEHIx1`` 1     tie high  drives hi
+======== =========== ===== ========= ========
+
+Every input of a spare is tied through one of the three tie cells of its own
+cluster, on the nets ``spare_cNNN_lo0``, ``_lo1`` and ``_hi``, and never to a
+rail. ``lo0`` holds the flop's CLK, D, SE and SI and the inputs of the
+inverters and the buffer, ``lo1`` those of the NOR2, XOR2 and XNOR2 gates, and
+``hi`` those of the NAND2, AOI22 and OAI21 gates. The tie nets hold nothing
+else, and every spare output is open. The spare flops are therefore outside
+the clock tree and the scan chains.
+
+``make spare-tables`` writes the table of each level's spares from its final
+DEF into ``build/checks/spares/`` and checks them. It fails unless every
+cluster holds a scan flop and at least ten gates of five functions, the ties
+and open outputs are as above, every point of the rows lies within 15 um of a
+cluster's bounding box, and the spares take at least 1% of the standard-cell
+area (without fill, decap and tap cells). The figures below are from that
+target on the final DEFs of the layout of commit ``87eff58``.
+
+===== ======== ====== ========== ====================== ==================
+level clusters spares area (um2) share of cell area     farthest row point
+===== ======== ====== ========== ====================== ==================
+lane  16       256    27.76      1.35% of 2,062.90 um2  8.39 um
+top   82       1,312  142.27     1.19% of 11,994.09 um2 14.21 um
+===== ======== ====== ========== ====================== ==================
+
+A metal-only change keeps the base layers. To use a spare it removes the
+spare's inputs from their tie net and routes the new nets to them and to its
+output on the metal layers. The table of each level, collected into the
+hand-off as ``soracte_bfa_spares.csv`` and ``bfa_lane_spares.csv``, gives the
+master, function, cluster, lower-left corner and orientation of every spare.
+
+A spare flop takes its clock from the nearest clock-tree leaf buffer that can
+drive one more sink. The change cuts the flop's CLK from its tie net and wires
+it to that buffer's output net. The flop's SE moves to ``scan_en`` only if the
+flop joins a chain, and otherwise stays tied.
 
 Clocks and resets
 -----------------
