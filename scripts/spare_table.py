@@ -257,6 +257,9 @@ def check_level(layout, cells, sites, limits):
             for instance, pin in pins:
                 if instance in spares:
                     pin_nets.setdefault((instance, pin), []).append((net, rail))
+    pins_of = {}
+    for instance, pin in pin_nets:
+        pins_of.setdefault(instance, set()).add(pin)
 
     # CONTENTS AND TIES
     for cluster, members in sorted(clusters.items()):
@@ -278,7 +281,8 @@ def check_level(layout, cells, sites, limits):
             for pin, (direction, _) in cells[master]["pins"].items():
                 if direction == "OUTPUT":
                     for net, rail in pin_nets.get((name, pin), []):
-                        tie_nets.setdefault(net, []).append(name)
+                        if not rail:
+                            tie_nets.setdefault(net, []).append(name)
         if not tie_nets:
             misses.append(f"{label} has no tie net")
         for net, drivers in sorted(tie_nets.items()):
@@ -314,9 +318,8 @@ def check_level(layout, cells, sites, limits):
                         misses.append(f"{name} {what}{pin} is on the rail {net}")
                     elif net not in tie_nets:
                         misses.append(f"{name} {what}{pin} is on {net}, not on a tie net of its own cluster")
-            for (instance, pin), nets in pin_nets.items():
-                if instance == name and pin not in cells[master]["pins"]:
-                    misses.append(f"{name} has no pin {pin}, which {nets[0][0]} holds")
+            for pin in sorted(pins_of.get(name, set()) - set(cells[master]["pins"])):
+                misses.append(f"{name} has no pin {pin}, which {pin_nets[(name, pin)][0][0]} holds")
 
     # COVERAGE AND SHARE
     boxes = []
