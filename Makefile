@@ -448,6 +448,41 @@ reset-moved-fault:
 	$(call expect_fail,reset_moved,scripts/planted_bench.sh $(RESET_MOVED_FAULT)/rtl $(RESET_MOVED_FAULT)/work core_reset,\
 		no held current beat moved at the reset edge or the one after it)
 
+# SPARE CELLS
+# The spare-cell table of each level, written from its final DEF, and the check of its spares
+# against their requirement. The lane's fault run takes one cluster's flop out and reads a DEF
+# that does not exist; the top's moves one spare input onto the next cluster's tie net.
+SPARES_DIR := $(CHECKS_DIR)/spares
+SPARE_FAULTS := $(FAULTS_DIR)/spares
+SPARE_LEFS_bfa_lane := $(CELL_LEFS)
+SPARE_LEFS_soracte_bfa := $(CELL_LEFS) $(SRAM_LEFS) $(LANE_LEF)
+SPARE_TABLES := $(addprefix spare-table-,$(LEVELS))
+SPARE_TABLE_FAULTS := $(addprefix spare-table-fault-,$(LEVELS))
+
+# spare_run: level, DEF, extra arguments
+spare_run = $(PYTHON) scripts/spare_table.py --def $(2) --lef $(SPARE_LEFS_$(1)) $(3)
+
+.PHONY: spare-tables spare-tables-fault $(SPARE_TABLES) $(SPARE_TABLE_FAULTS)
+spare-tables: $(SPARE_TABLES)
+spare-tables-fault: $(SPARE_TABLE_FAULTS)
+
+$(SPARE_TABLES): spare-table-%:
+	@mkdir -p $(SPARES_DIR)
+	$(call spare_run,$*,$(BUILD)/$*/final.def,--out $(SPARES_DIR)/$*_spares.csv)
+
+spare-table-fault-bfa_lane:
+	@mkdir -p $(SPARE_FAULTS)
+	$(PYTHON) scripts/plant_fault.py spare_flop_removed $(LANE_DIR)/final.def $(SPARE_FAULTS)/no_flop.def 3
+	$(call expect_fail,spares_flop,$(call spare_run,bfa_lane,$(SPARE_FAULTS)/no_flop.def),cluster 003 holds no scan flop)
+	$(call expect_fail,spares_no_def,$(call spare_run,bfa_lane,$(SPARE_FAULTS)/none.def),cannot run: no file)
+
+spare-table-fault-soracte_bfa:
+	@mkdir -p $(SPARE_FAULTS)
+	$(PYTHON) scripts/plant_fault.py spare_input_moved $(TOP_DIR)/final.def $(SPARE_FAULTS)/moved_input.def \
+		"spare_c010_nand0 A,spare_c011_hi"
+	$(call expect_fail,spares_input,$(call spare_run,soracte_bfa,$(SPARE_FAULTS)/moved_input.def),\
+		spare_c010_nand0 A is on spare_c011_hi)
+
 # WORST PATHS
 # The five worst setup paths at SS and hold paths at FF in func, of the lane alone, of the top
 # with the lanes as their timing views, and flat from the flat timing sessions. One session a
@@ -593,10 +628,10 @@ clock-tree-frozen-fault:
 endif
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty of each corner, netlists, parasitics, constraints and the SRAM map of the
-# signed-off layout, collected from the level builds into one folder and read back there as the
-# chip team reads them. handoff-check reads back an existing collection on its own, and each of
-# its steps fails on a damaged copy of its input in handoff-faults.
+# GDS, LEF, Liberty of each corner, netlists, parasitics, constraints, the SRAM map and the spare
+# tables of the signed-off layout, collected from the level builds into one folder and read back
+# there as the chip team reads them. handoff-check reads back an existing collection on its own,
+# and each of its steps fails on a damaged copy of its input in handoff-faults.
 ifeq ($(LEVEL),)
 HANDOFF := $(BUILD)/handoff
 READBACK := $(HANDOFF)/readback
@@ -614,7 +649,7 @@ handoff: soracte_bfa
 # The abstract keeps the notch's 80 nm strip obstructed on every metal layer, so the output pins on
 # the notch edges would be out of the chip router's reach. The hand-off copy opens the strip in
 # front of each of them on its layer.
-handoff-collect:
+handoff-collect: spare-tables
 	@mkdir -p $(HANDOFF)
 	cp $(TOP_DIR)/final.gds $(HANDOFF)/soracte_bfa.gds
 	$(PYTHON) scripts/lef_pin_strips.py --def $(TOP_DIR)/final.def $(TOP_DIR)/views/soracte_bfa.lef \
@@ -627,13 +662,14 @@ handoff-collect:
 	cp constraints/soracte_bfa.sdc $(HANDOFF)/soracte_bfa.sdc
 	$(PYTHON) scripts/sram_map.py --def $(TOP_DIR)/final.def --lef $(SRAM_LEFS) \
 		--out $(HANDOFF)/soracte_bfa_sram_map.csv
+	for level in $(LEVELS); do cp $(SPARES_DIR)/$${level}_spares.csv $(HANDOFF)/; done
 
 # READ-BACK
 # Every step runs, and the summary fails unless each step gave its own PASS.
-READBACK_STEPS := lef liberty netlists gds sram
+READBACK_STEPS := lef liberty netlists gds sram spares
 READBACK_LOGS := lef=$(READBACK)/lef.log liberty=$(READBACK)/liberty.log:$(READBACK)/liberty.txt \
 	netlists=$(READBACK)/netlists.log spef=$(READBACK)/netlists.log gds=$(READBACK)/gds.log \
-	sram_shapes=$(READBACK)/sram_shapes.log sram_map=$(READBACK)/sram_map.log
+	sram_shapes=$(READBACK)/sram_shapes.log sram_map=$(READBACK)/sram_map.log spares=$(READBACK)/spares.log
 
 .PHONY: $(addprefix readback-,$(READBACK_STEPS))
 handoff-check:
@@ -703,14 +739,24 @@ readback-sram:
 	$(SRAM_MAP) --def $(TOP_DIR)/final.def --collected $(HANDOFF)/soracte_bfa_sram_map.csv --doc doc/integration.rst \
 		--table $(READBACK)/sram_map.rst > $(READBACK)/sram_map.log 2>&1 || { cat $(READBACK)/sram_map.log; exit 1; }
 
+# Each collected spare table against its level's final DEF
+# spares_readback: table of the lane, table of the top
+spares_readback = $(PYTHON) scripts/spare_table.py --readback $(LANE_DIR)/final.def $(1) \
+	$(if $(2),--readback $(TOP_DIR)/final.def $(2))
+
+readback-spares:
+	@mkdir -p $(READBACK)
+	$(call spares_readback,$(HANDOFF)/bfa_lane_spares.csv,$(HANDOFF)/soracte_bfa_spares.csv) \
+		> $(READBACK)/spares.log 2>&1 || { cat $(READBACK)/spares.log; exit 1; }
+
 # HAND-OFF FAULTS
 # Each read-back step fails on a damaged copy of its input, for the reason planted. The raw
 # abstract of the views rule is the LEF step's damaged input.
 HANDOFF_FAULTS := $(FAULTS_DIR)/handoff
 .PHONY: readback-lef-fault readback-lef-order-fault readback-lef-table-fault readback-liberty-fault \
-	readback-netlists-fault readback-gds-fault readback-sram-fault readback-sram-doc-fault
+	readback-netlists-fault readback-gds-fault readback-sram-fault readback-sram-doc-fault readback-spares-fault
 handoff-faults: readback-lef-fault readback-lef-order-fault readback-lef-table-fault readback-liberty-fault \
-	readback-netlists-fault readback-gds-fault readback-sram-fault readback-sram-doc-fault
+	readback-netlists-fault readback-gds-fault readback-sram-fault readback-sram-doc-fault readback-spares-fault
 
 readback-lef-fault:
 	@mkdir -p $(HANDOFF_FAULTS)
@@ -763,4 +809,14 @@ readback-sram-doc-fault:
 	$(PYTHON) scripts/plant_fault.py doc_group doc/integration.rst $(HANDOFF_FAULTS)/integration.rst
 	$(call expect_fail,handoff_sram_doc,$(SRAM_MAP) --def $(TOP_DIR)/final.def \
 		--doc $(HANDOFF_FAULTS)/integration.rst,the notes give group south band)
+
+# The lane's collected table with its first spare moved by two sites and its last row left out
+readback-spares-fault:
+	@mkdir -p $(HANDOFF_FAULTS)
+	$(PYTHON) scripts/plant_fault.py spare_table_damaged $(HANDOFF)/bfa_lane_spares.csv \
+		$(HANDOFF_FAULTS)/bfa_lane_spares.csv
+	$(call expect_fail,handoff_spares_moved,$(call spares_readback,$(HANDOFF_FAULTS)/bfa_lane_spares.csv),\
+		is at ([0-9., ]*) [A-Z]* in the table)
+	$(call expect_fail,handoff_spares_missing,$(call spares_readback,$(HANDOFF_FAULTS)/bfa_lane_spares.csv),\
+		of the DEF is not in the table)
 endif
