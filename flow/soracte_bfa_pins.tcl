@@ -1,9 +1,8 @@
 # NOTCH ROUTING BLOCKAGES
 # A pin on a notch edge would touch the blockage of its layer, so in front of each pin and
-# beside it the blockage steps back by twice the layer's width, which clears the end-of-line
-# and corner rules of M3 and M4. On a layer with such pins the blockage is given the layer's
-# minimum width, so the router keeps only the minimum spacing from it; as a wide shape it
-# would close the whole span of the pins.
+# beside it the blockage steps back by the layer's spacing to a wide shape, which also clears
+# its end-of-line and corner rules. On M4 the pins' steps merge into one strip along their
+# span, across the layer's direction, so no wire can run along it.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set notch_x [dbu [expr {$die_width - [lindex $notch_size 0]}]]
@@ -42,13 +41,13 @@ proc strip_pieces {start end spans} {
 }
 
 proc notch_obstruction {layer x0 y0 x1 y1} {
-    set obstruction [odb::dbObstruction_create $::block $layer $x0 $y0 $x1 $y1]
-    $obstruction setEffectiveWidth [$layer getWidth]
+    odb::dbObstruction_create $::block $layer $x0 $y0 $x1 $y1
 }
 
 foreach name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
     set layer [$tech findLayer $name]
-    set clearance [expr {2 * [$layer getWidth]}]
+    if {![dict exists $notch_pin_clearance $name]} continue
+    set clearance [dbu [dict get $notch_pin_clearance $name]]
     lassign [notch_pin_spans $layer $clearance] west south
     if {![llength $west] && ![llength $south]} continue
     foreach obstruction [$block getObstructions] {

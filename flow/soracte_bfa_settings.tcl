@@ -7,6 +7,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 # floorplan document and do not follow the netlist.
 set die_size {298.08 186.3}
 set notch_size {119.232 83.7}    ;# top right, 40% of the width, 45% of the height on whole rows
+set notch_pin_clearance {M3 0.036 M4 0.072}  ;# blockage from a notch pin, the layers' wide spacing
 set core_margin 1.08
 set core_utilization 0.62       ;# of the free L area, macros and lanes included
 set core_aspect 0.625           ;# height over width
