@@ -646,14 +646,12 @@ handoff: soracte_bfa
 	$(MAKE) handoff-collect
 	$(MAKE) handoff-check
 
-# The abstract keeps the notch's 80 nm strip obstructed on every metal layer, so the output pins on
-# the notch edges would be out of the chip router's reach. The hand-off copy opens the strip in
-# front of each of them on its layer.
+# The abstract's obstructions end at the notch edges on every layer, so the output pins on those
+# edges face the free notch and the LEF goes as the views step wrote it.
 handoff-collect: spare-tables
 	@mkdir -p $(HANDOFF)
 	cp $(TOP_DIR)/final.gds $(HANDOFF)/soracte_bfa.gds
-	$(PYTHON) scripts/lef_pin_strips.py --def $(TOP_DIR)/final.def $(TOP_DIR)/views/soracte_bfa.lef \
-		$(HANDOFF)/soracte_bfa.lef
+	cp $(TOP_DIR)/views/soracte_bfa.lef $(HANDOFF)/soracte_bfa.lef
 	for corner in $(CORNERS); do cp $(TOP_DIR)/views/soracte_bfa_$$corner.lib $(HANDOFF)/; done
 	cp $(TOP_DIR)/final.v $(HANDOFF)/soracte_bfa.v
 	cp $(LANE_DIR)/final.v $(HANDOFF)/bfa_lane.v
