@@ -29,7 +29,8 @@ ci:
 
 # SIGN-OFF
 # Every level from the committed files to GDS, then the sign-off command at each level, the
-# scan and reset simulations and the project's own checks. Every step runs, and the target
+# scan and reset simulations and the project's own checks, the frozen clock tree, the spare
+# tables and the notch report among them. Every step runs, and the target
 # fails at the end unless every level gave SIGNOFF PASS and every other step passed. The
 # top's run takes most of the machine's memory, so the levels are judged one at a time.
 # SIGNOFF_RELEASE=1 applies the release bars, which compare the figures with runs/signoff.csv
@@ -51,6 +52,9 @@ signoff: soracte_bfa
 	done; \
 	$(MAKE) LEVEL=soracte_bfa reset_sim || failed="$$failed reset_sim"; \
 	$(MAKE) -k -j 4 project-checks || failed="$$failed project-checks"; \
+	for check in clock-tree-frozen spare-tables notch-report; do \
+		$(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed" >&2; exit 1; fi
 
 # THREE LANES

@@ -78,14 +78,10 @@ spares   each table against its level's final DEF, by    256 rows in the lane an
 The spares row is from ``make readback-spares`` on the layout of commit
 ``87eff58``.
 
-The abstract of the views step obstructs the 80 nm strip along the notch's
-inside edges on every metal layer (Notch keep-out), and with it the front of
-the 290 output pins on those edges. The hand-off LEF opens the strip in front
-of each of these pins on its layer, so that the chip router can reach them
-from the notch. The rest of the strip stays obstructed. Four nets of this
-layout enter the notch by up to 59 nm on M2 and M3. Only the end of the
-``out_feat[112]`` wire on M3 lies in an opened strip, 5 nm deep and in front
-of its own pin.
+The abstract's obstructions end at the notch's inside edges on every layer
+(Notch keep-out). The 290 output pins on those edges therefore face the free
+notch, and the chip router reaches each of them from there. No shape of the
+layout lies in the notch.
 
 Timing with the Liberty views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -113,9 +109,8 @@ Outline and edges
 -----------------
 
 The die is 298.08 x 186.30 um. The fusion block's notch, 119.232 x 83.70 um
-at the top right, holds no cell of this block, and the block's wires enter it
-by no more than 80 nm along its two inside edges, so the fusion block can
-overlap the rest of it. The aligned output pins sit on the two notch edges within 21 um of the
+at the top right, holds no drawn shape of this block apart from the pins on
+its two inside edges, so the fusion block can take all of it. The aligned output pins sit on the two notch edges within 21 um of the
 inside corner at (178.848, 102.60). The prior
 stream enters on the west edge; the current stream, AXI4-Lite, clocks, resets
 and scan sit on the south edge, AXI at the south-west. Signals use M1 to M7;
@@ -125,41 +120,53 @@ above.
 Notch keep-out
 ~~~~~~~~~~~~~~
 
-A hard placement blockage covers the notch. On each layer from M1 to M9 a
-routing blockage covers it from 80 nm inside its west and south edges, which
-keeps the output pins on those edges at the wide-metal spacing from the
-blockage. The router may still use that strip, and in this layout wires and
-vias of M2, M3 and V2 lie in it, up to 59 nm from the edges. The
-fusion block must keep its shapes on M1 to M9 at least 80 nm plus the layer's
-spacing from the two inside edges. Beyond that strip the notch is free on
-every layer.
+A hard placement blockage covers the notch, and on each layer from M1 to M9
+a routing blockage covers it up to its west and south edges. The output pins
+sit on M4 along the west edge and on M3 along the south edge, and a blockage
+touching a pin would short it. On these two layers the blockage therefore
+steps back by twice the layer's width (48 nm on M4, 36 nm on M3) in front of
+and beside each pin, and is given the layer's minimum width, so that the
+router keeps only the minimum spacing from it. The router can place nothing
+in these pockets, since each is narrower than a wire beside the pin at its
+spacing, and it stops its own wire to the pin within the pin.
+
+No drawn shape of the block lies in the notch. The fusion block must keep
+each layer's spacing from the two inside edges, and from the pins on them,
+and nothing more. Its wires reach the pins from the notch on M3 and M4.
 
 The table was made by ``make notch-report``, which reads the blockages from
 the final DEF and every drawn shape in the notch from the final GDS with both
-lanes merged. It fails where a shape reaches past its layer's blockage, or
-where a cell layer enters the notch at all.
+lanes merged, and fails on any drawn shape with area inside the notch. A pin
+that ends on the edge adds no area. ``make notch-report-fault`` sees it fail
+on a copy of the GDS with a square of M2 just inside the notch. The layout of
+release 1.0 had wires and vias of four nets on M2, M3 and V2 up to 59 nm
+inside, in an 80 nm strip that its blockages left open along both edges.
 
-===== =================== =========== ============= ============
-layer blocked from x (um) from y (um) pieces inside deepest (nm)
-===== =================== =========== ============= ============
-cells 178.848             102.600     0
-M1    178.928             102.680     0
-M2    178.928             102.680     9             59
-M3    178.928             102.680     17            59
-M4    178.928             102.680     0
-M5    178.928             102.680     0
-M6    178.928             102.680     0
-M7    178.928             102.680     0
-M8    178.928             102.680     0
-M9    178.928             102.680     0
-V2                                    6             54
-===== =================== =========== ============= ============
+===== ========= =========== =========== ===================
+layer blockages from x (um) from y (um) drawn pieces inside
+===== ========= =========== =========== ===================
+cells           178.848     102.600     0
+M1    1         178.848     102.600     0
+M2    1         178.848     102.600     0
+M3    146       178.848     102.600     0
+M4    148       178.848     102.600     0
+M5    1         178.848     102.600     0
+M6    1         178.848     102.600     0
+M7    1         178.848     102.600     0
+M8    1         178.848     102.600     0
+M9    1         178.848     102.600     0
+===== ========= =========== =========== ===================
 
-The abstract that ``make handoff`` writes shows the L. The abstract writer
-obstructs the whole die rectangle on every layer, so the views step cuts the
-notch out of each obstruction after the final DEF's blockages: the metal
-layers keep the 80 nm strip along the inside edges, and the other layers end
-at the edges.
+Marker layers over the notch, not drawn on a mask: 235/0, 31/0.
+
+The abstract that ``make handoff`` collects shows the L. The technology LEF
+defines no OVERLAP layer, so the L cannot be given as an overlap outline. The
+abstract writer obstructs the whole die rectangle on every layer, and the
+views step cuts the notch out of each obstruction, so that every layer of the
+abstract, the cut and implant layers included, is obstructed over the L and
+free over the notch. The chip's tools take the L from these obstructions and
+place the fusion block's cells and wires in the notch beside them. The
+macro's SIZE stays the die rectangle.
 
 Pin order
 ---------

@@ -1,29 +1,29 @@
 name,figure,value
 bfa_lane,bench_frame_cycles,165661
 bfa_lane,bench_max_latency,22
-bfa_lane,cell_area_um2,2035.13
+bfa_lane,cell_area_um2,2062.9
 bfa_lane,core_area_um2,2944.58
 bfa_lane,die_area_um2,3183.69
 bfa_lane,excepted_endpoints,0
 bfa_lane,exceptions,1
-bfa_lane,hold_slack_ns,0.017853
+bfa_lane,hold_slack_ns,0.017857
 bfa_lane,period_ns,0.709
-bfa_lane,power_mw,11.1308
-bfa_lane,setup_slack_ns,0.029797
+bfa_lane,power_mw,11.1324
+bfa_lane,setup_slack_ns,0.029685
 bfa_lane,synth_cells,11271
 bfa_lane,timed_endpoints,7794
-bfa_lane,wire_length_um,66956.9
+bfa_lane,wire_length_um,67209.9
 soracte_bfa,bench_frame_cycles,165661
 soracte_bfa,bench_max_latency,22
-soracte_bfa,cell_area_um2,11738.6
+soracte_bfa,cell_area_um2,11994.1
 soracte_bfa,core_area_um2,41467.3
 soracte_bfa,die_area_um2,55532.3
 soracte_bfa,excepted_endpoints,0
 soracte_bfa,exceptions,1
-soracte_bfa,hold_slack_ns,0.007853
+soracte_bfa,hold_slack_ns,0.008617
 soracte_bfa,period_ns,0.709
-soracte_bfa,power_mw,164.36
-soracte_bfa,setup_slack_ns,0.022565
+soracte_bfa,power_mw,164.244
+soracte_bfa,setup_slack_ns,0.010966
 soracte_bfa,synth_cells,52349
 soracte_bfa,timed_endpoints,77438
-soracte_bfa,wire_length_um,668812
+soracte_bfa,wire_length_um,680019

@@ -238,6 +238,7 @@ def notch_shape(source, target):
     layout.top_cell().shapes(layout.layer(20, 0)).insert(klayout.db.Box(x, y, x + size, y + size))
     layout.write(target)
 
+
 def spare_flop_removed(source, target, cluster):
     """Takes the scan flop out of one spare cluster, from the components and from its tie net."""
     name = f"spare_c{int(cluster):03d}_flop0"
