@@ -54,10 +54,11 @@ from here on and does not grow with the netlist.
 
 The inside corner lies on a site boundary and a row pair boundary, and the
 rows that reach into the notch end one core margin before it. The routing
-blockage starts 80 nm inside the notch edges, which keeps the output pins on
-those edges at the wide-metal spacing of 72 nm from it. The strip still holds
-an M2 or M3 track, and the router uses it beside the inside corner (integration
-notes, Notch keep-out).
+blockage of every layer reaches the notch edges. On M3 and M4, which carry the
+output pins, it steps back in front of and beside each pin by the layer's
+spacing to a wide shape (integration notes, Notch keep-out), so no shape of
+the block enters the notch. Release 1.0 had held every blockage 80 nm inside
+the edges, and the router used that strip beside the inside corner.
 
 Data flow and stack
 -------------------
@@ -97,7 +98,7 @@ strip, so the outline needs no change for it.
    :width: 100%
 
 The picture shows the final placement, drawn by ``make pictures`` from the
-final DEF of the layout of commit ``d96d5ec``: macros with their pin edges
+final DEF of release 1.1 (commit ``58ee1c6``): macros with their pin edges
 dark, the lanes, the notch, the pins by interface and the standard cells as
 area per 2.16 um bin.
 
@@ -164,19 +165,19 @@ The congestion map of the final layout, drawn by ``make pictures`` from its
 database after global routing, shades each gcell by its share of tracks in
 use, counting the tracks that blockages take. We route globally with a quarter
 of the M2 to M6 tracks and 15% of M7 held back for the detailed router. The
-final global route leaves 16 gcell edges one track over that adjusted
+final global route leaves 19 gcell edges one track over that adjusted
 capacity. Every one of them still has free tracks, and the detailed router
 ends with no violation.
 
-The overflowed gcells lie at the east corners of lane 0, the north-east corner
-and the south-west corner of lane 1, the mouth of the strip between the rows of
-the south-east group, and the inside corner. At the lane corners the window
-store's column between the lanes opens into the strips above and below them,
-which carry the loader's writes, the feed of the embedding ring and the
-lanes' results. Since no wire of the top crosses a lane, all of it turns at
-these corners, in gcells that the lanes' edges leave partly blocked. The count
-was 10 before the pins got their fixed order and is 16 after, at the same
-corners. Soft placement blockages of 10 x 10 um on every lane corner, tried at
+The overflowed gcells lie at the east corners of lane 0, the north-east and
+south-west corners of lane 1, and the mouth of one embedding channel. At the
+lane corners the window store's column between the lanes opens into the
+strips above and below them, which carry the loader's writes, the feed of the
+embedding ring and the lanes' results. Since no wire of the top crosses a
+lane, all of it turns at these corners, in gcells that the lanes' edges leave
+partly blocked. The count was 10 before the pins got their fixed order, 16 in
+release 1.0 and 19 in release 1.1, whose notch blockages gave a new placement,
+at the same corners. Soft placement blockages of 10 x 10 um on every lane corner, tried at
 global route, raised it to 22, with the new overflow in the same strips just
 outside the blockages. The overflow goes only with a wider
 window-store column or strips, which reopens the floorplan, so it is listed
@@ -279,9 +280,8 @@ south-east group, near the middle of the L's mass. Its sinks are the
 registers of the top, the clock pins of the twenty SRAMs and the clock pins of
 the two lanes, which lie on the lanes' north edges. The lanes bring their own
 insertion delay, given in their timing views. In the flat timing of both
-levels the lanes' flops arrive on average 3.2 ps after the top's at SS and
-4.5 ps after them at FF (``make clock-skew`` on the layout of commit
-``d96d5ec``).
+levels the lanes' flops arrive on average 4.9 ps after the top's at SS and
+5.5 ps after them at FF (``make clock-skew`` on the layout of release 1.1).
 
 The tree builder would put the SRAMs on a macro tree of their own and clock
 them well ahead of their address and data registers, which costs hold buffers

@@ -5,7 +5,7 @@ These notes are for the chip team that places ``soracte_bfa`` beside the
 fusion block. Function, ports and registers are in the specification and the
 interface document; the floorplan is derived in the floorplan note. The tables
 of these notes were made by ``make integration-tables`` on the build of the
-layout of commit ``d96d5ec``, and each names the target that made it. They are
+layout of release 1.1 (commit ``58ee1c6``), and each names the target that made it. They are
 made again from every new layout.
 
 Hand-off views
@@ -223,7 +223,7 @@ All twenty macros are ``fakeram_256x64``; no other SRAM shape is used. Bank
 Slice ``s`` of a feature bank holds channels ``8s`` to ``8s+7``
 (``prior_data`` bits ``64s+63:64s``), and each embedding bank holds all eight
 embedding channels (bits ``319:256``). The table gives the lower-left corner
-and orientation of each macro in the layout of commit ``d96d5ec``. It is the
+and orientation of each macro in the layout of release 1.1. It is the
 map that ``make handoff-collect`` writes as ``soracte_bfa_sram_map.csv``, and
 ``make handoff-check`` fails where the two differ.
 
@@ -262,7 +262,7 @@ Power grid
 The block has one supply, ``VDD`` and ``VSS``. Its pins are the M9 straps of
 its own grid, 1.6 um wide and one every 21.6 um for each net, with each
 ``VSS`` strap 2.6 um west of a ``VDD`` strap. Eight straps of each net run the
-height of the west leg, and the six east of x 177 end at y 101.68, below the
+height of the west leg, and the six east of x 177 end at y 101.60, below the
 notch. The chip grid joins them from the Pad layer above M9 through V9, and
 nothing of the block lies above M9. The straps were listed by
 ``make grid-report``.
@@ -271,13 +271,13 @@ nothing of the block lies above M9. The straps were listed by
 net layer straps width (um) pitch (um) centres (um)         extent (um)
 === ===== ====== ========== ========== ==================== ==================
 VDD M9    8      1.600      21.600     x 7.680 to 158.880   y 1.071 to 185.229
-VDD M9    6      1.600      21.600     x 180.480 to 288.480 y 1.071 to 101.680
+VDD M9    6      1.600      21.600     x 180.480 to 288.480 y 1.071 to 101.600
 VSS M9    8      1.600      21.600     x 5.080 to 156.280   y 1.071 to 185.229
-VSS M9    6      1.600      21.600     x 177.880 to 285.880 y 1.071 to 101.680
+VSS M9    6      1.600      21.600     x 177.880 to 285.880 y 1.071 to 101.600
 === ===== ====== ========== ========== ==================== ==================
 
 The sign-off runs take the supply as ideal on these pins. They find a static
-drop of 1.66% on ``VDD`` and 1.71% on ``VSS`` in the top (top run 07, limit
+drop of 1.66% on ``VDD`` and 1.71% on ``VSS`` in the top (top run 08, limit
 2%) and 0.52% and 0.48% in the lane (the lane's sign-off run on the same
 layout, limit 1%). The sum over both
 levels is 2.18% on ``VDD`` and 2.19% on ``VSS``, which ``make ir-sum`` holds
@@ -327,13 +327,13 @@ cluster holds a scan flop and at least ten gates of five functions, the ties
 and open outputs are as above, every point of the rows lies within 15 um of a
 cluster's bounding box, and the spares take at least 1% of the standard-cell
 area (without fill, decap and tap cells). The figures below are from that
-target on the final DEFs of the layout of commit ``87eff58``.
+target on the final DEFs of release 1.1 (commit ``58ee1c6``).
 
 ===== ======== ====== ========== ====================== ==================
 level clusters spares area (um2) share of cell area     farthest row point
 ===== ======== ====== ========== ====================== ==================
 lane  16       256    27.76      1.35% of 2,062.90 um2  8.39 um
-top   82       1,312  142.27     1.19% of 11,994.09 um2 14.21 um
+top   82       1,312  142.27     1.19% of 11,994.08 um2 14.21 um
 ===== ======== ====== ========== ====================== ==================
 
 A metal-only change keeps the base layers. To use a spare it removes the
@@ -362,8 +362,8 @@ port         edge  x (um)  y (um) layer
 ============ ===== ======= ====== =====
 
 Inside the block, ``axi_clk`` passes a chain of clock buffers at its pin, so
-that the mean arrival at its flops matches that of ``core_clk`` (within 19.1 ps
-at SS and 6.2 ps at FF, ``make clock-skew``). The chip must therefore deliver
+that the mean arrival at its flops matches that of ``core_clk`` (within 11.4 ps
+at SS and 2.0 ps at FF, ``make clock-skew``). The chip must therefore deliver
 the rising edges of both clocks to their pins at the same time. The port budgets of the
 constraints are taken from each clock's mean arrival at the block's flops, so
 the chip's registers that face the block are clocked at the pin's arrival plus
@@ -376,18 +376,18 @@ the minimum. The SRAMs are listed apart, since they are clocked ahead of the
 registers that drive them (floorplan note, Clock plan). Their arrival at SS
 and FF rests on the typical-only SRAM model and is an estimate. The last two
 columns are the mean arrival and the farthest port register from it of top
-run 07, which sees each lane through its timing view, so they are estimates
+run 08, which sees each lane through its timing view, so they are estimates
 too.
 
 ============ ====== ====== ======== ========= ======== =========== ============== ============= ==============
 clock        corner flops  min (ps) mean (ps) max (ps) spread (ps) SRAMs (ps)     sign-off mean port registers
 ============ ====== ====== ======== ========= ======== =========== ============== ============= ==============
-``core_clk`` SS     21,784 230.1    249.2     267.2    37.0        199.8 to 220.5 250.8         10.5
-``core_clk`` TT     21,784 177.9    191.7     205.8    27.9        152.5 to 169.0 193.0         9.4
-``core_clk`` FF     21,784 147.6    161.0     173.4    25.8        125.8 to 141.9 162.3         9.9
-``axi_clk``  SS     85     267.8    268.3     269.1    1.3         none           267.1         0.7
-``axi_clk``  TT     85     202.0    202.5     203.2    1.2         none           201.6         0.7
-``axi_clk``  FF     85     166.5    167.1     167.8    1.3         none           166.6         0.7
+``core_clk`` SS     21,784 225.1    243.6     278.0    53.0        188.5 to 259.5 244.0         20.6
+``core_clk`` TT     21,784 171.3    186.9     206.8    35.5        142.8 to 194.9 187.3         21.2
+``core_clk`` FF     21,784 142.8    156.7     169.9    27.0        118.5 to 160.3 157.3         21.6
+``axi_clk``  SS     85     254.5    255.1     255.9    1.3         none           254.1         0.8
+``axi_clk``  TT     85     191.7    192.3     193.3    1.6         none           191.7         1.0
+``axi_clk``  FF     85     158.0    158.7     159.8    1.8         none           158.2         1.1
 ============ ====== ====== ======== ========= ======== =========== ============== ============= ==============
 
 Both resets are synchronous and must last at least 8 ``core_clk`` cycles

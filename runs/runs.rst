@@ -23,10 +23,15 @@ top_05  soracte_bfa 137e717 GDS       +31.5  0      +9.5   10       0    11,944 
 top_06  soracte_bfa 137e717 GDS       +31.5  0      +9.5   10       0    11,944    PASS
 lane_04 bfa_lane    d96d5ec GDS       +29.8  0      +17.9  0        0    2,035     PASS
 top_07  soracte_bfa d96d5ec GDS       +22.6  0      +7.9   16       0    11,739    PASS
+lane_05 bfa_lane    58ee1c6 GDS       +29.7  0      +17.9  0        0    2,063     OPEN, tool row
+top_08  soracte_bfa 58ee1c6 GDS       +11.0  0      +8.6   19       0    11,994    OPEN, tool row
 ======= =========== ======= ========= ====== ====== ====== ======== ==== ========= ==============
 
-Records: ``lane_01.rst``, ``lane_02.rst``, ``lane_04.rst`` and ``top_01.rst`` to ``top_07.rst``
-for the rows. ``release_01.rst`` records ``make signoff`` on a clean checkout of ``fdf3bc9``,
+Records: ``lane_01.rst``, ``lane_02.rst``, ``lane_04.rst``, ``lane_05.rst`` and ``top_01.rst``
+to ``top_08.rst`` for the rows. Rows ``lane_05`` and ``top_08`` are the layout of release 1.1,
+with spare cells at both levels and the notch blockages at the notch edges; their only open
+item is the ``frozen`` check's ``clock_tree`` item, a fault of the tool that
+``signoff/pending`` lists. ``release_01.rst`` records ``make signoff`` on a clean checkout of ``fdf3bc9``,
 which rebuilt the layout of ``137e717`` and passed. ``release_02.rst`` records release 1.0:
 ``make signoff`` with the release bars and ``make handoff`` on a clean checkout of ``2fa4e5b``,
 which rebuilt the layout of lane run 04 and top run 07 and passed at both levels.

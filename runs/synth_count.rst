@@ -92,3 +92,9 @@ Notes
 - The release bars hold ``synth_cells`` within 2% of ``runs/signoff.csv``. The lowest count
   here lies 2.1% below the recorded one, so a new layout of the lane could fail that bar with
   no change to the RTL.
+
+Since release 1.1 the top's synthesis and its layout up to the routed ECO read the views of
+the lane's layout without its spare cells (``build/bfa_lane/base_views``), which the lane's
+base stage writes from the routed ECO database, filled and extracted as the final stage does.
+They equal release 1.0's views byte for byte, so the top's netlist stayed 52,349 cells, and a
+change made in the lane's stages after its ECO leaves the top's netlist as it is.
