@@ -24,7 +24,7 @@ also runs alone on an existing collection). None of them is committed.
    * - ``soracte_bfa.gds``
      - the block with both lanes and the cells merged; SRAM macros as references to ``fakeram_256x64``
    * - ``soracte_bfa.lef``
-     - abstract with the pin order of the floorplan, open over the notch and in front of each notch pin
+     - abstract with the pin order of the floorplan, obstructed over the L and free over the notch
    * - ``soracte_bfa_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing views, each written in a session with one corner loaded
    * - ``soracte_bfa.v``

@@ -25,6 +25,8 @@ lane_04 bfa_lane    d96d5ec GDS       +29.8  0      +17.9  0        0    2,035  
 top_07  soracte_bfa d96d5ec GDS       +22.6  0      +7.9   16       0    11,739    PASS
 lane_05 bfa_lane    58ee1c6 GDS       +29.7  0      +17.9  0        0    2,063     OPEN, tool row
 top_08  soracte_bfa 58ee1c6 GDS       +11.0  0      +8.6   19       0    11,994    OPEN, tool row
+rel_03  bfa_lane    58ee1c6 GDS       +29.7  0      +17.9  0        0    2,063     FAIL, frozen
+rel_03  soracte_bfa 58ee1c6 GDS       +11.0  0      +8.6   19       0    11,994    FAIL, frozen
 ======= =========== ======= ========= ====== ====== ====== ======== ==== ========= ==============
 
 Records: ``lane_01.rst``, ``lane_02.rst``, ``lane_04.rst``, ``lane_05.rst`` and ``top_01.rst``
@@ -35,7 +37,10 @@ item is the ``frozen`` check's ``clock_tree`` item, a fault of the tool that
 which rebuilt the layout of ``137e717`` and passed. ``release_02.rst`` records release 1.0:
 ``make signoff`` with the release bars and ``make handoff`` on a clean checkout of ``2fa4e5b``,
 which rebuilt the layout of lane run 04 and top run 07 and passed at both levels.
-``drc_draws.rst`` records the ten draws of the DRC deck's windows over that layout. Lane run 03
+``release_03.rst`` records release 1.1, rows ``rel_03``: the same commands on a clean checkout
+of ``58ee1c6``, which rebuilt the layout of lane run 05 and top run 08 byte for byte; with the
+release bars the tool row of the ``frozen`` check fails both levels, and every other check
+passed. ``drc_draws.rst`` records the ten draws of the DRC deck's windows over that layout. Lane run 03
 judged the lane GDS of commit ``137e717``, which has the layout of lane run 02, and gave the
 same figures. Row ``top_03b`` is the layout of commit ``8df7f3c``, which lifted the lanes 2 um
 off the embedding band and added the hold ECO on the routed database; its commit message
