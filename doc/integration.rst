@@ -45,7 +45,8 @@ also runs alone on an existing collection). None of them is committed.
 We read every view back as the chip's tools will read it. Each step gives
 its own PASS or FAIL, ``make handoff-check`` fails unless all of them pass,
 and ``make handoff-faults`` sees each step fail on a damaged copy of its
-input. The results below are from the layout of commit ``d96d5ec``.
+input. The results below are from ``make handoff`` on a clean checkout of
+release 1.1 (runs/release_03.rst). The Liberty step failed there.
 
 ======== =============================================== =================================================
 step     reads, and by what                              result
@@ -53,16 +54,17 @@ step     reads, and by what                              result
 LEF      the LEF beside the kit's LEFs and the final     size 298.080 x 186.300 um and all 887 pins as in
          DEF, in OpenROAD's database                     the DEF, the 885 signal pins in the order and
                                                          pitch of the six spans of the pin order table,
-                                                         the 2,318,182 shapes of the layout under an
-                                                         obstruction or a pin but for the one below, and
-                                                         the strip in front of each of the 290 notch pins
-                                                         free
-Liberty  each view in OpenSTA, through a wrapper that    worst slack of every port group within 1.8 ps of
-         instances it, against the final netlist and     the block's at every corner (the step allows 5 ps)
-         SPEF with the lane's view of the same corner
-netlists both netlists, linked in OpenSTA against the    97,755 cells, 98,652 physical-only cells and both
+                                                         the 2,366,516 shapes of the layout under an
+                                                         obstruction or a pin, and the 290 notch pins
+                                                         facing the free notch
+Liberty  each view in OpenSTA, through a wrapper that    FAIL: worst slack of every port group within
+         instances it, against the final netlist and     1.3 ps of the block's at every corner but one
+         SPEF with the lane's view of the same corner    (the step allows 5 ps); the slow view gives
+                                                         21.5 ps of setup on ``cur_valid``, the block
+                                                         26.8 ps
+netlists both netlists, linked in OpenSTA against the    101,313 cells, 97,341 physical-only cells and both
          kit's cells and ``fakeram_256x64``              ``bfa_lane`` instances resolved
-SPEF     the top's SPEF, and the lane's under each       3 reads, 105,814 nets, no loaded driver without
+SPEF     the top's SPEF, and the lane's under each       3 reads, 107,881 nets, no loaded driver without
          lane instance, on the linked netlists           parasitics and no message
 GDS      the GDS in KLayout, against the final DEF and   both lanes equal to the lane's GDS and at their
          the lane's own GDS, and the netlists            DEF points, ``fakeram_256x64`` an empty cell
@@ -75,8 +77,10 @@ spares   each table against its level's final DEF, by    256 rows in the lane an
                                                          and no spare of either DEF missing
 ======== =============================================== =================================================
 
-The spares row is from ``make readback-spares`` on the layout of commit
-``87eff58``.
+The slow view is pessimistic there: the block's worst path from ``cur_valid``
+ends at a register clocked 45 ps ahead of the register that the budgets count
+from, and the view charges it 5.3 ps more. A chip that times the block with
+the views sees that much less slack on ``cur_valid`` than the block has.
 
 The abstract's obstructions end at the notch's inside edges on every layer
 (Notch keep-out). The 290 output pins on those edges therefore face the free
@@ -93,16 +97,17 @@ therefore time them as the read-back does: with the SDC's derates,
 propagated clocks, and the budgets moved by the arrival of that register. An
 input budget moves later by the late arrival for setup and by the early
 arrival for hold, and an output budget moves the other way. Timed with ideal
-clocks, the views read 1.4 to 68.2 ps more slack than the block has. The SDC
+clocks, the views read from 8.0 ps less to 73.1 ps more slack than the block
+has. The SDC
 sources the sign-off helper for ``at_mean_arrival``, so a chip session
 without it needs the arrivals below.
 
 ======= ==================== ====================
 corner  core_clk early, late axi_clk early, late
 ======= ==================== ====================
-slow    228.8, 268.3 ps      249.4, 287.2 ps
-typical 176.6, 205.3 ps      188.7, 216.2 ps
-fast    148.8, 171.5 ps      156.3, 177.9 ps
+slow    223.1, 262.4 ps      237.1, 273.1 ps
+typical 171.8, 200.1 ps      179.3, 205.4 ps
+fast    144.6, 166.8 ps      148.5, 168.9 ps
 ======= ==================== ====================
 
 Outline and edges
