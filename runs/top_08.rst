@@ -93,3 +93,34 @@ and their 18,118 clock pins to the ECO stage's DEF, and passed.
 
 A first whole run on the stepped blockages of minimum width was stopped after ``routing``
 failed, as above. Its other checks up to then had passed.
+
+Worst paths
+-----------
+
+``make PATHS_EXTRACTION=signoff worst-paths`` times each level in OpenSTA with its final
+netlist, the constraints and the parasitics of this run, the top with the lanes as their
+timing views; the flat paths come from ``make flat-timing`` on the flow's parasitics. Setup is
+at SS and hold at FF, both in ``func``, in ps. The lane's paths are those of lane run 04 to
+within 0.1 ps.
+
+=========== ===== ===== ================================= ====================================
+level       check slack start                             end
+=========== ===== ===== ================================= ====================================
+soracte_bfa setup +9.3  ``scan_in[2]``                    ``g_lane[0].u_lane/scan_in[2]``
+soracte_bfa setup +11.2 ``prior_data[221]``               ``u_loader.port_data[221]``
+soracte_bfa setup +13.7 ``prior_data[257]``               ``u_loader.port_data[257]``
+soracte_bfa setup +14.1 ``prior_data[209]``               ``u_loader.port_data[209]``
+soracte_bfa setup +14.2 ``prior_data[246]``               ``u_loader.port_data[246]``
+soracte_bfa hold  +8.6  ``u_gather.u_blend.carry_q[147]`` ``u_gather.u_blend.sum_q[146]`` SI
+soracte_bfa hold  +8.8  ``u_gather.u_blend.sum_q[410]``   ``u_gather.u_blend.carry_q[411]`` SI
+flat        setup +15.5 ``prior_data[217]``               ``u_loader.port_data[217]``
+flat        setup +15.7 ``scan_in[2]``                    lane 0 ``row_q[101]`` SI
+flat        hold  +8.8  ``u_gather.u_blend.carry_q[147]`` ``u_gather.u_blend.sum_q[146]`` SI
+=========== ===== ===== ================================= ====================================
+
+Sign-off's parasitics give the prior stream's input paths about 10 ps less slack than the
+flow's extraction does (+11.2 against +21.1 ps on the same kind of path), which is why the
+routed ECO, working on the flow's figures, left them as they are. The largest stage on each
+is a repair buffer on the wire from the west edge. In release 1.0 the two extractions were
+2.2 ps apart at the top's worst path. Repairing against sign-off's parasitics would need them
+in the flow, which reads only committed inputs; it was not tried.
