@@ -148,9 +148,25 @@ set block_chain_cache {}
 # SCAN CHAINS
 # Each chain is walked from its scan input to its scan output. A hardened block on the way
 # adds the length of its own chain, whose domain is that of the block's clock pin.
-set scan_flops [lmap inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} { set inst } else continue
-}]
+# A spare flop has its clock on a tie cell and belongs to no chain.
+proc tied_clock {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+set scan_flops {}
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[tied_clock $inst]} {
+        incr spare_flops
+    } else {
+        lappend scan_flops $inst
+    }
+}
 set plain_flops [lmap inst [$block getInsts] {
     if {[regexp {^(DFF|DHL|DLL)} [[$inst getMaster] getName]]} { set inst } else continue
 }]
@@ -269,6 +285,7 @@ if {[dict size $chains] == $scan_chains} {
     puts "check_layout: chains of [join [lmap {chain figures} $chains { lindex $figures 0 }] {, }] flops"
     puts "check_layout: chains by clock: [join [lmap {domain lengths} $by_domain {
         format "%s %d" $domain [llength $lengths] }] {, }]"
+    puts "check_layout: $spare_flops spare flops with a tied clock, off the chains"
 }
 
 # CLOCK GATE TEST ENABLES
