@@ -83,7 +83,7 @@ figure is named, with release 1.0's for comparison.
 | mutants, top | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | same | sign-off mutants |
 | mutants, lane | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | same | sign-off mutants |
 | coverage | 90% lines and branches | 100% | 100% | sign-off coverage |
-| DRC over the die | no marker | DRC_DRAWS | 0 judged markers, 274 of 570 windows | sign-off drc, runs/drc_draws.rst |
+| DRC over the die | no marker | 0 judged markers, 277 of 570 windows drawn in ten draws | 0 judged markers, 274 of 570 windows | sign-off drc, runs/drc_draws.rst |
 | LANES = 3 | bench passes | all ten runs, 143,116 cycles, latency 22 | same | `make lanes-bench` |
 
 Setup at the top lost 11.6 ps against release 1.0, and flat setup 9.1 ps,
@@ -140,7 +140,12 @@ Open:
   5.3 ps pessimistic against the step's 5 ps (runs/release_03.rst). Every
   other group and corner agrees within 1.3 ps. The cause in the view writer
   was not traced.
-- DRC_OPEN
+- The DRC deck runs on a draw of windows. Ten draws of the release 1.1
+  layout covered 277 of the top's 570 windows with no judged marker. 201
+  windows that hold shapes were never drawn: 145 over the SRAMs alone, which
+  the GDS draws empty, 47 over the lanes alone, whose own runs draw their
+  windows, 7 with top-level cells beside a macro or a lane, and 2 in the notch
+  that touch only the ends of its west-edge pins (runs/drc_draws.rst).
 - Global route ends with 19 tracks of overflow at the lane corners and one
   embedding channel's mouth, on edges with free tracks beside them, and
   detailed routing leaves no violation. The causes lie in the frozen
