@@ -30,7 +30,9 @@ in signoff/pending as a fault of the tool, so each level ends SIGNOFF OPEN in
 a normal run and fails the release bars, which allow nothing open.
 `make clock-tree-frozen`, our own check, holds the clock nets, the cells on
 them with their places and their pins to the database before the spares in
-its place, and passes.
+its place, and passes. The commits after `58ee1c6` change only CI's layout
+check, which now counts the spare flops apart from the scan chains, and the
+records and documents; CI passed on `abb9333` (41 steps, 18 minutes).
 
 What changed from release 1.0 (commit `2fa4e5b`), and why:
 
@@ -41,7 +43,9 @@ What changed from release 1.0 (commit `2fa4e5b`), and why:
   own ties, outputs open, the flop off the clock tree and the scan chains.
   The lane has 16 clusters at 13.5 um (1.35% of its cell area), the top 82 at
   18 um (1.19%), and every row point lies within 14.21 um of a cluster
-  (`make spare-tables`). No cell of the routed layout moved. The tables join
+  (`make spare-tables`). No cell of the routed layout moved. Sign-off's
+  structure check asks for no `[[allow]]` entry for them, so they stand in
+  none. The tables join
   the hand-off views with a read-back step (doc/integration.rst, Spare cells).
 - Notch. Every layer's routing blockage now reaches the notch edges, and on
   the pin layers M3 and M4 steps back only in front of and beside each pin.
