@@ -129,11 +129,13 @@ A hard placement blockage covers the notch, and on each layer from M1 to M9
 a routing blockage covers it up to its west and south edges. The output pins
 sit on M4 along the west edge and on M3 along the south edge, and a blockage
 touching a pin would short it. On these two layers the blockage therefore
-steps back by twice the layer's width (48 nm on M4, 36 nm on M3) in front of
-and beside each pin, and is given the layer's minimum width, so that the
-router keeps only the minimum spacing from it. The router can place nothing
-in these pockets, since each is narrower than a wire beside the pin at its
-spacing, and it stops its own wire to the pin within the pin.
+steps back in front of and beside each pin, by 72 nm on M4, its spacing to a
+wide shape, and by 36 nm on M3, which clears its end-of-line rules. On M3 this leaves a pocket in front of
+each pin, too narrow for a wire of another net beside it. On M4 the pockets
+of neighbouring pins merge into one strip 72 nm deep along the pins' span,
+across the layer's direction, so no M4 wire can run in it. The router stops
+its own wire to each pin within the pin, and ``make notch-report`` below
+finds nothing of the block in the pockets or the strip.
 
 No drawn shape of the block lies in the notch. The fusion block must keep
 each layer's spacing from the two inside edges, and from the pins on them,
