@@ -32,7 +32,8 @@ a normal run and fails the release bars, which allow nothing open.
 them with their places and their pins to the database before the spares in
 its place, and passes. The commits after `58ee1c6` change only CI's layout
 check, which now counts the spare flops apart from the scan chains, and the
-records and documents; CI passed on `abb9333` (41 steps, 18 minutes).
+records and documents; CI passed on `abb9333` (41 steps, 18 minutes) and on
+`38c98fb` (14 minutes).
 
 What changed from release 1.0 (commit `2fa4e5b`), and why:
 
