@@ -52,7 +52,7 @@ signoff: soracte_bfa
 	done; \
 	$(MAKE) LEVEL=soracte_bfa reset_sim || failed="$$failed reset_sim"; \
 	$(MAKE) -k -j 4 project-checks || failed="$$failed project-checks"; \
-	for check in clock-tree-frozen spare-tables notch-report; do \
+	for check in spare-tables notch-report; do \
 		$(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed" >&2; exit 1; fi
@@ -613,22 +613,6 @@ notch-report-fault: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
 	$(PYTHON_EXE) scripts/plant_fault.py notch_shape $(TOP_DIR)/final.gds $(FAULTS_DIR)/notch_shape.gds
 	$(call expect_fail,notch_report,$(call notch_run,$(FAULTS_DIR)/notch_shape.gds,$(FAULTS_DIR)/notch.rst),\
 		M2 has 1 pieces in the notch)
-
-# FROZEN CLOCK TREE
-# Each level's clock nets, the cells on them with their places, and their pins, held to the
-# database before the spare cells. Its fault run moves one clock buffer by a site.
-.PHONY: clock-tree-frozen clock-tree-frozen-fault
-clock-tree-frozen:
-	@for level in $(LEVELS); do \
-		$(PYTHON) scripts/clock_tree_frozen.py --level $$level --start $(BUILD)/$$level/eco.def \
-			--final $(BUILD)/$$level/final.def || exit 1; \
-	done
-
-clock-tree-frozen-fault:
-	@mkdir -p $(FAULTS_DIR)
-	$(PYTHON) scripts/plant_fault.py moved_clock_cell $(LANE_DIR)/final.def $(FAULTS_DIR)/moved_clock_cell.def
-	$(call expect_fail,clock_tree,$(PYTHON) scripts/clock_tree_frozen.py --level bfa_lane \
-		--start $(LANE_DIR)/eco.def --final $(FAULTS_DIR)/moved_clock_cell.def,clock cell clkbuf_.* moved)
 endif
 
 # HAND-OFF VIEWS

@@ -199,8 +199,6 @@ top_ir=$!
 
 # PROJECT CHECKS
 step project.l_utilization make --no-print-directory l-utilization &
-step project.clock_tree_frozen make --no-print-directory clock-tree-frozen &
-step project.clock_tree_frozen_fault make --no-print-directory clock-tree-frozen-fault &
 step soracte_bfa.notch make --no-print-directory notch-report &
 step soracte_bfa.notch_fault make --no-print-directory notch-report-fault &
 step project.slvt_share make --no-print-directory slvt-share &

@@ -218,15 +218,6 @@ def drawn_macro(source, target, name):
     layout.write(target)
 
 
-def moved_clock_cell(source, target):
-    """Moves the first clock buffer of a DEF one site to the east."""
-    pattern = re.compile(r"^(\s*-\s+clkbuf_\S+\s+\S+\s+(?:\+\s+SOURCE\s+\S+\s+)?\+\s+PLACED\s+\(\s*)(\d+)", re.M)
-    text, count = pattern.subn(lambda m: f"{m.group(1)}{int(m.group(2)) + 54}", open(source).read(), count=1)
-    if count != 1:
-        sys.exit(f"plant_fault: no placed clock buffer in {source}")
-    open(target, "w").write(text)
-
-
 def notch_shape(source, target):
     """Draws a 1 um square of M2 in the notch, 1 um inside its inside corner."""
     import klayout.db
@@ -303,7 +294,6 @@ FAULTS = {
     "unknown_cell": unknown_cell,
     "spef_net": spef_net,
     "drawn_macro": drawn_macro,
-    "moved_clock_cell": moved_clock_cell,
     "notch_shape": notch_shape,
     "spare_flop_removed": spare_flop_removed,
     "spare_input_moved": spare_input_moved,

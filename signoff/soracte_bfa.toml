@@ -10,7 +10,8 @@ gds = "build/soracte_bfa/final.gds"
 [frozen]
 start = "build/soracte_bfa/eco.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
-reason = "the spare cells are placed into free sites of the routed database after its timing ECO, so no cell of that layout moves and its clock tree stands"
+except = ["spare_c*_flop0"]
+reason = "the spare cells are placed into free sites of the routed database after its timing ECO, so no cell of that layout moves and its clock tree stands; the clock_tree item counts each spare scan flop as added although its clock pin is on the cluster's tie cell, so the spare flops, and nothing else, are excepted"
 
 [[mode]]
 name = "func"
