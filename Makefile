@@ -109,6 +109,7 @@ endif
 export FLOW_LEVEL := $(LEVEL)
 export FLOW_DIR := $(DIR)
 export FLOW_SDC := $(SDC)
+export FLOW_VIEW_TIMING := tools/views.tcl
 export FLOW_THREADS := $(PNR_THREADS)
 export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS BLOCK_LEFS SLOW_LIBS FAST_LIBS \
 	BLOCK_SLOW_LIBS BLOCK_FAST_LIBS
@@ -162,9 +163,9 @@ KEY_eco := $(DIR)/droute.key $(FLOW_COMMON) flow/eco.tcl
 KEY_spares := $(DIR)/eco.key $(FLOW_COMMON) flow/spares.tcl $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS)
 KEY_final := $(DIR)/spares.key $(FLOW_COMMON) flow/final.tcl
 KEY_base := $(DIR)/eco.key $(FLOW_COMMON) flow/final.tcl
-KEY_base_views := $(DIR)/base.key flow/views.tcl $(TYPICAL_LIBS)
+KEY_base_views := $(DIR)/base.key flow/views.tcl $(FLOW_VIEW_TIMING) $(TYPICAL_LIBS)
 KEY_gds := $(DIR)/final.key flow/def2gds.py $(CELL_GDS) $(KLAYOUT_TECH)
-KEY_views := $(DIR)/final.key flow/views.tcl scripts/lef_notch.py $(TYPICAL_LIBS)
+KEY_views := $(DIR)/final.key flow/views.tcl $(FLOW_VIEW_TIMING) scripts/lef_notch.py $(TYPICAL_LIBS)
 KEY_equiv := $(DIR)/final.key $(RTL) tools/equiv.sh
 
 $(DIR)/%.key: FORCE

@@ -24,6 +24,11 @@ read_sdc $::env(FLOW_SDC)
 read_spef $build/$stage.spef
 
 # VIEWS
+# The top's views go to the chip and are timed as sign-off times the block. The lane's views
+# keep the layout tool's timing, since any change of them synthesizes the top again.
+if {$level eq "soracte_bfa"} {
+    source $::env(FLOW_VIEW_TIMING)
+}
 file mkdir $views
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
 if {$corner eq "slow"} {
