@@ -45,8 +45,9 @@ also runs alone on an existing collection). None of them is committed.
 We read every view back as the chip's tools will read it. Each step gives
 its own PASS or FAIL, ``make handoff-check`` fails unless all of them pass,
 and ``make handoff-faults`` sees each step fail on a damaged copy of its
-input. The results below are from ``make handoff`` on a clean checkout of
-release 1.1 (runs/release_03.rst). The Liberty step failed there.
+input. The results below are from ``make handoff`` on the layout of release
+1.1 with the top's views written as the section Timing views describes
+(record "Liberty views of the top"). Every step passed.
 
 ======== =============================================== =================================================
 step     reads, and by what                              result
@@ -57,11 +58,9 @@ LEF      the LEF beside the kit's LEFs and the final     size 298.080 x 186.300 
                                                          the 2,366,516 shapes of the layout under an
                                                          obstruction or a pin, and the 290 notch pins
                                                          facing the free notch
-Liberty  each view in OpenSTA, through a wrapper that    FAIL: worst slack of every port group within
-         instances it, against the final netlist and     1.3 ps of the block's at every corner but one
-         SPEF with the lane's view of the same corner    (the step allows 5 ps); the slow view gives
-                                                         21.5 ps of setup on ``cur_valid``, the block
-                                                         26.8 ps
+Liberty  each view in OpenSTA, through a wrapper that    worst slack of every port group within 1.3 ps
+         instances it, against the final netlist and     of the block's at every corner (the step
+         SPEF with the lane's view of the same corner    allows 5 ps)
 netlists both netlists, linked in OpenSTA against the    101,313 cells, 97,341 physical-only cells and both
          kit's cells and ``fakeram_256x64``              ``bfa_lane`` instances resolved
 SPEF     the top's SPEF, and the lane's under each       3 reads, 107,881 nets, no loaded driver without
@@ -77,10 +76,13 @@ spares   each table against its level's final DEF, by    256 rows in the lane an
                                                          and no spare of either DEF missing
 ======== =============================================== =================================================
 
-The slow view is pessimistic there: the block's worst path from ``cur_valid``
-ends at a register clocked 45 ps ahead of the register that the budgets count
-from, and the view charges it 5.3 ps more. A chip that times the block with
-the views sees that much less slack on ``cur_valid`` than the block has.
+The largest differences left are on the prior stream. Its hold slack reads
+1.3 ps more in the view than in the block at SS (0.5 ps at TT, 0.4 ps at FF),
+so the views are optimistic there by that much, and its setup slack reads 0.3
+to 0.5 ps less at every corner. Every other group agrees within 0.3 ps.
+Release 1.1's views had also counted a delay for gate inputs that share one
+net, which sign-off does not count, and the slow view then read 5.3 ps less
+setup slack on ``cur_valid`` than the block.
 
 The abstract's obstructions end at the notch's inside edges on every layer
 (Notch keep-out). The 290 output pins on those edges therefore face the free
@@ -97,7 +99,7 @@ therefore time them as the read-back does: with the SDC's derates,
 propagated clocks, and the budgets moved by the arrival of that register. An
 input budget moves later by the late arrival for setup and by the early
 arrival for hold, and an output budget moves the other way. Timed with ideal
-clocks, the views read from 8.0 ps less to 73.1 ps more slack than the block
+clocks, the views read from 8.0 ps less to 73.2 ps more slack than the block
 has. The SDC
 sources the sign-off helper for ``at_mean_arrival``, so a chip session
 without it needs the arrivals below.
@@ -413,7 +415,12 @@ libraries loaded, since a view written with several corners loaded took the
 slow corner's clock-to-output arcs. The session reads the routed database and
 its parasitics in the functional mode with the clock tree propagated. The
 constraints are read without the drivers of the input ports, which would
-otherwise add the clock pin's driver to every arc.
+otherwise add the clock pin's driver to every arc. The top's views time each
+input of a gate on its own, as sign-off does, where the layout tool would add
+a delay for inputs on one net as if they switched together (tools notes,
+Timing views). The lane's views keep the layout tool's timing, because the
+top is synthesized against them, and none of their port arcs changes with the
+setting.
 
 =========================== ======== ===================================
 view                        corner   conditions of the cell libraries

@@ -127,8 +127,12 @@ and the SRAM map; the proof of the top's one surviving mutant, run by
 `make survivor-proof` and in CI; project checks for the L utilization, SLVT
 share, IR sum, flat timing, clock skew, SRAM shapes, the frozen clock tree, the
 spare tables and the notch, each with a fault run; a fault run for every check
-of the core reset run and of the hand-off read-back; the cause of the top's
-synthesized cell count moving between top runs 06 and 07 (runs/synth_count.rst).
+of the core reset run and of the hand-off read-back but the LEF step's (below);
+the cause of the top's synthesized cell count moving between top runs 06 and 07
+(runs/synth_count.rst); the top's Liberty views timed as sign-off times the
+block, each input of a gate on its own, so that every port group of the
+read-back agrees with the block within 1.3 ps at every corner (record "Liberty
+views of the top").
 
 Open:
 - Sign-off's `frozen` check fails its `clock_tree` item at both levels on the
@@ -140,11 +144,9 @@ Open:
   setup +15.5 ps against +24.6 ps, beyond the 2 ps that release 1.1 aimed at.
   The cause is the new placement that the notch blockages brought, not the
   spares (runs/top_08.rst).
-- The hand-off read-back fails its Liberty step at one group: the slow view
-  gives 21.5 ps of setup slack on `cur_valid` where the block has 26.8 ps,
-  5.3 ps pessimistic against the step's 5 ps (runs/release_03.rst). Every
-  other group and corner agrees within 1.3 ps. The cause in the view writer
-  was not traced.
+- `make readback-lef-fault` does not fail. Its damaged input is the views
+  step's LEF, from which the views step itself now cuts the notch, so the LEF
+  step passes it.
 - The DRC deck runs on a draw of windows. Ten draws of the release 1.1
   layout covered 277 of the top's 570 windows with no judged marker. 201
   windows that hold shapes were never drawn: 145 over the SRAMs alone, which
