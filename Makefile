@@ -737,8 +737,8 @@ readback-spares:
 		> $(READBACK)/spares.log 2>&1 || { cat $(READBACK)/spares.log; exit 1; }
 
 # HAND-OFF FAULTS
-# Each read-back step fails on a damaged copy of its input, for the reason planted. The raw
-# abstract of the views rule is the LEF step's damaged input.
+# Each read-back step fails on a damaged copy of its input, for the reason planted. The LEF
+# step's copy has an M4 obstruction in front of the notch's west pins.
 HANDOFF_FAULTS := $(FAULTS_DIR)/handoff
 .PHONY: readback-lef-fault readback-lef-order-fault readback-lef-table-fault readback-liberty-fault \
 	readback-netlists-fault readback-gds-fault readback-sram-fault readback-sram-doc-fault readback-spares-fault
@@ -747,7 +747,8 @@ handoff-faults: readback-lef-fault readback-lef-order-fault readback-lef-table-f
 
 readback-lef-fault:
 	@mkdir -p $(HANDOFF_FAULTS)
-	$(call expect_fail,handoff_lef,$(call lef_run,$(TOP_DIR)/views/soracte_bfa.lef),pins face the area)
+	$(PYTHON) scripts/plant_fault.py notch_obstruction $(HANDOFF)/soracte_bfa.lef $(HANDOFF_FAULTS)/obstructed.lef
+	$(call expect_fail,handoff_lef,$(call lef_run,$(HANDOFF_FAULTS)/obstructed.lef),pins face the area)
 
 readback-lef-order-fault:
 	@mkdir -p $(HANDOFF_FAULTS)

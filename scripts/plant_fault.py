@@ -218,6 +218,16 @@ def drawn_macro(source, target, name):
     layout.write(target)
 
 
+def notch_obstruction(source, target):
+    """Adds an M4 obstruction 1 um deep across the notch's west edge, in front of its pins."""
+    text = open(source).read()
+    match = re.search(r"^(\s*)OBS\s*\n", text, re.M)
+    if not match:
+        sys.exit(f"plant_fault: no OBS in {source}")
+    rect = f"{match.group(1)}  LAYER M4 ;\n{match.group(1)}   RECT  178.848 102.6 179.848 186.3 ;\n"
+    open(target, "w").write(text[:match.end()] + rect + text[match.end():])
+
+
 def notch_shape(source, target):
     """Draws a 1 um square of M2 in the notch, 1 um inside its inside corner."""
     import klayout.db
@@ -295,6 +305,7 @@ FAULTS = {
     "spef_net": spef_net,
     "drawn_macro": drawn_macro,
     "notch_shape": notch_shape,
+    "notch_obstruction": notch_obstruction,
     "spare_flop_removed": spare_flop_removed,
     "spare_input_moved": spare_input_moved,
     "spare_table_damaged": spare_table_damaged,
