@@ -127,9 +127,9 @@ ir() {
 
 IR_REPORTS="$out/soracte_bfa.ir/report.json $out/bfa_lane.ir/report.json"
 
-# The pin order table's fault reads the hand-off collection, which takes the top's views. No
-# other step makes them, so they are made here from the routed database as it stands.
-lef_table_fault() {
+# The LEF step's faults read the hand-off collection, which takes the top's views. No other
+# step makes them, so they are made here from the routed database as it stands.
+lef_faults() {
     local dir=build/soracte_bfa
     local options=()
     local file
@@ -140,7 +140,8 @@ lef_table_fault() {
     done
     make --no-print-directory LEVEL=soracte_bfa "${options[@]}" views || return 1
     make --no-print-directory handoff-collect || return 1
-    make --no-print-directory readback-lef-table-fault
+    make --no-print-directory readback-lef-table-fault || return 1
+    make --no-print-directory readback-lef-fault
 }
 
 # FUNCTION
@@ -186,7 +187,7 @@ step soracte_bfa.early early soracte_bfa &
 step soracte_bfa.check layout_check soracte_bfa &
 step soracte_bfa.check_fault layout_check_fault soracte_bfa swapped_pins "out_feat[4],out_feat[5]" \
     "pin out_feat\[5\] is out of order" &
-step soracte_bfa.lef_table_fault lef_table_fault &
+step soracte_bfa.lef_faults lef_faults &
 step soracte_bfa.scan_sim built soracte_bfa scan_sim &
 step soracte_bfa.scan_sim_fault built soracte_bfa scan_sim_fault &
 step soracte_bfa.reset_sim built soracte_bfa reset_sim &
