@@ -67,6 +67,7 @@ set scan_chains 16
 
 # PLACEMENT
 set place_density 0.62
+set port_register_ports {prior_valid prior_data[*] cur_valid cur_data[*]}
 
 # CLOCK TREE
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
