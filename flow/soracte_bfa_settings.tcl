@@ -84,7 +84,7 @@ set clock_ndr none
 set setup_margin 10
 # Most scan links meet hold by under 20 ps, and a margin of 20 padded 10,000 of them.
 set hold_margin 8
-set eco_hold_margin 2          ;# on extracted wires, after detailed routing
+set eco_hold_margin 10         ;# on extracted wires, after detailed routing
 set eco_setup_margin 20          ;# the west-edge input paths carry hold buffers, and repair gains nothing above it
 
 # SPARES
