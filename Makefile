@@ -159,10 +159,10 @@ KEY_cts := $(DIR)/place.key $(FLOW_COMMON) flow/cts.tcl
 KEY_repair := $(DIR)/cts.key $(FLOW_COMMON) flow/repair.tcl
 KEY_groute := $(DIR)/repair.key $(FLOW_COMMON) flow/groute.tcl
 KEY_droute := $(DIR)/groute.key $(FLOW_COMMON) flow/droute.tcl
-KEY_eco := $(DIR)/droute.key $(FLOW_COMMON) flow/eco.tcl
+KEY_eco := $(DIR)/droute.key $(FLOW_COMMON) flow/eco.tcl flow/extract.tcl
 KEY_spares := $(DIR)/eco.key $(FLOW_COMMON) flow/spares.tcl $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS)
-KEY_final := $(DIR)/spares.key $(FLOW_COMMON) flow/final.tcl
-KEY_base := $(DIR)/eco.key $(FLOW_COMMON) flow/final.tcl
+KEY_final := $(DIR)/spares.key $(FLOW_COMMON) flow/final.tcl flow/extract.tcl flow/report.tcl
+KEY_base := $(DIR)/eco.key $(FLOW_COMMON) flow/final.tcl flow/extract.tcl flow/report.tcl
 KEY_base_views := $(DIR)/base.key flow/views.tcl $(FLOW_VIEW_TIMING) $(TYPICAL_LIBS)
 KEY_gds := $(DIR)/final.key flow/def2gds.py $(CELL_GDS) $(KLAYOUT_TECH)
 KEY_views := $(DIR)/final.key flow/views.tcl $(FLOW_VIEW_TIMING) scripts/lef_notch.py $(TYPICAL_LIBS)
@@ -193,10 +193,23 @@ $(DIR)/synth.v: $(DIR)/synth.key
 	@grep -h "FLOW-040" $(DIR)/logs/synth.log || true
 
 # LAYOUT STAGES
+# The routed ECO reads the parasitics of the routed stage, and the final stage is extracted and
+# reported in sessions of its own. OpenROAD's extractor gives sign-off's parasitics, where the
+# layout tool's own read the top's long west-edge wires up to 10.8 ps faster.
+# The extractor dates its SPEF, and the date is blanked so that a rebuild gives the same file.
+extract_run = FLOW_EXTRACT_STAGE=$(1) openroad -exit -no_init flow/extract.tcl > $(DIR)/logs/$(1)_extract.log 2>&1 || \
+	{ tail -30 $(DIR)/logs/$(1)_extract.log; exit 1; }; sed -i '1,20s/^\*DATE .*/*DATE ""/' $(DIR)/$(1).spef
+report_run = FLOW_REPORT_STAGE=$(1) $(call pnr_run,flow/report.tcl) > $(DIR)/logs/$(1)_report.log 2>&1 || \
+	{ tail -30 $(DIR)/logs/$(1)_report.log; exit 1; }
+STAGE_BEFORE_eco = $(call extract_run,droute)
+STAGE_AFTER_final = $(call extract_run,final) && $(call report_run,final)
+
 $(DIR)/%.odb: $(DIR)/%.key
 	@mkdir -p $(DIR)/logs $(DIR)/reports
-	@rm -f $(DIR)/reports/$*.*
+	@rm -f $(DIR)/reports/$*.* $(DIR)/logs/$*_report.log
+	$(STAGE_BEFORE_$*)
 	$(call pnr_run,flow/$*.tcl) > $(DIR)/logs/$*.log 2>&1 || { tail -30 $(DIR)/logs/$*.log; exit 1; }
+	$(STAGE_AFTER_$*)
 	@scripts/check_stage.sh $* $(DIR) '$(PNR_FATAL)'
 
 $(DIR)/final.gds: $(DIR)/gds.key $(DIR)/final.odb
@@ -210,6 +223,7 @@ $(DIR)/base.odb: $(DIR)/base.key
 	@mkdir -p $(DIR)/logs $(DIR)/reports
 	FLOW_FINAL_FROM=eco FLOW_FINAL_STAGE=base $(call pnr_run,flow/final.tcl) > $(DIR)/logs/base.log 2>&1 || \
 		{ tail -30 $(DIR)/logs/base.log; exit 1; }
+	$(call extract_run,base) && $(call report_run,base)
 	@scripts/check_stage.sh base $(DIR) '$(PNR_FATAL)'
 
 $(DIR)/base_views/$(LEVEL)_slow.lib: $(DIR)/base_views.key $(DIR)/base.odb

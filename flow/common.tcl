@@ -63,6 +63,13 @@ proc load_stage {stage {tree_built 0}} {
     read_constraints $tree_built
 }
 
+# Both corners take the same parasitics, read for each of them.
+proc read_parasitics {file} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $file
+    }
+}
+
 proc save_stage {stage} {
     write_db $::build/$stage.odb.tmp
     write_def $::build/$stage.def

@@ -1,12 +1,16 @@
 source flow/common.tcl
-load_stage droute 1
-tighten_port_hold
+read_physical
+read_libraries
+read_db $build/droute.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ROUTED TIMING
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/eco.spef
-read_spef $build/eco.spef
+# The routed stage's parasitics come before the constraints, so that the port budgets count
+# from a register picked on extracted wires.
+read_parasitics $build/droute.spef
+read_constraints 1
+tighten_port_hold
+read_parasitics $build/droute.spef
 set hold_before [worst_slack -min -corner fast]
 set setup_before [worst_slack -max -corner slow]
 puts [format "eco: extracted setup %.1f ps at slow, hold %.1f ps at fast" $setup_before $hold_before]

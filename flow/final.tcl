@@ -33,12 +33,7 @@ foreach net [[ord::get_db_block] getNets] {
 save_stage $stage
 write_verilog $build/$stage.v
 
-# EXTRACTION
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/$stage.spef
-read_spef $build/$stage.spef
-report_stage $stage
-set out [open $build/reports/$stage.rpt a]
+set out [open $build/reports/$stage.checks w]
 puts $out "placement_faults $placement_faults"
 puts $out "supply_faults $supply_faults"
 puts $out "unrouted_nets $unrouted"

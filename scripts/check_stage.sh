@@ -25,8 +25,10 @@ fail() {
 }
 
 [[ -f $log ]] || { echo "$level $stage: no log $log" >&2; exit 1; }
-if grep -En "$fatal" "$log" > /dev/null; then
-    grep -En "$fatal" "$log" | head -20 >&2
+logs=("$log")
+[[ -f $dir/logs/${stage}_report.log ]] && logs+=("$dir/logs/${stage}_report.log")
+if grep -En "$fatal" "${logs[@]}" > /dev/null; then
+    grep -En "$fatal" "${logs[@]}" | head -20 >&2
     fail constrained "messages that stop the flow"
 fi
 

@@ -70,10 +70,13 @@ foreach line [split $annotation \n] {
     set name [string trim $line]
     if {$name eq "" || [string match Found* $name]} continue
     set pin [get_pins -quiet $name]
-    if {![llength $pin]} {
+    if {[llength $pin]} {
+        set net [get_nets -quiet -of_objects $pin]
+    } else {
+        # An input port drives the top's net of its own name.
         set pin [get_ports -quiet $name]
+        set net [get_nets -quiet $name]
     }
-    set net [get_nets -quiet -of_objects $pin]
     if {![llength $pin] || ![llength $net]} {
         error "flat timing: unread annotation line '$line'"
     }
