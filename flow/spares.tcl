@@ -134,7 +134,8 @@ proc take_slot {slot width} {
 
 # CLUSTERS
 # A cluster's cells go into the free sites nearest its anchor, the flop first. Each cluster
-# is created with its tie nets at once, so the placement of the next one sees it.
+# is created with its tie nets at once, so the placement of the next one sees it. Beside the
+# port registers at the west edge the rows are full, and the flop may have to go 24 um away.
 set clusters {}
 set spare_area 0
 proc place_cluster {x y} {
@@ -151,7 +152,7 @@ proc place_cluster {x y} {
         set master [spare_master $name]
         set width [$master getWidth]
         set slot {}
-        foreach reach {3000 6000 12000} {
+        foreach reach {3000 6000 12000 24000} {
             set slot [nearest_slot $x $y $width $reach]
             if {$slot ne ""} break
         }
