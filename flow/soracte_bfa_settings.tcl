@@ -85,7 +85,7 @@ set setup_margin 10
 # Most scan links meet hold by under 20 ps, and a margin of 20 padded 10,000 of them.
 set hold_margin 8
 set eco_hold_margin 10         ;# on extracted wires, after detailed routing
-set eco_setup_margin 20          ;# the west-edge input paths carry hold buffers, and repair gains nothing above it
+set eco_setup_margin 30          ;# on sign-off's parasitics; the prior stream's inputs carry hold buffers
 
 # SPARES
 # Clusters on a grid over the rows, so that a metal-only change finds every cell kind nearby.
