@@ -76,8 +76,10 @@ for name, master, x, y, orientation in read_def_blocks(def_file, block_masters):
     placed += 1
 print(f"def2gds: {placed} block instances placed from the DEF")
 
-# Only the design and what it instantiates are written.
+# Only the design and what it instantiates are written, without time stamps, so that a
+# rebuild gives the same file and sign-off's record of a judged GDS still holds.
 save = db.SaveLayoutOptions()
 save.select_cell(top.cell_index())
+save.gds2_write_timestamps = False
 layout.write(gds_file, save)
 print(f"def2gds: wrote {gds_file} with top cell {top.name}")
