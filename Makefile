@@ -531,6 +531,67 @@ worst-paths: $(foreach session,$(PATHS_SESSIONS),$(PATHS_DIR)/$(session).json) \
 		--section soracte_bfa hold FF $(PATHS_DIR)/soracte_bfa_FF.json \
 		--section flat setup SS $(CHECKS_DIR)/flat/func_SS.txt.setup.json \
 		--section flat hold FF $(CHECKS_DIR)/flat/func_FF.txt.hold.json
+
+# SLACK CORRELATION
+# The flow's slack on its own parasitics against sign-off's, on the worst setup endpoints at SS
+# and hold endpoints at FF in func of the last sign-off run of each level. One session a level
+# and corner, with the libraries of the worst paths. A difference beyond the aim is reported,
+# not failed; the target fails only where it cannot compare.
+CORR_DIR := $(CHECKS_DIR)/correlation
+CORR_SESSIONS := bfa_lane_SS bfa_lane_FF soracte_bfa_SS soracte_bfa_FF
+CORR_FILES := $(foreach session,$(CORR_SESSIONS),$(CORR_DIR)/$(session).txt)
+CORR_COUNT ?= 20
+CORR_AIM_PS ?= 3
+CORR_THREADS ?= 4
+SIGNOFF_DIR ?= $(BUILD)/signoff
+
+CORR_LEFS_bfa_lane := $(TECH_LEF) $(CELL_LEFS)
+CORR_LEFS_soracte_bfa := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(LANE_LEF)
+
+# corr_run: level, corner, level folder, output
+corr_run = CORR_LEFS="$(CORR_LEFS_$(1))" CORR_DEF=$(3)/final.def CORR_LIBS="$(PATHS_LIBS_$(1)_$(2))" \
+	CORR_SPEF=$(3)/final.spef CORR_SDC=constraints/$(1).sdc CORR_DELAY=$(PATHS_DELAY_$(2)) CORR_OUT=$(4) \
+	openroad -no_init -no_splash -threads $(CORR_THREADS) -exit scripts/slack_correlation.tcl > $(4).log 2>&1 || \
+	{ tail -5 $(4).log; exit 1; }
+
+# correlation_run: sessions folder, sign-off folder of each level, extra arguments
+correlation_run = $(PYTHON) scripts/slack_correlation.py --count $(CORR_COUNT) --aim $(CORR_AIM_PS) \
+	--level bfa_lane $(1)/bfa_lane_SS.txt $(1)/bfa_lane_FF.txt $(2) \
+	--level soracte_bfa $(1)/soracte_bfa_SS.txt $(1)/soracte_bfa_FF.txt $(3) $(4)
+
+$(CORR_DIR)/bfa_lane_%.txt: $(LANE_DIR)/final.def $(LANE_DIR)/final.spef constraints/bfa_lane.sdc \
+	scripts/slack_correlation.tcl
+	@mkdir -p $(@D)
+	$(call corr_run,bfa_lane,$*,$(LANE_DIR),$@)
+
+$(CORR_DIR)/soracte_bfa_%.txt: $(TOP_DIR)/final.def $(TOP_DIR)/final.spef $(LANE_LEF) \
+	$(LANE_DIR)/views/bfa_lane_slow.lib $(LANE_DIR)/views/bfa_lane_fast.lib constraints/soracte_bfa.sdc \
+	scripts/slack_correlation.tcl
+	@mkdir -p $(@D)
+	$(call corr_run,soracte_bfa,$*,$(TOP_DIR),$@)
+
+.PHONY: slack-correlation slack-correlation-fault
+slack-correlation: $(CORR_FILES)
+	$(call correlation_run,$(CORR_DIR),$(SIGNOFF_DIR)/bfa_lane,$(SIGNOFF_DIR)/soracte_bfa,\
+		--out $(CORR_DIR)/correlation.txt)
+
+# The comparison must fail on a sign-off slack line cut short, on an endpoint that the flow
+# does not time, and on a missing sign-off folder.
+CORR_FAULTS := $(FAULTS_DIR)/correlation
+slack-correlation-fault: $(CORR_FILES)
+	@rm -rf $(CORR_FAULTS)
+	@for kind in cut renamed; do \
+		mkdir -p $(CORR_FAULTS)/$$kind/timing/func/SS $(CORR_FAULTS)/$$kind/timing/func/FF; \
+		cp $(SIGNOFF_DIR)/bfa_lane/timing/func/FF/sta.tsv $(CORR_FAULTS)/$$kind/timing/func/FF/; \
+		$(PYTHON) scripts/plant_fault.py signoff_slack $(SIGNOFF_DIR)/bfa_lane/timing/func/SS/sta.tsv \
+			$(CORR_FAULTS)/$$kind/timing/func/SS/sta.tsv $$kind; \
+	done
+	$(call expect_fail,correlation_cut,$(call correlation_run,$(CORR_DIR),$(CORR_FAULTS)/cut,\
+		$(SIGNOFF_DIR)/soracte_bfa),unread slack line)
+	$(call expect_fail,correlation_renamed,$(call correlation_run,$(CORR_DIR),$(CORR_FAULTS)/renamed,\
+		$(SIGNOFF_DIR)/soracte_bfa),is not in the flow)
+	$(call expect_fail,correlation_missing,$(call correlation_run,$(CORR_DIR),$(SIGNOFF_DIR)/bfa_lane,\
+		$(CORR_FAULTS)/none),no sign-off timing facts)
 endif
 
 # DRC WINDOWS

@@ -283,6 +283,24 @@ def spare_table_damaged(source, target):
     open(target, "w").write("\n".join(lines) + "\n")
 
 
+def signoff_slack(source, target, kind):
+    """Cuts the worst setup line of sign-off's timing facts short, or renames its endpoint."""
+    lines = open(source).read().splitlines()
+    setups = [index for index, line in enumerate(lines) if line.startswith("slack\tmax\t")]
+    if not setups:
+        sys.exit(f"plant_fault: no setup slack in {source}")
+    worst = min(setups, key=lambda index: float(lines[index].split("\t")[4]))
+    fields = lines[worst].split("\t")
+    if kind == "cut":
+        lines[worst] = "\t".join(fields[:5])
+    elif kind == "renamed":
+        fields[5] += "_planted"
+        lines[worst] = "\t".join(fields)
+    else:
+        sys.exit(f"plant_fault: signoff_slack takes cut or renamed, not {kind}")
+    open(target, "w").write("\n".join(lines) + "\n")
+
+
 FAULTS = {
     "moved_pin": moved_pin,
     "swapped_pins": swapped_pins,
@@ -308,6 +326,7 @@ FAULTS = {
     "spare_flop_removed": spare_flop_removed,
     "spare_input_moved": spare_input_moved,
     "spare_table_damaged": spare_table_damaged,
+    "signoff_slack": signoff_slack,
 }
 
 if __name__ == "__main__":
