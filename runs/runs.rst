@@ -40,7 +40,8 @@ which rebuilt the layout of lane run 04 and top run 07 and passed at both levels
 ``release_03.rst`` records release 1.1, rows ``rel_03``: the same commands on a clean checkout
 of ``58ee1c6``, which rebuilt the layout of lane run 05 and top run 08 byte for byte; with the
 release bars the tool row of the ``frozen`` check fails both levels, and every other check
-passed. ``drc_draws.rst`` records the ten draws of the DRC deck's windows over that layout. Lane run 03
+passed. ``drc_draws.rst`` records the ten draws of the DRC deck's windows over that layout. ``extraction.rst`` compares the flow's parasitics of that layout with sign-off's, endpoint
+by endpoint, and traces the top's 10 ps between the flow's report and sign-off. Lane run 03
 judged the lane GDS of commit ``137e717``, which has the layout of lane run 02, and gave the
 same figures. Row ``top_03b`` is the layout of commit ``8df7f3c``, which lifted the lanes 2 um
 off the embedding band and added the hold ECO on the routed database; its commit message

@@ -1,0 +1,156 @@
+Extraction against sign-off
+===========================
+
+The flow's final report gave the top +21.1 ps of setup at SS, and sign-off +11.0 ps on the
+same layout of release 1.1. The worst paths of both are the prior stream's inputs (ports
+``prior_data[*]`` into ``u_loader.port_data[*]``) and ``scan_in[2]`` into lane 0. In release
+1.0 the two figures were 2.2 ps apart at the top's worst path. We measured how far the flow's
+parasitics stand from sign-off's, endpoint by endpoint, and traced the rest of the gap to the
+port budgets' reference register.
+
+All figures below are from the build of ``58ee1c6`` (lane run 05, top run 08) and the sign-off
+runs of that layout in ``build/signoff`` (verdict PASS at both levels, worst setup +29.7 and
++11.0 ps, hold +17.9 and +8.6 ps). Slacks are in ps, setup at SS and hold at FF in ``func``.
+
+Correlation target
+------------------
+
+``make slack-correlation`` times each level in OpenROAD from its final DEF with the flow's
+``final.spef``, one session a corner, the top with the lanes as their timing views and
+``scan_en`` left free as in the flow's final report. It reads
+sign-off's slack of every endpoint from the last sign-off run's timing folder, takes sign-off's
+20 worst setup and 20 worst hold endpoints, matches them by name and prints both slacks and
+the largest difference. It fails only where it cannot compare (a missing folder or session, a
+line it cannot read, an endpoint that the flow does not time); a difference beyond the 3 ps
+aim is reported. ``make slack-correlation-fault`` sees it fail on a cut slack line, an unknown
+endpoint and a missing sign-off folder.
+
+The sessions read the SPEF before the SDC and again after it, and read the layout from its
+DEF, because the port budgets count from the register nearest the mean clock arrival and
+sign-off picks that register on extracted wires with the macros and lanes left out. With
+sign-off's own SPEF in place of the flow's, all 80 endpoints came out at sign-off's slack to
+0.0 ps. The figure therefore measures the extraction alone.
+
+======== ========================= ============================================
+level    largest difference        where
+======== ========================= ============================================
+lane     8.5 ps, flow pessimistic  setup, ``u_fit_x.denominator[18]``, all 20
+                                   setup endpoints -3.3 to -8.5
+top      10.8 ps, flow optimistic  setup, ``u_loader.port_data[257]``, the
+                                   prior stream from -5.6 to +10.8
+======== ========================= ============================================
+
+Hold correlates within 1.3 ps at the lane. At the top, hold is within 0.7 ps on the blend
+unit's scan links and up to +9.1 ps optimistic on ``u_loader.port_data[312]/SI``, whose clock
+reaches it 9.5 ps later in sign-off's parasitics.
+
+The gap on the prior stream
+---------------------------
+
+Two steps separate the flow's report from sign-off on the worst ports:
+
+================================================================= ============== ==================
+timing                                                            ``scan_in[2]`` ``port_data[221]``
+================================================================= ============== ==================
+flow's final report: its own timer, the SDC read before the SPEF  +21.3          +25.2
+the same with the SDC read again after the SPEF                   +16.7          +20.6
+OpenROAD, one corner a session, the flow's SPEF                   +14.1          +17.9
+OpenROAD, one corner a session, sign-off's SPEF (= sign-off)      +11.0          +12.9
+================================================================= ============== ==================
+
+The first 7 ps are not parasitics. The flow's final stage reads the SDC before it extracts,
+so ``at_mean_arrival`` picks the reference register on unloaded wires, and the layout tool
+picks the register nearest the mean at both corners at once. On the flow's SPEF its reference
+arrives at 256.0 ps at SS, and the register that sign-off's way of picking finds at 263.1 ps,
+so every input budget of the top starts 7.1 ps earlier in the flow's report. The routed ECO
+reads its constraints the same way.
+
+The last 3 to 11 ps are the extraction. Both extractions give the same resistance on these
+nets to within 1%, since the vias count 17.2 ohm a cut on V1 to V3, 11.8 on V4 and V5 and
+8.2 on V6 in both. They differ in two ways:
+
+- The layout tool spreads each wire's capacitance along it. Sign-off's extractor keeps a
+  straight run as one resistor and puts the run's whole coupling capacitance on its far node.
+  On the west edge's 30 to 70 um runs on M6 and M7 its wire delay is 1 to 4 ps a net longer.
+- The layout tool gives the lower layers more capacitance than sign-off does, and M6 and M7
+  about the same.
+
+Nets of the worst paths (lengths from the final DEF, flow against sign-off):
+
+=================== ==================== ============ =============== ===========
+net                 wire                 C, fF        wire delay, ps  R, ohm
+=================== ==================== ============ =============== ===========
+``prior_data[221]`` M6 67.6, M4 15.7 um  13.3 / 13.8  7.9 / 10.2      1284 / 1289
+``net112``          M6 37.0, M4 19.8 um  8.0 / 8.3    4.0 / 5.1       966 / 972
+``net150``          M7 69.7 um           13.7 / 15.5  7.6 / 11.6      1109 / 1117
+``net8486``         M7 60.0 um           11.5 / 11.9  5.4 / 9.2       921 / 927
+``net8487``         M6 52.4, M7 2.6 um   11.0 / 11.7  4.3 / 5.5       794 / 800
+``net7608``         M3 3.0, M2 1.6 um    0.84 / 0.65  0.08 / 0.08     n/a
+=================== ==================== ============ =============== ===========
+
+``net150`` and ``net8486`` are the repair buffers' wires on the paths to ``port_data[257]``
+and lane 0's ``scan_in[2]``, ``net7608`` the first net of the six hold buffers in front of
+``port_data[37]``, where the flow is 5.6 ps pessimistic. Wire delay is the Elmore delay from
+driver to load. Over all loads of the top, sign-off's wire delay is longer by a median of
+0.76 ps (90th percentile 3.1 ps, largest 7.8 ps) where the net's longest resistor is 600 ohm
+or more, and by 0.00 ps where it is under 100 ohm. By layer, on nets with nine tenths of their
+wire on one layer and more than 20 um long, the flow's capacitance is higher by 26% on M2, 7%
+on M3 and M4 and 8% on M5, and lower by 1% on M6 and 2% on M7.
+
+The lane's datapath runs on M2 to M4, so the flow reads it slow. The top's prior stream runs
+from the west edge on M6 and M7, where the flow reads the long wires fast and the hold-buffer
+chains on M2 and M3 slow. Release 1.1's routed ECO repaired setup below 20 ps on the flow's
+figures, which left the five worst paths, all on the prior stream and ``scan_in[2]``, between
++21.1 and +22.6 ps in the flow's report, and sign-off's worst is the one among such paths with
+the largest error. We did not rebuild release 1.0
+to compare its wires.
+
+Fixes tried
+-----------
+
+Each setting was tried by extracting the routed final database of both levels again in a
+scratch session and running the correlation sessions on the new SPEF. No stage was run again.
+
+=========================================================== ========== ==========
+extraction, largest difference in ps                        lane       top
+=========================================================== ========== ==========
+the flow's (``-ext_model_file rcx_patterns.rules``)         8.5        10.8
+``-context_depth 1``                                        3.3        15.4
+``-cc_model 1``                                             4.2        not run
+``-max_res 1000``                                           not run    unchanged
+OpenROAD's extractor, platform's ``setRC.tcl`` and rules    0.0        0.0
+=========================================================== ========== ==========
+
+At the top, ``-max_res 1000`` joined the pieces of each wire but kept every net's capacitance
+and every load's wire delay as they were (within 0.01 ps), so its correlation was not run.
+The extraction options move capacitance between layers but never put a run's coupling on one
+end, so the top cannot reach 3 ps with them. ``-context_depth 1`` brings every layer within 5%
+and the lane within 3.3 ps, but lowers M6 and M7 by 4% and moves the prior stream further from
+sign-off. OpenROAD's extractor, run on the final DEF after ``source setRC.tcl`` (which sets the
+via resistances) with ``extract_parasitics -ext_model_file rcx_patterns.rules``, wrote the same
+SPEF as sign-off at both levels, byte for byte after the header, in 14 s for the lane and 48 s
+for the top.
+
+Proposed change
+---------------
+
+The extraction of ``flow/eco.tcl`` (lines 6 to 9) and ``flow/final.tcl`` (lines 36 to 39)
+would move to an OpenROAD session on the stage's DEF, which writes ``droute.spef`` before the
+ECO and ``final.spef`` (``base.spef``) after fill. The ECO and the final report would then read
+that SPEF, and each would read its constraints again after it (``read_constraints 1``, in the
+ECO followed by ``tighten_port_hold``) so that the port budgets start at a register picked on
+extracted wires. The tools notes would list
+OpenROAD for extraction. This changes the ECO's repairs, and through the lane's views the top's
+synthesis, so it is not made here. The re-read of the constraints in ``final.tcl`` alone
+changes only the final report.
+
+Open
+----
+
+- The remaining 2.6 ps of the reference register, most likely from the layout tool picking
+  one register for both corners where sign-off picks one a corner, has no fix here.
+- The flow's own timer gives the lane's ``u_argmax.best_score[15]`` 7.0 ps less than OpenSTA
+  on the same SPEF, 6.6 ps of it in one ``OA332x1`` arc. The correlation target does not see
+  it, since it times both sides in OpenROAD.
+- Whether a layer assignment that keeps the west-edge nets off long straight M6 and M7 runs
+  would close the gap was not tried, since it needs the layout routed again.

@@ -145,6 +145,13 @@ Open:
   5.3 ps pessimistic against the step's 5 ps (runs/release_03.rst). Every
   other group and corner agrees within 1.3 ps. The cause in the view writer
   was not traced.
+- On sign-off's 20 worst setup endpoints, the flow's parasitics give slack up to
+  8.5 ps below sign-off's at the lane and up to 10.8 ps above it on the top's
+  prior stream (`make slack-correlation`), against an aim of 3 ps. The flow's
+  final report adds 7 ps at the top's inputs through the register that its port
+  budgets count from. OpenROAD's extractor, which sign-off uses, gives sign-off's
+  parasitics exactly, but would change the ECO and the top's synthesis
+  (runs/extraction.rst).
 - The DRC deck runs on a draw of windows. Ten draws of the release 1.1
   layout covered 277 of the top's 570 windows with no judged marker. 201
   windows that hold shapes were never drawn: 145 over the SRAMs alone, which
@@ -172,7 +179,9 @@ netlists, SPEF, SDC, the SRAM map and the spare tables into `build/handoff/` and
 back (`make handoff-check` alone on a collection, `make handoff-faults` for
 the read-back's own faults). Other targets on a build: `make worst-paths`,
 `make drc-windows`, `make pictures`, `make integration-tables`,
-`make spare-tables`, `make clock-tree-frozen` and `make survivor-proof`.
+`make spare-tables`, `make clock-tree-frozen`, `make survivor-proof` and
+`make slack-correlation`, which holds the flow's slack against the last sign-off
+run's on its worst endpoints.
 
 The project needs the installed `signoff` command for sign-off and the
 synthesis, layout, simulation and equivalence tools named in tools/README.rst;
