@@ -536,7 +536,9 @@ worst-paths: $(foreach session,$(PATHS_SESSIONS),$(PATHS_DIR)/$(session).json) \
 # The flow's slack on its own parasitics against sign-off's, on the worst setup endpoints at SS
 # and hold endpoints at FF in func of the last sign-off run of each level. One session a level
 # and corner, with the libraries of the worst paths. A difference beyond the aim is reported,
-# not failed; the target fails only where it cannot compare.
+# not failed; the target fails only where it cannot compare, a sign-off run of another final
+# DEF included. SIGNOFF_LANE and SIGNOFF_TOP name other sign-off folders, such as those of a
+# run with --only timing.
 CORR_DIR := $(CHECKS_DIR)/correlation
 CORR_SESSIONS := bfa_lane_SS bfa_lane_FF soracte_bfa_SS soracte_bfa_FF
 CORR_FILES := $(foreach session,$(CORR_SESSIONS),$(CORR_DIR)/$(session).txt)
@@ -544,6 +546,8 @@ CORR_COUNT ?= 20
 CORR_AIM_PS ?= 3
 CORR_THREADS ?= 4
 SIGNOFF_DIR ?= $(BUILD)/signoff
+SIGNOFF_LANE ?= $(SIGNOFF_DIR)/bfa_lane
+SIGNOFF_TOP ?= $(SIGNOFF_DIR)/soracte_bfa
 
 CORR_LEFS_bfa_lane := $(TECH_LEF) $(CELL_LEFS)
 CORR_LEFS_soracte_bfa := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(LANE_LEF)
@@ -556,8 +560,8 @@ corr_run = CORR_LEFS="$(CORR_LEFS_$(1))" CORR_DEF=$(3)/final.def CORR_LIBS="$(PA
 
 # correlation_run: sessions folder, sign-off folder of each level, extra arguments
 correlation_run = $(PYTHON) scripts/slack_correlation.py --count $(CORR_COUNT) --aim $(CORR_AIM_PS) \
-	--level bfa_lane $(1)/bfa_lane_SS.txt $(1)/bfa_lane_FF.txt $(2) \
-	--level soracte_bfa $(1)/soracte_bfa_SS.txt $(1)/soracte_bfa_FF.txt $(3) $(4)
+	--level bfa_lane $(LANE_DIR)/final.def $(1)/bfa_lane_SS.txt $(1)/bfa_lane_FF.txt $(2) \
+	--level soracte_bfa $(TOP_DIR)/final.def $(1)/soracte_bfa_SS.txt $(1)/soracte_bfa_FF.txt $(3) $(4)
 
 $(CORR_DIR)/bfa_lane_%.txt: $(LANE_DIR)/final.def $(LANE_DIR)/final.spef constraints/bfa_lane.sdc \
 	scripts/slack_correlation.tcl
@@ -572,26 +576,32 @@ $(CORR_DIR)/soracte_bfa_%.txt: $(TOP_DIR)/final.def $(TOP_DIR)/final.spef $(LANE
 
 .PHONY: slack-correlation slack-correlation-fault
 slack-correlation: $(CORR_FILES)
-	$(call correlation_run,$(CORR_DIR),$(SIGNOFF_DIR)/bfa_lane,$(SIGNOFF_DIR)/soracte_bfa,\
-		--out $(CORR_DIR)/correlation.txt)
+	$(call correlation_run,$(CORR_DIR),$(SIGNOFF_LANE),$(SIGNOFF_TOP),--out $(CORR_DIR)/correlation.txt)
 
 # The comparison must fail on a sign-off slack line cut short, on an endpoint that the flow
-# does not time, and on a missing sign-off folder.
+# does not time, on a sign-off run of another layout and on a missing sign-off folder.
 CORR_FAULTS := $(FAULTS_DIR)/correlation
 slack-correlation-fault: $(CORR_FILES)
 	@rm -rf $(CORR_FAULTS)
-	@for kind in cut renamed; do \
+	@for kind in cut renamed moved; do \
 		mkdir -p $(CORR_FAULTS)/$$kind/timing/func/SS $(CORR_FAULTS)/$$kind/timing/func/FF; \
-		cp $(SIGNOFF_DIR)/bfa_lane/timing/func/FF/sta.tsv $(CORR_FAULTS)/$$kind/timing/func/FF/; \
-		$(PYTHON) scripts/plant_fault.py signoff_slack $(SIGNOFF_DIR)/bfa_lane/timing/func/SS/sta.tsv \
-			$(CORR_FAULTS)/$$kind/timing/func/SS/sta.tsv $$kind; \
+		cp $(SIGNOFF_LANE)/report.json $(CORR_FAULTS)/$$kind/; \
+		cp $(SIGNOFF_LANE)/timing/func/FF/sta.tsv $(CORR_FAULTS)/$$kind/timing/func/FF/; \
 	done
+	$(PYTHON) scripts/plant_fault.py signoff_slack $(SIGNOFF_LANE)/timing/func/SS/sta.tsv \
+		$(CORR_FAULTS)/cut/timing/func/SS/sta.tsv cut
+	$(PYTHON) scripts/plant_fault.py signoff_slack $(SIGNOFF_LANE)/timing/func/SS/sta.tsv \
+		$(CORR_FAULTS)/renamed/timing/func/SS/sta.tsv renamed
+	cp $(SIGNOFF_LANE)/timing/func/SS/sta.tsv $(CORR_FAULTS)/moved/timing/func/SS/
+	$(PYTHON) scripts/plant_fault.py signoff_layout $(SIGNOFF_LANE)/report.json $(CORR_FAULTS)/moved/report.json
 	$(call expect_fail,correlation_cut,$(call correlation_run,$(CORR_DIR),$(CORR_FAULTS)/cut,\
-		$(SIGNOFF_DIR)/soracte_bfa),unread slack line)
+		$(SIGNOFF_TOP)),unread slack line)
 	$(call expect_fail,correlation_renamed,$(call correlation_run,$(CORR_DIR),$(CORR_FAULTS)/renamed,\
-		$(SIGNOFF_DIR)/soracte_bfa),is not in the flow)
-	$(call expect_fail,correlation_missing,$(call correlation_run,$(CORR_DIR),$(SIGNOFF_DIR)/bfa_lane,\
-		$(CORR_FAULTS)/none),no sign-off timing facts)
+		$(SIGNOFF_TOP)),is not in the flow)
+	$(call expect_fail,correlation_moved,$(call correlation_run,$(CORR_DIR),$(CORR_FAULTS)/moved,\
+		$(SIGNOFF_TOP)),judged another layout)
+	$(call expect_fail,correlation_missing,$(call correlation_run,$(CORR_DIR),$(SIGNOFF_LANE),\
+		$(CORR_FAULTS)/none),no sign-off report)
 endif
 
 # DRC WINDOWS

@@ -8,9 +8,12 @@ same layout of release 1.1. The worst paths of both are the prior stream's input
 parasitics stand from sign-off's, endpoint by endpoint, and traced the rest of the gap to the
 port budgets' reference register.
 
-All figures below are from the build of ``58ee1c6`` (lane run 05, top run 08) and the sign-off
-runs of that layout in ``build/signoff`` (verdict PASS at both levels, worst setup +29.7 and
-+11.0 ps, hold +17.9 and +8.6 ps). Slacks are in ps, setup at SS and hold at FF in ``func``.
+All figures below are from the build of ``58ee1c6`` (lane run 05, top run 08) and sign-off's
+timing of that layout, ``signoff run signoff/LEVEL.toml --only timing -j 4`` with an output
+folder of its own (worst setup +29.7 and +11.0 ps, hold +17.9 and +8.6 ps, as in runs 05 and
+08). The whole sign-off runs of that layout, lane run 06 and top run 09, had given the same
+parasitics byte for byte and the same correlation. Slacks are in ps, setup at SS and hold at
+FF in ``func``.
 
 Correlation target
 ------------------
@@ -21,9 +24,9 @@ Correlation target
 sign-off's slack of every endpoint from the last sign-off run's timing folder, takes sign-off's
 20 worst setup and 20 worst hold endpoints, matches them by name and prints both slacks and
 the largest difference. It fails only where it cannot compare (a missing folder or session, a
-line it cannot read, an endpoint that the flow does not time); a difference beyond the 3 ps
-aim is reported. ``make slack-correlation-fault`` sees it fail on a cut slack line, an unknown
-endpoint and a missing sign-off folder.
+line it cannot read, an endpoint that the flow does not time, a sign-off run whose report lists
+another final DEF); a difference beyond the 3 ps aim is reported. ``make
+slack-correlation-fault`` sees it fail on each of these but the missing session.
 
 The sessions read the SPEF before the SDC and again after it, and read the layout from its
 DEF, because the port budgets count from the register nearest the mean clock arrival and

@@ -301,6 +301,17 @@ def signoff_slack(source, target, kind):
     open(target, "w").write("\n".join(lines) + "\n")
 
 
+def signoff_layout(source, target):
+    """Gives the final DEF that a sign-off report lists another digest."""
+    report = json.load(open(source))
+    names = [name for name in report.get("inputs", {}) if name.endswith("/final.def")]
+    if not names:
+        sys.exit(f"plant_fault: no final.def among the inputs of {source}")
+    for name in names:
+        report["inputs"][name] = "0" * 64
+    json.dump(report, open(target, "w"), indent=1)
+
+
 FAULTS = {
     "moved_pin": moved_pin,
     "swapped_pins": swapped_pins,
@@ -327,6 +338,7 @@ FAULTS = {
     "spare_input_moved": spare_input_moved,
     "spare_table_damaged": spare_table_damaged,
     "signoff_slack": signoff_slack,
+    "signoff_layout": signoff_layout,
 }
 
 if __name__ == "__main__":

@@ -1,6 +1,8 @@
 """Compares the flow's slack with sign-off's on sign-off's worst setup and hold endpoints of
 each level, and prints the largest difference against the aim."""
 import argparse
+import hashlib
+import json
 import pathlib
 import sys
 
@@ -60,6 +62,20 @@ def read_signoff(folder, corner, side):
     return ends
 
 
+def check_layout(level, layout, folder):
+    """Sign-off's run must have judged the layout that the flow's sessions timed."""
+    report = pathlib.Path(folder) / "report.json"
+    if not report.is_file():
+        raise CannotRun(f"no sign-off report {report}")
+    inputs = json.loads(report.read_text()).get("inputs", {})
+    judged = [digest for name, digest in inputs.items()
+              if pathlib.PurePath(name).name == "final.def" and pathlib.PurePath(name).parent.name == level]
+    if len(judged) != 1:
+        raise CannotRun(f"{report} lists no final.def of {level}")
+    if hashlib.sha256(pathlib.Path(layout).read_bytes()).hexdigest() != judged[0]:
+        raise CannotRun(f"sign-off's run in {folder} judged another layout than {layout}")
+
+
 def compare(level, flow_files, folder, count):
     rows = []
     worsts = []
@@ -94,15 +110,16 @@ def report(level, rows, worsts, aim):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--level", nargs=4, action="append", required=True,
-                        metavar=("NAME", "FLOW_SS", "FLOW_FF", "SIGNOFF_FOLDER"))
+    parser.add_argument("--level", nargs=5, action="append", required=True,
+                        metavar=("NAME", "DEF", "FLOW_SS", "FLOW_FF", "SIGNOFF_FOLDER"))
     parser.add_argument("--count", type=int, default=20)
     parser.add_argument("--aim", type=float, default=3.0, help="ps")
     parser.add_argument("--out", help="a copy of the table")
     args = parser.parse_args()
     text = []
     try:
-        for name, flow_ss, flow_ff, folder in args.level:
+        for name, layout, flow_ss, flow_ff, folder in args.level:
+            check_layout(name, layout, folder)
             rows, worsts = compare(name, (flow_ss, flow_ff), folder, args.count)
             text += report(name, rows, worsts, args.aim) + [""]
     except (CannotRun, OSError, ValueError, IndexError) as error:
