@@ -546,6 +546,77 @@ worst-paths: $(foreach session,$(PATHS_SESSIONS),$(PATHS_DIR)/$(session).json) \
 		--section soracte_bfa hold FF $(PATHS_DIR)/soracte_bfa_FF.json \
 		--section flat setup SS $(CHECKS_DIR)/flat/func_SS.txt.setup.json \
 		--section flat hold FF $(CHECKS_DIR)/flat/func_FF.txt.hold.json
+
+# SLACK CORRELATION
+# The flow's slack on its own parasitics against sign-off's, on the worst setup endpoints at SS
+# and hold endpoints at FF in func of the last sign-off run of each level. One session a level
+# and corner, with the libraries of the worst paths. A difference beyond the aim is reported,
+# not failed; the target fails only where it cannot compare, a sign-off run of another final
+# DEF included. SIGNOFF_LANE and SIGNOFF_TOP name other sign-off folders, such as those of a
+# run with --only timing.
+CORR_DIR := $(CHECKS_DIR)/correlation
+CORR_SESSIONS := bfa_lane_SS bfa_lane_FF soracte_bfa_SS soracte_bfa_FF
+CORR_FILES := $(foreach session,$(CORR_SESSIONS),$(CORR_DIR)/$(session).txt)
+CORR_COUNT ?= 20
+CORR_AIM_PS ?= 3
+CORR_THREADS ?= 4
+SIGNOFF_DIR ?= $(BUILD)/signoff
+SIGNOFF_LANE ?= $(SIGNOFF_DIR)/bfa_lane
+SIGNOFF_TOP ?= $(SIGNOFF_DIR)/soracte_bfa
+
+CORR_LEFS_bfa_lane := $(TECH_LEF) $(CELL_LEFS)
+CORR_LEFS_soracte_bfa := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(LANE_LEF)
+
+# corr_run: level, corner, level folder, output
+corr_run = CORR_LEFS="$(CORR_LEFS_$(1))" CORR_DEF=$(3)/final.def CORR_LIBS="$(PATHS_LIBS_$(1)_$(2))" \
+	CORR_SPEF=$(3)/final.spef CORR_SDC=constraints/$(1).sdc CORR_DELAY=$(PATHS_DELAY_$(2)) CORR_OUT=$(4) \
+	openroad -no_init -no_splash -threads $(CORR_THREADS) -exit scripts/slack_correlation.tcl > $(4).log 2>&1 || \
+	{ tail -5 $(4).log; exit 1; }
+
+# correlation_run: sessions folder, sign-off folder of each level, extra arguments
+correlation_run = $(PYTHON) scripts/slack_correlation.py --count $(CORR_COUNT) --aim $(CORR_AIM_PS) \
+	--level bfa_lane $(LANE_DIR)/final.def $(1)/bfa_lane_SS.txt $(1)/bfa_lane_FF.txt $(2) \
+	--level soracte_bfa $(TOP_DIR)/final.def $(1)/soracte_bfa_SS.txt $(1)/soracte_bfa_FF.txt $(3) $(4)
+
+$(CORR_DIR)/bfa_lane_%.txt: $(LANE_DIR)/final.def $(LANE_DIR)/final.spef constraints/bfa_lane.sdc \
+	scripts/slack_correlation.tcl
+	@mkdir -p $(@D)
+	$(call corr_run,bfa_lane,$*,$(LANE_DIR),$@)
+
+$(CORR_DIR)/soracte_bfa_%.txt: $(TOP_DIR)/final.def $(TOP_DIR)/final.spef $(LANE_LEF) \
+	$(LANE_DIR)/views/bfa_lane_slow.lib $(LANE_DIR)/views/bfa_lane_fast.lib constraints/soracte_bfa.sdc \
+	scripts/slack_correlation.tcl
+	@mkdir -p $(@D)
+	$(call corr_run,soracte_bfa,$*,$(TOP_DIR),$@)
+
+.PHONY: slack-correlation slack-correlation-fault
+slack-correlation: $(CORR_FILES)
+	$(call correlation_run,$(CORR_DIR),$(SIGNOFF_LANE),$(SIGNOFF_TOP),--out $(CORR_DIR)/correlation.txt)
+
+# The comparison must fail on a sign-off slack line cut short, on an endpoint that the flow
+# does not time, on a sign-off run of another layout and on a missing sign-off folder.
+CORR_FAULTS := $(FAULTS_DIR)/correlation
+slack-correlation-fault: $(CORR_FILES)
+	@rm -rf $(CORR_FAULTS)
+	@for kind in cut renamed moved; do \
+		mkdir -p $(CORR_FAULTS)/$$kind/timing/func/SS $(CORR_FAULTS)/$$kind/timing/func/FF; \
+		cp $(SIGNOFF_LANE)/report.json $(CORR_FAULTS)/$$kind/; \
+		cp $(SIGNOFF_LANE)/timing/func/FF/sta.tsv $(CORR_FAULTS)/$$kind/timing/func/FF/; \
+	done
+	$(PYTHON) scripts/plant_fault.py signoff_slack $(SIGNOFF_LANE)/timing/func/SS/sta.tsv \
+		$(CORR_FAULTS)/cut/timing/func/SS/sta.tsv cut
+	$(PYTHON) scripts/plant_fault.py signoff_slack $(SIGNOFF_LANE)/timing/func/SS/sta.tsv \
+		$(CORR_FAULTS)/renamed/timing/func/SS/sta.tsv renamed
+	cp $(SIGNOFF_LANE)/timing/func/SS/sta.tsv $(CORR_FAULTS)/moved/timing/func/SS/
+	$(PYTHON) scripts/plant_fault.py signoff_layout $(SIGNOFF_LANE)/report.json $(CORR_FAULTS)/moved/report.json
+	$(call expect_fail,correlation_cut,$(call correlation_run,$(CORR_DIR),$(CORR_FAULTS)/cut,\
+		$(SIGNOFF_TOP)),unread slack line)
+	$(call expect_fail,correlation_renamed,$(call correlation_run,$(CORR_DIR),$(CORR_FAULTS)/renamed,\
+		$(SIGNOFF_TOP)),is not in the flow)
+	$(call expect_fail,correlation_moved,$(call correlation_run,$(CORR_DIR),$(CORR_FAULTS)/moved,\
+		$(SIGNOFF_TOP)),judged another layout)
+	$(call expect_fail,correlation_missing,$(call correlation_run,$(CORR_DIR),$(SIGNOFF_LANE),\
+		$(CORR_FAULTS)/none),no sign-off report)
 endif
 
 # DRC WINDOWS

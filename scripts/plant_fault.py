@@ -284,6 +284,35 @@ def spare_table_damaged(source, target):
     open(target, "w").write("\n".join(lines) + "\n")
 
 
+def signoff_slack(source, target, kind):
+    """Cuts the worst setup line of sign-off's timing facts short, or renames its endpoint."""
+    lines = open(source).read().splitlines()
+    setups = [index for index, line in enumerate(lines) if line.startswith("slack\tmax\t")]
+    if not setups:
+        sys.exit(f"plant_fault: no setup slack in {source}")
+    worst = min(setups, key=lambda index: float(lines[index].split("\t")[4]))
+    fields = lines[worst].split("\t")
+    if kind == "cut":
+        lines[worst] = "\t".join(fields[:5])
+    elif kind == "renamed":
+        fields[5] += "_planted"
+        lines[worst] = "\t".join(fields)
+    else:
+        sys.exit(f"plant_fault: signoff_slack takes cut or renamed, not {kind}")
+    open(target, "w").write("\n".join(lines) + "\n")
+
+
+def signoff_layout(source, target):
+    """Gives the final DEF that a sign-off report lists another digest."""
+    report = json.load(open(source))
+    names = [name for name in report.get("inputs", {}) if name.endswith("/final.def")]
+    if not names:
+        sys.exit(f"plant_fault: no final.def among the inputs of {source}")
+    for name in names:
+        report["inputs"][name] = "0" * 64
+    json.dump(report, open(target, "w"), indent=1)
+
+
 FAULTS = {
     "moved_pin": moved_pin,
     "swapped_pins": swapped_pins,
@@ -309,6 +338,8 @@ FAULTS = {
     "spare_flop_removed": spare_flop_removed,
     "spare_input_moved": spare_input_moved,
     "spare_table_damaged": spare_table_damaged,
+    "signoff_slack": signoff_slack,
+    "signoff_layout": signoff_layout,
 }
 
 if __name__ == "__main__":
