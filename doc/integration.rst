@@ -5,8 +5,8 @@ These notes are for the chip team that places ``soracte_bfa`` beside the
 fusion block. Function, ports and registers are in the specification and the
 interface document; the floorplan is derived in the floorplan note. The tables
 of these notes were made by ``make integration-tables`` on the build of the
-layout of release 1.1 (commit ``58ee1c6``), and each names the target that made it. They are
-made again from every new layout.
+layout of release 1.2, and each names the target that made it. They are made again from
+every new layout.
 
 Hand-off views
 --------------
@@ -46,7 +46,7 @@ We read every view back as the chip's tools will read it. Each step gives
 its own PASS or FAIL, ``make handoff-check`` fails unless all of them pass,
 and ``make handoff-faults`` sees each step fail on a damaged copy of its
 input. The results below are from ``make handoff`` on the layout of release
-1.1 with the top's views written as the section Timing views describes
+1.2, with the top's views written as the section Timing views describes
 (record "Liberty views of the top"). Every step passed.
 
 ======== =============================================== =================================================
@@ -55,15 +55,15 @@ step     reads, and by what                              result
 LEF      the LEF beside the kit's LEFs and the final     size 298.080 x 186.300 um and all 887 pins as in
          DEF, in OpenROAD's database                     the DEF, the 885 signal pins in the order and
                                                          pitch of the six spans of the pin order table,
-                                                         the 2,366,516 shapes of the layout under an
+                                                         the 2,443,849 shapes of the layout under an
                                                          obstruction or a pin, and the 290 notch pins
                                                          facing the free notch
 Liberty  each view in OpenSTA, through a wrapper that    worst slack of every port group within 1.3 ps
          instances it, against the final netlist and     of the block's at every corner (the step
-         SPEF with the lane's view of the same corner    allows 5 ps)
-netlists both netlists, linked in OpenSTA against the    101,313 cells, 97,341 physical-only cells and both
+         SPEF with the lane's view of the same corner    allows 5 ps), 0.8 ps at most
+netlists both netlists, linked in OpenSTA against the    103,178 cells, 96,048 physical-only cells and both
          kit's cells and ``fakeram_256x64``              ``bfa_lane`` instances resolved
-SPEF     the top's SPEF, and the lane's under each       3 reads, 107,881 nets, no loaded driver without
+SPEF     the top's SPEF, and the lane's under each       3 reads, 109,819 nets, no loaded driver without
          lane instance, on the linked netlists           parasitics and no message
 GDS      the GDS in KLayout, against the final DEF and   both lanes equal to the lane's GDS and at their
          the lane's own GDS, and the netlists            DEF points, ``fakeram_256x64`` an empty cell
@@ -71,15 +71,16 @@ GDS      the GDS in KLayout, against the final DEF and   both lanes equal to the
                                                          GDS or the netlists
 SRAM map the final DEF and the SRAM LEFs, by the map     20 macros, and the collected file and the SRAM
          script                                          map table equal to the map
-spares   each table against its level's final DEF, by    256 rows in the lane and 1,312 at the top, each
+spares   each table against its level's final DEF, by    256 rows in the lane and 1,328 at the top, each
          the spare table script                          at its instance's master, place and orientation,
                                                          and no spare of either DEF missing
 ======== =============================================== =================================================
 
-The largest differences left are on the prior stream. Its hold slack reads
-1.3 ps more in the view than in the block at SS (0.5 ps at TT, 0.4 ps at FF),
-so the views are optimistic there by that much, and its setup slack reads 0.3
-to 0.5 ps less at every corner. Every other group agrees within 0.3 ps.
+The largest differences left are on the prior stream, whose setup slack reads
+0.6 to 0.8 ps less in the views than in the block at every corner, so the
+views are pessimistic there by that much. Every other group agrees within
+0.2 ps, and no group reads more than 0.1 ps more slack in a view than in the
+block.
 Release 1.1's views had also counted a delay for gate inputs that share one
 net, which sign-off does not count, and the slow view then read 5.3 ps less
 setup slack on ``cur_valid`` than the block.
@@ -99,7 +100,7 @@ therefore time them as the read-back does: with the SDC's derates,
 propagated clocks, and the budgets moved by the arrival of that register. An
 input budget moves later by the late arrival for setup and by the early
 arrival for hold, and an output budget moves the other way. Timed with ideal
-clocks, the views read from 8.0 ps less to 73.2 ps more slack than the block
+clocks, the views read from 8.0 ps less to 59.7 ps more slack than the block
 has. The SDC
 sources the sign-off helper for ``at_mean_arrival``, so a chip session
 without it needs the arrivals below.
@@ -107,9 +108,9 @@ without it needs the arrivals below.
 ======= ==================== ====================
 corner  core_clk early, late axi_clk early, late
 ======= ==================== ====================
-slow    223.1, 262.4 ps      237.1, 273.1 ps
-typical 171.8, 200.1 ps      179.3, 205.4 ps
-fast    144.6, 166.8 ps      148.5, 168.9 ps
+slow    215.2, 253.6 ps      222.1, 256.1 ps
+typical 165.8, 193.1 ps      168.1, 192.8 ps
+fast    139.1, 162.1 ps      139.4, 158.7 ps
 ======= ==================== ====================
 
 Outline and edges
@@ -232,7 +233,7 @@ All twenty macros are ``fakeram_256x64``; no other SRAM shape is used. Bank
 Slice ``s`` of a feature bank holds channels ``8s`` to ``8s+7``
 (``prior_data`` bits ``64s+63:64s``), and each embedding bank holds all eight
 embedding channels (bits ``319:256``). The table gives the lower-left corner
-and orientation of each macro in the layout of release 1.1. It is the
+and orientation of each macro in the layout of release 1.2. It is the
 map that ``make handoff-collect`` writes as ``soracte_bfa_sram_map.csv``, and
 ``make handoff-check`` fails where the two differ.
 
@@ -413,7 +414,8 @@ Timing views
 Each Liberty view is written in its own session with only its corner's
 libraries loaded, since a view written with several corners loaded took the
 slow corner's clock-to-output arcs. The session reads the routed database and
-its parasitics in the functional mode with the clock tree propagated. The
+its parasitics, which the flow extracts with sign-off's extractor (tools
+notes, Extraction), in the functional mode with the clock tree propagated. The
 constraints are read without the drivers of the input ports, which would
 otherwise add the clock pin's driver to every arc. The top's views time each
 input of a gate on its own, as sign-off does, where the layout tool would add
