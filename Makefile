@@ -262,6 +262,18 @@ doc_picture: $(DIR)/final.odb
 	IMAGE_WIDTH=600 IMAGE_OUT=doc/layout.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl \
 		> $(DIR)/logs/doc_picture.log 2>&1
 
+# FINAL SLACK
+# The final report's timing of every endpoint, for the slack correlation. FINAL_SLACK_OUT names
+# the output, and FINAL_SLACK_DIR another folder holding final.odb and final.spef.
+FINAL_SLACK_DIR ?= $(DIR)
+.PHONY: final_slack
+final_slack:
+	@mkdir -p $(dir $(FINAL_SLACK_OUT))
+	FLOW_DIR=$(FINAL_SLACK_DIR) CORR_OUT=$(FINAL_SLACK_OUT) $(call pnr_run,scripts/final_slack.tcl) \
+		> $(FINAL_SLACK_OUT).log 2>&1 || { tail -5 $(FINAL_SLACK_OUT).log; \
+		echo "final_slack: the session on $(FINAL_SLACK_DIR) failed" >&2; exit 1; }
+	@! grep -E '$(PNR_FATAL)' $(FINAL_SLACK_OUT).log
+
 endif
 
 # SCAN AND RESET SIMULATIONS
@@ -548,15 +560,16 @@ worst-paths: $(foreach session,$(PATHS_SESSIONS),$(PATHS_DIR)/$(session).json) \
 		--section flat hold FF $(CHECKS_DIR)/flat/func_FF.txt.hold.json
 
 # SLACK CORRELATION
-# The flow's slack on its own parasitics against sign-off's, on the worst setup endpoints at SS
-# and hold endpoints at FF in func of the last sign-off run of each level. One session a level
-# and corner, with the libraries of the worst paths. A difference beyond the aim is reported,
-# not failed; the target fails only where it cannot compare, a sign-off run of another final
-# DEF included. SIGNOFF_LANE and SIGNOFF_TOP name other sign-off folders, such as those of a
-# run with --only timing.
+# Two timings of the flow against sign-off's, on the worst setup endpoints at SS and hold
+# endpoints at FF in func of the last sign-off run of each level. (a) OpenROAD on the flow's
+# final.spef, one session a level and corner with the libraries of the worst paths, measures
+# the extraction alone. (b) The layout tool's session of the final report, one a level, gives
+# the flow's final slack. A difference beyond the aim is reported, not failed; the target
+# fails only where it cannot compare, a sign-off run of another final DEF included.
+# SIGNOFF_LANE and SIGNOFF_TOP name other sign-off folders, such as those of a run with --only.
 CORR_DIR := $(CHECKS_DIR)/correlation
 CORR_SESSIONS := bfa_lane_SS bfa_lane_FF soracte_bfa_SS soracte_bfa_FF
-CORR_FILES := $(foreach session,$(CORR_SESSIONS),$(CORR_DIR)/$(session).txt)
+CORR_FILES := $(foreach session,$(CORR_SESSIONS),$(CORR_DIR)/$(session).txt $(CORR_DIR)/final_$(session).txt)
 CORR_COUNT ?= 20
 CORR_AIM_PS ?= 3
 CORR_THREADS ?= 4
@@ -573,10 +586,16 @@ corr_run = CORR_LEFS="$(CORR_LEFS_$(1))" CORR_DEF=$(3)/final.def CORR_LIBS="$(PA
 	openroad -no_init -no_splash -threads $(CORR_THREADS) -exit scripts/slack_correlation.tcl > $(4).log 2>&1 || \
 	{ tail -5 $(4).log; exit 1; }
 
+# final_slack_run: level, folder of final.odb and final.spef, output prefix
+final_slack_run = $(MAKE) --no-print-directory LEVEL=$(1) PNR_THREADS=$(CORR_THREADS) final_slack \
+	FINAL_SLACK_DIR=$(2) FINAL_SLACK_OUT=$(3)
+
 # correlation_run: sessions folder, sign-off folder of each level, extra arguments
 correlation_run = $(PYTHON) scripts/slack_correlation.py --count $(CORR_COUNT) --aim $(CORR_AIM_PS) \
-	--level bfa_lane $(LANE_DIR)/final.def $(1)/bfa_lane_SS.txt $(1)/bfa_lane_FF.txt $(2) \
-	--level soracte_bfa $(TOP_DIR)/final.def $(1)/soracte_bfa_SS.txt $(1)/soracte_bfa_FF.txt $(3) $(4)
+	--level bfa_lane $(LANE_DIR)/final.def $(1)/bfa_lane_SS.txt $(1)/bfa_lane_FF.txt \
+		$(1)/final_bfa_lane_SS.txt $(1)/final_bfa_lane_FF.txt $(2) \
+	--level soracte_bfa $(TOP_DIR)/final.def $(1)/soracte_bfa_SS.txt $(1)/soracte_bfa_FF.txt \
+		$(1)/final_soracte_bfa_SS.txt $(1)/final_soracte_bfa_FF.txt $(3) $(4)
 
 $(CORR_DIR)/bfa_lane_%.txt: $(LANE_DIR)/final.def $(LANE_DIR)/final.spef constraints/bfa_lane.sdc \
 	scripts/slack_correlation.tcl
@@ -589,15 +608,33 @@ $(CORR_DIR)/soracte_bfa_%.txt: $(TOP_DIR)/final.def $(TOP_DIR)/final.spef $(LANE
 	@mkdir -p $(@D)
 	$(call corr_run,soracte_bfa,$*,$(TOP_DIR),$@)
 
+$(CORR_DIR)/final_%_SS.txt $(CORR_DIR)/final_%_FF.txt: $(BUILD)/%/final.odb $(BUILD)/%/final.spef \
+	constraints/%.sdc flow/%_settings.tcl flow/common.tcl scripts/final_slack.tcl
+	$(call final_slack_run,$*,$(BUILD)/$*,$(CORR_DIR)/final_$*)
+
+$(CORR_DIR)/final_soracte_bfa_SS.txt $(CORR_DIR)/final_soracte_bfa_FF.txt: $(LANE_LEF) \
+	$(LANE_DIR)/views/bfa_lane_slow.lib $(LANE_DIR)/views/bfa_lane_fast.lib
+
 .PHONY: slack-correlation slack-correlation-fault
 slack-correlation: $(CORR_FILES)
 	$(call correlation_run,$(CORR_DIR),$(SIGNOFF_LANE),$(SIGNOFF_TOP),--out $(CORR_DIR)/correlation.txt)
 
 # The comparison must fail on a sign-off slack line cut short, on an endpoint that the flow
-# does not time, on a sign-off run of another layout and on a missing sign-off folder.
+# does not time, on a sign-off run of another layout, on a missing sign-off folder and on a
+# final timing session that did not finish. The lane's final timing session must fail on a
+# SPEF cut short.
 CORR_FAULTS := $(FAULTS_DIR)/correlation
 slack-correlation-fault: $(CORR_FILES)
 	@rm -rf $(CORR_FAULTS)
+	@mkdir -p $(CORR_FAULTS)/unfinished $(CORR_FAULTS)/spef
+	cp $(CORR_FILES) $(CORR_FAULTS)/unfinished/
+	sed -i '$$d' $(CORR_FAULTS)/unfinished/final_bfa_lane_SS.txt
+	$(call expect_fail,correlation_unfinished,$(call correlation_run,$(CORR_FAULTS)/unfinished,$(SIGNOFF_LANE),\
+		$(SIGNOFF_TOP)),final_bfa_lane_SS.txt: the session did not finish)
+	cp $(LANE_DIR)/final.odb $(CORR_FAULTS)/spef/
+	$(PYTHON) scripts/plant_fault.py spef_cut $(LANE_DIR)/final.spef $(CORR_FAULTS)/spef/final.spef
+	$(call expect_fail,correlation_final_spef,\
+		$(call final_slack_run,bfa_lane,$(CORR_FAULTS)/spef,$(CORR_FAULTS)/spef/final_bfa_lane),the session on .* failed)
 	@for kind in cut renamed moved; do \
 		mkdir -p $(CORR_FAULTS)/$$kind/timing/func/SS $(CORR_FAULTS)/$$kind/timing/func/FF; \
 		cp $(SIGNOFF_LANE)/report.json $(CORR_FAULTS)/$$kind/; \

@@ -206,6 +206,14 @@ def spef_net(source, target):
     open(target, "w").write(text)
 
 
+def spef_cut(source, target):
+    """Keeps the first half of a SPEF's lines, so that it ends inside a net."""
+    lines = open(source).read().splitlines()
+    if len(lines) < 100:
+        sys.exit(f"plant_fault: {source} is too short for a SPEF")
+    open(target, "w").write("\n".join(lines[:len(lines) // 2]) + "\n")
+
+
 def drawn_macro(source, target, name):
     import klayout.db
 
@@ -332,6 +340,7 @@ FAULTS = {
     "liberty_setup": liberty_setup,
     "unknown_cell": unknown_cell,
     "spef_net": spef_net,
+    "spef_cut": spef_cut,
     "drawn_macro": drawn_macro,
     "notch_shape": notch_shape,
     "notch_obstruction": notch_obstruction,

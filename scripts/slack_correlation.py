@@ -1,5 +1,7 @@
-"""Compares the flow's slack with sign-off's on sign-off's worst setup and hold endpoints of
-each level, and prints the largest difference against the aim."""
+"""Compares two timings of the flow with sign-off's on sign-off's worst setup and hold endpoints
+of each level: OpenROAD on the flow's parasitics, which measures the extraction alone, and the
+layout tool's final timing, which is the flow's final slack. Prints the largest difference of
+each against the aim."""
 import argparse
 import hashlib
 import json
@@ -76,51 +78,67 @@ def check_layout(level, layout, folder):
         raise CannotRun(f"sign-off's run in {folder} judged another layout than {layout}")
 
 
+SOURCES = (("(a) extraction", "OpenROAD, one corner a session, on the flow's final.spef"),
+           ("(b) flow's final slack", "the layout tool's final timing, as in the flow's final report"))
+
+
 def compare(level, flow_files, folder, count):
+    """flow_files: per source, the sessions of the setup and hold checks"""
     rows = []
     worsts = []
-    for (check, corner, side), flow_file in zip(CHECKS, flow_files):
-        flow, flow_worst = read_flow(flow_file)
+    for index, (check, corner, side) in enumerate(CHECKS):
+        sessions = [read_flow(files[index]) for files in flow_files]
         ends = read_signoff(folder, corner, side)
         if len(ends) < count:
             raise CannotRun(f"{level}: sign-off times {len(ends)} {check} endpoints, fewer than {count}")
         for rank, (signoff, endpoint) in enumerate(ends[:count], 1):
-            if endpoint not in flow:
-                raise CannotRun(f"{level}: {check} endpoint {endpoint} is not in the flow's {flow_file}")
-            rows.append((check, rank, endpoint, signoff, flow[endpoint]))
-        worsts.append((check, corner, ends[0][0], flow_worst))
+            for (slacks, _), files in zip(sessions, flow_files):
+                if endpoint not in slacks:
+                    raise CannotRun(f"{level}: {check} endpoint {endpoint} is not in the flow's {files[index]}")
+            rows.append((check, rank, endpoint, signoff, [slacks[endpoint] for slacks, _ in sessions]))
+        by_name = {endpoint: slack for slack, endpoint in ends}
+        worsts.append((check, corner, ends[0], [(worst, min(slacks, key=slacks.get)) for slacks, worst in sessions],
+                       by_name))
     return rows, worsts
 
 
 def report(level, rows, worsts, aim):
     width = max(len(row[2]) for row in rows)
-    lines = [f"{level}: flow's slack against sign-off's, func, ps",
-             f"{'check':5} {'rank':>4}  {'endpoint':{width}}  {'sign-off':>8} {'flow':>8} {'flow - so':>9}"]
-    for check, rank, endpoint, signoff, flow in rows:
-        lines.append(f"{check:5} {rank:4d}  {endpoint:{width}}  {signoff:8.1f} {flow:8.1f} {flow - signoff:+9.1f}")
-    for check, corner, signoff, flow in worsts:
-        lines.append(f"{level}: worst {check} at {corner}: sign-off {signoff:+.1f} ps, flow {flow:+.1f} ps")
-    check, rank, endpoint, signoff, flow = max(rows, key=lambda row: abs(row[4] - row[3]))
-    largest = abs(flow - signoff)
-    state = "within" if largest <= aim else "beyond"
-    lines.append(f"{level}: largest difference {largest:.1f} ps ({check} at {endpoint}), "
-                 f"{state} the {aim:g} ps aim")
+    lines = [f"{level}: slack against sign-off's, func, ps"]
+    lines += [f"  {label}: {title}" for label, title in SOURCES]
+    lines.append(f"{'check':5} {'rank':>4}  {'endpoint':{width}}  {'sign-off':>8} {'(a)':>8} {'(b)':>8} "
+                 f"{'(a) - so':>9} {'(b) - so':>9}")
+    for check, rank, endpoint, signoff, flows in rows:
+        lines.append(f"{check:5} {rank:4d}  {endpoint:{width}}  {signoff:8.1f} {flows[0]:8.1f} {flows[1]:8.1f} "
+                     f"{flows[0] - signoff:+9.1f} {flows[1] - signoff:+9.1f}")
+    for check, corner, (signoff, signoff_end), flows, by_name in worsts:
+        lines.append(f"{level}: worst {check} at {corner}: sign-off {signoff:+.1f} ps at {signoff_end}")
+        for (label, _), (slack, endpoint) in zip(SOURCES, flows):
+            there = f", where sign-off has {by_name[endpoint]:+.1f} ps" if endpoint != signoff_end and endpoint in by_name else ""
+            lines.append(f"{level}: worst {check} at {corner}: {label.split()[0]} {slack:+.1f} ps at {endpoint}{there}")
+    for index, (label, _) in enumerate(SOURCES):
+        check, rank, endpoint, signoff, flows = max(rows, key=lambda row: abs(row[4][index] - row[3]))
+        state = "within" if abs(flows[index] - signoff) <= aim else "beyond"
+        lines.append(f"{level}: {label}: largest difference {flows[index] - signoff:+.1f} ps against sign-off "
+                     f"({check} at {endpoint}), {state} the {aim:g} ps aim")
     return lines
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--level", nargs=5, action="append", required=True,
-                        metavar=("NAME", "DEF", "FLOW_SS", "FLOW_FF", "SIGNOFF_FOLDER"))
+    parser.add_argument("--level", nargs=7, action="append", required=True,
+                        metavar=("NAME", "DEF", "EXTRACTION_SS", "EXTRACTION_FF", "FINAL_SS", "FINAL_FF",
+                                 "SIGNOFF_FOLDER"))
     parser.add_argument("--count", type=int, default=20)
     parser.add_argument("--aim", type=float, default=3.0, help="ps")
     parser.add_argument("--out", help="a copy of the table")
     args = parser.parse_args()
     text = []
     try:
-        for name, layout, flow_ss, flow_ff, folder in args.level:
+        for name, layout, extraction_ss, extraction_ff, final_ss, final_ff, folder in args.level:
             check_layout(name, layout, folder)
-            rows, worsts = compare(name, (flow_ss, flow_ff), folder, args.count)
+            rows, worsts = compare(name, ((extraction_ss, extraction_ff), (final_ss, final_ff)), folder,
+                                   args.count)
             text += report(name, rows, worsts, args.aim) + [""]
     except (CannotRun, OSError, ValueError, IndexError) as error:
         print(f"slack_correlation: FAIL, the check cannot run: {error}")

@@ -175,8 +175,8 @@ back (`make handoff-check` alone on a collection, `make handoff-faults` for
 the read-back's own faults). Other targets on a build: `make worst-paths`,
 `make drc-windows`, `make pictures`, `make integration-tables`,
 `make spare-tables`, `make clock-tree-frozen`, `make survivor-proof` and
-`make slack-correlation`, which holds the flow's slack against the last sign-off
-run's on its worst endpoints.
+`make slack-correlation`, which holds the flow's extraction and its final slack
+against the last sign-off run's on sign-off's worst endpoints.
 
 The project needs the installed `signoff` command for sign-off and the
 synthesis, layout, simulation and equivalence tools named in tools/README.rst;
