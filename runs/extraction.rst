@@ -147,13 +147,86 @@ OpenROAD for extraction. This changes the ECO's repairs, and through the lane's 
 synthesis, so it is not made here. The re-read of the constraints in ``final.tcl`` alone
 changes only the final report.
 
+Release 1.2 layout
+------------------
+
+Since the flow extracts with OpenROAD and its final report reads the constraints again after
+the SPEF, the OpenROAD sessions above measure only the extraction. ``make slack-correlation``
+now also runs the final report's own session in the layout tool, one a level with both corners
+loaded, and compares the slack that it gives each of sign-off's endpoints. That second figure
+(b) is the flow's final slack. The first (a) is OpenROAD on the flow's ``final.spef`` as
+before. ``make slack-correlation-fault`` also sees the comparison fail on a final timing file
+cut short and the final timing session fail on a SPEF cut short.
+
+We ran ``make slack-correlation`` on the release 1.2 candidate layout (final DEF digests
+``434039019ea3`` for the lane and ``f14c917f2cfc`` for the top), with ``SIGNOFF_LANE`` and
+``SIGNOFF_TOP`` naming two sign-off runs of it. For the lane this is a whole sign-off run
+(verdict PASS), and for the top ``signoff run signoff/soracte_bfa.toml --only slack`` with an
+output folder of its own. Both reports list the final DEF that the sessions timed.
+
+=========== ================= ================= ===================================== ================
+level       worst setup, hold (a) largest diff.  (b) largest diff. on sign-off's 40    (b) worst setup
+=========== ================= ================= ===================================== ================
+lane        +29.7, +17.9      0.0               -3.0, setup,                          +28.8
+                                                ``g_dot[2].u_dot.product[7][15]``
+top         +27.2, +11.2      0.0               -0.3, setup, ``g_lane[0].u_lane/``    +27.0
+                                                ``scan_in[3]``
+=========== ================= ================= ===================================== ================
+
+Worst setup and hold are sign-off's, and (a) gives the same. A negative difference means the
+flow is pessimistic. Hold of (b) is within 0.1 ps at both levels. At the lane, the flow's worst
+setup endpoint is ``g_dot[1].u_dot.product[4][14]`` at +28.8 ps, where sign-off has +37.7 ps,
+so the final report's worst setup is 0.9 ps below sign-off's at another endpoint.
+
+The lane's gap is the layout tool's extra delay for a gate whose inputs share one net, which
+``tools/views.tcl`` turns off for the top's views and the final report leaves on. Both lane
+paths pass an ``OA332x1`` with ``B2`` and ``B3`` on one net (``_17213_`` and ``_17681_``).
+On ``_17213_`` the arc from ``B2`` takes 67.7 ps at SS with the extra delay and 59.5 ps
+without it. The final report's session, run again with the extra delay off, gave:
+
+========================================== ========= ======= =========================
+endpoint, setup at SS                      sign-off  (b)     (b), inputs timed alone
+========================================== ========= ======= =========================
+``g_dot[1].u_dot.product[4][14]``          +37.7     +28.8   +37.6
+``g_dot[2].u_dot.product[7][15]``          +34.4     +31.4   +34.3
+lane worst                                 +29.7     +28.8   +29.6
+========================================== ========= ======= =========================
+
+With it off, all 40 lane endpoints came within 0.1 ps of sign-off, and the top's figures did not
+move. Setup of every register endpoint then agreed with (a) within 1 ps at both levels, where
+with the extra delay 96 of the lane's and 1,737 of the top's register endpoints differ by more,
+all well away from the worst at the top. It is also the ``OA332x1`` arc that release 1.1 left
+open on the lane's ``u_argmax.best_score[15]``, which (b) gives +31.0 ps and +37.5 ps with the
+extra delay off, against +37.6 ps in (a).
+
+The other two candidates were ruled out at the lane. A session with the slow corner alone gave
+the same slack on both endpoints. The reference register does not enter these
+register-to-register paths, and inputs agree between (a) and (b) within 0.15 ps.
+
+At the top, the 0.2 to 0.3 ps on the prior stream is the reference register. The layout tool
+picks ``g_win_row[0].g_group[1].g_col[1].word[27]`` of ``u_dispatch.u_window`` and sign-off
+picks ``word[46]`` of ``g_win_row[1]``, whose clock arrives 0.23 ps earlier at SS in the flow's
+session. A session with the slow corner alone picked ``u_outq.head_q[78]`` and moved
+``port_data[287]`` to +27.7 ps, 0.5 ps above sign-off, so loading one corner is no better.
+
+The fix we propose is to source the tools' view timing setting (``FLOW_VIEW_TIMING``) in
+``flow/report.tcl`` before it times, so that the final report times each input on its own as sign-off does. The file is
+in the keys of the final and base stages, so both would run again, and with them the views and
+GDS of each level. The layout should not change, since only the report reads the setting, but this
+was not checked. The lane's final report would show +29.6 ps of setup in place of +28.8. Turning
+it off in every stage would change the lane's repairs and ECO, and through its views the top's
+synthesis, so that is not proposed here. Nothing was changed in the flow.
+
 Open
 ----
 
-- The remaining 2.6 ps of the reference register, most likely from the layout tool picking
-  one register for both corners where sign-off picks one a corner, has no fix here.
-- The flow's own timer gives the lane's ``u_argmax.best_score[15]`` 7.0 ps less than OpenSTA
-  on the same SPEF, 6.6 ps of it in one ``OA332x1`` arc. The correlation target does not see
-  it, since it times both sides in OpenROAD.
+- The layout tool's reference register at the top, picked at both corners at once, still
+  arrives 0.2 ps later than sign-off's at SS on the release 1.2 layout.
+- On output ports the final report's setup slack is below OpenROAD's on the same SPEF, by up
+  to 13.1 ps at the lane (``res_tag[30]``) and 38 ps at the top (``scan_out[15]``), with the
+  extra delay off too. These ports keep at least 66 ps of slack in the final report and are not
+  among sign-off's worst endpoints. The cause was not traced.
+- Hold at FF with the extra delay off still differs from (a) by more than 1 ps on 47 lane and
+  168 top register endpoints, none of them among sign-off's 20 worst.
 - Whether a layer assignment that keeps the west-edge nets off long straight M6 and M7 runs
   would close the gap was not tried, since it needs the layout routed again.
