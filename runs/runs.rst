@@ -27,10 +27,24 @@ lane_05 bfa_lane    58ee1c6 GDS       +29.7  0      +17.9  0        0    2,063  
 top_08  soracte_bfa 58ee1c6 GDS       +11.0  0      +8.6   19       0    11,994    OPEN, tool row
 rel_03  bfa_lane    58ee1c6 GDS       +29.7  0      +17.9  0        0    2,063     FAIL, frozen
 rel_03  soracte_bfa 58ee1c6 GDS       +11.0  0      +8.6   19       0    11,994    FAIL, frozen
+lane_06 bfa_lane    143c7f2 GDS       +29.7  0      +17.9  0        0    2,063     PASS
+top_09  soracte_bfa 143c7f2 GDS       +11.0  0      +8.6   19       0    11,994    PASS
+top_10a soracte_bfa a92b2fd GDS       +32.8  0      +7.0   6        0    n/a       slack only
+top_10b soracte_bfa 34190ef GDS       +32.4  0      +9.5   6        0    12,094    FAIL, levels
+top_10c soracte_bfa n/a     GDS       +20.8  0      +11.8  n/a      0    n/a       not run
+top_10d soracte_bfa n/a     GDS       +26.2  0      +11.2  7        0    n/a       slack only
+lane_07 bfa_lane    3349841 GDS       +29.7  0      +17.9  0        0    2,063     PASS
+top_11  soracte_bfa 3349841 GDS       +27.2  0      +11.2  7        0    12,229    PASS
 ======= =========== ======= ========= ====== ====== ====== ======== ==== ========= ==============
 
-Records: ``lane_01.rst``, ``lane_02.rst``, ``lane_04.rst``, ``lane_05.rst`` and ``top_01.rst``
-to ``top_08.rst`` for the rows. Rows ``lane_05`` and ``top_08`` are the layout of release 1.1,
+Records: ``lane_01.rst``, ``lane_02.rst``, ``lane_04.rst`` to ``lane_06.rst`` and ``top_01.rst``
+to ``top_11.rst`` for the rows; lane run 07 is recorded in ``top_11.rst``. Rows ``lane_06`` and
+``top_09`` judge the layout of release 1.1 again, with the spare flops under the ``frozen``
+check's ``except`` list, and both pass. Rows ``top_10a`` to ``top_10d`` are the attempts on the
+top's setup margin (``top_10.rst``): ``top_10a`` and ``top_10d`` were judged by sign-off's
+``slack`` check alone, ``top_10c`` by the flow's figures alone, and the settings of ``top_10c``
+and ``top_10d``, which were not kept, are given in that record. Rows ``lane_07`` and ``top_11``
+are the layout of release 1.2. Rows ``lane_05`` and ``top_08`` are the layout of release 1.1,
 with spare cells at both levels and the notch blockages at the notch edges; their only open
 item is the ``frozen`` check's ``clock_tree`` item, a fault of the tool that
 ``signoff/pending`` lists. ``release_01.rst`` records ``make signoff`` on a clean checkout of ``fdf3bc9``,

@@ -15,15 +15,15 @@ bfa_lane,timed_endpoints,7794
 bfa_lane,wire_length_um,67209.9
 soracte_bfa,bench_frame_cycles,165661
 soracte_bfa,bench_max_latency,22
-soracte_bfa,cell_area_um2,11994.1
+soracte_bfa,cell_area_um2,12229.3
 soracte_bfa,core_area_um2,41467.3
 soracte_bfa,die_area_um2,55532.3
 soracte_bfa,excepted_endpoints,0
 soracte_bfa,exceptions,1
-soracte_bfa,hold_slack_ns,0.008617
+soracte_bfa,hold_slack_ns,0.011152
 soracte_bfa,period_ns,0.709
-soracte_bfa,power_mw,164.244
-soracte_bfa,setup_slack_ns,0.010966
-soracte_bfa,synth_cells,52349
+soracte_bfa,power_mw,165.71
+soracte_bfa,setup_slack_ns,0.02718
+soracte_bfa,synth_cells,51462
 soracte_bfa,timed_endpoints,77438
-soracte_bfa,wire_length_um,680019
+soracte_bfa,wire_length_um,721516
