@@ -98,9 +98,17 @@ strip, so the outline needs no change for it.
    :width: 100%
 
 The picture shows the final placement, drawn by ``make pictures`` from the
-final DEF of release 1.1 (commit ``58ee1c6``): macros with their pin edges
-dark, the lanes, the notch, the pins by interface and the standard cells as
-area per 2.16 um bin.
+final DEF of release 1.2: macros with their pin edges dark, the lanes, the
+notch, the pins by interface and the standard cells as area per 2.16 um bin.
+
+Each register that takes a prior or current stream input straight into D is
+moved to the row point nearest its pin before global placement and held there
+through both placement passes. The input budgets leave such a path less than
+half a cycle, while the register's fan-out has a whole one. The dense strips
+at the west edge above and below lane 0 and along the south edge under the
+current stream's pins are these registers with their hold buffers. Without
+them, release 1.1 placed a third of the prior stream's registers up to
+160 um from their pins and lost 11.6 ps of setup (top run 10).
 
 Macros
 ------
@@ -165,19 +173,20 @@ The congestion map of the final layout, drawn by ``make pictures`` from its
 database after global routing, shades each gcell by its share of tracks in
 use, counting the tracks that blockages take. We route globally with a quarter
 of the M2 to M6 tracks and 15% of M7 held back for the detailed router. The
-final global route leaves 19 gcell edges one track over that adjusted
+final global route leaves 7 gcell edges one track over that adjusted
 capacity. Every one of them still has free tracks, and the detailed router
 ends with no violation.
 
-The overflowed gcells lie at the east corners of lane 0, the north-east and
-south-west corners of lane 1, and the mouth of one embedding channel. At the
+The overflowed gcells lie at the north-east and south-east corners of lane 0
+and the north-east corner of lane 1 (release 1.1 had them also at lane 1's
+south-west corner and the mouth of one embedding channel). At the
 lane corners the window store's column between the lanes opens into the
 strips above and below them, which carry the loader's writes, the feed of the
 embedding ring and the lanes' results. Since no wire of the top crosses a
 lane, all of it turns at these corners, in gcells that the lanes' edges leave
 partly blocked. The count was 10 before the pins got their fixed order, 16 in
-release 1.0 and 19 in release 1.1, whose notch blockages gave a new placement,
-at the same corners. Soft placement blockages of 10 x 10 um on every lane corner, tried at
+release 1.0, 19 in release 1.1, whose notch blockages gave a new placement,
+and 7 in release 1.2, at the same corners. Soft placement blockages of 10 x 10 um on every lane corner, tried at
 global route, raised it to 22, with the new overflow in the same strips just
 outside the blockages. The overflow goes only with a wider
 window-store column or strips, which reopens the floorplan, so it is listed
@@ -280,8 +289,8 @@ south-east group, near the middle of the L's mass. Its sinks are the
 registers of the top, the clock pins of the twenty SRAMs and the clock pins of
 the two lanes, which lie on the lanes' north edges. The lanes bring their own
 insertion delay, given in their timing views. In the flat timing of both
-levels the lanes' flops arrive on average 4.9 ps after the top's at SS and
-5.5 ps after them at FF (``make clock-skew`` on the layout of release 1.1).
+levels the lanes' flops arrive on average 17.0 ps after the top's at SS and
+16.9 ps after them at FF (``make clock-skew`` on the layout of release 1.2).
 
 The tree builder would put the SRAMs on a macro tree of their own and clock
 them well ahead of their address and data registers, which costs hold buffers

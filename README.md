@@ -16,89 +16,82 @@ edge, banks 2 and 3 in the south-east corner below the notch, the embedding
 macros in the south band, both lanes and the cell density between them. The
 floorplan note has the placement and congestion pictures.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit `58ee1c6`. It adds spare cells at both levels for
-metal-only changes, and takes every drawn shape of the block out of the
-fusion block's notch. `make signoff SIGNOFF_RELEASE=1` and `make handoff` on a
-clean checkout of it are recorded in runs/release_03.rst: the rebuilt layout
-equals that of the sign-off runs below byte for byte, and every figure equals
-runs/signoff.csv. Neither level is signed off: every check passes but the `frozen` check's
-`clock_tree` item, which counts each spare flop as added to the clock tree
-although its clock pin is tied and no clock net reaches it. That item stands
-in signoff/pending as a fault of the tool, so each level ends SIGNOFF OPEN in
-a normal run and fails the release bars, which allow nothing open.
-`make clock-tree-frozen`, our own check, holds the clock nets, the cells on
-them with their places and their pins to the database before the spares in
-its place, and passes. The commits after `58ee1c6` change only CI's layout
-check, which now counts the spare flops apart from the scan chains, and the
-records and documents; CI passed on `abb9333` (41 steps, 18 minutes) and on
-`38c98fb` (14 minutes).
+Release 1.2 is commit `4f3be6c`. It signs off both levels of the layout with
+spare cells, takes back the top's setup margin, and brings the Liberty
+read-back within its allowance. `make signoff SIGNOFF_RELEASE=1` and
+`make handoff` on a clean checkout of it are recorded in runs/release_04.rst.
+Both levels end SIGNOFF PASS in their whole sign-off runs (runs/lane_06.rst
+and runs/top_09.rst for the layout of release 1.1, runs/top_11.rst for this
+one), the frozen check included, and signoff/pending is empty.
 
-What changed from release 1.0 (commit `2fa4e5b`), and why:
+What changed from release 1.1 (commit `58ee1c6`), and why:
 
-- Spare cells. A stage after the routed timing ECO and before fill puts
-  clusters of LVT spares into free sites of each level's routed database: a
-  scan flop, twelve gates (inverters, a buffer, NAND2, NOR2, AOI22, OAI21,
-  XOR2, XNOR2) and three tie cells a cluster, every input on the cluster's
-  own ties, outputs open, the flop off the clock tree and the scan chains.
-  The lane has 16 clusters at 13.5 um (1.35% of its cell area), the top 82 at
-  18 um (1.19%), and every row point lies within 14.21 um of a cluster
-  (`make spare-tables`). No cell of the routed layout moved. Sign-off's
-  structure check asks for no `[[allow]]` entry for them, so they stand in
-  none. The tables join
-  the hand-off views with a read-back step (doc/integration.rst, Spare cells).
-- Notch. Every layer's routing blockage now reaches the notch edges, and on
-  the pin layers M3 and M4 steps back only in front of and beside each pin.
-  Release 1.0 stopped the blockages 80 nm inside, and four nets had wires
-  there. `make notch-report` finds no drawn shape in the notch, so the fusion
-  block keeps only each layer's spacing from the edges.
-- The global placer reads the routing blockages, so the top was placed anew.
-  Its setup came out lower, and the routed ECO now also repairs setup below
-  20 ps. The lane's layout is release 1.0's up to its ECO, byte for byte, and
-  the top is synthesized against the lane's views without spares, so its
-  netlist is release 1.0's too.
-- New checks with fault runs in CI: the core reset run's held-beat check
-  (`make reset-moved-fault`), the read-back's pin order table
-  (`make readback-lef-table-fault`), the frozen clock tree, the spare tables
-  and the notch report.
+- The `frozen` check's `clock_tree` item counts every added flop, and the
+  command's notes on ECOs ask for such cells under the check's `except`
+  list. Both configurations list the spare flops there
+  (`spare_c*_flop0`, nothing else) with the reason. The layout of release
+  1.1 then passed at both levels (lane run 06, top run 09), so our own
+  clock-tree check, which repeated that item, left `make signoff` and CI.
+- Port registers at their pins. Release 1.1's placement had put a third of
+  the prior stream's port registers up to 160 um from their pins, and its
+  input paths then left 11.0 ps of setup. Each register that takes a stream
+  input straight into D is now held next to its pin through global
+  placement (runs/top_10.rst).
+- Extraction. The layout tool's extractor read the top's long west-edge
+  wires up to 10.8 ps faster than sign-off and the lane's datapath up to
+  8.5 ps slower. The flow now extracts with OpenROAD, which gives
+  sign-off's parasitics exactly, and the routed ECO and the final report
+  read them before and after the constraints. The ECO repairs setup up to
+  30 ps and hold up to 10 ps on them. The lane's layout is unchanged, but
+  its views changed, so the top was synthesized again (51,462 cells) and laid
+  out anew. `make slack-correlation` compares the flow's final slack with
+  sign-off's (runs/extraction.rst).
+- The top's Liberty views are written without the layout tool's delay for
+  gate inputs on one net, which sign-off does not count. It had put 5.3 ps
+  on the slow view's `cur_valid` setup (record "Liberty views of the top").
+- GDS files are written without time stamps, so a rebuild gives the same
+  file. The read-back's LEF fault run now plants an obstruction in front of
+  the notch pins, since its old damaged input had become the good LEF.
 
-Layout figures come from the sign-off runs of that layout (runs/lane_05.rst
-and runs/top_08.rst) and bench figures from the frozen RTL. The run of each
-figure is named, with release 1.0's for comparison.
+Layout figures come from the sign-off runs of each layout and bench figures
+from the frozen RTL. The run of each figure is named.
 
-| target | goal | release 1.1 | release 1.0 | run |
-|---|---|---|---|---|
-| frame cycles, 256x256 | at most 167,000 | 165,661 | 165,661 | bench `workload` |
-| latency, accept to output | at most 25 | 22 (lane 0: 21) | 22 | bench `workload` |
-| top setup, func SS | 0 ps or better | +11.0 ps | +22.6 ps | sign-off, runs/top_08.rst |
-| top hold, func FF | 0 ps or better | +8.6 ps | +7.9 ps | sign-off, runs/top_08.rst |
-| flat setup / hold across both levels | 0 ps or better | +15.5 ps SS / +8.8 ps FF | +24.6 / +8.4 | `make flat-timing` |
-| lane setup / hold | 0 ps or better | +29.7 / +17.9 ps | +29.8 / +17.9 | sign-off, runs/lane_05.rst |
-| core_clk against axi_clk, mean arrival | within 30 ps | -11.4 ps SS, -2.0 ps FF | -19.1, -6.2 | `make clock-skew` |
-| cells, top synthesized / lane | 88,000 / 36,000 | 52,349 / 11,271 | same | sign-off size |
-| outline | L, 1.6:1, notch 40% x 45%, 62% | 298.08 x 186.30 um, 61.0% of the L | same | `make l-utilization` |
-| die area, frozen outline | at most 55,533 um2 | 55,532 um2 | same | sign-off goals |
-| SLVT share, both levels | at most 28% | 8.8% | 9.1% | `make slvt-share` |
-| IR drop, top + lane, worst rail | at most 3% | 2.19% (VSS: 1.71% + 0.48%), an estimate | 2.19% | sign-off ir, `make ir-sum` |
-| power, workload | none | 164.2 mW, an estimate | 164.4 mW | sign-off power, runs/top_08.rst |
-| spares, share of cell area | at least 1% | 1.19% top, 1.35% lane | none | `make spare-tables` |
-| spares, farthest row point | within 15 um | 14.21 um top, 8.39 um lane | none | `make spare-tables` |
-| shapes in the notch | none but the pins | none | 32 pieces on M2, M3, V2 | `make notch-report` |
-| mutants, top | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | same | sign-off mutants |
-| mutants, lane | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | same | sign-off mutants |
-| coverage | 90% lines and branches | 100% | 100% | sign-off coverage |
-| DRC over the die | no marker | 0 judged markers, 277 of 570 windows drawn in ten draws | 0 judged markers, 274 of 570 windows | sign-off drc, runs/drc_draws.rst |
-| LANES = 3 | bench passes | all ten runs, 143,116 cycles, latency 22 | same | `make lanes-bench` |
+| target | goal | release 1.2 | release 1.1 | release 1.0 | run (1.2) |
+|---|---|---|---|---|---|
+| frame cycles, 256x256 | at most 167,000 | 165,661 | 165,661 | 165,661 | bench `workload` |
+| latency, accept to output | at most 25 | 22 (lane 0: 21) | 22 | 22 | bench `workload` |
+| top setup, func SS | 0 ps or better | +27.2 ps | +11.0 ps | +22.6 ps | sign-off, runs/top_11.rst |
+| top hold, func FF | 0 ps or better | +11.2 ps | +8.6 ps | +7.9 ps | sign-off, runs/top_11.rst |
+| flat setup / hold across both levels | 0 ps or better | +24.7 / +11.2 ps | +15.5 / +8.8 | +24.6 / +8.4 | `make flat-timing` |
+| lane setup / hold | 0 ps or better | +29.7 / +17.9 ps | +29.7 / +17.9 | +29.8 / +17.9 | sign-off, runs/top_11.rst (lane run 07) |
+| port skew, top | within 35.5 ps | 12.2 ps | 21.6 ps | 10.5 ps | sign-off clocks, runs/top_11.rst |
+| core_clk against axi_clk, mean arrival | within 30 ps | -1.7 ps SS, +4.5 ps FF | -11.4, -2.0 | -19.1, -6.2 | `make clock-skew` |
+| flow's final slack against sign-off | within 3 ps (aim) | 3.0 ps lane, 0.3 ps top | 8.5, 10.8 ps (parasitics) | not measured | `make slack-correlation` |
+| cells, top synthesized / lane | 88,000 / 36,000 | 51,462 / 11,271 | 52,349 / 11,271 | same as 1.1 | sign-off size |
+| outline | L, 1.6:1, notch 40% x 45%, 62% | 298.08 x 186.30 um, 60.9% of the L | 61.0% | 61.0% | `make l-utilization` |
+| die area, frozen outline | at most 55,533 um2 | 55,532 um2 | same | same | sign-off goals |
+| SLVT share, both levels | at most 28% | 9.1% | 8.8% | 9.1% | `make slvt-share` |
+| IR drop, top + lane, worst rail | at most 3% | 2.18% (VSS: 1.71% + 0.48%), an estimate | 2.19% | 2.19% | sign-off ir, `make ir-sum` |
+| power, workload | none | 165.7 mW, an estimate | 164.2 mW | 164.4 mW | sign-off power, runs/top_11.rst |
+| spares, share of cell area | at least 1% | 1.18% top, 1.35% lane | 1.19%, 1.35% | none | `make spare-tables` |
+| spares, farthest row point | within 15 um | 11.08 um top, 8.39 um lane | 14.21, 8.39 um | none | `make spare-tables` |
+| shapes in the notch | none but the pins | none | none | 32 pieces on M2, M3, V2 | `make notch-report` |
+| Liberty read-back | within 5 ps | 0.8 ps | 5.3 ps on `cur_valid` | not run | `make handoff` |
+| mutants, top | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | same | same | sign-off mutants |
+| mutants, lane | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | same | same | sign-off mutants |
+| coverage | 90% lines and branches | 100% | 100% | 100% | sign-off coverage |
+| DRC over the die | no marker | DRAWS_TBD | 0 judged markers, 277 of 570 windows | 0 judged markers, 274 of 570 windows | sign-off drc, runs/drc_draws.rst |
+| LANES = 3 | bench passes | all ten runs, 143,116 cycles, latency 22 | same | same | `make lanes-bench` |
 
-Setup at the top lost 11.6 ps against release 1.0, and flat setup 9.1 ps,
-more than the 2 ps that the release aimed at. The spare stage moved no cell;
-the loss comes with the new placement, in which the port registers of the
-prior stream and the lanes' scan inputs are clocked further from the mean
-arrival (port skew 21.6 ps against 10.5). Power, IR drop and every figure at
-an SRAM's pins rest on the typical-only SRAM model, and the top times the
-lanes through their abstracts and timing views, so those figures are
-estimates.
+The top's setup is 4.6 ps above release 1.0's and flat setup 0.1 ps above
+it. The clock skew of the top's registers, 47.0 ps, stays above release
+1.0's 33.6 ps: the latest registers are the window store's words behind
+their clock gates, and bounding the tree's skew did not narrow the spread
+(runs/top_10.rst, attempt 3). Power, IR drop and every figure at an SRAM's
+pins rest on the typical-only SRAM model, and the top times the lanes
+through their abstracts and timing views, so those figures are estimates.
 
 ## RTL freeze
 
@@ -121,42 +114,34 @@ held to it by the layout check; scan with 16 chains at the top and 4 in each
 lane, and a shift simulation through every chain; the two clocks balanced as a
 synchronous pair; equivalence of both routed netlists with the RTL; spare-cell
 clusters at both levels with their tables, checks and read-back; no drawn
-shape in the notch; whole sign-off runs of both levels (runs/lane_05.rst,
-runs/top_08.rst, runs/release_03.rst); the hand-off views with their read-back
-and the SRAM map; the proof of the top's one surviving mutant, run by
-`make survivor-proof` and in CI; project checks for the L utilization, SLVT
-share, IR sum, flat timing, clock skew, SRAM shapes, the frozen clock tree, the
-spare tables and the notch, each with a fault run; a fault run for every check
-of the core reset run and of the hand-off read-back but the LEF step's (below);
+shape in the notch; both levels signed off with the spare flops under the
+`frozen` check's `except` list (runs/lane_06.rst, runs/top_09.rst,
+runs/top_11.rst, runs/release_04.rst) and no pending row; the top's setup
+margin back above release 1.0's, at the top and flat; the flow's parasitics
+equal to sign-off's and its final slack within 3 ps of sign-off's on each
+level's worst endpoints (`make slack-correlation`); the hand-off views with
+their read-back, every step within its allowance, and the SRAM map; the proof
+of the top's one surviving mutant, run by `make survivor-proof` and in CI;
+project checks for the L utilization, SLVT share, IR sum, flat timing, clock
+skew, SRAM shapes, the spare tables and the notch, each with a fault run; a
+fault run for every check of the core reset run and of the hand-off read-back;
 the cause of the top's synthesized cell count moving between top runs 06 and 07
-(runs/synth_count.rst); the top's Liberty views timed as sign-off times the
-block, each input of a gate on its own, so that every port group of the
-read-back agrees with the block within 1.3 ps at every corner (record "Liberty
-views of the top").
+(runs/synth_count.rst).
 
 Open:
-- Sign-off's `frozen` check fails its `clock_tree` item at both levels on the
-  spare flops, which it counts as added to the clock tree although their clock
-  pins are tied (signoff/pending, a fault of the tool). Both levels therefore
-  end SIGNOFF OPEN, and the release bars are not met. `make clock-tree-frozen`
-  stands in and passes.
-- The top's setup at SS is +11.0 ps against +22.6 ps in release 1.0, and flat
-  setup +15.5 ps against +24.6 ps, beyond the 2 ps that release 1.1 aimed at.
-  The cause is the new placement that the notch blockages brought, not the
-  spares (runs/top_08.rst).
-- `make readback-lef-fault` does not fail. Its damaged input is the views
-  step's LEF, from which the views step itself now cuts the notch, so the LEF
-  step passes it.
-- The DRC deck runs on a draw of windows. Ten draws of the release 1.1
-  layout covered 277 of the top's 570 windows with no judged marker. 201
-  windows that hold shapes were never drawn: 145 over the SRAMs alone, which
-  the GDS draws empty, 47 over the lanes alone, whose own runs draw their
-  windows, 7 with top-level cells beside a macro or a lane, and 2 in the notch
-  that touch only the ends of its west-edge pins (runs/drc_draws.rst).
-- Global route ends with 19 tracks of overflow at the lane corners and one
-  embedding channel's mouth, on edges with free tracks beside them, and
-  detailed routing leaves no violation. The causes lie in the frozen
-  floorplan (doc/floorplan.rst, Lanes).
+- The top registers' clock skew is 47.0 ps against 33.6 ps in release 1.0.
+  The latest registers sit behind the window store's clock gates, and a bound
+  on the tree's skew did not narrow the spread (runs/top_10.rst). The port
+  skew, which the budgets depend on, is 12.2 ps.
+- The flow's final report reads the lane's worst setup endpoints up to 3.0 ps
+  below sign-off, at the edge of the 3 ps aim, because the layout tool adds a
+  delay on gates with two inputs on one net that sign-off does not count
+  (runs/extraction.rst). The flow therefore repairs a little more than it
+  must there.
+- DRC_OPEN_TBD
+- Global route ends with 7 tracks of overflow at the lane corners, on edges
+  with free tracks beside them, and detailed routing leaves no violation. The
+  causes lie in the frozen floorplan (doc/floorplan.rst, Lanes).
 - `LANES` = 1 misses the latency bound and the throughput goal by design
   (doc/specification.rst, Open items), and `LANES` = 3 has passed the bench
   in simulation only: it is not synthesized or laid out.
@@ -174,7 +159,7 @@ netlists, SPEF, SDC, the SRAM map and the spare tables into `build/handoff/` and
 back (`make handoff-check` alone on a collection, `make handoff-faults` for
 the read-back's own faults). Other targets on a build: `make worst-paths`,
 `make drc-windows`, `make pictures`, `make integration-tables`,
-`make spare-tables`, `make clock-tree-frozen`, `make survivor-proof` and
+`make spare-tables`, `make survivor-proof` and
 `make slack-correlation`, which holds the flow's extraction and its final slack
 against the last sign-off run's on sign-off's worst endpoints.
 
