@@ -30,7 +30,7 @@ The lane's figures equal those of lane run 06. Figures are in ps unless stated.
 figure                         top_07      top_09      top_11      note
                                (1.0)       (1.1)       (1.2)
 ============================== =========== =========== =========== =========================
-setup, func SS                 +22.6       +11.0       +27.2       ``scan_in[3]`` into lane 0
+setup, func SS                 +22.6       +11.0       +27.2       ``prior_data[287]`` input
 hold, func FF                  +7.9        +8.6        +11.2
 clock skew, top registers      33.6        51.7        47.0
 port skew                      10.5        21.6        12.2        limit 35.5
