@@ -159,7 +159,7 @@ cells           178.848     102.600     0
 M1    1         178.848     102.600     0
 M2    1         178.848     102.600     0
 M3    146       178.848     102.600     0
-M4    148       178.848     102.600     0
+M4    3         178.848     102.600     0
 M5    1         178.848     102.600     0
 M6    1         178.848     102.600     0
 M7    1         178.848     102.600     0
@@ -337,13 +337,13 @@ cluster holds a scan flop and at least ten gates of five functions, the ties
 and open outputs are as above, every point of the rows lies within 15 um of a
 cluster's bounding box, and the spares take at least 1% of the standard-cell
 area (without fill, decap and tap cells). The figures below are from that
-target on the final DEFs of release 1.1 (commit ``58ee1c6``).
+target on the final DEFs of release 1.2.
 
 ===== ======== ====== ========== ====================== ==================
 level clusters spares area (um2) share of cell area     farthest row point
 ===== ======== ====== ========== ====================== ==================
 lane  16       256    27.76      1.35% of 2,062.90 um2  8.39 um
-top   82       1,312  142.27     1.19% of 11,994.08 um2 14.21 um
+top   83       1,328  144.01     1.18% of 12,229.25 um2 11.08 um
 ===== ======== ====== ========== ====================== ==================
 
 A metal-only change keeps the base layers. To use a spare it removes the
@@ -372,8 +372,8 @@ port         edge  x (um)  y (um) layer
 ============ ===== ======= ====== =====
 
 Inside the block, ``axi_clk`` passes a chain of clock buffers at its pin, so
-that the mean arrival at its flops matches that of ``core_clk`` (within 11.4 ps
-at SS and 2.0 ps at FF, ``make clock-skew``). The chip must therefore deliver
+that the mean arrival at its flops matches that of ``core_clk`` (within 1.7 ps
+at SS and 4.5 ps at FF, ``make clock-skew``). The chip must therefore deliver
 the rising edges of both clocks to their pins at the same time. The port budgets of the
 constraints are taken from each clock's mean arrival at the block's flops, so
 the chip's registers that face the block are clocked at the pin's arrival plus
@@ -386,18 +386,18 @@ the minimum. The SRAMs are listed apart, since they are clocked ahead of the
 registers that drive them (floorplan note, Clock plan). Their arrival at SS
 and FF rests on the typical-only SRAM model and is an estimate. The last two
 columns are the mean arrival and the farthest port register from it of top
-run 08, which sees each lane through its timing view, so they are estimates
+run 11, which sees each lane through its timing view, so they are estimates
 too.
 
 ============ ====== ====== ======== ========= ======== =========== ============== ============= ==============
 clock        corner flops  min (ps) mean (ps) max (ps) spread (ps) SRAMs (ps)     sign-off mean port registers
 ============ ====== ====== ======== ========= ======== =========== ============== ============= ==============
-``core_clk`` SS     21,784 225.1    243.6     278.0    53.0        188.5 to 259.5 244.0         20.6
-``core_clk`` TT     21,784 171.3    186.9     206.8    35.5        142.8 to 194.9 187.3         21.2
-``core_clk`` FF     21,784 142.8    156.7     169.9    27.0        118.5 to 160.3 157.3         21.6
-``axi_clk``  SS     85     254.5    255.1     255.9    1.3         none           254.1         0.8
-``axi_clk``  TT     85     191.7    192.3     193.3    1.6         none           191.7         1.0
-``axi_clk``  FF     85     158.0    158.7     159.8    1.8         none           158.2         1.1
+``core_clk`` SS     21,784 215.5    237.4     262.5    47.0        194.0 to 238.9 234.5         12.2
+``core_clk`` TT     21,784 165.1    182.4     207.6    42.5        148.5 to 184.4 179.5         9.8
+``core_clk`` FF     21,784 136.4    153.6     179.7    43.3        122.8 to 156.3 150.6         10.4
+``axi_clk``  SS     85     238.6    239.1     239.4    0.8         none           239.1         0.4
+``axi_clk``  TT     85     179.9    180.4     180.8    0.8         none           180.4         0.5
+``axi_clk``  FF     85     148.4    149.0     149.4    1.0         none           149.0         0.6
 ============ ====== ====== ======== ========= ======== =========== ============== ============= ==============
 
 Both resets are synchronous and must last at least 8 ``core_clk`` cycles
