@@ -41,23 +41,23 @@ The ``frozen`` check passed at both levels (6 of 6 items) with the spare flops u
 Figures
 -------
 
-=================================== ============== ============== ============== ==============
-figure                              release 1.0    release 1.1    ``signoff.csv`` this run
-=================================== ============== ============== ============== ==============
-top setup, func SS                  +22.6 ps       +11.0 ps       +27.2 ps       +27.2 ps
-top hold, func FF                   +7.9 ps        +8.6 ps        +11.2 ps       +11.2 ps
-lane setup / hold                   +29.8 / +17.9  +29.7 / +17.9  +29.7 / +17.9  +29.7 / +17.9
-flat setup / hold                   +24.6 / +8.4   +15.5 / +8.8   n/a            +24.7 / +11.2
-port skew, top                      10.5 ps        21.6 ps        n/a            12.2 ps
-clock skew, top registers           33.6 ps        51.7 ps        n/a            47.0 ps
-cells, top synthesized / lane       52,349 / 11,271 52,349 / 11,271 51,462 / 11,271 51,462 / 11,271
-cell area, top / lane, um2          11,739 / 2,035 11,994 / 2,063 12,229 / 2,063 12,229 / 2,063
-wire length, top, um                668,812        680,019        721,516        721,516
-power, workload, top                164.4 mW       164.2 mW       165.7 mW       165.7 mW
-spares, top / lane                  none           1.19% / 1.35%  n/a            1.18% / 1.35%
-IR drop, top + lane, worst rail     2.19%          2.19%          n/a            2.18% (VSS)
-Liberty read-back, worst group      not run        5.3 ps         n/a            0.8 ps
-=================================== ============== ============== ============== ==============
+=============================== =============== =============== =============== ===============
+figure                          release 1.0     release 1.1     ``signoff.csv`` this run
+=============================== =============== =============== =============== ===============
+top setup, func SS              +22.6 ps        +11.0 ps        +27.2 ps        +27.2 ps
+top hold, func FF               +7.9 ps         +8.6 ps         +11.2 ps        +11.2 ps
+lane setup / hold               +29.8 / +17.9   +29.7 / +17.9   +29.7 / +17.9   +29.7 / +17.9
+flat setup / hold               +24.6 / +8.4    +15.5 / +8.8    n/a             +24.7 / +11.2
+port skew, top                  10.5 ps         21.6 ps         n/a             12.2 ps
+clock skew, top registers       33.6 ps         51.7 ps         n/a             47.0 ps
+cells, top synthesized / lane   52,349 / 11,271 52,349 / 11,271 51,462 / 11,271 51,462 / 11,271
+cell area, top / lane, um2      11,739 / 2,035  11,994 / 2,063  12,229 / 2,063  12,229 / 2,063
+wire length, top, um            668,812         680,019         721,516         721,516
+power, workload, top            164.4 mW        164.2 mW        165.7 mW        165.7 mW
+spares, top / lane              none            1.19% / 1.35%   n/a             1.18% / 1.35%
+IR drop, top + lane, worst rail 2.19%           2.19%           n/a             2.18% (VSS)
+Liberty read-back, worst group  not run         5.3 ps          n/a             0.8 ps
+=============================== =============== =============== =============== ===============
 
 Every step of the hand-off read-back passed. The Liberty step found every port group within
 0.8 ps of the block at every corner (prior setup, the views pessimistic), against its 5 ps
