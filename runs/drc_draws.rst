@@ -3,49 +3,50 @@ DRC draws
 
 The DRC deck of the sign-off command runs on a draw of 114 of the top's 570 windows, so one
 run leaves most of the die unchecked. We ran it on nine more draws of the layout of release
-1.1 (commit ``58ee1c6``), with the spare cells and the notch blockages at the notch edges, each
-with its own seed and output folder::
+1.2 (commit ``4f3be6c``), with the port registers at their pins and the spare cells, each with
+its own seed and output folder::
 
     signoff run signoff/soracte_bfa.toml --only drc --seed N -j 3 --out build/drc_draws/seedN
 
-Seed 0 is the draw of top run 08 and of the release run. Each other draw took 37 to 43
-minutes at ``-j 3`` beside other runs. ``make drc-windows`` then placed every clip of every draw
-on the window grid of the top's GDS and listed what the never-drawn windows hold (18 minutes).
-A clip is placed by the spread of its small shapes. Five clips, each holding only a few cells
-between macros or shapes on two sides of a window, fit no window or one that another clip of
-the same draw holds, and are not counted, so the union below is a lower bound.
+Seed 0 is the draw of top run 11 and of the release run. Each other draw took 41 to 53
+minutes at ``-j 3``, two to four at a time beside the release run and a CI trial. ``make
+drc-windows`` then placed every clip of every draw on the window grid of the top's GDS and
+listed what the never-drawn windows hold (14 minutes). A clip is placed by the spread of its
+small shapes. Five clips, each holding only a few cells between macros or shapes on two sides
+of a window, fit no window or one that another clip of the same draw holds, and are not
+counted, so the union below is a lower bound.
 
 =========== ======= ===== ===== ======== ====== ======
 draw        windows new   union unplaced judged status
 =========== ======= ===== ===== ======== ====== ======
 seed 0      114     114   114   0        0      pass
-seed 1      114     65    179   0        0      pass
-seed 2      114     29    208   0        0      pass
-seed 3      114     22    230   0        0      pass
+seed 1      114     66    180   0        0      pass
+seed 2      114     28    208   0        0      pass
+seed 3      113     22    230   1        0      pass
 seed 4      113     18    248   1        0      pass
-seed 5      113     8     256   1        0      pass
-seed 6      113     6     262   1        0      pass
-seed 7      114     2     264   0        0      pass
-seed 8      112     5     269   2        0      pass
-seed 9      114     8     277   0        0      pass
+seed 5      114     8     256   0        0      pass
+seed 6      113     4     260   1        0      pass
+seed 7      114     5     265   0        0      pass
+seed 8      112     6     271   2        0      pass
+seed 9      114     7     278   0        0      pass
 =========== ======= ===== ===== ======== ====== ======
 
 No draw gave a judged marker, so nothing needed a fix in the flow. Each draw left the
 markers of the rules that stock blocks break too unjudged, as every sign-off run does.
 
-After ten draws 277 of the 570 windows were drawn at least once, against 274 for release 1.0.
-Of the 293 that never were:
+After ten draws 278 of the 570 windows were drawn at least once, against 277 for release 1.1
+and 274 for release 1.0. Of the 292 that never were:
 
-- 92 hold no drawn shape. They lie in the notch, which now holds no shape of the block at all.
-- 145 lie over SRAMs and nothing else that is drawn here (130 over one, 15 over two). The GDS
+- 92 hold no drawn shape. They lie in the notch, which holds no shape of the block.
+- 144 lie over SRAMs and nothing else that is drawn here (129 over one, 15 over two). The GDS
   draws the SRAMs as empty references, so these windows hold only the top's routing and
   supply grid above the macros.
 - 47 lie over a lane and nothing else. The lane's own sign-off runs draw the lane's windows
   from its GDS.
 - 7 hold standard cells beside an SRAM or a lane (windows 5,14 and 9,4 beside the north and
   embedding macros, 14,6 beside lane 1, and 21,0, 21,3, 21,8 and 21,9 along the west side of
-  the south-east group), the same seven as in release 1.0. These are the only never-drawn
-  windows with top-level cells.
+  the south-east group), the same seven as in releases 1.0 and 1.1. These are the only
+  never-drawn windows with top-level cells.
 - 2 (windows 18,11 and 18,12) lie in the notch and touch only the ends of the output pins on
   its west edge.
 

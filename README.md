@@ -24,7 +24,10 @@ read-back within its allowance. `make signoff SIGNOFF_RELEASE=1` and
 `make handoff` on a clean checkout of it are recorded in runs/release_04.rst.
 Both levels end SIGNOFF PASS in their whole sign-off runs (runs/lane_06.rst
 and runs/top_09.rst for the layout of release 1.1, runs/top_11.rst for this
-one), the frozen check included, and signoff/pending is empty.
+one), the frozen check included, and signoff/pending is empty. The commits
+after `4f3be6c` change only records, documents and pictures. CI passed on
+fresh clones with an empty home folder of `7f28c5d` (39 steps, 30 minutes
+beside the release run) and of `50be73a` (39 steps, 24 minutes).
 
 What changed from release 1.1 (commit `58ee1c6`), and why:
 
@@ -82,7 +85,7 @@ from the frozen RTL. The run of each figure is named.
 | mutants, top | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | same | same | sign-off mutants |
 | mutants, lane | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | same | same | sign-off mutants |
 | coverage | 90% lines and branches | 100% | 100% | 100% | sign-off coverage |
-| DRC over the die | no marker | DRAWS_TBD | 0 judged markers, 277 of 570 windows | 0 judged markers, 274 of 570 windows | sign-off drc, runs/drc_draws.rst |
+| DRC over the die | no marker | 0 judged markers, 278 of 570 windows drawn in ten draws | 0 judged markers, 277 of 570 windows | 0 judged markers, 274 of 570 windows | sign-off drc, runs/drc_draws.rst |
 | LANES = 3 | bench passes | all ten runs, 143,116 cycles, latency 22 | same | same | `make lanes-bench` |
 
 The top's setup is 4.6 ps above release 1.0's and flat setup 0.1 ps above
@@ -138,7 +141,12 @@ Open:
   delay on gates with two inputs on one net that sign-off does not count
   (runs/extraction.rst). The flow therefore repairs a little more than it
   must there.
-- DRC_OPEN_TBD
+- The DRC deck runs on a draw of windows. Ten draws of the release 1.2
+  layout covered 278 of the top's 570 windows with no judged marker. 200
+  windows that hold shapes were never drawn: 144 over the SRAMs alone, which
+  the GDS draws empty, 47 over the lanes alone, whose own runs draw their
+  windows, 7 with top-level cells beside a macro or a lane, and 2 in the notch
+  that touch only the ends of its west-edge pins (runs/drc_draws.rst).
 - Global route ends with 7 tracks of overflow at the lane corners, on edges
   with free tracks beside them, and detailed routing leaves no violation. The
   causes lie in the frozen floorplan (doc/floorplan.rst, Lanes).
