@@ -144,8 +144,8 @@ that SPEF, and each would read its constraints again after it (``read_constraint
 ECO followed by ``tighten_port_hold``) so that the port budgets start at a register picked on
 extracted wires. The tools notes would list
 OpenROAD for extraction. This changes the ECO's repairs, and through the lane's views the top's
-synthesis, so it is not made here. The re-read of the constraints in ``final.tcl`` alone
-changes only the final report.
+synthesis, so it was left out of the layout of release 1.1. Release 1.2 makes it, with the
+constraints read between two reads of the SPEF, and is timed below.
 
 Release 1.2 layout
 ------------------
@@ -158,11 +158,11 @@ loaded, and compares the slack that it gives each of sign-off's endpoints. That 
 before. ``make slack-correlation-fault`` also sees the comparison fail on a final timing file
 cut short and the final timing session fail on a SPEF cut short.
 
-We ran ``make slack-correlation`` on the release 1.2 candidate layout (final DEF digests
-``434039019ea3`` for the lane and ``f14c917f2cfc`` for the top), with ``SIGNOFF_LANE`` and
-``SIGNOFF_TOP`` naming two sign-off runs of it. For the lane this is a whole sign-off run
-(verdict PASS), and for the top ``signoff run signoff/soracte_bfa.toml --only slack`` with an
-output folder of its own. Both reports list the final DEF that the sessions timed.
+We ran ``make slack-correlation`` on the release 1.2 layout (final DEF digests
+``434039019ea3`` for the lane and ``f14c917f2cfc`` for the top), first with ``SIGNOFF_TOP``
+naming a ``signoff run signoff/soracte_bfa.toml --only slack`` run of it, and then on the build
+of top run 11 against the whole sign-off runs of lane run 07 and top run 11 (both PASS). Both
+gave the figures below. Each report lists the final DEF that the sessions timed.
 
 =========== ================= ================= ===================================== ================
 level       worst setup, hold (a) largest diff.  (b) largest diff. on sign-off's 40    (b) worst setup
