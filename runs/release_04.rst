@@ -66,3 +66,23 @@ allowance; its table equals the one in the integration notes.
 Not run here: the DRC deck on other draws of windows (``drc_draws.rst``), the hand-off's own
 fault runs (``make handoff-faults``) and ``make slack-correlation``, which were run on the
 build of top run 11.
+
+Sign-off command 1.6d
+---------------------
+
+``signoff run signoff/LEVEL.toml --release`` (sign-off command 1.6d) was run again at both
+levels on a build of ``8ef6d57``, whose flow, constraints, RTL and configurations equal those
+of ``4f3be6c`` (the commits between change only records, documents and pictures), rows
+``rel_04b``. The lane ran with ``-j 4`` in 18 minutes and the top with ``-j 6`` in 47 minutes,
+beside a CI trial::
+
+    SIGNOFF PASS bfa_lane: 28 passed; not applicable: macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS soracte_bfa: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS  frozen       6 of 6 items passed, 208 s
+            note: clock_tree: frozen.except allows 83 changes
+
+The ``record`` check passed 16 of 16 items at each level, so every figure equals
+``signoff.csv``. ``make signoff`` and ``make handoff`` were not run again on this version.
+The command's notes on closing now ask for each corner's timing view in a session of its own;
+the flow's views step already runs one corner a session (the lane's fast view gives 127 ps
+clock to output where the slow one gives 222 ps).

@@ -37,6 +37,8 @@ lane_07 bfa_lane    3349841 GDS       +29.7  0      +17.9  0        0    2,063  
 top_11  soracte_bfa 3349841 GDS       +27.2  0      +11.2  7        0    12,229    PASS
 rel_04  bfa_lane    4f3be6c GDS       +29.7  0      +17.9  0        0    2,063     PASS, release
 rel_04  soracte_bfa 4f3be6c GDS       +27.2  0      +11.2  7        0    12,229    PASS, release
+rel_04b bfa_lane    8ef6d57 GDS       +29.7  0      +17.9  0        0    2,063     PASS, release
+rel_04b soracte_bfa 8ef6d57 GDS       +27.2  0      +11.2  7        0    12,229    PASS, release
 ======= =========== ======= ========= ====== ====== ====== ======== ==== ========= ==============
 
 Records: ``lane_01.rst``, ``lane_02.rst``, ``lane_04.rst`` to ``lane_06.rst`` and ``top_01.rst``
@@ -48,7 +50,7 @@ top's setup margin (``top_10.rst``): ``top_10a`` and ``top_10d`` were judged by 
 and ``top_10d``, which were not kept, are given in that record. Rows ``lane_07`` and ``top_11``
 are the layout of release 1.2, and ``release_04.rst`` records its release run, rows
 ``rel_04``: the same commands as for release 1.1 on a clean checkout of ``4f3be6c``, which
-rebuilt that layout byte for byte and passed the release bars at both levels. Rows ``lane_05`` and ``top_08`` are the layout of release 1.1,
+rebuilt that layout byte for byte and passed the release bars at both levels. Rows ``rel_04b`` judge the same layout, built from ``8ef6d57``, again with the release bars on version 1.6d of the sign-off command (``release_04.rst``). Rows ``lane_05`` and ``top_08`` are the layout of release 1.1,
 with spare cells at both levels and the notch blockages at the notch edges; their only open
 item is the ``frozen`` check's ``clock_tree`` item, a fault of the tool that
 ``signoff/pending`` lists. ``release_01.rst`` records ``make signoff`` on a clean checkout of ``fdf3bc9``,

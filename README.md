@@ -27,7 +27,10 @@ and runs/top_09.rst for the layout of release 1.1, runs/top_11.rst for this
 one), the frozen check included, and signoff/pending is empty. The commits
 after `4f3be6c` change only records, documents and pictures. CI passed on
 fresh clones with an empty home folder of `7f28c5d` (39 steps, 30 minutes
-beside the release run) and of `50be73a` (39 steps, 24 minutes).
+beside the release run), of `50be73a` (39 steps, 24 minutes) and of `8ef6d57`
+(39 steps, 23 minutes). On version 1.6d of the sign-off command, `signoff run
+--release` on a build of `8ef6d57` passed again at both levels with every figure
+as recorded (rows `rel_04b`, runs/release_04.rst).
 
 What changed from release 1.1 (commit `58ee1c6`), and why:
 
@@ -171,7 +174,7 @@ the read-back's own faults). Other targets on a build: `make worst-paths`,
 `make slack-correlation`, which holds the flow's extraction and its final slack
 against the last sign-off run's on sign-off's worst endpoints.
 
-The project needs the installed `signoff` command for sign-off and the
+The project needs the installed `signoff` command (last run at version 1.6d) for sign-off and the
 synthesis, layout, simulation and equivalence tools named in tools/README.rst;
 tools/ holds everything specific to them. `build/` may be a link to a cache
 folder.
