@@ -103,10 +103,12 @@ The register file is on ``axi_clk`` with a 12-bit byte address. Only aligned
 ====== ================ ====== ========== ===================================================
 offset name             access reset      fields
 ====== ================ ====== ========== ===================================================
-0x000  ``ID``           RO     0x5BFA0102 block identity; bits 3:0 give ``LANES``
+0x000  ``ID``           RO     0x5BFA0112 block identity; bits 3:0 give ``LANES``, bits 7:4
+                                          the revision (1; see Revisions)
 0x004  ``CTRL``         RW     0x00000001 bit 0 ``enable``
 0x008  ``GRID``         RW     0x00000F0F bits 3:0 ``tiles_x - 1``, bits 11:8 ``tiles_y - 1``
-0x00C  ``STATUS``       RW1C   0x00000000 bit 0 ``done``, bit 1 ``sync_error``, bit 2 ``overrun``
+0x00C  ``STATUS``       RW1C   0x00000000 bit 0 ``done``, bit 1 ``sync_error``, bit 2 ``overrun``,
+                                          bit 3 ``stalled``
 0x010  ``CELLS_OUT``    RO     0          output beats handed over since the core reset,
                                           modulo 2^32
 0x014  ``STALL_CYCLES`` RO     0          ``core_clk`` cycles with ``out_valid`` high and
@@ -123,6 +125,20 @@ ignore writes. Every response is OKAY.
   middle of a frame takes effect at the next first-tile header.
 - ``STATUS`` bits are sticky. Writing 1 to a bit clears it; writing 0 leaves
   it.
+- ``stalled`` is set by every ``core_clk`` cycle in which ``out_valid`` is
+  high and ``out_ready`` low, the cycles that ``STALL_CYCLES`` counts. One
+  such cycle sets it, wherever it falls between two ``axi_clk`` edges. Read
+  once a frame and cleared by writing 1, it tells whether the fusion block
+  held off the output stream since the last clear, without reading
+  ``STALL_CYCLES`` twice. The stall is registered twice in the core and held
+  for two ``core_clk`` cycles, so the flag is set at the first or second
+  ``axi_clk`` edge after the stall cycle's closing ``core_clk`` edge. A read
+  accepted at or before that edge shows it only at the next read.
+- A clear wipes a stall that set the flag after the last read, so a stall
+  between a read of ``STATUS`` and the clear that follows is never seen. To
+  see every stall of a frame, software clears ``stalled`` at the start of the
+  frame and reads it at the end. A stall that sets the flag at the clear's
+  own edge survives the clear.
 - ``CELLS_OUT`` and ``STALL_CYCLES`` are counted in the core and read as
   they stand at the edge that accepts the read.
 
@@ -155,9 +171,10 @@ case                                             outcome
 read and write of one register accepted at the   the read returns the value before the write
 same edge
 write of 1 to a ``STATUS`` bit at the edge where the bit stays set (a set wins over a clear)
-the core's event sets it
+the core's event sets it, ``stalled`` included
 core event while the AXI side is in reset        lost; the bit stays clear
 two core events before the next ``axi_clk`` edge one set
+stall cycle while the AXI side is in reset       lost; ``stalled`` stays clear
 ``GRID`` written during a frame                  the running frame keeps its copy; the next first-tile
                                                  header takes the new value
 ``enable`` cleared in the middle of a tile       inputs stop; accepted beats finish and leave; setting it
@@ -167,6 +184,28 @@ loader write and a read on one bank in one cycle the read goes first and the wri
 header with a wrong sync word                    the tile is dropped as the specification says;
                                                  ``sync_error`` is set
 ================================================ =========================================================
+
+Revisions
+---------
+
+``ID`` bits 7:4 give the revision of the register map.
+
+======== =============== ===========================================================
+revision ``ID`` (2 lanes) what it has
+======== =============== ===========================================================
+0        0x5BFA0102      releases 1.0 to 1.2. ``STATUS`` bit 3 reads 0 and ignores
+                         writes; there is no ``stalled`` flag, so whether the
+                         output stream was held off during a frame is found only
+                         by reading ``STALL_CYCLES`` twice and subtracting across
+                         its wrap.
+1        0x5BFA0112      release 1.3: ``STATUS`` bit 3 ``stalled``, the revision
+                         field. Everything else as revision 0.
+======== =============== ===========================================================
+
+Bits 31:8 (0x5BFA01) identify the block in every revision, so software that
+checks the identity compares those bits alone. Bits 3:0 give ``LANES``, and
+the values above are those of two lanes. Software that reads a revision of 0
+must not rely on ``stalled``.
 
 Resets
 ------
@@ -205,8 +244,12 @@ Core reset alone
   the current stream with a first-tile header, the prior stream with region 0
   of that frame. A beat that a source was holding when the reset came is not
   part of the new frame.
-- The register file keeps its contents. ``CELLS_OUT`` and ``STALL_CYCLES``
-  restart from 0.
+- The register file keeps its contents, ``stalled`` included. ``CELLS_OUT``
+  and ``STALL_CYCLES`` restart from 0. The stall flag's path from the core
+  (the output stall register and the two-cycle hold) is cleared at the edge
+  at which the core logic enters reset, so a stall whose setting edge would
+  come later is lost. While the core logic is in reset ``out_valid`` is low
+  and nothing sets the flag.
 - The AXI readies rise again at the first ``axi_clk`` edge after the core
   logic has left reset; an access in that first cycle is accepted as usual.
 - The stream readies may rise from the first ``core_clk`` cycle after the
@@ -222,10 +265,22 @@ AXI reset alone
   keeps running; the core keeps its shadow copy of ``GRID`` until the next
   first-tile header, which then takes the reset value (16 x 16) unless
   software has written ``GRID`` again.
-- Sticky status bits are cleared, and core events during the reset are lost.
+- Sticky status bits are cleared, ``stalled`` too. A core event or stall is
+  lost when the ``axi_clk`` edge that would set its bit falls while the AXI
+  logic is in reset. For a stall that is the first or second ``axi_clk`` edge
+  after the stall cycle, so a stall up to three ``core_clk`` cycles before the
+  AXI logic enters reset is lost, and one in the last cycles of the reset may
+  set the flag at the first edge after it. The core side of the flag's path
+  keeps running.
 - An access in the first cycle after the reset ends is accepted as usual.
 
 Both resets together
 ~~~~~~~~~~~~~~~~~~~~
 
 Both domains clear as above; the block behaves as after power-up.
+
+After power-up the core logic must be in reset no later than the AXI logic
+leaves it. The event and stall holds are unknown until the core reset reaches
+them, and an AXI side that leaves reset first can take ``STATUS`` bits from
+them. Where that order is not certain, software clears ``STATUS`` before it
+relies on the bits.

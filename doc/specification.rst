@@ -468,7 +468,8 @@ and FF. The crossings between the two clocks are plain timed paths:
 ``core_clk`` logic reads ``axi_clk`` registers (configuration, enable) and
 ``axi_clk`` logic reads ``core_clk`` registers (counters, core-ready flag,
 event pulses that are held for two ``core_clk`` cycles so that exactly one
-``axi_clk`` edge samples them).
+``axi_clk`` edge samples them; since revision 1 the output stall is held the
+same way for the ``stalled`` status bit).
 
 The reset of each domain alone, the minimum reset lengths and the behaviour of
 every port during and after a reset are in the interface document.
@@ -481,6 +482,21 @@ enable from ``scan_en``. Chains never cross a clock domain and are balanced
 within 10%. Each lane has four chains, joined into top chains 0 to 7 at the
 lane boundary; the top has 16 chains in all. A scan shift simulation runs
 through every chain.
+
+Revisions
+---------
+
+The register map has a revision in ``ID`` bits 7:4 (interface document,
+Revisions). Revision 0 is releases 1.0 to 1.2, built from the frozen RTL.
+Revision 1, release 1.3, adds the sticky ``stalled`` bit 3 of ``STATUS``: it
+is set by any ``core_clk`` cycle with ``out_valid`` high and ``out_ready``
+low, cleared by writing 1 to it in byte lane 0, and a set at the edge of a
+clear wins, as for bits 0 to 2. With two lanes ``ID`` then reads 0x5BFA0112.
+Revision 0 reads bit 3 as 0. Revision 1 is made as a metal-only change on the
+spare cells of release 1.2's top (integration notes, Spare cells, and the
+change's plan, Revision 1: plan of the metal-only change). The lane is
+unchanged. The frozen RTL stays revision 0, and revision 1's RTL is the frozen
+RTL with the change's patch applied to a copy.
 
 Open items
 ----------
