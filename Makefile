@@ -13,8 +13,8 @@ include tools/tools.mk
 ifeq ($(LEVEL),)
 
 # LEVELS
-.PHONY: all $(LEVELS) ci clean
-all: $(LEVELS)
+.PHONY: all $(LEVELS) soracte_bfa_eco1 ci clean
+all: $(LEVELS) soracte_bfa_eco1
 
 bfa_lane:
 	$(MAKE) LEVEL=bfa_lane final views base_views image
@@ -22,6 +22,10 @@ bfa_lane:
 soracte_bfa: bfa_lane
 	@test -f rtl/soracte_bfa.sv || { echo "soracte_bfa: rtl/soracte_bfa.sv does not exist yet" >&2; exit 1; }
 	$(MAKE) LEVEL=soracte_bfa final image
+
+# Revision 1 on the spares of release 1.2's top
+soracte_bfa_eco1: soracte_bfa
+	$(MAKE) LEVEL=soracte_bfa VARIANT=eco1 revision1
 
 # CHECKS
 ci:
@@ -38,11 +42,12 @@ ci:
 SIGNOFF_CORES ?= 4
 SIGNOFF_RELEASE ?= 0
 SIGNOFF_MODE_FLAG := $(if $(filter 1,$(SIGNOFF_RELEASE)),--release,--record)
+SIGNOFF_CONFIGS := $(LEVELS) soracte_bfa_eco1
 .PHONY: signoff
-signoff: soracte_bfa
+signoff: soracte_bfa soracte_bfa_eco1
 	$(MAKE) LEVEL=soracte_bfa views
 	@failed=""; \
-	for level in $(LEVELS); do \
+	for level in $(SIGNOFF_CONFIGS); do \
 		signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_MODE_FLAG) > $(BUILD)/signoff_$$level.log 2>&1 || true; \
 		tail -3 $(BUILD)/signoff_$$level.log; \
 		tail -1 $(BUILD)/signoff_$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
@@ -50,12 +55,27 @@ signoff: soracte_bfa
 	for level in $(LEVELS); do \
 		$(MAKE) LEVEL=$$level scan_sim || failed="$$failed $$level.scan_sim"; \
 	done; \
+	$(MAKE) LEVEL=soracte_bfa VARIANT=eco1 scan_sim || failed="$$failed soracte_bfa_eco1.scan_sim"; \
 	$(MAKE) LEVEL=soracte_bfa reset_sim || failed="$$failed reset_sim"; \
+	$(MAKE) LEVEL=soracte_bfa VARIANT=eco1 reset_sim || failed="$$failed soracte_bfa_eco1.reset_sim"; \
+	$(MAKE) LEVEL=soracte_bfa VARIANT=eco1 equiv || failed="$$failed soracte_bfa_eco1.equiv"; \
 	$(MAKE) -k -j 4 project-checks || failed="$$failed project-checks"; \
+	$(MAKE) eco1-checks || failed="$$failed eco1-checks"; \
 	for check in spare-tables notch-report; do \
 		$(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed" >&2; exit 1; fi
+
+# REVISION 1 CHECKS
+# Revision 1's top through the project's own checks, as release 1.2's top goes, with its own
+# sign-off report for the IR sum and its own chain and clock tables.
+ECO1_DIR := $(BUILD)/soracte_bfa_eco1
+.PHONY: eco1-checks
+eco1-checks:
+	$(MAKE) -k -j 4 TOP_DIR=$(ECO1_DIR) CHECKS_DIR=$(BUILD)/checks_eco1 INTEGRATION_DIR=$(BUILD)/integration_eco1 \
+		TOP_REPORT=$(BUILD)/signoff/soracte_bfa_eco1/report.json \
+		IR_REPORTS="$(BUILD)/signoff/soracte_bfa_eco1/report.json $(BUILD)/signoff/bfa_lane/report.json" \
+		project-checks notch-report scan-report
 
 # THREE LANES
 # Every bench run on the RTL at LANES = 3, a value that is not laid out.
@@ -64,14 +84,21 @@ lanes-bench:
 	scripts/lanes_bench.sh 3 $(BUILD)/lanes_bench
 
 clean:
-	rm -rf $(BUILD)/bfa_lane $(BUILD)/soracte_bfa
+	rm -rf $(BUILD)/bfa_lane $(BUILD)/soracte_bfa $(BUILD)/soracte_bfa_eco1
 
 else
 
 # LEVEL SET-UP
-DIR := $(BUILD)/$(LEVEL)
+# VARIANT=eco1 is revision 1, the metal-only change of release 1.2's top (eco/plan.rst).
+VARIANT ?=
+DIR := $(BUILD)/$(LEVEL)$(if $(VARIANT),_$(VARIANT))
 DESIGN_FILE := $(if $(filter soracte_bfa,$(LEVEL)),design.json,designs/$(LEVEL).json)
+ifeq ($(VARIANT),)
 RTL ?= $(shell $(PYTHON) scripts/design_files.py $(DESIGN_FILE))
+else
+ECO_SOURCES := $(DIR)/src
+RTL := $(addprefix $(ECO_SOURCES)/,$(shell $(PYTHON) scripts/design_files.py $(DESIGN_FILE)))
+endif
 SDC := constraints/$(LEVEL).sdc
 SETTINGS := flow/$(LEVEL)_settings.tcl
 LEVEL_SCRIPTS := $(sort $(wildcard flow/$(LEVEL)_*.tcl))
@@ -171,6 +198,7 @@ KEY_equiv := $(DIR)/final.key $(RTL) tools/equiv.sh
 $(DIR)/%.key: FORCE
 	@scripts/key.sh $@ $(KEY_$*) -- "RTL=$(RTL)" "BLACKBOXES=$(BLACKBOXES)" "THREADS=$(PNR_THREADS)"
 
+ifeq ($(VARIANT),)
 $(DIR)/floorplan.key: | $(DIR)/synth.v
 $(DIR)/place.key: | $(DIR)/floorplan.odb
 $(DIR)/cts.key: | $(DIR)/place.odb
@@ -182,6 +210,7 @@ $(DIR)/spares.key: | $(DIR)/eco.odb
 $(DIR)/final.key: | $(DIR)/spares.odb
 $(DIR)/base.key: | $(DIR)/eco.odb
 $(DIR)/base_views.key: | $(DIR)/base.odb
+endif
 $(DIR)/gds.key $(DIR)/views.key $(DIR)/equiv.key: | $(DIR)/final.odb
 
 # SYNTHESIS
@@ -211,6 +240,41 @@ $(DIR)/%.odb: $(DIR)/%.key
 	$(call pnr_run,flow/$*.tcl) > $(DIR)/logs/$*.log 2>&1 || { tail -30 $(DIR)/logs/$*.log; exit 1; }
 	$(STAGE_AFTER_$*)
 	@scripts/check_stage.sh $* $(DIR) '$(PNR_FATAL)'
+
+# REVISION 1
+# The patched sources are a copy of the frozen ones, so that the frozen RTL still rebuilds
+# release 1.2. The change starts from release 1.2's final top and keeps every cell where it
+# is: only the nets whose pins it changes are routed again.
+ifneq ($(VARIANT),)
+ECO_BASE := $(BUILD)/$(LEVEL)
+ECO_PATCH := eco/revision1.patch
+KEY_final := $(ECO_BASE)/final.key $(FLOW_COMMON) flow/eco1.tcl flow/eco1_netlist.tcl flow/extract.tcl \
+	flow/report.tcl $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS)
+
+$(ECO_SOURCES)/patched: $(ECO_PATCH) $(wildcard rtl/*.sv tb/*.sv sim/*.v)
+	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb sim $(ECO_SOURCES)/
+	patch --no-backup-if-mismatch -s -d $(ECO_SOURCES) -p1 < $(ECO_PATCH)
+	@touch $@
+$(RTL): $(ECO_SOURCES)/patched
+$(DIR)/synth.key $(DIR)/equiv.key: | $(ECO_SOURCES)/patched
+
+# The sign-off command's design file, on the patched RTL, bench and model.
+$(DIR)/design.json: design.json $(ECO_SOURCES)/patched
+	$(PYTHON) scripts/eco_design.py design.json $(ECO_SOURCES) > $@
+
+.PHONY: revision1
+revision1: $(DIR)/synth.v $(DIR)/final.odb $(DIR)/final.gds $(DIR)/design.json
+
+$(DIR)/final.key: | $(ECO_BASE)/final.odb
+$(DIR)/final.odb: $(DIR)/final.key
+	@mkdir -p $(DIR)/logs $(DIR)/reports
+	@rm -f $(DIR)/reports/final.* $(DIR)/logs/final_report.log
+	FLOW_ECO_BASE=$(ECO_BASE) $(call pnr_run,flow/eco1.tcl) > $(DIR)/logs/final.log 2>&1 || \
+		{ tail -30 $(DIR)/logs/final.log; exit 1; }
+	$(STAGE_AFTER_final)
+	@scripts/check_stage.sh final $(DIR) '$(PNR_FATAL)'
+endif
 
 $(DIR)/final.gds: $(DIR)/gds.key $(DIR)/final.odb
 	$(PYTHON_EXE) flow/def2gds.py $(DIR)/final.def $@ $(KLAYOUT_TECH) "$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS)" \
@@ -487,8 +551,16 @@ SPARES_DIR := $(CHECKS_DIR)/spares
 SPARE_FAULTS := $(FAULTS_DIR)/spares
 SPARE_LEFS_bfa_lane := $(CELL_LEFS)
 SPARE_LEFS_soracte_bfa := $(CELL_LEFS) $(SRAM_LEFS) $(LANE_LEF)
-SPARE_TABLES := $(addprefix spare-table-,$(LEVELS))
-SPARE_TABLE_FAULTS := $(addprefix spare-table-fault-,$(LEVELS))
+SPARE_LEFS_soracte_bfa_eco1 := $(SPARE_LEFS_soracte_bfa)
+SPARE_TABLES := $(addprefix spare-table-,$(LEVELS) soracte_bfa_eco1)
+SPARE_TABLE_FAULTS := $(addprefix spare-table-fault-,$(LEVELS) soracte_bfa_eco1)
+
+# Spares that revision 1 wires (flow/eco1_netlist.tcl). They are marked as used in its table,
+# and the free ones are held to the same rules as before.
+ECO1_USED_SPARES := spare_c000_flop0 spare_c000_inv0 spare_c000_inv1 spare_c000_oai0 spare_c000_aoi0 \
+	spare_c000_nor0 spare_c000_nand0 spare_c000_nand1 spare_c001_flop0 spare_c001_aoi0 spare_c001_nand0 \
+	spare_c001_nand1
+SPARE_USED_soracte_bfa_eco1 := --used $(ECO1_USED_SPARES)
 
 # spare_run: level, DEF, extra arguments
 spare_run = $(PYTHON) scripts/spare_table.py --def $(2) --lef $(SPARE_LEFS_$(1)) $(3)
@@ -499,7 +571,7 @@ spare-tables-fault: $(SPARE_TABLE_FAULTS)
 
 $(SPARE_TABLES): spare-table-%:
 	@mkdir -p $(SPARES_DIR)
-	$(call spare_run,$*,$(BUILD)/$*/final.def,--out $(SPARES_DIR)/$*_spares.csv)
+	$(call spare_run,$*,$(BUILD)/$*/final.def,--out $(SPARES_DIR)/$*_spares.csv $(SPARE_USED_$*))
 
 spare-table-fault-bfa_lane:
 	@mkdir -p $(SPARE_FAULTS)
@@ -513,6 +585,13 @@ spare-table-fault-soracte_bfa:
 		"spare_c010_nand0 A,spare_c011_hi"
 	$(call expect_fail,spares_input,$(call spare_run,soracte_bfa,$(SPARE_FAULTS)/moved_input.def),\
 		spare_c010_nand0 A is on spare_c011_hi)
+
+# Revision 1's table without one of its used spares in the list, and with a free spare listed
+spare-table-fault-soracte_bfa_eco1:
+	$(call expect_fail,spares_unlisted,$(call spare_run,soracte_bfa,$(BUILD)/soracte_bfa_eco1/final.def,\
+		--used $(filter-out spare_c001_nand1,$(ECO1_USED_SPARES))),spare_c001_nand1 A is on _021905_)
+	$(call expect_fail,spares_unused,$(call spare_run,soracte_bfa,$(BUILD)/soracte_bfa_eco1/final.def,\
+		--used $(ECO1_USED_SPARES) spare_c002_xor0),spare_c002_xor0 is listed as used)
 
 # WORST PATHS
 # The five worst setup paths at SS and hold paths at FF in func, of the lane alone, of the top
@@ -745,6 +824,8 @@ endif
 # and each of its steps fails on a damaged copy of its input in handoff-faults.
 ifeq ($(LEVEL),)
 HANDOFF := $(BUILD)/handoff
+# Release 1.3 hands off revision 1 of the top, the metal-only change of release 1.2's layout.
+HANDOFF_TOP_DIR ?= $(BUILD)/soracte_bfa_eco1
 READBACK := $(HANDOFF)/readback
 CORNERS := slow typical fast
 CORNER_LIBS_slow := $(SLOW_LIBS) $(SRAM_LIBS)
@@ -752,8 +833,8 @@ CORNER_LIBS_typical := $(TYPICAL_LIBS) $(SRAM_LIBS)
 CORNER_LIBS_fast := $(FAST_LIBS) $(SRAM_LIBS)
 
 .PHONY: handoff handoff-collect handoff-check handoff-faults
-handoff: soracte_bfa
-	$(MAKE) LEVEL=soracte_bfa views
+handoff: soracte_bfa_eco1
+	$(MAKE) LEVEL=soracte_bfa VARIANT=eco1 views
 	$(MAKE) handoff-collect
 	$(MAKE) handoff-check
 
@@ -761,17 +842,18 @@ handoff: soracte_bfa
 # edges face the free notch and the LEF goes as the views step wrote it.
 handoff-collect: spare-tables
 	@mkdir -p $(HANDOFF)
-	cp $(TOP_DIR)/final.gds $(HANDOFF)/soracte_bfa.gds
-	cp $(TOP_DIR)/views/soracte_bfa.lef $(HANDOFF)/soracte_bfa.lef
-	for corner in $(CORNERS); do cp $(TOP_DIR)/views/soracte_bfa_$$corner.lib $(HANDOFF)/; done
-	cp $(TOP_DIR)/final.v $(HANDOFF)/soracte_bfa.v
+	cp $(HANDOFF_TOP_DIR)/final.gds $(HANDOFF)/soracte_bfa.gds
+	cp $(HANDOFF_TOP_DIR)/views/soracte_bfa.lef $(HANDOFF)/soracte_bfa.lef
+	for corner in $(CORNERS); do cp $(HANDOFF_TOP_DIR)/views/soracte_bfa_$$corner.lib $(HANDOFF)/; done
+	cp $(HANDOFF_TOP_DIR)/final.v $(HANDOFF)/soracte_bfa.v
 	cp $(LANE_DIR)/final.v $(HANDOFF)/bfa_lane.v
-	cp $(TOP_DIR)/final.spef $(HANDOFF)/soracte_bfa.spef
+	cp $(HANDOFF_TOP_DIR)/final.spef $(HANDOFF)/soracte_bfa.spef
 	cp $(LANE_DIR)/final.spef $(HANDOFF)/bfa_lane.spef
 	cp constraints/soracte_bfa.sdc $(HANDOFF)/soracte_bfa.sdc
-	$(PYTHON) scripts/sram_map.py --def $(TOP_DIR)/final.def --lef $(SRAM_LEFS) \
+	$(PYTHON) scripts/sram_map.py --def $(HANDOFF_TOP_DIR)/final.def --lef $(SRAM_LEFS) \
 		--out $(HANDOFF)/soracte_bfa_sram_map.csv
-	for level in $(LEVELS); do cp $(SPARES_DIR)/$${level}_spares.csv $(HANDOFF)/; done
+	cp $(SPARES_DIR)/bfa_lane_spares.csv $(HANDOFF)/
+	cp $(SPARES_DIR)/$(notdir $(HANDOFF_TOP_DIR))_spares.csv $(HANDOFF)/soracte_bfa_spares.csv
 
 # READ-BACK
 # Every step runs, and the summary fails unless each step gave its own PASS.
@@ -788,7 +870,7 @@ handoff-check:
 	$(PYTHON) scripts/readback_summary.py --out $(HANDOFF)/readback.txt $(READBACK_LOGS)
 
 # lef_run: LEF
-lef_run = openroad -python -exit scripts/handoff_lef.py --lef $(1) --def $(TOP_DIR)/final.def --tech $(TECH_LEF) \
+lef_run = openroad -python -exit scripts/handoff_lef.py --lef $(1) --def $(HANDOFF_TOP_DIR)/final.def --tech $(TECH_LEF) \
 	--cells $(CELL_LEFS) --macros $(SRAM_LEFS) $(LANE_LEF) --settings flow/soracte_bfa_settings.tcl \
 	--doc doc/integration.rst
 
@@ -836,7 +918,7 @@ readback-netlists:
 
 readback-gds:
 	@mkdir -p $(READBACK)
-	$(PYTHON_EXE) scripts/handoff_gds.py --def $(TOP_DIR)/final.def --block bfa_lane=$(LANE_DIR)/final.gds \
+	$(PYTHON_EXE) scripts/handoff_gds.py --def $(HANDOFF_TOP_DIR)/final.def --block bfa_lane=$(LANE_DIR)/final.gds \
 		--reference fakeram_256x64 $(HANDOFF)/soracte_bfa.gds > $(READBACK)/gds.log 2>&1 || { cat $(READBACK)/gds.log; exit 1; }
 	$(PYTHON_EXE) scripts/sram_shapes.py $(SHAPES) $(HANDOFF)/soracte_bfa.v $(HANDOFF)/bfa_lane.v \
 		$(HANDOFF)/soracte_bfa.gds > $(READBACK)/sram_shapes.log 2>&1 || { cat $(READBACK)/sram_shapes.log; exit 1; }
@@ -845,13 +927,13 @@ SRAM_MAP := $(PYTHON) scripts/sram_map.py --lef $(SRAM_LEFS)
 
 readback-sram:
 	@mkdir -p $(READBACK)
-	$(SRAM_MAP) --def $(TOP_DIR)/final.def --collected $(HANDOFF)/soracte_bfa_sram_map.csv --doc doc/integration.rst \
+	$(SRAM_MAP) --def $(HANDOFF_TOP_DIR)/final.def --collected $(HANDOFF)/soracte_bfa_sram_map.csv --doc doc/integration.rst \
 		--table $(READBACK)/sram_map.rst > $(READBACK)/sram_map.log 2>&1 || { cat $(READBACK)/sram_map.log; exit 1; }
 
 # Each collected spare table against its level's final DEF
 # spares_readback: table of the lane, table of the top
 spares_readback = $(PYTHON) scripts/spare_table.py --readback $(LANE_DIR)/final.def $(1) \
-	$(if $(2),--readback $(TOP_DIR)/final.def $(2))
+	$(if $(2),--readback $(HANDOFF_TOP_DIR)/final.def $(2))
 
 readback-spares:
 	@mkdir -p $(READBACK)
@@ -905,19 +987,19 @@ readback-netlists-fault:
 readback-gds-fault:
 	@mkdir -p $(HANDOFF_FAULTS)
 	$(PYTHON_EXE) scripts/plant_fault.py drawn_macro $(HANDOFF)/soracte_bfa.gds $(HANDOFF_FAULTS)/drawn.gds fakeram_256x64
-	$(call expect_fail,handoff_gds,$(PYTHON_EXE) scripts/handoff_gds.py --def $(TOP_DIR)/final.def \
+	$(call expect_fail,handoff_gds,$(PYTHON_EXE) scripts/handoff_gds.py --def $(HANDOFF_TOP_DIR)/final.def \
 		--block bfa_lane=$(LANE_DIR)/final.gds --reference fakeram_256x64 $(HANDOFF_FAULTS)/drawn.gds,where the kit draws none)
 
 readback-sram-fault:
 	@mkdir -p $(HANDOFF_FAULTS)
-	$(PYTHON) scripts/plant_fault.py sram_master $(TOP_DIR)/final.def $(HANDOFF_FAULTS)/other_sram.def fakeram_512x8
+	$(PYTHON) scripts/plant_fault.py sram_master $(HANDOFF_TOP_DIR)/final.def $(HANDOFF_FAULTS)/other_sram.def fakeram_512x8
 	$(call expect_fail,handoff_sram_map,$(SRAM_MAP) --def $(HANDOFF_FAULTS)/other_sram.def \
 		--out $(HANDOFF_FAULTS)/sram_map.csv,another SRAM shape)
 
 readback-sram-doc-fault:
 	@mkdir -p $(HANDOFF_FAULTS)
 	$(PYTHON) scripts/plant_fault.py doc_group doc/integration.rst $(HANDOFF_FAULTS)/integration.rst
-	$(call expect_fail,handoff_sram_doc,$(SRAM_MAP) --def $(TOP_DIR)/final.def \
+	$(call expect_fail,handoff_sram_doc,$(SRAM_MAP) --def $(HANDOFF_TOP_DIR)/final.def \
 		--doc $(HANDOFF_FAULTS)/integration.rst,the notes give group south band)
 
 # The lane's collected table with its first spare moved by two sites and its last row left out
