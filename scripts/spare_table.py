@@ -1,5 +1,6 @@
 import argparse
 import csv
+import fnmatch
 import os
 import pathlib
 import re
@@ -9,7 +10,7 @@ import numpy
 
 from project_check import PHYSICAL, CannotRun, read_text, run
 
-COLUMNS = ("instance", "master", "function", "cluster", "x_um", "y_um", "orientation")
+COLUMNS = ("instance", "master", "function", "cluster", "x_um", "y_um", "orientation", "use")
 SPARE = re.compile(r"spare_c(\d+)_([a-z_]+?)(\d*)$")
 MASTER = re.compile(r"(SDF\w*?|INV|BUF|NAND2|NOR2|AOI\d+|OAI\d+|XOR2|XNOR2|TIELO|TIEHI)x\w*?_ASAP7_75t_(\w+)$")
 LVT = "L"
@@ -187,6 +188,10 @@ def check_level(layout, cells, sites, limits):
     spares = layout.spares()
     if not spares:
         return [], [f"{layout.design}: no spare cell in {layout.path}"]
+    used = {name for name in spares if any(fnmatch.fnmatchcase(name, pattern) for pattern in limits.used)}
+    for pattern in limits.used:
+        if not any(fnmatch.fnmatchcase(name, pattern) for name in spares):
+            misses.append(f"the used spare {pattern} is no spare of {layout.design}")
 
     for master in {master for master, *_ in layout.components.values()}:
         if master not in cells:
@@ -238,7 +243,8 @@ def check_level(layout, cells, sites, limits):
         if function[2] != LVT:
             misses.append(f"{name} ({master}) is not LVT")
         box = box_of(cells, master, layout.um(x), layout.um(y), orientation)
-        spare_area += (box[2] - box[0]) * (box[3] - box[1])
+        if name not in used:
+            spare_area += (box[2] - box[0]) * (box[3] - box[1])
         if not any(x0 <= box[0] + 1e-6 and box[2] <= x1 + 1e-6 for x0, x1 in row_spans.get(round(box[1], 4), [])):
             misses.append(f"{name} at ({box[0]:.3f}, {box[1]:.3f}) lies on no row")
         for block, block_box in blocks:
@@ -247,7 +253,7 @@ def check_level(layout, cells, sites, limits):
         clusters.setdefault(cluster, []).append((name, kind, master, function, box))
         table.append({"instance": name, "master": master, "function": function[0], "cluster": cluster,
                       "x_um": f"{layout.um(x):.{layout.places()}f}", "y_um": f"{layout.um(y):.{layout.places()}f}",
-                      "orientation": orientation})
+                      "orientation": orientation, "use": "used" if name in used else "free"})
 
     # PINS
     # Every pin of a spare on the ordinary nets and on the rails
@@ -262,15 +268,21 @@ def check_level(layout, cells, sites, limits):
         pins_of.setdefault(instance, set()).add(pin)
 
     # CONTENTS AND TIES
+    # A cluster that gave cells to a change keeps only its free ones, so its contents are
+    # reported and not held to the rule.
     for cluster, members in sorted(clusters.items()):
         label = f"cluster {cluster:03d}"
-        groups = [function[1] for _, _, _, function, _ in members]
+        groups = [function[1] for name, _, _, function, _ in members if name not in used]
         gates = [group for group in groups if group not in ("flop", "tie")]
-        if "flop" not in groups:
+        taken = sorted(name for name, *_ in members if name in used)
+        if taken:
+            print(f"spares: {label}: {len(taken)} used ({', '.join(taken)}), {len(gates)} gates and "
+                  f"{groups.count('flop')} scan flops free")
+        elif "flop" not in groups:
             misses.append(f"{label} holds no scan flop")
-        if len(gates) < limits.gates:
+        if not taken and len(gates) < limits.gates:
             misses.append(f"{label} holds {len(gates)} gates, fewer than {limits.gates}")
-        if len(set(gates)) < limits.functions:
+        if not taken and len(set(gates)) < limits.functions:
             misses.append(f"{label} holds gates of {len(set(gates))} functions, fewer than {limits.functions}")
 
         own = {name for name, spare in spares.items() if spare[0] == cluster}
@@ -302,6 +314,13 @@ def check_level(layout, cells, sites, limits):
         for name, kind, master, function, _ in members:
             if function[1] == "tie":
                 continue
+            if name in used:
+                wired = [pin for pin, (direction, use) in cells[master]["pins"].items()
+                         if use not in ("POWER", "GROUND") and any(
+                             not rail and net not in tie_nets for net, rail in pin_nets.get((name, pin), []))]
+                if not wired:
+                    misses.append(f"{name} is listed as used, but every pin is on a tie net or open")
+                continue
             for pin, (direction, use) in cells[master]["pins"].items():
                 if use in ("POWER", "GROUND"):
                     continue
@@ -324,7 +343,9 @@ def check_level(layout, cells, sites, limits):
     # COVERAGE AND SHARE
     boxes = []
     for members in clusters.values():
-        member_boxes = [box for *_, box in members]
+        member_boxes = [box for name, *_, box in members if name not in used]
+        if not member_boxes:
+            continue
         boxes.append((min(box[0] for box in member_boxes), min(box[1] for box in member_boxes),
                       max(box[2] for box in member_boxes), max(box[3] for box in member_boxes)))
     if not boxes:
@@ -343,14 +364,16 @@ def check_level(layout, cells, sites, limits):
     if share < limits.share:
         misses.append(f"spares take {share:.2f}% of the standard-cell area, under {limits.share:g}%")
 
-    flops = min(sum(function[1] == "flop" for *_, function, _ in members) for members in clusters.values())
-    gates = min(sum(function[1] not in ("flop", "tie") for *_, function, _ in members) for members in clusters.values())
-    kinds = min(len({function[1] for *_, function, _ in members} - {"flop", "tie"}) for members in clusters.values())
-    print(f"spares: {layout.design}: {len(clusters)} clusters, {len(table)} spares, {spare_area:.2f} um2 of "
-          f"{cell_area:.2f} um2 standard-cell area, {share:.2f}%")
+    whole = [members for members in clusters.values() if not any(name in used for name, *_ in members)]
+    flops = min(sum(function[1] == "flop" for *_, function, _ in members) for members in whole)
+    gates = min(sum(function[1] not in ("flop", "tie") for *_, function, _ in members) for members in whole)
+    kinds = min(len({function[1] for *_, function, _ in members} - {"flop", "tie"}) for members in whole)
+    print(f"spares: {layout.design}: {len(clusters)} clusters, {len(table)} spares ({len(used)} used), "
+          f"{spare_area:.2f} um2 of free spares in {cell_area:.2f} um2 standard-cell area, {share:.2f}%")
     print(f"spares: {layout.design}: farthest row point {distance:.2f} um from a cluster, at "
           f"({point[0]:.3f}, {point[1]:.3f}), over {len(rows)} rows")
-    print(f"spares: {layout.design}: fewest in a cluster: scan flops {flops}, gates {gates}, gate functions {kinds}")
+    print(f"spares: {layout.design}: fewest in a whole cluster: scan flops {flops}, gates {gates}, "
+          f"gate functions {kinds}")
 
     table.sort(key=lambda row: (row["cluster"], KIND_ORDER.index(SPARE.fullmatch(row["instance"]).group(2)),
                                 row["instance"]))
@@ -408,6 +431,8 @@ def read_back(def_path, table_path):
         if (row["x_um"], row["y_um"], row["orientation"]) != (own["x_um"], own["y_um"], own["orientation"]):
             misses.append(f"{label}: {name} is at ({row['x_um']}, {row['y_um']}) {row['orientation']} in the table, "
                           f"at ({own['x_um']}, {own['y_um']}) {orientation} in the DEF")
+        if row["use"] not in ("free", "used"):
+            misses.append(f"{label}: {name} is of the use {row['use']!r}, neither free nor used")
         for key in ("function", "cluster"):
             if row[key] != own[key]:
                 misses.append(f"{label}: {name} gives the {key} {row[key]}, the DEF {own[key]}")
@@ -428,6 +453,7 @@ def main():
     parser.add_argument("--share", type=float, default=1.0, help="least spare share of the cell area, %%")
     parser.add_argument("--gates", type=int, default=10, help="least gates a cluster")
     parser.add_argument("--functions", type=int, default=5, help="least gate functions a cluster")
+    parser.add_argument("--used", nargs="+", default=[], help="spares that a change wired, as names or patterns")
     args = parser.parse_args()
     if not (args.layout or args.readback) or (args.layout and not args.lef):
         parser.error("give --def with --lef, or --readback")
