@@ -42,8 +42,11 @@ else
     golden_x=free
 fi
 
-# Netlist copy without the scan outputs and without fill and tap cells
-python3 - "$netlist" "$work/in/net.v" "$top" <<'PY'
+# Netlist copy without the scan outputs and without fill and tap cells. EQUIV_RENAME gives
+# spare flops that a change wired the names of the registers they became (old=new ...), so that
+# the search pairs them by name as it pairs every other register.
+EQUIV_RENAME="${EQUIV_RENAME:-}" python3 - "$netlist" "$work/in/net.v" "$top" <<'PY'
+import os
 import re
 import sys
 
@@ -58,6 +61,13 @@ text, count = re.subn(r"^\s*output\s+(\[\d+:\d+\]\s*)?scan_out\s*;", r"  wire \1
 if count != 1:
     sys.exit(f"equiv: expected one declaration of scan_out, found {count}")
 text = re.sub(r"^\s*(FILLER|DECAP|TAPCELL)\w* \w+ \(\);\n", "", text, flags=re.M)
+for pair in os.environ["EQUIV_RENAME"].split():
+    old, new = pair.split("=", 1)
+    text, count = re.subn(r"^(\s*\w+\s+)" + re.escape(old) + r"(\s*\()", lambda m: m.group(1) + "\\" + new + " " + m.group(2),
+                          text, flags=re.M)
+    if count != 1:
+        sys.exit(f"equiv: expected one instance {old} to rename, found {count}")
+    print(f"equiv: {old} compared as {new}")
 open(target, "w").write(text)
 PY
 

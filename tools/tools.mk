@@ -27,4 +27,4 @@ PNR_FATAL := \[WARNING STA-[0-9]+\] .*not found|STA-0473|\[ERROR
 
 # EQUIVALENCE
 # equiv_run: work folder, top, netlist, synthesis stages, clocks, libraries, RTL
-equiv_run = EQUIV_BLACKBOXES="$(BLACKBOXES)" tools/equiv.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)" $(7)
+equiv_run = EQUIV_BLACKBOXES="$(BLACKBOXES)" EQUIV_RENAME='$(EQUIV_RENAME)' tools/equiv.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)" $(7)
