@@ -160,3 +160,114 @@ bench runs pass in every CI run.
      - bench runs ``core_reset`` and ``registers``: AXI readies checked in
        every cycle of a core reset
      - covered
+
+Revision 1
+----------
+
+The plan of revision 1 (the ``stalled`` bit of ``STATUS`` and the revision in
+``ID``, made on the spares of release 1.2's top) was reviewed before its patch
+was written by a reader with only the specification, the interface document,
+the plan and the frozen RTL. The reader worked every equation of the spare
+mapping through with the flops' QN polarities and found it correct, and found
+that no single stall cycle can be missed at either phase of ``axi_clk``. The
+findings E1 to E10 below came with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - E1
+     - The plan changed no bench. Release 1.2's bench expects ``ID`` to read
+       0x5BFA0102 and ``STATUS`` bit 3 to read 0, so it fails on revision 1,
+       and masking the bit would leave the flag unchecked.
+     - serious
+     - The patch updates the bench and the model. The model's
+       ``bfa_stalled_flag`` sets the flag from the stall cycles that the
+       bench counts, clears it on a write of 1 with ``wstrb[0]`` high, and
+       lets a set at the clear's edge win. Every run checks bit 3 and ``ID``.
+     - every bench run, and the directed run ``stalled``
+     - covered
+   * - E2
+     - Equivalence holds ``scan_en`` at 0, so it sees neither the new flops'
+       scan links, clock and scan enable, nor the spare tables, whose old
+       rules fail on a used spare.
+     - serious
+     - Revision 1 also runs the bench on its netlist (gatesim), the scan
+       shift through every chain, the reset simulation, and spare tables
+       that list the used spares and hold the free ones to the old rules.
+     - sign-off gatesim, ``make LEVEL=soracte_bfa VARIANT=eco1 scan_sim``
+       and ``reset_sim``, ``make spare-table-soracte_bfa_eco1`` and its
+       fault run
+     - covered
+   * - E3
+     - Each inserted flop lengthens its chain by one and flips the chain's
+       parity, since SDFHx1 has only QN. A tester programmed for release 1.2
+       then fails every bit of those chains.
+     - serious
+     - The plan names the chain and place of each new flop, and the
+       integration notes give revision 1's chain table.
+     - scan shift on revision 1's netlist, ``make eco1-checks`` (chain table)
+     - covered
+   * - E4
+     - The new crossing from ``stall_held_q`` (on a ``core_clk`` leaf) to
+       ``status_q[3]`` (on an ``axi_clk`` leaf) has one gate and no hold
+       buffer, and the new scan links are bare QN to SI wires.
+     - minor
+     - Hold is timed at FF in ``func`` and ``shift`` on the extracted layout;
+       c000's and c001's buffers stay free if delay is needed.
+     - sign-off slack, and the endpoint table of runs record "Revision 1"
+     - covered
+   * - E5
+     - The D nets of ``s_axi_rdata[3]`` and ``[4]`` now run about 30 um to
+       a cluster and back, on paths that start at the ``core_clk`` counters.
+     - minor
+     - The OA331 output ahead of bit 4's old inverter gives the inverse of
+       its old D, so that bit takes one gate less. Setup is timed at SS.
+     - sign-off slack, and the endpoint table of runs record "Revision 1"
+     - covered
+   * - E6
+     - The first stage script routed every touched net again whole, the
+       clock leaves and the 190 um ``~out_stall`` wire included.
+     - minor
+     - Nets that only gain a pin keep their wires and get a branch; only
+       nets that lose a pin are routed again.
+     - frozen check: M7 to M9 and V6 to V8 unchanged; flow's final slack
+       as release 1.2's
+     - covered
+   * - E7
+     - Software that compares ``ID`` bits 31:4 with revision 0's value
+       rejects revision 1.
+     - minor
+     - The interface document (Revisions) says that bits 31:8 identify the
+       block.
+     - every bench run reads ``ID`` with its revision field
+     - covered
+   * - E8
+     - The rules for a stall near each reset's edge and for the order of the
+       resets after power-up were loose.
+     - note
+     - The interface document (Resets) gives the edge that decides, and asks
+       for the core reset no later than the AXI reset's end after power-up.
+     - run ``stalled``: stalls at the AXI reset's entry and release, and one
+       edge before the core logic resets
+     - covered
+   * - E9
+     - A stall between a read of ``STATUS`` and the clear that follows is
+       wiped unseen.
+     - note
+     - The interface document (Registers) tells software to clear at the
+       start of a frame and read at its end.
+     - run ``stalled``: stall between a read and the clear
+     - covered
+   * - E10
+     - The specification pointed to the floorplan note for the spares.
+     - note
+     - It cites the integration notes (Spare cells) and the plan.
+     - not testable
+     - covered

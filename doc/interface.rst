@@ -190,17 +190,17 @@ Revisions
 
 ``ID`` bits 7:4 give the revision of the register map.
 
-======== =============== ===========================================================
+======== ================ ===========================================================
 revision ``ID`` (2 lanes) what it has
-======== =============== ===========================================================
-0        0x5BFA0102      releases 1.0 to 1.2. ``STATUS`` bit 3 reads 0 and ignores
-                         writes; there is no ``stalled`` flag, so whether the
-                         output stream was held off during a frame is found only
-                         by reading ``STALL_CYCLES`` twice and subtracting across
-                         its wrap.
-1        0x5BFA0112      release 1.3: ``STATUS`` bit 3 ``stalled``, the revision
-                         field. Everything else as revision 0.
-======== =============== ===========================================================
+======== ================ ===========================================================
+0        0x5BFA0102       releases 1.0 to 1.2. ``STATUS`` bit 3 reads 0 and ignores
+                          writes; there is no ``stalled`` flag, so whether the
+                          output stream was held off during a frame is found only
+                          by reading ``STALL_CYCLES`` twice and subtracting across
+                          its wrap.
+1        0x5BFA0112       release 1.3: ``STATUS`` bit 3 ``stalled``, the revision
+                          field. Everything else as revision 0.
+======== ================ ===========================================================
 
 Bits 31:8 (0x5BFA01) identify the block in every revision, so software that
 checks the identity compares those bits alone. Bits 3:0 give ``LANES``, and

@@ -18,14 +18,14 @@ Levels and sizing
 
 We build two levels.
 
-============== ================================================================ ==========================
-level          contents                                                         planned size
-============== ================================================================ ==========================
+=============== ================================================================ ==========================
+level           contents                                                         planned size
+=============== ================================================================ ==========================
 ``soracte_bfa`` top and hand-off block: loader, rings, window, dispatcher,       44,000 cells + 20 macros
                 gather, blend, output queue, registers, reset trees
 ``bfa_lane``    one correlation lane, hardened once and placed ``LANES`` times   18,000 cells
                 (``g_lane[i].u_lane``)
-============== ================================================================ ==========================
+=============== ================================================================ ==========================
 
 ``LANES`` is a parameter of the top, and the RTL accepts 1 to 3. The value 2
 meets the throughput goal and the latency bound, and it is the value built.
@@ -217,14 +217,14 @@ One region is 121 quads, so two regions fit in the 256 words. Region ``k + 2``
 overwrites region ``k`` and is not written before tile ``k``'s last gather has
 been issued.
 
-=========================== ============ ========= =======================================
-ring                        banks        macros    map
-=========================== ============ ========= =======================================
-prior features, 1,024 x 256 4 x 256 x 256 16        bank ``b``, slice ``s`` holds channels
-                                                    ``8s`` to ``8s+7``, data bits
-                                                    ``64s+63:64s``
-prior embeddings, 1,024 x 64 4 x 256 x 64 4         bank ``b``
-=========================== ============ ========= =======================================
+============================ ============= ========= =======================================
+ring                         banks         macros    map
+============================ ============= ========= =======================================
+prior features, 1,024 x 256  4 x 256 x 256 16        bank ``b``, slice ``s`` holds channels
+                                                     ``8s`` to ``8s+7``, data bits
+                                                     ``64s+63:64s``
+prior embeddings, 1,024 x 64 4 x 256 x 64  4         bank ``b``
+============================ ============= ========= =======================================
 
 Every macro is a ``fakeram_256x64`` behind the wrapper ``bfa_sram_256x64``
 (instance names ``u_feat_b<b>_s<s>`` and ``u_emb_b<b>``). The 256x128 shape is

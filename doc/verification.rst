@@ -214,6 +214,49 @@ must be the inverse of the bit that the read returned. The sweep must cross
 the event, and it fails if fewer than eight of its steps have the read and the
 write accepted at one edge.
 
+Revision 1
+----------
+
+Revision 1's bench and model are the frozen ones with the change's patch
+(make applies it to a copy in ``build/soracte_bfa_eco1/src``). The model
+gives ``ID`` with the revision field and holds the ``stalled`` flag in
+``bfa_stalled_flag``: set from the stall cycles that the bench counts for
+``STALL_CYCLES``, cleared by a write of 1 with ``wstrb[0]`` high, with a set
+at the clear's edge winning, cleared by the AXI reset and kept by the core
+reset. Every run checks ``ID`` with its revision and bit 3 on every read of
+``STATUS``. Where the interface document leaves the set edge open (the first
+or second ``axi_clk`` edge after the stall), reads in that window are masked,
+as for the other status bits. ``blips`` also clears the flag eight times among
+its single-cycle stalls.
+
+An eleventh run, ``+test=stalled +seed=11``, times the flag exactly. It places
+one stall cycle in mid-traffic closing on an ``axi_clk`` edge and one closing
+between two, and expects the set at the second and the third ``core_clk``
+edge after the stall's closing edge; a read accepted at that edge returns 0
+and the next 1. It then checks the flag held across reads, no clear with
+``wstrb[0]`` low (0x8 with strobe 0xE), a write of 0x7 that keeps bit 3 and
+clears bits 0 to 2, a clear by 0x8, set and clear at one edge at either phase
+(the set wins), a clear one edge after the set, a stall between a read and the
+clear that follows, a core reset that keeps the flag and a stall one edge
+before the core logic resets, an AXI reset that clears it, stalls at the AXI
+reset's entry and release, and an access in the first cycle after each reset.
+A case retries until its stall can be placed on a cycle with ``out_valid``
+high, and the run fails if it never can.
+
+The patched bench fails on the frozen RTL (release 1.2, revision 0): every
+run stops at the first ``ID`` read (``read of 0x000 returned 5bfa0102,
+expected 5bfa0112``), and ``blips`` and ``stalled`` also find bit 3 never set.
+It passes on revision 1's RTL, on its synthesized netlist and on the routed
+netlist of the change (sign-off bench and gatesim of
+``signoff/soracte_bfa_eco1.toml``). Its mutants and coverage are in the
+runs record "Revision 1". The draw of sign-off's mutants put none in the new
+logic, so nine mutants of the change were planted by hand in copies of the
+register file (the stall or the held stall left out of the hold, ``wstrb[0]``
+ignored, the clear winning, no core reset on ``stall_held_q``, no AXI reset on
+bit 3, the hold stretched, bit 3 cleared by data bit 2, the set taken from
+``stall_q`` alone). The bench caught all nine; the lost core reset on
+``stall_held_q`` only in ``stalled``.
+
 Random start state
 ------------------
 

@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-"""Prints a design file whose RTL, bench and model are the patched copies in a source folder."""
+"""Prints a design file whose RTL, bench and model are the patched copies in a source folder, with the
+bench runs that the change adds."""
 import json
 import pathlib
 import sys
 
 design = json.loads(pathlib.Path(sys.argv[1]).read_text())
 sources = sys.argv[2].rstrip("/")
+runs = sys.argv[3:]
 patched = pathlib.Path(sources)
 
 
@@ -19,4 +21,5 @@ def moved(name):
 design["files"] = [moved(name) for name in design["files"]]
 design["bench"]["files"] = [moved(name) for name in design["bench"]["files"]]
 design["model"] = moved(design["model"])
+design["bench"]["plusargs"] += runs
 print(json.dumps(design, indent=2))
