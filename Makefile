@@ -75,7 +75,32 @@ eco1-checks:
 	$(MAKE) -k -j 4 TOP_DIR=$(ECO1_DIR) CHECKS_DIR=$(BUILD)/checks_eco1 INTEGRATION_DIR=$(BUILD)/integration_eco1 \
 		TOP_REPORT=$(BUILD)/signoff/soracte_bfa_eco1/report.json \
 		IR_REPORTS="$(BUILD)/signoff/soracte_bfa_eco1/report.json $(BUILD)/signoff/bfa_lane/report.json" \
-		project-checks notch-report scan-report
+		project-checks notch-report scan-report clock-report
+
+# The setup and hold slack at the pins that revision 1 wired, in both modes at SS and FF, on
+# release 1.2's top and on revision 1's, one session a mode and corner.
+ECO1_PINS := spare_c000_flop0/D spare_c000_flop0/SI spare_c001_flop0/D spare_c001_flop0/SI \
+	u_regs.s_axi_rdata[3]$$_DFFE_PP_/D u_regs.s_axi_rdata[4]$$_DFFE_PP_/D \
+	u_regs.tiles_y_m1_q[3]$$_DFFE_PP_/SI u_regs.event_held_q[1]$$_DFF_P_/SI u_regs.stall_q$$_DFF_P_/D
+RELEASE12_PINS := $(filter u_regs%,$(ECO1_PINS))
+ENDPOINT_DIR := $(BUILD)/checks_eco1/endpoints
+ENDPOINT_LIBS_SS := $(SLOW_LIBS) $(SRAM_LIBS) $(BUILD)/bfa_lane/views/bfa_lane_slow.lib
+ENDPOINT_LIBS_FF := $(FAST_LIBS) $(SRAM_LIBS) $(BUILD)/bfa_lane/views/bfa_lane_fast.lib
+# endpoint_run: label, folder, pins; the mode and corner come from the shell loop
+endpoint_run = SLACK_LIBS="$$libs" SLACK_NETLIST=$(2)/final.v SLACK_SPEF=$(2)/final.spef \
+	SLACK_SDC=constraints/soracte_bfa.sdc SLACK_MODE=$$mode SLACK_LABEL=$(1)_$$corner SLACK_PINS='$(3)' \
+	SLACK_OUT=$(ENDPOINT_DIR)/$(1)_$${mode}_$$corner.txt sta -no_init -no_splash -exit scripts/endpoint_slack.tcl \
+	> $(ENDPOINT_DIR)/$(1)_$${mode}_$$corner.log 2>&1 || { tail -3 $(ENDPOINT_DIR)/$(1)_$${mode}_$$corner.log; exit 1; }
+
+.PHONY: eco1-endpoints
+eco1-endpoints:
+	@mkdir -p $(ENDPOINT_DIR)
+	for corner in SS FF; do \
+		if [ $$corner = SS ]; then libs="$(ENDPOINT_LIBS_SS)"; else libs="$(ENDPOINT_LIBS_FF)"; fi; \
+		for mode in func shift; do $(call endpoint_run,eco1,$(ECO1_DIR),$(ECO1_PINS)); done; \
+		mode=func; $(call endpoint_run,release12,$(BUILD)/soracte_bfa,$(RELEASE12_PINS)); \
+	done
+	@cat $(ENDPOINT_DIR)/*.txt
 
 # THREE LANES
 # Every bench run on the RTL at LANES = 3, a value that is not laid out.
@@ -257,11 +282,18 @@ $(ECO_SOURCES)/patched: $(ECO_PATCH) $(wildcard rtl/*.sv tb/*.sv sim/*.v)
 	patch --no-backup-if-mismatch -s -d $(ECO_SOURCES) -p1 < $(ECO_PATCH)
 	@touch $@
 $(RTL): $(ECO_SOURCES)/patched
+
+# The used spare flops and the registers they became (flow/eco1_netlist.tcl), named so for the
+# equivalence proof, which otherwise has to search for their partners.
+EQUIV_RENAME := spare_c001_flop0=u_regs.stall_held_q$$_DFF_P_ spare_c000_flop0=u_regs.status_q[3]$$_DFF_P_
+KEY_equiv += flow/eco1_netlist.tcl
 $(DIR)/synth.key $(DIR)/equiv.key: | $(ECO_SOURCES)/patched
 
-# The sign-off command's design file, on the patched RTL, bench and model.
-$(DIR)/design.json: design.json $(ECO_SOURCES)/patched
-	$(PYTHON) scripts/eco_design.py design.json $(ECO_SOURCES) > $@
+# The sign-off command's design file, on the patched RTL, bench and model, with the bench's
+# directed run of the stalled flag.
+ECO_RUNS := "+test=stalled +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
+$(DIR)/design.json: design.json $(ECO_SOURCES)/patched scripts/eco_design.py
+	$(PYTHON) scripts/eco_design.py design.json $(ECO_SOURCES) $(ECO_RUNS) > $@
 
 .PHONY: revision1
 revision1: $(DIR)/synth.v $(DIR)/final.odb $(DIR)/final.gds $(DIR)/design.json
@@ -834,6 +866,7 @@ CORNER_LIBS_fast := $(FAST_LIBS) $(SRAM_LIBS)
 
 .PHONY: handoff handoff-collect handoff-check handoff-faults
 handoff: soracte_bfa_eco1
+	$(MAKE) LEVEL=soracte_bfa views
 	$(MAKE) LEVEL=soracte_bfa VARIANT=eco1 views
 	$(MAKE) handoff-collect
 	$(MAKE) handoff-check
@@ -857,8 +890,8 @@ handoff-collect: spare-tables
 
 # READ-BACK
 # Every step runs, and the summary fails unless each step gave its own PASS.
-READBACK_STEPS := lef liberty netlists gds sram spares
-READBACK_LOGS := lef=$(READBACK)/lef.log liberty=$(READBACK)/liberty.log:$(READBACK)/liberty.txt \
+READBACK_STEPS := lef lef-pins liberty netlists gds sram spares
+READBACK_LOGS := lef=$(READBACK)/lef.log lef_pins=$(READBACK)/lef_pins.log liberty=$(READBACK)/liberty.log:$(READBACK)/liberty.txt \
 	netlists=$(READBACK)/netlists.log spef=$(READBACK)/netlists.log gds=$(READBACK)/gds.log \
 	sram_shapes=$(READBACK)/sram_shapes.log sram_map=$(READBACK)/sram_map.log spares=$(READBACK)/spares.log
 
@@ -877,6 +910,15 @@ lef_run = openroad -python -exit scripts/handoff_lef.py --lef $(1) --def $(HANDO
 readback-lef:
 	@mkdir -p $(READBACK)
 	$(call lef_run,$(HANDOFF)/soracte_bfa.lef) > $(READBACK)/lef.log 2>&1 || { tail -5 $(READBACK)/lef.log; exit 1; }
+
+# The pins of revision 1's LEF against release 1.2's
+RELEASE12_LEF := $(BUILD)/soracte_bfa/views/soracte_bfa.lef
+lef_pins_run = $(PYTHON) scripts/lef_pins_same.py --lef $(1) --reference $(RELEASE12_LEF)
+
+readback-lef-pins:
+	@mkdir -p $(READBACK)
+	$(call lef_pins_run,$(HANDOFF)/soracte_bfa.lef) > $(READBACK)/lef_pins.log 2>&1 || \
+		{ tail -5 $(READBACK)/lef_pins.log; exit 1; }
 
 # Liberty against the block, one session a corner and view
 TIMING_SESSIONS := $(foreach corner,$(CORNERS),$(READBACK)/timing/block_$(corner).txt $(READBACK)/timing/model_$(corner).txt)
@@ -944,15 +986,22 @@ readback-spares:
 # Each read-back step fails on a damaged copy of its input, for the reason planted. The LEF
 # step's copy has an M4 obstruction in front of the notch's west pins.
 HANDOFF_FAULTS := $(FAULTS_DIR)/handoff
-.PHONY: readback-lef-fault readback-lef-order-fault readback-lef-table-fault readback-liberty-fault \
+.PHONY: readback-lef-pins-fault readback-lef-fault readback-lef-order-fault readback-lef-table-fault readback-liberty-fault \
 	readback-netlists-fault readback-gds-fault readback-sram-fault readback-sram-doc-fault readback-spares-fault
-handoff-faults: readback-lef-fault readback-lef-order-fault readback-lef-table-fault readback-liberty-fault \
+handoff-faults: readback-lef-pins-fault readback-lef-fault readback-lef-order-fault readback-lef-table-fault readback-liberty-fault \
 	readback-netlists-fault readback-gds-fault readback-sram-fault readback-sram-doc-fault readback-spares-fault
 
 readback-lef-fault:
 	@mkdir -p $(HANDOFF_FAULTS)
 	$(PYTHON) scripts/plant_fault.py notch_obstruction $(HANDOFF)/soracte_bfa.lef $(HANDOFF_FAULTS)/obstructed.lef
 	$(call expect_fail,handoff_lef,$(call lef_run,$(HANDOFF_FAULTS)/obstructed.lef),pins face the area)
+
+readback-lef-pins-fault:
+	@mkdir -p $(HANDOFF_FAULTS)
+	$(PYTHON) scripts/plant_fault.py swapped_lef_pins $(HANDOFF)/soracte_bfa.lef $(HANDOFF_FAULTS)/swapped_pins.lef \
+		"out_feat[4],out_feat[5]"
+	$(call expect_fail,handoff_lef_pins,$(call lef_pins_run,$(HANDOFF_FAULTS)/swapped_pins.lef),\
+		pin out_feat\[5\] differs from the reference)
 
 readback-lef-order-fault:
 	@mkdir -p $(HANDOFF_FAULTS)

@@ -357,6 +357,53 @@ drive one more sink. The change cuts the flop's CLK from its tie net and wires
 it to that buffer's output net. The flop's SE moves to ``scan_en`` only if the
 flop joins a chain, and otherwise stays tied.
 
+Revision 1
+----------
+
+Release 1.3 hands off revision 1 of the top. It adds the sticky ``stalled``
+bit 3 of ``STATUS`` and the revision field in ``ID`` bits 7:4 (interface
+document, Registers and Revisions), so ``ID`` reads 0x5BFA0112. It is a
+metal-only change of release 1.2's top: every cell, fill included, and every
+pin are where release 1.2 has them, the lane is release 1.2's, and the change
+is routed on M1 to M6 and the vias V1 to V5. M7 to M9 and V6 to V8 are
+release 1.2's. The LEF's pins equal release 1.2's, which the read-back
+compares.
+
+Twelve spares of the two clusters nearest the register file carry the change.
+
+==================== ================ =================================================
+spare                becomes          function in the change
+==================== ================ =================================================
+``spare_c001_flop0`` ``stall_held_q`` the output stall held for two ``core_clk`` cycles
+``spare_c001_aoi0``  next state       ``out_stall | stall_q``, with the core reset
+``spare_c000_flop0`` ``status_q[3]``  the ``stalled`` flag, on ``axi_clk``
+``spare_c000_inv0``  flag             true output of the flag
+``spare_c000_oai0``  keep             flag kept unless cleared by a write of 1
+``spare_c000_aoi0``  next state       kept or set, with the AXI reset
+``spare_c000_nor0``  read select      flag on a ``STATUS`` read
+``spare_c000_nand0`` read select      with the read accept
+``spare_c000_inv1``  read data        old bit 3 of the read data, inverted
+``spare_c000_nand1`` read data        new D of ``s_axi_rdata[3]``
+``spare_c001_nand0`` read select      ``ID`` read with the read accept
+``spare_c001_nand1`` read data        new D of ``s_axi_rdata[4]`` (the revision bit)
+==================== ================ =================================================
+
+The two flops keep their spare names in the layout and in the netlist.
+``stall_held_q`` hangs on ``clknet_leaf_53_core_clk`` (6 sinks before) and
+``status_q[3]`` on ``clknet_leaf_1_axi_clk`` (16 before), both below the
+tree's largest leaf of 19 sinks. Cluster 000 keeps five gates (a buffer, a
+NAND2, a NOR2, an XOR2 and an XNOR2) and cluster 001 nine, neither with a
+flop. The other 81 clusters are whole. The free spares take 142.32 um2, 1.16%
+of the cell area, and every row point still lies within 11.08 um of a cluster
+(``make spare-table-soracte_bfa_eco1``). The collected spare table of the top
+marks each spare as ``used`` or ``free``.
+
+``stall_held_q`` joins chain 8 ahead of ``event_held_q[1]`` and
+``status_q[3]`` chain 15 ahead of ``tiles_y_m1_q[3]``. Chain 8 then holds
+1,453 flops and inverts, and chain 15 holds 86 and no longer inverts; the
+table under Test gives revision 1's chains. Scan patterns of release 1.2 do
+not fit revision 1.
+
 Clocks and resets
 -----------------
 
@@ -445,8 +492,10 @@ Test
 clock gate. There are 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chains
 0 to 3 pass through the four chains of lane 0 and chains 4 to 7 through those
 of lane 1, chain 15 holds the ``axi_clk`` flops alone, and the ASAP7 scan flop has only an inverted output,
-so a chain of odd length inverts. The lengths were counted by
-``make scan-report`` from the final netlists of both levels.
+so a chain of odd length inverts. The lengths are revision 1's, counted by
+``make eco1-checks`` (its scan report) from the final netlists of both levels;
+in release 1.2 chain 8 held 1,452 flops and did not invert, and chain 15 held
+85 and inverted.
 
 ===== ============ ===== =========================== =======
 chain clock        flops of which in a lane          inverts
@@ -459,14 +508,14 @@ chain clock        flops of which in a lane          inverts
 5     ``core_clk`` 1,452 478 in ``g_lane[1].u_lane`` no
 6     ``core_clk`` 1,452 477 in ``g_lane[1].u_lane`` no
 7     ``core_clk`` 1,452 478 in ``g_lane[1].u_lane`` no
-8     ``core_clk`` 1,452 none                        no
+8     ``core_clk`` 1,453 none                        yes
 9     ``core_clk`` 1,452 none                        no
 10    ``core_clk`` 1,452 none                        no
 11    ``core_clk`` 1,452 none                        no
 12    ``core_clk`` 1,452 none                        no
 13    ``core_clk`` 1,452 none                        no
 14    ``core_clk`` 1,452 none                        no
-15    ``axi_clk``  85    none                        yes
+15    ``axi_clk``  86    none                        no
 ===== ============ ===== =========================== =======
 
 Shift runs at 100 MHz, with both clocks at 10 ns, so a load of the longest
