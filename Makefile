@@ -778,11 +778,23 @@ drc-windows:
 	$(PYTHON_EXE) scripts/drc_windows.py --gds $(TOP_DIR)/final.gds $(addprefix --macro-lef ,$(SRAM_LEFS)) \
 		--out $(CHECKS_DIR)/drc_windows.txt $(DRC_DRAWS)
 
+# Revision 1's draws, with the windows that its changed wires cross
+ECO1_DRC_DRAWS ?= $(BUILD)/signoff/soracte_bfa_eco1 $(patsubst %/,%,$(sort $(wildcard $(BUILD)/drc_draws_eco1/seed*/)))
+.PHONY: eco1-drc-windows
+eco1-drc-windows:
+	@mkdir -p $(BUILD)/checks_eco1
+	$(PYTHON_EXE) scripts/drc_windows.py --gds $(ECO1_DIR)/final.gds $(addprefix --macro-lef ,$(SRAM_LEFS)) \
+		--changed $(TOP_DIR)/final.def $(ECO1_DIR)/final.def --out $(BUILD)/checks_eco1/drc_windows.txt \
+		$(ECO1_DRC_DRAWS)
+
 drc-windows-fault:
 	@mkdir -p $(FAULTS_DIR)/no_drc
 	echo '{"checks": {}}' > $(FAULTS_DIR)/no_drc/report.json
 	$(call expect_fail,drc_windows,$(PYTHON_EXE) scripts/drc_windows.py --gds $(TOP_DIR)/final.gds \
 		--out $(FAULTS_DIR)/drc_windows.txt $(FAULTS_DIR)/no_drc,has no drc check)
+	$(call expect_fail,drc_windows_changed,$(PYTHON_EXE) scripts/drc_windows.py --gds $(TOP_DIR)/final.gds \
+		--changed $(TOP_DIR)/final.def $(TOP_DIR)/final.def --out $(FAULTS_DIR)/drc_windows.txt \
+		$(BUILD)/signoff/soracte_bfa_eco1,differs from)
 endif
 
 # PICTURES

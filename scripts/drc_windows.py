@@ -2,6 +2,7 @@
 import argparse
 import json
 import math
+import re
 import sys
 from pathlib import Path
 
@@ -105,6 +106,55 @@ def draw(folder, columns, rows, width, height):
     }
 
 
+def def_wiring(path):
+    """{net: routing text} of a DEF's NETS section, and its distance unit"""
+    text = Path(path).read_text()
+    units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text, re.M)
+    start = text.find("\nNETS ")
+    end = text.find("\nEND NETS", start)
+    if not units or start < 0 or end < 0:
+        fail(f"{path} has no NETS section or no units")
+    nets = {}
+    for entry in text[start:end].split("\n    - ")[1:]:
+        name, _, body = entry.partition(" ")
+        routing = body.partition("+ ROUTED")[2]
+        nets[name] = routing
+    return nets, int(units.group(1))
+
+
+def changed_windows(start, final, columns, rows, width, height):
+    """Windows that the changed or new wires of final (against start) cross, by net"""
+    before, _ = def_wiring(start)
+    after, unit = def_wiring(final)
+    step_x, step_y = width / columns, height / rows
+    windows = {}
+    for net, routing in after.items():
+        if before.get(net) == routing:
+            continue
+        # Only the wires and vias that the start lacks, so a branch added to a net leaves the
+        # net's old wires out.
+        old = {" ".join(segment.split()) for segment in re.split(r"\bNEW\b", before.get(net, ""))}
+        for segment in re.split(r"\bNEW\b", routing):
+            if " ".join(segment.split()) in old:
+                continue
+            # A star repeats the coordinate of the point before it.
+            points = []
+            for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", segment):
+                if "*" in (x, y) and not points:
+                    fail(f"{final}: net {net} starts a wire at a repeated coordinate")
+                x = points[-1][0] if x == "*" else float(x) / unit
+                y = points[-1][1] if y == "*" else float(y) / unit
+                points.append((x, y))
+            if not points:
+                continue
+            xs = [x for x, _ in points]
+            ys = [y for _, y in points]
+            for column in range(int(min(xs) / step_x), int(max(xs) / step_x) + 1):
+                for row in range(int(min(ys) / step_y), int(max(ys) / step_y) + 1):
+                    windows.setdefault((column, row), set()).add(net)
+    return windows
+
+
 def macro_sizes(paths):
     sizes = {}
     for path in paths:
@@ -146,6 +196,8 @@ def main():
     parser.add_argument("--gds", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--macro-lef", action="append", default=[], help="LEF of a macro drawn empty")
+    parser.add_argument("--changed", nargs=2, metavar=("START_DEF", "FINAL_DEF"),
+                        help="list which windows crossed by wires changed since START_DEF were drawn")
     parser.add_argument("draws", nargs="+", help="sign-off output folders, one for each draw")
     args = parser.parse_args()
 
@@ -214,6 +266,18 @@ def main():
     for (column, row), held in never:
         lines.append(f"  {column:2d},{row:2d}: {column * width / columns:7.2f} {row * height / rows:7.2f}  "
                      + ", ".join(f"{kind} {count}" for kind, count in sorted(held.items())))
+    if args.changed:
+        crossed = changed_windows(*args.changed, columns, rows, width, height)
+        if not crossed:
+            fail(f"no wire of {args.changed[1]} differs from {args.changed[0]}")
+        nets = set().union(*crossed.values())
+        lines.append("")
+        lines.append(f"windows crossed by the wires of {len(nets)} nets changed since {args.changed[0]}: "
+                     f"{len(crossed)}, of which {len(set(crossed) & union)} drawn")
+        for window in sorted(crossed):
+            drawn_by = [folder for folder, result in draws.items() if window in result["windows"]]
+            lines.append(f"  {window[0]:2d},{window[1]:2d}: {len(crossed[window]):3d} nets, "
+                         + (f"drawn by {', '.join(drawn_by)}" if drawn_by else "never drawn"))
     judged = sum(result["violations"] for result in draws.values())
     lines.append("")
     lines.append(f"judged markers over all draws: {judged}")
