@@ -73,6 +73,7 @@ ECO1_DIR := $(BUILD)/soracte_bfa_eco1
 .PHONY: eco1-checks
 eco1-checks:
 	$(MAKE) -k -j 4 TOP_DIR=$(ECO1_DIR) CHECKS_DIR=$(BUILD)/checks_eco1 INTEGRATION_DIR=$(BUILD)/integration_eco1 \
+		TOP_FLOORPLAN=$(BUILD)/soracte_bfa/floorplan.def \
 		TOP_REPORT=$(BUILD)/signoff/soracte_bfa_eco1/report.json \
 		IR_REPORTS="$(BUILD)/signoff/soracte_bfa_eco1/report.json $(BUILD)/signoff/bfa_lane/report.json" \
 		project-checks notch-report scan-report clock-report
@@ -435,11 +436,13 @@ SHAPES := --allowed fakeram_256x64 --barred fakeram_256x128
 project-checks: l-utilization slvt-share ir-sum sram-shapes flat-timing clock-skew
 
 # utilization_run: top floorplan DEF, extra arguments
+# Revision 1 has no floorplan of its own: it starts from release 1.2's.
+TOP_FLOORPLAN ?= $(TOP_DIR)/floorplan.def
 utilization_run = $(PYTHON) scripts/l_utilization.py --def $(1) --block bfa_lane=$(LANE_DIR)/floorplan.def \
 	--lef $(CELL_LEFS) $(SRAM_LEFS) $(LANE_LEF) $(2)
 
 l-utilization:
-	$(call utilization_run,$(TOP_DIR)/floorplan.def,--final $(TOP_DIR)/final.def)
+	$(call utilization_run,$(TOP_FLOORPLAN),--final $(TOP_DIR)/final.def)
 
 slvt-share:
 	$(PYTHON) scripts/slvt_share.py --top soracte_bfa --macro 'fakeram_*' $(TOP_DIR)/final.v $(LANE_DIR)/final.v
