@@ -66,6 +66,25 @@ signoff: soracte_bfa soracte_bfa_eco1
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed" >&2; exit 1; fi
 
+# REVISION 1 BENCH FAULT
+# Revision 1's bench on the frozen RTL, release 1.2's, must fail at its first read of ID.
+ECO1_BENCH_FAULT := $(BUILD)/checks_eco1/bench_fault
+.PHONY: eco1-bench-fault
+eco1-bench-fault:
+	$(MAKE) LEVEL=soracte_bfa VARIANT=eco1 $(ECO1_DIR)/design.json
+	@mkdir -p $(ECO1_BENCH_FAULT)
+	$(PYTHON) scripts/eco_design.py --frozen-rtl design.json $(ECO1_DIR)/src \
+		"+test=stalled +seed=11 +verilator+rand+reset+2 +verilator+seed+11" > $(ECO1_BENCH_FAULT)/design.json
+	sed 's#^design = .*#design = "$(ECO1_BENCH_FAULT)/design.json"#' signoff/soracte_bfa_eco1.toml \
+		> $(ECO1_BENCH_FAULT)/frozen_rtl.toml
+	@if signoff run $(ECO1_BENCH_FAULT)/frozen_rtl.toml --only design,bench -j 4 --out $(ECO1_BENCH_FAULT)/run \
+		> $(ECO1_BENCH_FAULT)/run.log 2>&1 && ! grep -q "^FAIL  bench" $(ECO1_BENCH_FAULT)/run.log; then \
+		cat $(ECO1_BENCH_FAULT)/run.log; echo "revision 1's bench passed on the frozen RTL" >&2; exit 1; fi
+	@grep -q "returned 5bfa0102, expected 5bfa0112" $(ECO1_BENCH_FAULT)/run.log || { tail -20 $(ECO1_BENCH_FAULT)/run.log; \
+		echo "revision 1's bench failed on the frozen RTL for another reason" >&2; exit 1; }
+	@grep "^FAIL  bench" $(ECO1_BENCH_FAULT)/run.log
+	@echo "revision 1's bench failed on the frozen RTL, as it must"
+
 # REVISION 1 CHECKS
 # Revision 1's top through the project's own checks, as release 1.2's top goes, with its own
 # sign-off report for the IR sum and its own chain and clock tables.

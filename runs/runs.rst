@@ -8,38 +8,52 @@ routing. Overflow is the global router's count of tracks over capacity, DRC the 
 router's violations, and area the placed standard-cell area. ``signoff.csv`` holds the
 figures of the last whole sign-off run of each level, as that run wrote them.
 
-======= =========== ======= ========= ====== ====== ====== ======== ==== ========= ==============
-run     level       commit  stage     setup  TNS    hold   overflow DRC  area um2  sign-off
-======= =========== ======= ========= ====== ====== ====== ======== ==== ========= ==============
-lane_01 bfa_lane    538e73c GDS       +27.7  0      +14.1  0        0    2,059     FAIL, gatesim
-lane_02 bfa_lane    19fe52f GDS       +28.1  0      +17.5  0        0    2,028     PASS
-top_01  soracte_bfa 96f13fd GDS       +7.2   0      +8.7   201      0    n/a       not run
-top_02  soracte_bfa ff76852 GDS       +27.0  0      +1.9   172      0    n/a       not run
-top_03  soracte_bfa 207e420 GDS       +25.3  0      0.0    41       0    n/a       not run
-top_03b soracte_bfa 8df7f3c GDS       +17    0      +7.6   6        0    n/a       not run
-top_04  soracte_bfa fb7a37c GDS       +23.1  0      +4.5   5        0    11,794    FAIL, 4 checks
-lane_03 bfa_lane    137e717 GDS       +28.1  0      +17.5  0        0    2,028     PASS
-top_05  soracte_bfa 137e717 GDS       +31.5  0      +9.5   10       0    11,944    FAIL, levels
-top_06  soracte_bfa 137e717 GDS       +31.5  0      +9.5   10       0    11,944    PASS
-lane_04 bfa_lane    d96d5ec GDS       +29.8  0      +17.9  0        0    2,035     PASS
-top_07  soracte_bfa d96d5ec GDS       +22.6  0      +7.9   16       0    11,739    PASS
-lane_05 bfa_lane    58ee1c6 GDS       +29.7  0      +17.9  0        0    2,063     OPEN, tool row
-top_08  soracte_bfa 58ee1c6 GDS       +11.0  0      +8.6   19       0    11,994    OPEN, tool row
-rel_03  bfa_lane    58ee1c6 GDS       +29.7  0      +17.9  0        0    2,063     FAIL, frozen
-rel_03  soracte_bfa 58ee1c6 GDS       +11.0  0      +8.6   19       0    11,994    FAIL, frozen
-lane_06 bfa_lane    143c7f2 GDS       +29.7  0      +17.9  0        0    2,063     PASS
-top_09  soracte_bfa 143c7f2 GDS       +11.0  0      +8.6   19       0    11,994    PASS
-top_10a soracte_bfa a92b2fd GDS       +32.8  0      +7.0   6        0    n/a       slack only
-top_10b soracte_bfa 34190ef GDS       +32.4  0      +9.5   6        0    12,094    FAIL, levels
-top_10c soracte_bfa n/a     GDS       +20.8  0      +11.8  n/a      0    n/a       not run
-top_10d soracte_bfa n/a     GDS       +26.2  0      +11.2  7        0    n/a       slack only
-lane_07 bfa_lane    3349841 GDS       +29.7  0      +17.9  0        0    2,063     PASS
-top_11  soracte_bfa 3349841 GDS       +27.2  0      +11.2  7        0    12,229    PASS
-rel_04  bfa_lane    4f3be6c GDS       +29.7  0      +17.9  0        0    2,063     PASS, release
-rel_04  soracte_bfa 4f3be6c GDS       +27.2  0      +11.2  7        0    12,229    PASS, release
-rel_04b bfa_lane    8ef6d57 GDS       +29.7  0      +17.9  0        0    2,063     PASS, release
-rel_04b soracte_bfa 8ef6d57 GDS       +27.2  0      +11.2  7        0    12,229    PASS, release
-======= =========== ======= ========= ====== ====== ====== ======== ==== ========= ==============
+======= ================ ======= ========= ====== ====== ====== ======== ===== ========= ===================
+run     level            commit  stage     setup  TNS    hold   overflow DRC   area um2  sign-off
+======= ================ ======= ========= ====== ====== ====== ======== ===== ========= ===================
+lane_01 bfa_lane         538e73c GDS       +27.7  0      +14.1  0        0     2,059     FAIL, gatesim
+lane_02 bfa_lane         19fe52f GDS       +28.1  0      +17.5  0        0     2,028     PASS
+top_01  soracte_bfa      96f13fd GDS       +7.2   0      +8.7   201      0     n/a       not run
+top_02  soracte_bfa      ff76852 GDS       +27.0  0      +1.9   172      0     n/a       not run
+top_03  soracte_bfa      207e420 GDS       +25.3  0      0.0    41       0     n/a       not run
+top_03b soracte_bfa      8df7f3c GDS       +17    0      +7.6   6        0     n/a       not run
+top_04  soracte_bfa      fb7a37c GDS       +23.1  0      +4.5   5        0     11,794    FAIL, 4 checks
+lane_03 bfa_lane         137e717 GDS       +28.1  0      +17.5  0        0     2,028     PASS
+top_05  soracte_bfa      137e717 GDS       +31.5  0      +9.5   10       0     11,944    FAIL, levels
+top_06  soracte_bfa      137e717 GDS       +31.5  0      +9.5   10       0     11,944    PASS
+lane_04 bfa_lane         d96d5ec GDS       +29.8  0      +17.9  0        0     2,035     PASS
+top_07  soracte_bfa      d96d5ec GDS       +22.6  0      +7.9   16       0     11,739    PASS
+lane_05 bfa_lane         58ee1c6 GDS       +29.7  0      +17.9  0        0     2,063     OPEN, tool row
+top_08  soracte_bfa      58ee1c6 GDS       +11.0  0      +8.6   19       0     11,994    OPEN, tool row
+rel_03  bfa_lane         58ee1c6 GDS       +29.7  0      +17.9  0        0     2,063     FAIL, frozen
+rel_03  soracte_bfa      58ee1c6 GDS       +11.0  0      +8.6   19       0     11,994    FAIL, frozen
+lane_06 bfa_lane         143c7f2 GDS       +29.7  0      +17.9  0        0     2,063     PASS
+top_09  soracte_bfa      143c7f2 GDS       +11.0  0      +8.6   19       0     11,994    PASS
+top_10a soracte_bfa      a92b2fd GDS       +32.8  0      +7.0   6        0     n/a       slack only
+top_10b soracte_bfa      34190ef GDS       +32.4  0      +9.5   6        0     12,094    FAIL, levels
+top_10c soracte_bfa      n/a     GDS       +20.8  0      +11.8  n/a      0     n/a       not run
+top_10d soracte_bfa      n/a     GDS       +26.2  0      +11.2  7        0     n/a       slack only
+lane_07 bfa_lane         3349841 GDS       +29.7  0      +17.9  0        0     2,063     PASS
+top_11  soracte_bfa      3349841 GDS       +27.2  0      +11.2  7        0     12,229    PASS
+rel_04  bfa_lane         4f3be6c GDS       +29.7  0      +17.9  0        0     2,063     PASS, release
+rel_04  soracte_bfa      4f3be6c GDS       +27.2  0      +11.2  7        0     12,229    PASS, release
+rel_04b bfa_lane         8ef6d57 GDS       +29.7  0      +17.9  0        0     2,063     PASS, release
+rel_04b soracte_bfa      8ef6d57 GDS       +27.2  0      +11.2  7        0     12,229    PASS, release
+eco1_a  soracte_bfa_eco1 n/a     GDS       +27.0  0      +11.2  n/a      0     12,229    frozen only, FAIL
+eco1_b  soracte_bfa_eco1 002a686 GDS       +27.0  0      +11.2  n/a      0     12,229    frozen only, FAIL
+eco1_c  soracte_bfa_eco1 n/a     route     -100.1 -401.0 -3.8   n/a      9,030 12,229    not run
+eco1_t  soracte_bfa_eco1 n/a     GDS       n/a    n/a    n/a    n/a      0     12,229    frozen, equiv PASS
+eco1_01 soracte_bfa_eco1 80d6e63 GDS       +27.2  0      +11.2  n/a      0     12,229    FAIL, levels
+======= ================ ======= ========= ====== ====== ====== ======== ===== ========= ===================
+
+Rows ``eco1_a`` to ``eco1_01`` are revision 1, the metal-only change of release 1.2's top
+(``eco1.rst``). Their slacks up to ``eco1_c`` are the flow's final report, and the area is
+release 1.2's, since no cell changes. ``eco1_a`` and ``eco1_b`` are the two ways of routing the
+changed nets, judged by the ``frozen`` check alone with every layer listed, which fails on the
+layers that a change routes on by design; ``eco1_b`` is kept. ``eco1_c`` held the routers to M2
+to M5 and failed. ``eco1_t`` is the trial with the used flops renamed, which passed ``frozen``
+and ``equiv`` but added and removed two cells. ``eco1_01`` is the whole sign-off run, which
+failed only ``levels`` for want of the lane's own run in that build.
 
 Records: ``lane_01.rst``, ``lane_02.rst``, ``lane_04.rst`` to ``lane_06.rst`` and ``top_01.rst``
 to ``top_11.rst`` for the rows; lane run 07 is recorded in ``top_11.rst``. Rows ``lane_06`` and

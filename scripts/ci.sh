@@ -217,6 +217,7 @@ top_ir=$!
 step soracte_bfa_eco1.scan_sim eco1_built scan_sim &
 step soracte_bfa_eco1.reset_sim eco1_built reset_sim &
 step soracte_bfa_eco1.equiv eco1_built equiv &
+step soracte_bfa_eco1.bench_fault make --no-print-directory eco1-bench-fault &
 step soracte_bfa_eco1.spare_table make --no-print-directory spare-table-soracte_bfa_eco1 &
 step soracte_bfa_eco1.spare_table_fault make --no-print-directory spare-table-fault-soracte_bfa_eco1 &
 

@@ -1,13 +1,21 @@
 #!/usr/bin/env python3
 """Prints a design file whose RTL, bench and model are the patched copies in a source folder, with the
-bench runs that the change adds."""
+bench runs that the change adds. With --frozen-rtl the RTL stays the frozen one, for the bench's fault
+run."""
+import argparse
 import json
 import pathlib
 import sys
 
-design = json.loads(pathlib.Path(sys.argv[1]).read_text())
-sources = sys.argv[2].rstrip("/")
-runs = sys.argv[3:]
+parser = argparse.ArgumentParser()
+parser.add_argument("design")
+parser.add_argument("sources")
+parser.add_argument("runs", nargs="*")
+parser.add_argument("--frozen-rtl", action="store_true")
+args = parser.parse_args()
+
+design = json.loads(pathlib.Path(args.design).read_text())
+sources = args.sources.rstrip("/")
 patched = pathlib.Path(sources)
 
 
@@ -18,8 +26,9 @@ def moved(name):
     return f"{sources}/{name}"
 
 
-design["files"] = [moved(name) for name in design["files"]]
+if not args.frozen_rtl:
+    design["files"] = [moved(name) for name in design["files"]]
 design["bench"]["files"] = [moved(name) for name in design["bench"]["files"]]
 design["model"] = moved(design["model"])
-design["bench"]["plusargs"] += runs
+design["bench"]["plusargs"] += args.runs
 print(json.dumps(design, indent=2))
