@@ -68,7 +68,12 @@ Sign-off
 flow, patch and configuration equal those of commit ``80d6e63`` (revision 1
 run 01, 33 minutes)
 gave 29 passed and failed ``levels`` alone, since this build had no run of
-the lane's own on its GDS (the release run judges the lane first)::
+the lane's own on its GDS (the release run judges the lane first). Without
+that run the power check also counted the lanes only by their Liberty views
+and gave 143.4 mW, 22.3 mW (twice the lane's own 11.13 mW) below release 1.2's
+165.7 mW; ``--only power`` on release 1.2's top beside a lane run gave 165.71
+again. The figures that run 01 recorded were therefore dropped, and run 02
+came after a whole run of the lane on the same build::
 
     PASS  frozen       12 of 12 items passed, 240 s
             note: clock_tree: frozen.except allows 2 changes

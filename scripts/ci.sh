@@ -214,6 +214,7 @@ step soracte_bfa.spare_table make --no-print-directory spare-table-soracte_bfa &
 step soracte_bfa.spare_table_fault make --no-print-directory spare-table-fault-soracte_bfa &
 step soracte_bfa.ir ir soracte_bfa &
 top_ir=$!
+step soracte_bfa_eco1.check eco1_built check &
 step soracte_bfa_eco1.scan_sim eco1_built scan_sim &
 step soracte_bfa_eco1.reset_sim eco1_built reset_sim &
 step soracte_bfa_eco1.equiv eco1_built equiv &
