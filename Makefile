@@ -66,6 +66,15 @@ signoff: soracte_bfa soracte_bfa_eco1
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed" >&2; exit 1; fi
 
+# REVISION 1 PICTURE
+# doc/eco1_corner.png: the south-west corner of revision 1's top, with the used spares in red,
+# the free ones in orange and the wires that the change added in blue.
+.PHONY: eco1-picture
+eco1-picture:
+	cd scripts && $(PYTHON_EXE) eco1_picture.py --start $(abspath $(BUILD))/soracte_bfa/final.def \
+		--final $(abspath $(ECO1_DIR))/final.def --lef $(abspath $(CELL_LEFS)) --used $(ECO1_USED_SPARES) \
+		--out $(abspath doc/eco1_corner.png)
+
 # REVISION 1 BENCH FAULT
 # Revision 1's bench on the frozen RTL, release 1.2's, must fail at its first read of ID.
 ECO1_BENCH_FAULT := $(BUILD)/checks_eco1/bench_fault
