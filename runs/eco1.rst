@@ -73,19 +73,21 @@ that run the power check also counted the lanes only by their Liberty views
 and gave 143.4 mW, 22.3 mW (twice the lane's own 11.13 mW) below release 1.2's
 165.7 mW; ``--only power`` on release 1.2's top beside a lane run gave 165.71
 again. The figures that run 01 recorded were therefore dropped, and run 02
-came after a whole run of the lane on the same build::
+came after a whole run of the lane on the same build (SIGNOFF PASS
+``bfa_lane``, 28 passed). Run 02 (``-j 6 --record``, 39 minutes) passed every
+check and wrote the figures of ``runs/signoff.csv``::
 
-    PASS  frozen       12 of 12 items passed, 240 s
+    PASS  frozen       12 of 12 items passed
             note: clock_tree: frozen.except allows 2 changes
-    PASS  equiv        6 of 6 items passed, 484 s
-    PASS  rtl          6 of 6 items passed, 1068 s
-    PASS  gatesim      22 of 22 items passed, 1185 s
-    PASS  mutants      2 of 2 items passed, 1733 s
-    PASS  drc          3 of 3 items passed, 1974 s
-    FAIL  levels       0 of 1 items passed, 0 s
-            fail bfa_lane: no run of its own has judged this GDS; see 'signoff help levels'
+    PASS  power        4 of 4 items passed, 997 s
+            note: each bfa_lane counts with the 11.13 mW of its own run
+    PASS  gatesim      22 of 22 items passed, 1626 s
+    PASS  mutants      2 of 2 items passed, 2211 s
+    PASS  drc          3 of 3 items passed, 2354 s
+    PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        7 of 7 items passed, 0 s
-    figures: ... setup_slack_ns=0.02718 hold_slack_ns=0.011152 timed_endpoints=77446 ...
+    figures: ... power_mw=165.71 period_ns=0.709 setup_slack_ns=0.02718 hold_slack_ns=0.011152 timed_endpoints=77446 ...
+    SIGNOFF PASS soracte_bfa_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 =============================== ============== ============== ========================
 figure                          release 1.2    revision 1     run
@@ -94,6 +96,7 @@ top setup, func SS              +27.2 ps       +27.2 ps       sign-off
 top hold, func FF               +11.2 ps       +11.2 ps       sign-off
 flat setup / hold               +24.7 / +11.2  +24.7 / +11.2  ``make eco1-checks``
 port skew, core_clk SS          12.2 ps        12.2 ps        sign-off clocks
+power, workload, an estimate    165.7 mW       165.7 mW       sign-off power
 IR drop, worst rail of the top  1.71% (VSS)    1.71% (VSS)    sign-off ir
 SLVT share, both levels         9.1%           9.1%           ``make eco1-checks``
 L utilization, start / routed   60.9 / 71.7%   60.9 / 71.7%   ``make eco1-checks``

@@ -44,16 +44,18 @@ eco1_b  soracte_bfa_eco1 002a686 GDS       +27.0  0      +11.2  n/a      0     1
 eco1_c  soracte_bfa_eco1 n/a     route     -100.1 -401.0 -3.8   n/a      9,030 12,229    not run
 eco1_t  soracte_bfa_eco1 n/a     GDS       n/a    n/a    n/a    n/a      0     12,229    frozen, equiv PASS
 eco1_01 soracte_bfa_eco1 80d6e63 GDS       +27.2  0      +11.2  n/a      0     12,229    FAIL, levels
+eco1_02 soracte_bfa_eco1 80d6e63 GDS       +27.2  0      +11.2  n/a      0     12,229    PASS
 ======= ================ ======= ========= ====== ====== ====== ======== ===== ========= ===================
 
-Rows ``eco1_a`` to ``eco1_01`` are revision 1, the metal-only change of release 1.2's top
+Rows ``eco1_a`` to ``eco1_02`` are revision 1, the metal-only change of release 1.2's top
 (``eco1.rst``). Their slacks up to ``eco1_c`` are the flow's final report, and the area is
 release 1.2's, since no cell changes. ``eco1_a`` and ``eco1_b`` are the two ways of routing the
 changed nets, judged by the ``frozen`` check alone with every layer listed, which fails on the
 layers that a change routes on by design; ``eco1_b`` is kept. ``eco1_c`` held the routers to M2
 to M5 and failed. ``eco1_t`` is the trial with the used flops renamed, which passed ``frozen``
 and ``equiv`` but added and removed two cells. ``eco1_01`` is the whole sign-off run, which
-failed only ``levels`` for want of the lane's own run in that build.
+failed only ``levels`` for want of the lane's own run in that build; ``eco1_02`` is the
+same run after the lane's, and passed.
 
 Records: ``lane_01.rst``, ``lane_02.rst``, ``lane_04.rst`` to ``lane_06.rst`` and ``top_01.rst``
 to ``top_11.rst`` for the rows; lane run 07 is recorded in ``top_11.rst``. Rows ``lane_06`` and

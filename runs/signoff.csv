@@ -27,3 +27,17 @@ soracte_bfa,setup_slack_ns,0.02718
 soracte_bfa,synth_cells,51462
 soracte_bfa,timed_endpoints,77438
 soracte_bfa,wire_length_um,721516
+soracte_bfa_eco1,bench_frame_cycles,165661
+soracte_bfa_eco1,bench_max_latency,22
+soracte_bfa_eco1,cell_area_um2,12229.3
+soracte_bfa_eco1,core_area_um2,41467.3
+soracte_bfa_eco1,die_area_um2,55532.3
+soracte_bfa_eco1,excepted_endpoints,0
+soracte_bfa_eco1,exceptions,1
+soracte_bfa_eco1,hold_slack_ns,0.011152
+soracte_bfa_eco1,period_ns,0.709
+soracte_bfa_eco1,power_mw,165.713
+soracte_bfa_eco1,setup_slack_ns,0.02718
+soracte_bfa_eco1,synth_cells,51662
+soracte_bfa_eco1,timed_endpoints,77446
+soracte_bfa_eco1,wire_length_um,721711
