@@ -6,14 +6,17 @@ fusion block. Function, ports and registers are in the specification and the
 interface document; the floorplan is derived in the floorplan note. The tables
 of these notes were made by ``make integration-tables`` on the build of the
 layout of release 1.2, and each names the target that made it. They are made again from
-every new layout.
+every new layout. Release 1.3 hands off revision 1 of the top, a metal-only change of that
+layout (section Revision 1); the tables that it changes were made again on it by ``make
+eco1-checks`` and ``make handoff``.
 
 Hand-off views
 --------------
 
-``make handoff`` builds both levels from a clean checkout, collects every view
-into ``build/handoff/`` and reads the views back (``make handoff-check``, which
-also runs alone on an existing collection). None of them is committed.
+``make handoff`` builds both levels and revision 1 of the top from a clean
+checkout, collects revision 1's views and the lane's into ``build/handoff/``
+and reads the views back (``make handoff-check``, which also runs alone on an
+existing collection). None of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -38,16 +41,18 @@ also runs alone on an existing collection). None of them is committed.
    * - ``soracte_bfa_sram_map.csv``
      - the SRAM map below, one row a macro, with its placement
    * - ``soracte_bfa_spares.csv``, ``bfa_lane_spares.csv``
-     - the spare cells of each level, one row a spare, with its cluster and placement (Spare cells)
+     - the spare cells of each level, one row a spare, with its cluster, placement and use (``used`` for the twelve
+       that revision 1 wired, else ``free``; Spare cells)
    * - ``readback.txt``
      - the verdict and figures of each read-back step
 
 We read every view back as the chip's tools will read it. Each step gives
 its own PASS or FAIL, ``make handoff-check`` fails unless all of them pass,
 and ``make handoff-faults`` sees each step fail on a damaged copy of its
-input. The results below are from ``make handoff`` on the layout of release
-1.2, with the top's views written as the section Timing views describes
-(record "Liberty views of the top"). Every step passed.
+input. The results below are from ``make handoff`` on revision 1, with the
+top's views written as the section Timing views describes (record "Liberty
+views of the top"). Every step passed, and the Liberty step gave the same
+figures as on release 1.2's layout.
 
 ======== =============================================== =================================================
 step     reads, and by what                              result
@@ -55,15 +60,16 @@ step     reads, and by what                              result
 LEF      the LEF beside the kit's LEFs and the final     size 298.080 x 186.300 um and all 887 pins as in
          DEF, in OpenROAD's database                     the DEF, the 885 signal pins in the order and
                                                          pitch of the six spans of the pin order table,
-                                                         the 2,443,849 shapes of the layout under an
+                                                         the 2,444,150 shapes of the layout under an
                                                          obstruction or a pin, and the 290 notch pins
                                                          facing the free notch
+LEF pins the LEF against release 1.2's, pin by pin       all 887 pins equal to release 1.2's
 Liberty  each view in OpenSTA, through a wrapper that    worst slack of every port group within 1.3 ps
          instances it, against the final netlist and     of the block's at every corner (the step
          SPEF with the lane's view of the same corner    allows 5 ps), 0.8 ps at most
 netlists both netlists, linked in OpenSTA against the    103,178 cells, 96,048 physical-only cells and both
          kit's cells and ``fakeram_256x64``              ``bfa_lane`` instances resolved
-SPEF     the top's SPEF, and the lane's under each       3 reads, 109,819 nets, no loaded driver without
+SPEF     the top's SPEF, and the lane's under each       3 reads, 109,831 nets, no loaded driver without
          lane instance, on the linked netlists           parasitics and no message
 GDS      the GDS in KLayout, against the final DEF and   both lanes equal to the lane's GDS and at their
          the lane's own GDS, and the netlists            DEF points, ``fakeram_256x64`` an empty cell
@@ -419,7 +425,7 @@ port         edge  x (um)  y (um) layer
 ============ ===== ======= ====== =====
 
 Inside the block, ``axi_clk`` passes a chain of clock buffers at its pin, so
-that the mean arrival at its flops matches that of ``core_clk`` (within 1.7 ps
+that the mean arrival at its flops matches that of ``core_clk`` (within 1.8 ps
 at SS and 4.5 ps at FF, ``make clock-skew``). The chip must therefore deliver
 the rising edges of both clocks to their pins at the same time. The port budgets of the
 constraints are taken from each clock's mean arrival at the block's flops, so
@@ -428,24 +434,28 @@ the mean below.
 
 The insertion delay from each pin to the flops of both levels was measured by
 ``make clock-report`` with one flat timing session a corner on the two levels'
-routed netlists and parasitics (functional mode). Spread is the maximum less
+routed netlists and parasitics (functional mode), for revision 1 by ``make
+eco1-checks``; it counts the two flops that revision 1 added to the trees. Spread is the maximum less
 the minimum. The SRAMs are listed apart, since they are clocked ahead of the
 registers that drive them (floorplan note, Clock plan). Their arrival at SS
 and FF rests on the typical-only SRAM model and is an estimate. The last two
-columns are the mean arrival and the farthest port register from it of top
-run 11, which sees each lane through its timing view, so they are estimates
-too.
+columns are the mean arrival and the farthest port register from it of
+revision 1's sign-off run (run 02 of runs record "Revision 1"), which sees each
+lane through its timing view, so they are estimates too. Release 1.2 had one
+flop fewer on each clock and the same figures within 0.2 ps.
 
 ============ ====== ====== ======== ========= ======== =========== ============== ============= ==============
 clock        corner flops  min (ps) mean (ps) max (ps) spread (ps) SRAMs (ps)     sign-off mean port registers
 ============ ====== ====== ======== ========= ======== =========== ============== ============= ==============
-``core_clk`` SS     21,784 215.5    237.4     262.5    47.0        194.0 to 238.9 234.5         12.2
-``core_clk`` TT     21,784 165.1    182.4     207.6    42.5        148.5 to 184.4 179.5         9.8
-``core_clk`` FF     21,784 136.4    153.6     179.7    43.3        122.8 to 156.3 150.6         10.4
-``axi_clk``  SS     85     238.6    239.1     239.4    0.8         none           239.1         0.4
-``axi_clk``  TT     85     179.9    180.4     180.8    0.8         none           180.4         0.5
-``axi_clk``  FF     85     148.4    149.0     149.4    1.0         none           149.0         0.6
+``core_clk`` SS     21,785 215.5    237.4     262.5    47.0        194.0 to 238.9 234.5         12.2
+``core_clk`` TT     21,785 165.1    182.4     207.5    42.5        148.5 to 184.4 179.5         9.8
+``core_clk`` FF     21,785 136.4    153.6     179.7    43.3        122.8 to 156.3 150.6         10.4
+``axi_clk``  SS     86     238.7    239.2     239.7    0.9         none           239.2         0.5
+``axi_clk``  TT     86     180.0    180.5     181.0    1.1         none           180.5         0.6
+``axi_clk``  FF     86     148.4    149.1     149.6    1.2         none           149.1         0.7
 ============ ====== ====== ======== ========= ======== =========== ============== ============= ==============
+
+Sign-off verdict PASS, clock skew 47.0 ps.
 
 Both resets are synchronous and must last at least 8 ``core_clk`` cycles
 (``core_rst_n``) and 4 ``axi_clk`` cycles (``s_axi_aresetn``). They are timed
