@@ -16,6 +16,119 @@ edge, banks 2 and 3 in the south-east corner below the notch, the embedding
 macros in the south band, both lanes and the cell density between them. The
 floorplan note has the placement and congestion pictures.
 
+## Release 1.3
+
+Release 1.3 is commit `13b0275`. It is revision 1 of the top: the sticky
+`stalled` bit 3 of `STATUS`, set by any `core_clk` cycle with `out_valid`
+high and `out_ready` low and cleared by writing 1, and the revision field in
+`ID` bits 7:4, so `ID` reads 0x5BFA0112 (doc/interface.rst, Registers and
+Revisions). Software reads `STATUS` once a frame, and so far had to read
+`STALL_CYCLES` twice and subtract across its wrap to learn whether the fusion
+block had held off the output stream. The change is made as a late change to
+a finished block: metal only, on the spare cells of release 1.2's top, with
+every cell, fill included, where release 1.2 has it. The lane is untouched.
+Revision 1 signs off: SIGNOFF PASS `soracte_bfa_eco1` (30 checks, the frozen
+check with base layers kept and only the two used spare flops excepted) after
+SIGNOFF PASS `bfa_lane` on the same build (runs/eco1.rst, run 02). CI passed on
+a fresh clone of `13b0275` with an empty home folder (48 steps, 24 minutes,
+beside the release run).
+
+![revision 1's corner](doc/eco1_corner.png)
+
+The picture shows the south-west corner of the top, 32 x 12 um, with the
+register file: the used spares of clusters 000 (left) and 001 (right) in red,
+free spares in orange, and the wires and vias that the change added in blue
+(`make eco1-picture`).
+
+How it is built:
+
+- `rtl/` and `tb/` stay at the freeze, so `make` still rebuilds release 1.2
+  byte for byte. The RTL, model and bench changes are the patch
+  eco/revision1.patch, which make applies to a copy
+  (`build/soracte_bfa_eco1/src/`). The plan that a review worked through
+  before the patch was written is eco/plan.rst; its findings E1 to E10 are in
+  doc/design_review.rst.
+- `make soracte_bfa_eco1` synthesizes the patched RTL (the proof's reference)
+  and runs the stage flow/eco1.tcl on release 1.2's final database. It wires
+  12 spares of clusters 000 and 001 (flow/eco1_netlist.tcl), hangs the two
+  used flops on the nearest clock leaves with room, puts them into chains 8
+  and 15, and routes only the nets whose pins changed: 9 nets again and 26
+  with a new branch, on M1 to M6. It takes under a minute.
+- The top's own sign-off configuration is signoff/soracte_bfa_eco1.toml. It
+  includes the locked limits, reads the patched RTL and bench, and its
+  `frozen` table starts from release 1.2's final DEF and keeps base layers,
+  clock tree, pins, pin order, outline and the layers M7 to M9 and V6 to V8,
+  with the two used spare flops, and nothing else, under `except`. Its goals
+  ask for no cell added, removed, moved or resized.
+- The used flops keep their spare names. Renamed after their registers, they
+  passed `frozen` and `equiv` in a trial but counted as two cells removed and
+  two added (runs/eco1.rst).
+- The `frozen` check compares the layers that its `layers` list names, so the
+  list names those that the change leaves as they were, not those it routes
+  on as first planned.
+
+Figures of revision 1 come from its sign-off run on the build of `80d6e63`
+(revision 1 run 02, runs/eco1.rst) and the project's checks on that build;
+release 1.2's from top run 11 and release run 04.
+
+| target | goal | release 1.3 | release 1.2 | run (1.3) |
+|---|---|---|---|---|
+| sign-off of the top | SIGNOFF PASS | PASS, 30 checks | PASS | `signoff run signoff/soracte_bfa_eco1.toml` |
+| cells added, removed, moved, resized | none | 0, 0, 0, 0 | n/a | sign-off frozen and goals |
+| nets rerouted | recorded | 36 | n/a | sign-off frozen |
+| layers kept from release 1.2 | base layers | base layers, M7 to M9, V6 to V8 | n/a | sign-off frozen |
+| top setup, func SS | within 3 ps of release 1.2, never below 0 | +27.2 ps | +27.2 ps | sign-off slack |
+| top hold, func FF | within 3 ps of release 1.2, never below 0 | +11.2 ps | +11.2 ps | sign-off slack |
+| flat setup / hold | within 3 ps of release 1.2, never below 0 | +24.7 / +11.2 ps | +24.7 / +11.2 ps | `make eco1-checks` |
+| new crossing `stall_held_q` to `status_q[3]`, hold FF | 0 ps or better | +17.4 ps | n/a | `make eco1-endpoints` |
+| port skew, top | within 35.5 ps | 12.2 ps | 12.2 ps | sign-off clocks |
+| core_clk against axi_clk, mean arrival | within 30 ps | -1.8 ps SS, +4.5 ps FF | -1.7, +4.5 | `make eco1-checks` |
+| IR drop, top + lane, worst rail | at most 3% | 2.18% (VSS: 1.71% + 0.48%), an estimate | 2.18% (VSS) | sign-off ir, `make eco1-checks` |
+| SLVT share, both levels | at most 28% | 9.1% | 9.1% | `make eco1-checks` |
+| shapes in the notch | none but the pins | none | none | `make eco1-checks` |
+| pin order and LEF pins | release 1.2's | equal | n/a | layout check, hand-off read-back |
+| free spares, share / farthest row point | at least 1% / within 15 um | 1.16% / 11.08 um | 1.18% / 11.08 um | `make spare-tables` |
+| bench on revision 1's RTL / on release 1.2's | passes / fails | 11 of 11 runs / 0 of 11 | n/a | sign-off bench, `make eco1-bench-fault` |
+| bench on revision 1's netlists | passes | 22 of 22 (synthesized and routed, four starts each) | n/a | sign-off gatesim |
+| mutants / coverage, patched RTL | 26 of 30, 14 of 20 / 90% | 30 of 30, 19 of 20 / 100% | same | sign-off |
+| equivalence, routed netlist and patched RTL | proved | proved, 66 s | n/a | `make LEVEL=soracte_bfa VARIANT=eco1 equiv` |
+| Liberty read-back | within 5 ps | 0.8 ps | 0.8 ps | `make handoff` |
+| power, workload | none | 165.7 mW, an estimate | 165.7 mW | sign-off power |
+| DRC windows crossed by the change | drawn | 6 of 7 drawn in four draws, no judged marker | n/a | `make eco1-drc-windows` |
+
+
+Closed in release 1.3: the revision 1 specification and interface; the
+review of its plan (E1 to E10, all covered); the patched bench, which fails
+on release 1.2's RTL and passes on revision 1's RTL, its synthesized netlist
+and its routed netlist; coverage and mutants on the patched RTL, with nine
+mutants of the change planted by hand and caught; the metal-only stage with
+no cell changed and the router clean; equivalence of the routed netlist with
+the patched RTL; scan shift through all 16 chains and the reset run on
+revision 1's netlist; spare tables that mark the used spares and still pass
+on the free ones; the hand-off views of revision 1 and their read-back; the
+integration notes' spare, clock-leaf and chain tables for revision 1.
+
+Open in release 1.3, besides the items of release 1.2 below:
+- Window 3,1 of the DRC grid, which holds only the rerouted tie-high net of
+  cluster 001, was not drawn by the four draws run on revision 1 (seeds 0 to
+  3). It was drawn among seeds 4 to 9 on release 1.2's layout
+  (runs/drc_draws.rst).
+- Clusters 000 and 001 are spent: neither has a flop left, and they keep 5
+  and 9 gates. The next change at the register file takes clusters about
+  20 um away.
+- The cones were mapped onto the spares by hand. The equivalence proofs, the
+  bench on both netlists and the scan and reset runs judge the mapping; no tool
+  derived it.
+- Sign-off's draw of mutants put none in the new logic. Nine mutants of the
+  change, planted by hand, were caught by the bench; that is our own run, not
+  a sign-off figure (doc/verification.rst, Revision 1).
+- Our own endpoint report (`make eco1-endpoints`) finds no shift path into
+  `stall_held_q`'s scan input, whose chain neighbour sits behind a clock gate
+  that OpenSTA stops in shift. Sign-off times that path, and it passed.
+- Scan patterns of release 1.2 do not fit revision 1: chain 8 grew to 1,453
+  flops and inverts, and chain 15 to 86 and no longer inverts (integration
+  notes, Test).
+
 ## Release 1.2
 
 Release 1.2 is commit `4f3be6c`. It signs off both levels of the layout with
@@ -106,7 +219,8 @@ synthesized cell and macro area at 62% of the L area, is 298.08 x 186.30 um
 (bounding box 55,532 um2, 1.6:1), with a notch of 119.232 x 83.70 um at the top
 right (doc/specification.rst, Outline). It does not grow, and the limits hold it
 as a goal. A later RTL change needs a reason from a report, a review finding or
-a failing test.
+a failing test. Revision 1 changes the RTL only through eco/revision1.patch,
+which make applies to a copy, so `rtl/` and `tb/` stay release 1.2's.
 
 ## Closed and open
 
@@ -132,9 +246,11 @@ project checks for the L utilization, SLVT share, IR sum, flat timing, clock
 skew, SRAM shapes, the spare tables and the notch, each with a fault run; a
 fault run for every check of the core reset run and of the hand-off read-back;
 the cause of the top's synthesized cell count moving between top runs 06 and 07
-(runs/synth_count.rst).
+(runs/synth_count.rst); revision 1 of the top, signed off on its own
+configuration as a metal-only change of release 1.2's layout, with its bench,
+proofs, checks and hand-off (Release 1.3 above, runs/eco1.rst).
 
-Open:
+Open (those of revision 1 alone are listed under Release 1.3):
 - The top registers' clock skew is 47.0 ps against 33.6 ps in release 1.0.
   The latest registers sit behind the window store's clock gates, and a bound
   on the tree's skew did not narrow the spread (runs/top_10.rst). The port
@@ -163,12 +279,21 @@ Open:
 ## Building
 
 The test command is `make ci` (called by `.ci/run`). `make` builds both
-levels, and `make signoff` rebuilds them and runs the sign-off command at each
-level (`SIGNOFF_RELEASE=1` for the release bars), the scan and reset
-simulations and the project checks. `make handoff` collects GDS, LEF, Liberty,
-netlists, SPEF, SDC, the SRAM map and the spare tables into `build/handoff/` and reads each view
-back (`make handoff-check` alone on a collection, `make handoff-faults` for
-the read-back's own faults). Other targets on a build: `make worst-paths`,
+levels and revision 1 of the top (`make soracte_bfa_eco1`, from release 1.2's
+final database), and `make signoff` rebuilds them and runs the sign-off
+command on `bfa_lane`, `soracte_bfa` and `soracte_bfa_eco1`
+(`SIGNOFF_RELEASE=1` for the release bars), the scan and reset simulations of
+both tops, revision 1's equivalence proof and the project checks of both tops
+(`make eco1-checks` for revision 1's). `make handoff` collects revision 1's
+GDS, LEF, Liberty, netlists, SPEF, SDC, the SRAM map and the spare tables into
+`build/handoff/` and reads each view back, its LEF pins against release 1.2's
+(`make handoff-check` alone on a collection, `make handoff-faults` for the
+read-back's own faults). CI builds revision 1 and runs its bench on the
+patched RTL, the bench's fault run on the frozen RTL, its equivalence proof,
+layout check, scan and reset simulations and spare tables; its sign-off runs
+in `make signoff`. Revision 1's own targets: `make eco1-endpoints` (slack at
+the pins it wired), `make eco1-drc-windows` (the draws over the windows its
+wires cross), `make eco1-bench-fault` and `make eco1-picture`. Other targets on a build: `make worst-paths`,
 `make drc-windows`, `make pictures`, `make integration-tables`,
 `make spare-tables`, `make survivor-proof` and
 `make slack-correlation`, which holds the flow's extraction and its final slack
