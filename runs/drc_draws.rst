@@ -59,8 +59,8 @@ Revision 1
 ----------
 
 Revision 1 changes wires only, so we ran the draw of its sign-off run (seed 0, revision 1
-run 02) and three more, seeds 1 to 3, on its GDS, each with ``--only drc -j 3`` (40 minutes
-each, side by side)::
+run 02) and five more, seeds 1 to 5, on its GDS, each with ``--only drc -j 3`` (40 to 42
+minutes each, three and then two side by side)::
 
     signoff run signoff/soracte_bfa_eco1.toml --only drc --seed N -j 3 --out build/drc_draws_eco1/seedN
 
@@ -75,6 +75,8 @@ seed 0      114     114   114   0        0      pass
 seed 1      114     66    180   0        0      pass
 seed 2      114     28    208   0        0      pass
 seed 3      113     22    230   1        0      pass
+seed 4      113     18    248   1        0      pass
+seed 5      114     8     256   0        0      pass
 =========== ======= ===== ===== ======== ====== ======
 
 Each seed drew the same number of windows and added the same new ones as on release 1.2's
@@ -83,17 +85,17 @@ layout, so the draw follows the seed and not the layout. No draw gave a judged m
 ====== ==== ============== ======================
 window nets from x, y (um) drawn by
 ====== ==== ============== ======================
-0,0    9    0.0, 0.0       seed 3
-0,1    9    0.0, 9.8       seed 0
+0,0    9    0.0, 0.0       seeds 3, 4, 5
+0,1    9    0.0, 9.8       seeds 0, 5
 1,0    15   9.9, 0.0       seeds 1, 2
-1,1    14   9.9, 9.8       seeds 1, 3
-2,0    13   19.9, 0.0      seeds 0, 1, 2
-2,1    10   19.9, 9.8      seeds 0, 3
-3,1    1    29.8, 9.8      never
+1,1    14   9.9, 9.8       seeds 1, 3, 4, 5
+2,0    13   19.9, 0.0      seeds 0, 1, 2, 5
+2,1    10   19.9, 9.8      seeds 0, 3, 4
+3,1    1    29.8, 9.8      seed 4
 ====== ==== ============== ======================
 
-Six of the seven windows were drawn and judged clean. Window 3,1 holds one changed net,
-``spare_c001_hi``, the tie-high net of cluster 001, which was routed again when the two
-NAND2 gates of that cluster left it. It was not drawn by these four seeds. It holds standard
-cells and was drawn among seeds 4 to 9 on release 1.2's layout, which we did not run again
-on revision 1.
+Every one of the seven windows was drawn at least once and judged clean. Window 3,1 holds
+only one changed net, ``spare_c001_hi``, the tie-high net of cluster 001, which was routed
+again when two NAND2 gates of that cluster left it; the first four seeds missed it and seed 4
+drew it. Over the six draws 256 of the 570 windows were drawn at least once, as for release
+1.2 after the same seeds.

@@ -94,7 +94,7 @@ release 1.2's from top run 11 and release run 04.
 | equivalence, routed netlist and patched RTL | proved | proved, 66 s | n/a | `make LEVEL=soracte_bfa VARIANT=eco1 equiv` |
 | Liberty read-back | within 5 ps | 0.8 ps | 0.8 ps | `make handoff` |
 | power, workload | none | 165.7 mW, an estimate | 165.7 mW | sign-off power |
-| DRC windows crossed by the change | drawn | 6 of 7 drawn in four draws, no judged marker | n/a | `make eco1-drc-windows` |
+| DRC windows crossed by the change | drawn | 7 of 7 drawn in six draws (seeds 0 to 5), no judged marker | n/a | `make eco1-drc-windows`, runs/drc_draws.rst |
 
 
 Closed in release 1.3: the revision 1 specification and interface; the
@@ -109,10 +109,10 @@ on the free ones; the hand-off views of revision 1 and their read-back; the
 integration notes' spare, clock-leaf and chain tables for revision 1.
 
 Open in release 1.3, besides the items of release 1.2 below:
-- Window 3,1 of the DRC grid, which holds only the rerouted tie-high net of
-  cluster 001, was not drawn by the four draws run on revision 1 (seeds 0 to
-  3). It was drawn among seeds 4 to 9 on release 1.2's layout
-  (runs/drc_draws.rst).
+- The DRC deck still runs on draws of windows. Six draws of revision 1 drew
+  256 of the 570 windows, and all seven that the change's wires cross, with
+  no judged marker; the rest of the die rests on release 1.2's draws of the
+  same layers (runs/drc_draws.rst).
 - Clusters 000 and 001 are spent: neither has a flop left, and they keep 5
   and 9 gates. The next change at the register file takes clusters about
   20 um away.
