@@ -45,6 +45,9 @@ eco1_c  soracte_bfa_eco1 n/a     route     -100.1 -401.0 -3.8   n/a      9,030 1
 eco1_t  soracte_bfa_eco1 n/a     GDS       n/a    n/a    n/a    n/a      0     12,229    frozen, equiv PASS
 eco1_01 soracte_bfa_eco1 80d6e63 GDS       +27.2  0      +11.2  n/a      0     12,229    FAIL, levels
 eco1_02 soracte_bfa_eco1 80d6e63 GDS       +27.2  0      +11.2  n/a      0     12,229    PASS
+rel_05  bfa_lane         13b0275 GDS       +29.7  0      +17.9  0        0     2,063     PASS, release
+rel_05  soracte_bfa      13b0275 GDS       +27.2  0      +11.2  7        0     12,229    PASS, release
+rel_05  soracte_bfa_eco1 13b0275 GDS       +27.2  0      +11.2  n/a      0     12,229    PASS, release
 ======= ================ ======= ========= ====== ====== ====== ======== ===== ========= ===================
 
 Rows ``eco1_a`` to ``eco1_02`` are revision 1, the metal-only change of release 1.2's top
@@ -55,7 +58,8 @@ layers that a change routes on by design; ``eco1_b`` is kept. ``eco1_c`` held th
 to M5 and failed. ``eco1_t`` is the trial with the used flops renamed, which passed ``frozen``
 and ``equiv`` but added and removed two cells. ``eco1_01`` is the whole sign-off run, which
 failed only ``levels`` for want of the lane's own run in that build; ``eco1_02`` is the
-same run after the lane's, and passed.
+same run after the lane's, and passed. Rows ``rel_05`` are the release run of release 1.3 (``release_05.rst``), which judged
+the lane, release 1.2's top and revision 1 with the release bars.
 
 Records: ``lane_01.rst``, ``lane_02.rst``, ``lane_04.rst`` to ``lane_06.rst`` and ``top_01.rst``
 to ``top_11.rst`` for the rows; lane run 07 is recorded in ``top_11.rst``. Rows ``lane_06`` and

@@ -27,11 +27,16 @@ Revisions). Software reads `STATUS` once a frame, and so far had to read
 block had held off the output stream. The change is made as a late change to
 a finished block: metal only, on the spare cells of release 1.2's top, with
 every cell, fill included, where release 1.2 has it. The lane is untouched.
-Revision 1 signs off: SIGNOFF PASS `soracte_bfa_eco1` (30 checks, the frozen
-check with base layers kept and only the two used spare flops excepted) after
-SIGNOFF PASS `bfa_lane` on the same build (runs/eco1.rst, run 02). CI passed on
-a fresh clone of `13b0275` with an empty home folder (48 steps, 24 minutes,
-beside the release run).
+`make signoff SIGNOFF_RELEASE=1` and `make handoff` on a clean checkout of
+`13b0275` (runs/release_05.rst, 104 minutes) rebuilt the lane, release 1.2's
+top and revision 1 byte for byte and gave SIGNOFF PASS `bfa_lane` (28 passed),
+`soracte_bfa` (31) and `soracte_bfa_eco1` (31, the frozen check with base
+layers kept and only the two used spare flops excepted), with the release
+bars, every figure equal to runs/signoff.csv and nothing pending. Every
+project check, simulation, proof and read-back step passed. CI passed on a
+fresh clone of `13b0275` with an empty home folder (48 steps, 24 minutes,
+beside the release run). The commits after `13b0275` change only records,
+documents and the README.
 
 ![revision 1's corner](doc/eco1_corner.png)
 
@@ -68,12 +73,13 @@ How it is built:
   on as first planned.
 
 Figures of revision 1 come from its sign-off run on the build of `80d6e63`
-(revision 1 run 02, runs/eco1.rst) and the project's checks on that build;
-release 1.2's from top run 11 and release run 04.
+(revision 1 run 02, runs/eco1.rst) and the project's checks on that build,
+which release run 05 repeated figure for figure; release 1.2's from top run 11
+and release runs 04 and 05.
 
 | target | goal | release 1.3 | release 1.2 | run (1.3) |
 |---|---|---|---|---|
-| sign-off of the top | SIGNOFF PASS | PASS, 30 checks | PASS | `signoff run signoff/soracte_bfa_eco1.toml` |
+| sign-off of the top | SIGNOFF PASS with the release bars | PASS, 31 checks | PASS | release run 05 |
 | cells added, removed, moved, resized | none | 0, 0, 0, 0 | n/a | sign-off frozen and goals |
 | nets rerouted | recorded | 36 | n/a | sign-off frozen |
 | layers kept from release 1.2 | base layers | base layers, M7 to M9, V6 to V8 | n/a | sign-off frozen |
@@ -143,7 +149,9 @@ fresh clones with an empty home folder of `7f28c5d` (39 steps, 30 minutes
 beside the release run), of `50be73a` (39 steps, 24 minutes) and of `8ef6d57`
 (39 steps, 23 minutes). On version 1.6d of the sign-off command, `signoff run
 --release` on a build of `8ef6d57` passed again at both levels with every figure
-as recorded (rows `rel_04b`, runs/release_04.rst).
+as recorded (rows `rel_04b`, runs/release_04.rst). Main still builds release 1.2's layout byte
+for byte, and release run 05 judged it again with the release bars (SIGNOFF
+PASS, every figure as recorded).
 
 What changed from release 1.1 (commit `58ee1c6`), and why:
 
