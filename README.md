@@ -33,9 +33,9 @@ top and revision 1 byte for byte and gave SIGNOFF PASS `bfa_lane` (28 passed),
 `soracte_bfa` (31) and `soracte_bfa_eco1` (31, the frozen check with base
 layers kept and only the two used spare flops excepted), with the release
 bars, every figure equal to runs/signoff.csv and nothing pending. Every
-project check, simulation, proof and read-back step passed. CI passed on a
-fresh clone of `13b0275` with an empty home folder (48 steps, 24 minutes,
-beside the release run). The commits after `13b0275` change only records,
+project check, simulation, proof and read-back step passed. CI passed on
+fresh clones with an empty home folder of `13b0275` (48 steps, 24 minutes,
+beside the release run) and of `f724941` (48 steps, 21 minutes). The commits after `13b0275` change only records,
 documents and the README.
 
 ![revision 1's corner](doc/eco1_corner.png)
