@@ -22,6 +22,9 @@ synth_run = SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_LIBS="$(3)" SYNTH_BLACKBOXES="
 # pnr_run: stage script
 pnr_run = $(PNR) $(1)
 
+# Timing settings of a speed grade's stages (flow/common.tcl)
+STAGE_TIMING := tools/stage_timing.tcl
+
 # Messages that stop a stage: SDC objects that match nothing or lists left empty, and errors.
 PNR_FATAL := \[WARNING STA-[0-9]+\] .*not found|STA-0473|\[ERROR
 
