@@ -9,11 +9,24 @@ if {$mode ni {func shift}} {
     error "bfa_lane.sdc: unknown mode $mode"
 }
 
+# SPEED GRADE
+# The grade sets the core clock's period in ps: CORE_PERIOD_PS, a variable of the sign-off
+# configuration's modes or of the flow's environment. Without one it is release 1.2's 709 ps.
+set grade_period 709
+if {[info exists ::CORE_PERIOD_PS] && $::CORE_PERIOD_PS ne ""} {
+    set grade_period $::CORE_PERIOD_PS
+} elseif {[info exists ::env(CORE_PERIOD_PS)] && $::env(CORE_PERIOD_PS) ne ""} {
+    set grade_period $::env(CORE_PERIOD_PS)
+}
+if {![string is integer -strict $grade_period] || $grade_period <= 0} {
+    error "bfa_lane.sdc: CORE_PERIOD_PS is not a period in ps: $grade_period"
+}
+
 # CLOCKS
 if {$mode eq "shift"} {
     set core_period 10000
 } else {
-    set core_period 709
+    set core_period $grade_period
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 21 [all_clocks]

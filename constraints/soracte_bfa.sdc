@@ -9,6 +9,19 @@ if {$mode ni {func shift}} {
     error "soracte_bfa.sdc: unknown mode $mode"
 }
 
+# SPEED GRADE
+# The grade sets the core clock's period in ps: CORE_PERIOD_PS, a variable of the sign-off
+# configuration's modes or of the flow's environment. Without one it is release 1.2's 709 ps.
+set grade_period 709
+if {[info exists ::CORE_PERIOD_PS] && $::CORE_PERIOD_PS ne ""} {
+    set grade_period $::CORE_PERIOD_PS
+} elseif {[info exists ::env(CORE_PERIOD_PS)] && $::env(CORE_PERIOD_PS) ne ""} {
+    set grade_period $::env(CORE_PERIOD_PS)
+}
+if {![string is integer -strict $grade_period] || $grade_period <= 0} {
+    error "soracte_bfa.sdc: CORE_PERIOD_PS is not a period in ps: $grade_period"
+}
+
 # CLOCKS
 # Both clocks come from one source and rise together, so they are timed as one synchronous
 # system with no groups between them.
@@ -16,8 +29,8 @@ if {$mode eq "shift"} {
     set core_period 10000
     set axi_period 10000
 } else {
-    set core_period 709
-    set axi_period 1418
+    set core_period $grade_period
+    set axi_period [expr {2 * $grade_period}]
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name axi_clk -period $axi_period [get_ports axi_clk]
@@ -95,9 +108,10 @@ if {$mode eq "shift"} {
     set_output_delay {*}$core_outside -max 390 $core_outputs
     set_output_delay {*}$core_outside -min 0 $core_outputs
 
-    # AXI4-Lite
-    set_input_delay {*}$axi_outside -max 567 $axi_inputs
+    # AXI4-Lite: 40% of the axi_clk period, 567 ps at 709 ps and 533 ps at 666 ps
+    set axi_budget [expr {round(0.4 * $axi_period)}]
+    set_input_delay {*}$axi_outside -max $axi_budget $axi_inputs
     set_input_delay {*}$axi_outside -min 0 $axi_inputs
-    set_output_delay {*}$axi_outside -max 567 $axi_outputs
+    set_output_delay {*}$axi_outside -max $axi_budget $axi_outputs
     set_output_delay {*}$axi_outside -min 0 $axi_outputs
 }

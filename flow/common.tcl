@@ -3,12 +3,22 @@ set level $::env(FLOW_LEVEL)
 set build $::env(FLOW_DIR)
 set_thread_count $::env(FLOW_THREADS)
 source flow/${level}_settings.tcl
+# A speed grade's settings follow the level's and may change them.
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+    source $::env(FLOW_GRADE_SETTINGS)
+}
 
-# A level's own flow/<level>_<step>.tcl runs where a stage names the step.
+# A level's own flow/<level>_<step>.tcl runs where a stage names the step, and then a speed
+# grade's own step beside its settings.
 proc run_level_script {step} {
-    set script flow/$::level\_$step.tcl
-    if {[file exists $script]} {
-        uplevel #0 [list source $script]
+    set scripts [list flow/$::level\_$step.tcl]
+    if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+        lappend scripts [file rootname $::env(FLOW_GRADE_SETTINGS)]_$step.tcl
+    }
+    foreach script $scripts {
+        if {[file exists $script]} {
+            uplevel #0 [list source $script]
+        }
     }
 }
 
@@ -22,6 +32,10 @@ proc read_libraries {} {
         read_liberty -corner fast $lib
     }
     set_dont_use $::dont_use_cells
+    # A speed grade's stages time as sign-off does (FLOW_STAGE_TIMING).
+    if {[info exists ::env(FLOW_STAGE_TIMING)] && $::env(FLOW_STAGE_TIMING) ne ""} {
+        source $::env(FLOW_STAGE_TIMING)
+    }
 }
 
 proc read_physical {} {
@@ -49,10 +63,23 @@ proc read_constraints {{tree_built 0}} {
 # Flat timing across the lanes takes its port reference from a register up to 10 ps earlier
 # at the fast corner than this level alone does, so the stages that repair hold do it against
 # an earlier minimum input delay. Reports of the final stage keep the SDC's.
-proc tighten_port_hold {} {
+# port_hold_margin is one value or a margin for each stage (repair, groute, eco). A stage that
+# port_hold_deferred names repairs no hold on those ports at all.
+proc tighten_port_hold {stage} {
     if {![info exists ::port_hold_margin]} return
+    set margin $::port_hold_margin
+    if {[llength $margin] > 1} {
+        set margin [expr {[dict exists $margin $stage] ? [dict get $margin $stage] : 0}]
+    }
+    set deferred [expr {[info exists ::port_hold_deferred] && $stage in $::port_hold_deferred}]
     dict for {clock patterns} $::port_hold_ports {
-        set_input_delay -min -$::port_hold_margin {*}[at_mean_arrival $clock] [get_ports $patterns]
+        set reference [at_mean_arrival $clock]
+        if {$deferred} {
+            set_input_delay -min [expr {[get_property [get_clocks $clock] period] / 2}] {*}$reference \
+                [get_ports $patterns]
+        } else {
+            set_input_delay -min [expr {-$margin}] {*}$reference [get_ports $patterns]
+        }
     }
 }
 

@@ -9,7 +9,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # from a register picked on extracted wires.
 read_parasitics $build/droute.spef
 read_constraints 1
-tighten_port_hold
+tighten_port_hold eco
 read_parasitics $build/droute.spef
 set hold_before [worst_slack -min -corner fast]
 set setup_before [worst_slack -max -corner slow]

@@ -1,6 +1,6 @@
 source flow/common.tcl
 load_stage repair 1
-tighten_port_hold
+tighten_port_hold groute
 
 # GLOBAL ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers

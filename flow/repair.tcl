@@ -2,7 +2,7 @@ source flow/common.tcl
 # Port budgets now count from the tree's mean arrival, so the constraints are read with the
 # tree built.
 load_stage cts 1
-tighten_port_hold
+tighten_port_hold repair
 
 # TIMING REPAIR
 estimate_parasitics -placement

@@ -13,13 +13,23 @@ set count [llength $flops]
 if {$count < $scan_chains} {
     error "scan stitch: $count scan flops for $scan_chains chains"
 }
-set flops [lsort -integer -index 2 $flops]
+# With scan_bands north, the bands are columns from west to east instead, each walked from its
+# north row and from the end nearer its scan input, so that a chain starts beside its input on
+# the north edge.
+set north [expr {[info exists scan_bands] && $scan_bands eq "north"}]
+set flops [lsort -integer -index [expr {$north ? 1 : 2}] $flops]
 set row_step [expr {int(0.54 * [$block getDbUnitsPerMicron])}]
 set lengths {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set first [expr {$chain * $count / $scan_chains}]
     set last [expr {($chain + 1) * $count / $scan_chains - 1}]
     set band [lrange $flops $first $last]
+
+    # Chain input
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    if {$scan_in eq "NULL"} {
+        error "scan stitch: no port scan_in\[$chain\]"
+    }
 
     # Serpentine order: rows of about a flop height, alternating direction
     set rows {}
@@ -28,17 +38,19 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     set order {}
     set reverse 0
-    foreach row [lsort -integer [dict keys $rows]] {
+    set row_keys [lsort -integer [dict keys $rows]]
+    if {$north} {
+        set row_keys [lreverse $row_keys]
+        set pin [$scan_in getBBox]
+        set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set top_row [lsort -integer -index 1 [dict get $rows [lindex $row_keys 0]]]
+        set reverse [expr {abs([lindex $top_row end 1] - $pin_x) < abs([lindex $top_row 0 1] - $pin_x)}]
+    }
+    foreach row $row_keys {
         set sorted [lsort -integer -index 1 [dict get $rows $row]]
         if {$reverse} { set sorted [lreverse $sorted] }
         lappend order {*}$sorted
         set reverse [expr {!$reverse}]
-    }
-
-    # Chain input
-    set scan_in [$block findBTerm "scan_in\[$chain\]"]
-    if {$scan_in eq "NULL"} {
-        error "scan stitch: no port scan_in\[$chain\]"
     }
     set previous [$scan_in getNet]
     foreach flop $order {

@@ -57,7 +57,7 @@ foreach inst [$block getInsts] {
 # LANE CHAINS
 # The lane's stitch cuts its flops into chains of equal count, so the lengths follow from the
 # flops in its routed netlist without spares.
-set lane_netlist [file join [file dirname $build] bfa_lane base.v]
+set lane_netlist $::env(FLOW_LANE_NETLIST)
 if {![file readable $lane_netlist]} {
     error "scan stitch: no lane netlist $lane_netlist"
 }

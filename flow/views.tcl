@@ -24,10 +24,13 @@ read_sdc $::env(FLOW_SDC)
 read_spef $build/$stage.spef
 
 # VIEWS
-# The top's views go to the chip and are timed as sign-off times the block. The lane's views
-# keep the layout tool's timing, since any change of them synthesizes the top again.
+# The top's views go to the chip and are timed as sign-off times the block. Release 1.2's lane
+# views keep the layout tool's timing, since any change of them synthesizes the top again; a
+# speed grade's lane is timed as sign-off times it in every stage.
 if {$level eq "soracte_bfa"} {
     source $::env(FLOW_VIEW_TIMING)
+} elseif {[info exists ::env(FLOW_STAGE_TIMING)] && $::env(FLOW_STAGE_TIMING) ne ""} {
+    source $::env(FLOW_STAGE_TIMING)
 }
 file mkdir $views
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib

@@ -192,8 +192,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             fault "chain $chain forks after $length flops"
             break
         }
+        # The last flop's output may also drive a port of its own, an output register's.
         if {[llength $stops] == 0} {
-            set end [lindex [lsearch -inline -index 0 $loads port] 1]
+            set ports [lmap load [lsearch -all -inline -index 0 $loads port] { lindex $load 1 }]
+            set end [expr {"scan_out\[$chain\]" in $ports ? "scan_out\[$chain\]" : [lindex $ports 0]}]
             break
         }
         lassign [lindex $stops 0] kind inst index
