@@ -5,6 +5,10 @@ SHELL := /bin/bash
 
 BUILD ?= build
 LEVELS := bfa_lane soracte_bfa
+# Speed grades: each names the core clock's period in ps. axi_clk is divided by two.
+GRADES := 1500
+GRADE_PERIOD_1500 := 666
+GRADE_LEVELS := $(foreach grade,$(GRADES),bfa_lane_$(grade) soracte_bfa_$(grade))
 PYTHON ?= python3
 
 include flow/platform.mk
@@ -13,8 +17,8 @@ include tools/tools.mk
 ifeq ($(LEVEL),)
 
 # LEVELS
-.PHONY: all $(LEVELS) soracte_bfa_eco1 ci clean
-all: $(LEVELS) soracte_bfa_eco1
+.PHONY: all $(LEVELS) soracte_bfa_eco1 $(GRADE_LEVELS) ci clean
+all: $(LEVELS) soracte_bfa_eco1 $(GRADE_LEVELS)
 
 bfa_lane:
 	$(MAKE) LEVEL=bfa_lane final views base_views image
@@ -26,6 +30,13 @@ soracte_bfa: bfa_lane
 # Revision 1 on the spares of release 1.2's top
 soracte_bfa_eco1: soracte_bfa
 	$(MAKE) LEVEL=soracte_bfa VARIANT=eco1 revision1
+
+# The 1.5 GHz grade of revision 1: both levels laid out anew in folders of their own
+bfa_lane_1500:
+	$(MAKE) LEVEL=bfa_lane GRADE=1500 final views base_views image grade_design
+
+soracte_bfa_1500: bfa_lane_1500
+	$(MAKE) LEVEL=soracte_bfa GRADE=1500 final image grade_design
 
 # CHECKS
 ci:
@@ -42,9 +53,9 @@ ci:
 SIGNOFF_CORES ?= 4
 SIGNOFF_RELEASE ?= 0
 SIGNOFF_MODE_FLAG := $(if $(filter 1,$(SIGNOFF_RELEASE)),--release,--record)
-SIGNOFF_CONFIGS := $(LEVELS) soracte_bfa_eco1
+SIGNOFF_CONFIGS := $(LEVELS) soracte_bfa_eco1 $(GRADE_LEVELS)
 .PHONY: signoff
-signoff: soracte_bfa soracte_bfa_eco1
+signoff: soracte_bfa soracte_bfa_eco1 $(GRADE_LEVELS)
 	$(MAKE) LEVEL=soracte_bfa views
 	@failed=""; \
 	for level in $(SIGNOFF_CONFIGS); do \
@@ -64,7 +75,23 @@ signoff: soracte_bfa soracte_bfa_eco1
 	for check in spare-tables notch-report; do \
 		$(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
+	for grade in $(GRADES); do \
+		for level in bfa_lane soracte_bfa; do \
+			$(MAKE) LEVEL=$$level GRADE=$$grade scan_sim || failed="$$failed $${level}_$$grade.scan_sim"; \
+			$(MAKE) LEVEL=$$level GRADE=$$grade equiv || failed="$$failed $${level}_$$grade.equiv"; \
+		done; \
+		$(MAKE) LEVEL=soracte_bfa GRADE=$$grade reset_sim || failed="$$failed soracte_bfa_$$grade.reset_sim"; \
+		$(MAKE) GRADE=$$grade grade-checks || failed="$$failed grade_$$grade.checks"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed" >&2; exit 1; fi
+
+# GRADE CHECKS
+# A speed grade's levels through the project's own checks, with the grade's sign-off reports
+# for the IR sum, its own chain, clock and notch tables, spare tables and slack correlation.
+.PHONY: grade-checks
+grade-checks:
+	@test -n "$(GRADE)" || { echo "grade-checks: no GRADE given" >&2; exit 1; }
+	$(MAKE) -k -j 4 project-checks notch-report scan-report clock-report spare-tables slack-correlation
 
 # REVISION 1 PICTURE
 # doc/eco1_corner.png: the south-west corner of revision 1's top, with the used spares in red,
@@ -138,16 +165,26 @@ lanes-bench:
 	scripts/lanes_bench.sh 3 $(BUILD)/lanes_bench
 
 clean:
-	rm -rf $(BUILD)/bfa_lane $(BUILD)/soracte_bfa $(BUILD)/soracte_bfa_eco1
+	rm -rf $(BUILD)/bfa_lane $(BUILD)/soracte_bfa $(BUILD)/soracte_bfa_eco1 $(addprefix $(BUILD)/,$(GRADE_LEVELS))
 
 else
 
 # LEVEL SET-UP
 # VARIANT=eco1 is revision 1, the metal-only change of release 1.2's top (eco/plan.rst).
+# GRADE=1500 is revision 1 at the 1.5 GHz grade, synthesized and laid out anew at each level:
+# its patched sources, its period in the constraints (CORE_PERIOD_PS), the grade's own flow
+# settings after the level's, and at the top the grade lane's views.
 VARIANT ?=
-DIR := $(BUILD)/$(LEVEL)$(if $(VARIANT),_$(VARIANT))
+GRADE ?=
+ifneq ($(GRADE),)
+ifeq ($(GRADE_PERIOD_$(GRADE)),)
+$(error no speed grade $(GRADE))
+endif
+endif
+LANE_BUILD := $(BUILD)/bfa_lane$(if $(GRADE),_$(GRADE))
+DIR := $(BUILD)/$(LEVEL)$(if $(VARIANT),_$(VARIANT))$(if $(GRADE),_$(GRADE))
 DESIGN_FILE := $(if $(filter soracte_bfa,$(LEVEL)),design.json,designs/$(LEVEL).json)
-ifeq ($(VARIANT),)
+ifeq ($(VARIANT)$(GRADE),)
 RTL ?= $(shell $(PYTHON) scripts/design_files.py $(DESIGN_FILE))
 else
 ECO_SOURCES := $(DIR)/src
@@ -158,8 +195,8 @@ SETTINGS := flow/$(LEVEL)_settings.tcl
 LEVEL_SCRIPTS := $(sort $(wildcard flow/$(LEVEL)_*.tcl))
 
 ifeq ($(LEVEL),soracte_bfa)
-LANE_VIEWS := $(BUILD)/bfa_lane/views
-LANE_BASE_VIEWS := $(BUILD)/bfa_lane/base_views
+LANE_VIEWS := $(LANE_BUILD)/views
+LANE_BASE_VIEWS := $(LANE_BUILD)/base_views
 BLACKBOXES := bfa_lane
 MACRO_LEFS := $(SRAM_LEFS)
 MACRO_LIBS := $(SRAM_LIBS)
@@ -169,8 +206,8 @@ BLOCK_TYPICAL_LIBS := $(LANE_VIEWS)/bfa_lane_typical.lib
 BLOCK_FAST_LIBS := $(LANE_VIEWS)/bfa_lane_fast.lib
 BASE_SLOW_LIBS := $(LANE_BASE_VIEWS)/bfa_lane_slow.lib
 BASE_FAST_LIBS := $(LANE_BASE_VIEWS)/bfa_lane_fast.lib
-BASE_NETLIST := $(BUILD)/bfa_lane/base.v
-BLOCK_GDS := $(BUILD)/bfa_lane/final.gds
+BASE_NETLIST := $(LANE_BUILD)/base.v
+BLOCK_GDS := $(LANE_BUILD)/final.gds
 CLOCKS := core_clk axi_clk
 else
 CLOCKS := core_clk
@@ -192,11 +229,19 @@ export FLOW_DIR := $(DIR)
 export FLOW_SDC := $(SDC)
 export FLOW_VIEW_TIMING := tools/views.tcl
 export FLOW_THREADS := $(PNR_THREADS)
+export FLOW_LANE_NETLIST := $(BASE_NETLIST)
 export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS BLOCK_LEFS SLOW_LIBS FAST_LIBS \
 	BLOCK_SLOW_LIBS BLOCK_FAST_LIBS
 
+# The grade's period and flow settings; a released level has neither.
+export CORE_PERIOD_PS := $(if $(GRADE),$(GRADE_PERIOD_$(GRADE)))
+export FLOW_GRADE_SETTINGS := $(if $(GRADE),flow/grade$(GRADE)_$(LEVEL).tcl)
+export FLOW_STAGE_TIMING := $(if $(GRADE),$(STAGE_TIMING))
+GRADE_KEY := $(if $(GRADE),"GRADE=$(GRADE) CORE_PERIOD_PS=$(CORE_PERIOD_PS)")
+
 PNR_STAGES := floorplan place cts repair groute droute eco spares final
-FLOW_COMMON := flow/common.tcl $(SETTINGS) $(LEVEL_SCRIPTS) $(SDC) flow/platform.mk tools/tools.mk
+FLOW_COMMON := flow/common.tcl $(SETTINGS) $(LEVEL_SCRIPTS) $(SDC) flow/platform.mk tools/tools.mk \
+	$(FLOW_GRADE_SETTINGS) $(FLOW_STAGE_TIMING) $(if $(GRADE),$(sort $(wildcard flow/grade$(GRADE)_$(LEVEL)_*.tcl)))
 SETUP := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS) \
 	$(BASE_SLOW_LIBS) $(BASE_FAST_LIBS)
 
@@ -244,13 +289,13 @@ KEY_eco := $(DIR)/droute.key $(FLOW_COMMON) flow/eco.tcl flow/extract.tcl
 KEY_spares := $(DIR)/eco.key $(FLOW_COMMON) flow/spares.tcl $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS)
 KEY_final := $(DIR)/spares.key $(FLOW_COMMON) flow/final.tcl flow/extract.tcl flow/report.tcl
 KEY_base := $(DIR)/eco.key $(FLOW_COMMON) flow/final.tcl flow/extract.tcl flow/report.tcl
-KEY_base_views := $(DIR)/base.key flow/views.tcl $(FLOW_VIEW_TIMING) $(TYPICAL_LIBS)
+KEY_base_views := $(DIR)/base.key flow/views.tcl $(FLOW_VIEW_TIMING) $(FLOW_STAGE_TIMING) $(TYPICAL_LIBS)
 KEY_gds := $(DIR)/final.key flow/def2gds.py $(CELL_GDS) $(KLAYOUT_TECH)
-KEY_views := $(DIR)/final.key flow/views.tcl $(FLOW_VIEW_TIMING) scripts/lef_notch.py $(TYPICAL_LIBS)
+KEY_views := $(DIR)/final.key flow/views.tcl $(FLOW_VIEW_TIMING) $(FLOW_STAGE_TIMING) scripts/lef_notch.py $(TYPICAL_LIBS)
 KEY_equiv := $(DIR)/final.key $(RTL) tools/equiv.sh
 
 $(DIR)/%.key: FORCE
-	@scripts/key.sh $@ $(KEY_$*) -- "RTL=$(RTL)" "BLACKBOXES=$(BLACKBOXES)" "THREADS=$(PNR_THREADS)"
+	@scripts/key.sh $@ $(KEY_$*) -- "RTL=$(RTL)" "BLACKBOXES=$(BLACKBOXES)" "THREADS=$(PNR_THREADS)" $(GRADE_KEY)
 
 ifeq ($(VARIANT),)
 $(DIR)/floorplan.key: | $(DIR)/synth.v
@@ -299,24 +344,39 @@ $(DIR)/%.odb: $(DIR)/%.key
 # The patched sources are a copy of the frozen ones, so that the frozen RTL still rebuilds
 # release 1.2. The change starts from release 1.2's final top and keeps every cell where it
 # is: only the nets whose pins it changes are routed again.
-ifneq ($(VARIANT),)
-ECO_BASE := $(BUILD)/$(LEVEL)
+ifneq ($(VARIANT)$(GRADE),)
 ECO_PATCH := eco/revision1.patch
-KEY_final := $(ECO_BASE)/final.key $(FLOW_COMMON) flow/eco1.tcl flow/eco1_netlist.tcl flow/extract.tcl \
-	flow/report.tcl $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS)
-
 $(ECO_SOURCES)/patched: $(ECO_PATCH) $(wildcard rtl/*.sv tb/*.sv sim/*.v)
 	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
 	cp -r rtl tb sim $(ECO_SOURCES)/
 	patch --no-backup-if-mismatch -s -d $(ECO_SOURCES) -p1 < $(ECO_PATCH)
 	@touch $@
 $(RTL): $(ECO_SOURCES)/patched
+$(DIR)/synth.key $(DIR)/equiv.key: | $(ECO_SOURCES)/patched
+endif
+
+# SPEED GRADE
+# The sign-off command's design file of a grade level: revision 1's patched RTL, bench and
+# model, the grade's clocks, and every bench run at the grade's period, so that the power
+# check runs the workload at the SDC's period. The top adds revision 1's directed run.
+ifneq ($(GRADE),)
+GRADE_RUNS := $(if $(filter soracte_bfa,$(LEVEL)),"+test=stalled +seed=11 +verilator+rand+reset+2 +verilator+seed+11")
+$(DIR)/design.json: $(DESIGN_FILE) $(ECO_SOURCES)/patched scripts/eco_design.py
+	$(PYTHON) scripts/eco_design.py --period-ps $(CORE_PERIOD_PS) $(DESIGN_FILE) $(ECO_SOURCES) $(GRADE_RUNS) > $@
+
+.PHONY: grade_design
+grade_design: $(DIR)/design.json
+endif
+
+ifneq ($(VARIANT),)
+ECO_BASE := $(BUILD)/$(LEVEL)
+KEY_final := $(ECO_BASE)/final.key $(FLOW_COMMON) flow/eco1.tcl flow/eco1_netlist.tcl flow/extract.tcl \
+	flow/report.tcl $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS)
 
 # The used spare flops and the registers they became (flow/eco1_netlist.tcl), named so for the
 # equivalence proof, which otherwise has to search for their partners.
 EQUIV_RENAME := spare_c001_flop0=u_regs.stall_held_q$$_DFF_P_ spare_c000_flop0=u_regs.status_q[3]$$_DFF_P_
 KEY_equiv += flow/eco1_netlist.tcl
-$(DIR)/synth.key $(DIR)/equiv.key: | $(ECO_SOURCES)/patched
 
 # The sign-off command's design file, on the patched RTL, bench and model, with the bench's
 # directed run of the stalled flag.
@@ -407,7 +467,7 @@ endif
 # RTL. Each fault target passes only where its check fails on a broken copy for that reason.
 ifneq ($(LEVEL),)
 .PHONY: scan_sim scan_sim_fault reset_sim reset_sim_fault
-SIM_MODELS := $(if $(filter soracte_bfa,$(LEVEL)),--block $(BUILD)/bfa_lane/final.v --model sim/fakeram_256x64.v)
+SIM_MODELS := $(if $(filter soracte_bfa,$(LEVEL)),--block $(LANE_BUILD)/final.v --model sim/fakeram_256x64.v)
 RESET_NETLIST := $(firstword $(wildcard $(DIR)/final.v $(DIR)/synth.v))
 
 scan_sim:
@@ -426,13 +486,13 @@ scan_sim_fault:
 reset_sim:
 	@test $(LEVEL) = soracte_bfa || { echo "reset_sim runs at soracte_bfa" >&2; exit 1; }
 	$(PYTHON) scripts/reset_x_sim.py $(if $(RESET_NETLIST),--netlist $(RESET_NETLIST) \
-		--block $(BUILD)/bfa_lane/final.v,--rtl design.json) --model sim/fakeram_256x64.v --out $(DIR)/reset_sim
+		--block $(LANE_BUILD)/final.v,--rtl design.json) --model sim/fakeram_256x64.v --out $(DIR)/reset_sim
 
 reset_sim_fault:
 	@test $(LEVEL) = soracte_bfa || { echo "reset_sim_fault runs at soracte_bfa" >&2; exit 1; }
 	@test -n "$(RESET_NETLIST)" || { echo "reset_sim_fault needs the top's netlist" >&2; exit 1; }
 	@mkdir -p $(DIR)/logs
-	@if $(PYTHON) scripts/reset_x_sim.py --netlist $(RESET_NETLIST) --block $(BUILD)/bfa_lane/final.v \
+	@if $(PYTHON) scripts/reset_x_sim.py --netlist $(RESET_NETLIST) --block $(LANE_BUILD)/final.v \
 		--model sim/fakeram_256x64.v --out $(DIR)/reset_sim_fault --hold-output cur_ready \
 		> $(DIR)/logs/reset_sim_fault.log 2>&1; then \
 		echo "the reset run passed a register that never resets" >&2; exit 1; fi
@@ -450,11 +510,16 @@ endif
 # runs with make -k -j 4 project-faults.
 # ==========================================================================================
 ifeq ($(LEVEL),)
-TOP_DIR := $(BUILD)/soracte_bfa
-LANE_DIR := $(BUILD)/bfa_lane
-CHECKS_DIR := $(BUILD)/checks
+# GRADE=1500 runs the checks, tables and hand-off on the speed grade's levels, with the grade's
+# period in every timing session.
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+export CORE_PERIOD_PS := $(if $(GRADE),$(GRADE_PERIOD_$(GRADE)))
+TOP_DIR := $(BUILD)/soracte_bfa$(GRADE_SUFFIX)
+LANE_DIR := $(BUILD)/bfa_lane$(GRADE_SUFFIX)
+CHECKS_DIR := $(BUILD)/checks$(GRADE_SUFFIX)
 FAULTS_DIR := $(CHECKS_DIR)/faults
-IR_REPORTS ?= $(BUILD)/signoff/soracte_bfa/report.json $(BUILD)/signoff/bfa_lane/report.json
+IR_REPORTS ?= $(BUILD)/signoff/soracte_bfa$(GRADE_SUFFIX)/report.json $(BUILD)/signoff/bfa_lane$(GRADE_SUFFIX)/report.json
 LANE_LEF := $(LANE_DIR)/views/bfa_lane.lef
 SHAPE_FILES := $(TOP_DIR)/synth.v $(TOP_DIR)/final.v $(TOP_DIR)/final.def $(TOP_DIR)/final.gds \
 	$(LANE_DIR)/synth.v $(LANE_DIR)/final.v $(LANE_DIR)/final.def $(LANE_DIR)/final.gds
@@ -615,7 +680,9 @@ SPARE_FAULTS := $(FAULTS_DIR)/spares
 SPARE_LEFS_bfa_lane := $(CELL_LEFS)
 SPARE_LEFS_soracte_bfa := $(CELL_LEFS) $(SRAM_LEFS) $(LANE_LEF)
 SPARE_LEFS_soracte_bfa_eco1 := $(SPARE_LEFS_soracte_bfa)
-SPARE_TABLES := $(addprefix spare-table-,$(LEVELS) soracte_bfa_eco1)
+SPARE_LEFS_bfa_lane_1500 := $(CELL_LEFS)
+SPARE_LEFS_soracte_bfa_1500 := $(CELL_LEFS) $(SRAM_LEFS) $(BUILD)/bfa_lane_1500/views/bfa_lane.lef
+SPARE_TABLES := $(addprefix spare-table-,$(if $(GRADE),bfa_lane_$(GRADE) soracte_bfa_$(GRADE),$(LEVELS) soracte_bfa_eco1))
 SPARE_TABLE_FAULTS := $(addprefix spare-table-fault-,$(LEVELS) soracte_bfa_eco1)
 
 # Spares that revision 1 wires (flow/eco1_netlist.tcl). They are marked as used in its table,
@@ -628,11 +695,12 @@ SPARE_USED_soracte_bfa_eco1 := --used $(ECO1_USED_SPARES)
 # spare_run: level, DEF, extra arguments
 spare_run = $(PYTHON) scripts/spare_table.py --def $(2) --lef $(SPARE_LEFS_$(1)) $(3)
 
-.PHONY: spare-tables spare-tables-fault $(SPARE_TABLES) $(SPARE_TABLE_FAULTS)
+.PHONY: spare-tables spare-tables-fault $(addprefix spare-table-,$(LEVELS) soracte_bfa_eco1 $(GRADE_LEVELS)) \
+	$(SPARE_TABLE_FAULTS)
 spare-tables: $(SPARE_TABLES)
 spare-tables-fault: $(SPARE_TABLE_FAULTS)
 
-$(SPARE_TABLES): spare-table-%:
+$(addprefix spare-table-,$(LEVELS) soracte_bfa_eco1 $(GRADE_LEVELS)): spare-table-%:
 	@mkdir -p $(SPARES_DIR)
 	$(call spare_run,$*,$(BUILD)/$*/final.def,--out $(SPARES_DIR)/$*_spares.csv $(SPARE_USED_$*))
 
@@ -701,6 +769,22 @@ worst-paths: $(foreach session,$(PATHS_SESSIONS),$(PATHS_DIR)/$(session).json) \
 		--section flat setup SS $(CHECKS_DIR)/flat/func_SS.txt.setup.json \
 		--section flat hold FF $(CHECKS_DIR)/flat/func_FF.txt.hold.json
 
+# PORT PATHS
+# The worst path from each group of the top's input ports, setup at SS and hold at FF in func,
+# with its hold buffers and the offset of its capture clock from the mean arrival that the
+# budgets count from. One session a corner, on the flow's parasitics.
+PORTS_DIR := $(CHECKS_DIR)/ports
+.PHONY: port-paths
+port-paths: $(PORTS_DIR)/SS.txt $(PORTS_DIR)/FF.txt
+	@cat $^
+
+$(PORTS_DIR)/%.txt: $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(LANE_DIR)/views/bfa_lane_slow.lib \
+	$(LANE_DIR)/views/bfa_lane_fast.lib constraints/soracte_bfa.sdc scripts/port_paths.tcl
+	@mkdir -p $(@D)
+	PORTS_LIBS="$(PATHS_LIBS_soracte_bfa_$*)" PORTS_NETLIST=$(TOP_DIR)/final.v PORTS_SPEF=$(TOP_DIR)/final.spef \
+		PORTS_SDC=constraints/soracte_bfa.sdc PORTS_DELAY=$(PATHS_DELAY_$*) PORTS_LABEL=$(notdir $(TOP_DIR))_$* \
+		PORTS_OUT=$@ sta -no_init -no_splash -exit scripts/port_paths.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+
 # SLACK CORRELATION
 # Two timings of the flow against sign-off's, on the worst setup endpoints at SS and hold
 # endpoints at FF in func of the last sign-off run of each level. (a) OpenROAD on the flow's
@@ -713,11 +797,12 @@ CORR_DIR := $(CHECKS_DIR)/correlation
 CORR_SESSIONS := bfa_lane_SS bfa_lane_FF soracte_bfa_SS soracte_bfa_FF
 CORR_FILES := $(foreach session,$(CORR_SESSIONS),$(CORR_DIR)/$(session).txt $(CORR_DIR)/final_$(session).txt)
 CORR_COUNT ?= 20
-CORR_AIM_PS ?= 3
+# The grade's lane is laid out with its tied inputs split, so its aim is tighter.
+CORR_AIM_PS ?= $(if $(GRADE),1,3)
 CORR_THREADS ?= 4
 SIGNOFF_DIR ?= $(BUILD)/signoff
-SIGNOFF_LANE ?= $(SIGNOFF_DIR)/bfa_lane
-SIGNOFF_TOP ?= $(SIGNOFF_DIR)/soracte_bfa
+SIGNOFF_LANE ?= $(SIGNOFF_DIR)/bfa_lane$(GRADE_SUFFIX)
+SIGNOFF_TOP ?= $(SIGNOFF_DIR)/soracte_bfa$(GRADE_SUFFIX)
 
 CORR_LEFS_bfa_lane := $(TECH_LEF) $(CELL_LEFS)
 CORR_LEFS_soracte_bfa := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(LANE_LEF)
@@ -750,9 +835,9 @@ $(CORR_DIR)/soracte_bfa_%.txt: $(TOP_DIR)/final.def $(TOP_DIR)/final.spef $(LANE
 	@mkdir -p $(@D)
 	$(call corr_run,soracte_bfa,$*,$(TOP_DIR),$@)
 
-$(CORR_DIR)/final_%_SS.txt $(CORR_DIR)/final_%_FF.txt: $(BUILD)/%/final.odb $(BUILD)/%/final.spef \
-	constraints/%.sdc flow/%_settings.tcl flow/common.tcl scripts/final_slack.tcl
-	$(call final_slack_run,$*,$(BUILD)/$*,$(CORR_DIR)/final_$*)
+$(CORR_DIR)/final_%_SS.txt $(CORR_DIR)/final_%_FF.txt: $(BUILD)/%$(GRADE_SUFFIX)/final.odb \
+	$(BUILD)/%$(GRADE_SUFFIX)/final.spef constraints/%.sdc flow/%_settings.tcl flow/common.tcl scripts/final_slack.tcl
+	$(call final_slack_run,$*,$(BUILD)/$*$(GRADE_SUFFIX),$(CORR_DIR)/final_$*)
 
 $(CORR_DIR)/final_soracte_bfa_SS.txt $(CORR_DIR)/final_soracte_bfa_FF.txt: $(LANE_LEF) \
 	$(LANE_DIR)/views/bfa_lane_slow.lib $(LANE_DIR)/views/bfa_lane_fast.lib
@@ -857,9 +942,9 @@ endif
 # and the top's sign-off report, which must be of the layout built. The notch table fails where
 # a drawn shape of the GDS reaches into the notch past the blockage of its layer.
 ifeq ($(LEVEL),)
-INTEGRATION_DIR := $(BUILD)/integration
+INTEGRATION_DIR := $(BUILD)/integration$(GRADE_SUFFIX)
 CLOCK_SESSIONS := $(CHECKS_DIR)/flat/func_SS.txt $(CHECKS_DIR)/flat/func_TT.txt $(CHECKS_DIR)/flat/func_FF.txt
-TOP_REPORT := $(BUILD)/signoff/soracte_bfa/report.json
+TOP_REPORT := $(BUILD)/signoff/soracte_bfa$(GRADE_SUFFIX)/report.json
 # Both clocks run at 10 ns in the shift mode.
 SHIFT_MHZ := 100
 
@@ -898,9 +983,11 @@ endif
 # there as the chip team reads them. handoff-check reads back an existing collection on its own,
 # and each of its steps fails on a damaged copy of its input in handoff-faults.
 ifeq ($(LEVEL),)
-HANDOFF := $(BUILD)/handoff
-# Release 1.3 hands off revision 1 of the top, the metal-only change of release 1.2's layout.
-HANDOFF_TOP_DIR ?= $(BUILD)/soracte_bfa_eco1
+HANDOFF := $(BUILD)/handoff$(GRADE_SUFFIX)
+# Release 1.3 hands off revision 1 of the top, the metal-only change of release 1.2's layout, and
+# GRADE=1500 the speed grade's top. The grade's constraints name its period.
+HANDOFF_LEVEL := $(if $(GRADE),soracte_bfa_$(GRADE),soracte_bfa_eco1)
+HANDOFF_TOP_DIR ?= $(BUILD)/$(HANDOFF_LEVEL)
 READBACK := $(HANDOFF)/readback
 CORNERS := slow typical fast
 CORNER_LIBS_slow := $(SLOW_LIBS) $(SRAM_LIBS)
@@ -908,15 +995,15 @@ CORNER_LIBS_typical := $(TYPICAL_LIBS) $(SRAM_LIBS)
 CORNER_LIBS_fast := $(FAST_LIBS) $(SRAM_LIBS)
 
 .PHONY: handoff handoff-collect handoff-check handoff-faults
-handoff: soracte_bfa_eco1
-	$(MAKE) LEVEL=soracte_bfa views
-	$(MAKE) LEVEL=soracte_bfa VARIANT=eco1 views
+handoff: $(HANDOFF_LEVEL)
+	$(MAKE) LEVEL=soracte_bfa GRADE= views
+	$(if $(GRADE),$(MAKE) LEVEL=soracte_bfa GRADE=$(GRADE) views,$(MAKE) LEVEL=soracte_bfa VARIANT=eco1 views)
 	$(MAKE) handoff-collect
 	$(MAKE) handoff-check
 
 # The abstract's obstructions end at the notch edges on every layer, so the output pins on those
 # edges face the free notch and the LEF goes as the views step wrote it.
-handoff-collect: spare-tables
+handoff-collect: spare-table-$(notdir $(LANE_DIR)) spare-table-$(notdir $(HANDOFF_TOP_DIR))
 	@mkdir -p $(HANDOFF)
 	cp $(HANDOFF_TOP_DIR)/final.gds $(HANDOFF)/soracte_bfa.gds
 	cp $(HANDOFF_TOP_DIR)/views/soracte_bfa.lef $(HANDOFF)/soracte_bfa.lef
@@ -925,10 +1012,11 @@ handoff-collect: spare-tables
 	cp $(LANE_DIR)/final.v $(HANDOFF)/bfa_lane.v
 	cp $(HANDOFF_TOP_DIR)/final.spef $(HANDOFF)/soracte_bfa.spef
 	cp $(LANE_DIR)/final.spef $(HANDOFF)/bfa_lane.spef
-	cp constraints/soracte_bfa.sdc $(HANDOFF)/soracte_bfa.sdc
+	$(if $(GRADE),echo 'set ::CORE_PERIOD_PS $(CORE_PERIOD_PS)' > $(HANDOFF)/soracte_bfa.sdc,: > $(HANDOFF)/soracte_bfa.sdc)
+	cat constraints/soracte_bfa.sdc >> $(HANDOFF)/soracte_bfa.sdc
 	$(PYTHON) scripts/sram_map.py --def $(HANDOFF_TOP_DIR)/final.def --lef $(SRAM_LEFS) \
 		--out $(HANDOFF)/soracte_bfa_sram_map.csv
-	cp $(SPARES_DIR)/bfa_lane_spares.csv $(HANDOFF)/
+	cp $(SPARES_DIR)/$(notdir $(LANE_DIR))_spares.csv $(HANDOFF)/bfa_lane_spares.csv
 	cp $(SPARES_DIR)/$(notdir $(HANDOFF_TOP_DIR))_spares.csv $(HANDOFF)/soracte_bfa_spares.csv
 
 # READ-BACK

@@ -271,3 +271,55 @@ findings E1 to E10 below came with it.
      - It cites the integration notes (Spare cells) and the plan.
      - not testable
      - covered
+
+Speed grade 1500
+----------------
+
+The plan of the speed grade (revision 1 at 666 ps, closed by synthesis and
+layout alone) was reviewed before any grade layout was made. The reviewers
+recomputed its budgets at the new period and worked its levers through release
+1.2's paths. Their findings G1 and G2 are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - G1
+     - No lever of the plan acts on the worst paths of the top and of flat
+       timing. At 666 ps ``prior_data[287]`` (+27.2 ps at 709) and
+       ``prior_data[190]`` (+24.7 ps flat) become -15.8 and -18.3 ps. They
+       are port inputs into registers held at their pins, so synthesis and
+       SLVT have no cone to act on, a later clock at the port registers needs
+       hold padding at FF that costs about as much at SS, and the flow pads
+       every input 12 ps beyond what hold asks, worth about 18.6 ps at SS.
+       ``out_ready`` and ``scan_in`` in ``func`` carry the same padding.
+     - serious
+     - Each port path into a register is budgeted as a window, setup at SS
+       against hold at FF (specification, Speed grade 1500). The recovery
+       comes from the hold side: the flow's port margin is cut to 2 ps, and
+       port inputs are padded only on extracted wires, in the top's and the
+       lane's routed ECO (lane inputs to 5 ps). Clock gates of the DC kind
+       are barred at the top. The lever of the tree's skew is dropped.
+     - top trials 1 to 6 with the worst port paths at SS and FF, ``out_ready``
+       included (record "Speed grade 1500: closure"); flat timing of the grade
+       at SS and FF; sign-off slack at both grade levels
+     - covered
+   * - G2
+     - With no bench change the grade's power and IR figures cannot be made.
+       The bench runs at 709 ps unless ``+period_ns`` is given, while
+       sign-off's power check runs the workload at the SDC's period within
+       1%, so the check fails at 666 ps and the IR drop at the grade's power
+       is never measured.
+     - minor
+     - Each grade level has its own design file with clocks of 0.666 and
+       1.332 ns and ``+period_ns=0.666`` on every bench run, written by
+       ``make`` from the released one. The bench source is unchanged.
+     - sign-off power and ir checks of ``bfa_lane_1500`` and
+       ``soracte_bfa_1500``
+     - covered

@@ -498,6 +498,56 @@ change's plan, Revision 1: plan of the metal-only change). The lane is
 unchanged. The frozen RTL stays revision 0, and revision 1's RTL is the frozen
 RTL with the change's patch applied to a copy.
 
+Speed grade 1500
+----------------
+
+The grade 1500 is revision 1 at a ``core_clk`` period of 666 ps (1.50 GHz at
+SS, 0.63 V, 100 C) and an ``axi_clk`` period of 1,332 ps, divided and
+edge-aligned as before. Corners, uncertainties (21 ps setup, 8 ps hold) and
+derates (5% on cells and wires, 10% on the SRAM's typical-only arcs) are
+those of the 709 ps grade. It is synthesized and laid out anew from revision
+1's RTL, so its cycles and latency are revision 1's (165,661 cycles a frame,
+22 cycles of latency), and its levels are ``bfa_lane_1500`` and
+``soracte_bfa_1500``. The modules keep the names ``bfa_lane`` and
+``soracte_bfa``, and the top keeps release 1.2's outline, with every pin where
+release 1.2 has it.
+
+Port budgets are the fabric's delays outside the block and do not scale with
+the clock. The AXI4-Lite budget is 40% of the ``axi_clk`` period in both
+grades. What is left inside the block is the period less the budget and the
+setup uncertainty.
+
+=============================== ========== ============= =============
+ports                           budget     left at 709   left at 666
+=============================== ========== ============= =============
+``prior_*``                     390 ps in  298 ps        255 ps
+``cur_*``                       319 ps in  369 ps        326 ps
+``out_ready``, resets, scan     390 ps in  298 ps        255 ps
+``out_*``                       248 ps out 440 ps        397 ps
+readies, ``scan_out``           390 ps out 298 ps        255 ps
+AXI4-Lite                       567 / 533  830 ps        778 ps
+lane inputs, at the lane        400 ps in  288 ps        245 ps
+lane outputs, at the lane       450 ps out 238 ps        195 ps
+=============================== ========== ============= =============
+
+Every input also has a minimum delay of 0 at the mean clock arrival, checked
+with 8 ps of uncertainty at FF. A port path into a register held at its pin
+(the prior and current streams) has no logic to speed up, so it is budgeted as
+a window: setup at SS must fit in what is left above, and hold at FF needs the
+data to arrive after the capture register's clock offset from the mean, plus
+the uncertainty and the flop's hold time. Delay buffers that pad hold at FF
+take about 1.55 times as long at SS, the ratio of the clock tree's insertion
+at the two corners (237.4 ps against 153.6 ps), so each picosecond of hold
+padding beyond need costs about 1.5 ps of setup. At the top the flow pads
+port inputs only to what flat timing needs. Flat timing takes the port
+reference from a register up to 10 ps earlier at FF than the top alone, and
+the flow holds port inputs to at least 10 ps of hold slack at the top alone
+(2 ps of port margin on the hold margins of 8 ps at global route and 10 ps
+on extracted wires). It pads them from global route on, where wire estimates
+are close to the routed ones. Inside the lane the inputs arrive over the top's
+wires and buffers, so the lane pads them to 5 ps of hold slack on its own
+budget and no further.
+
 Open items
 ----------
 

@@ -159,6 +159,60 @@ lef_faults() {
     make --no-print-directory readback-lef-fault
 }
 
+# SPEED GRADE 1500
+# The grade's levels have their own build folders, design files and period, and are built
+# beside release 1.2's levels.
+grade_built() {
+    local level=$1
+    shift
+    local dir=build/${level}_1500
+    local options=()
+    local file
+    for file in synth.v floorplan.odb place.odb cts.odb repair.odb groute.odb droute.odb eco.odb spares.odb final.odb \
+        final.gds views/$level.lef; do
+        options+=(-o "$dir/$file")
+    done
+    make --no-print-directory LEVEL="$level" GRADE=1500 "${options[@]}" "$@"
+}
+
+grade_function() {
+    local level=$1
+    make --no-print-directory LEVEL="$level" GRADE=1500 grade_design || return 1
+    signoff_step "$out/${level}_1500.function.signoff" "signoff/${level}_1500.toml" \
+        --only lock,design,bench -j 4 --out "$out/${level}_1500.function"
+}
+
+grade_checks() {
+    local level=$1
+    local dir=build/${level}_1500
+    need "$dir/final.def" "$dir/final.v" || return 1
+    step "${level}_1500.early" early "${level}_1500" &
+    step "${level}_1500.check" grade_built "$level" check &
+    step "${level}_1500.equiv" grade_built "$level" equiv &
+    step "${level}_1500.scan_sim" grade_built "$level" scan_sim &
+    if [[ $level == soracte_bfa ]]; then
+        step soracte_bfa_1500.reset_sim grade_built soracte_bfa reset_sim &
+    fi
+    wait
+}
+
+# The design files come first, since the flow and the function runs read the same patched copy.
+grade_design_files() {
+    make --no-print-directory LEVEL=bfa_lane GRADE=1500 grade_design &&
+        make --no-print-directory LEVEL=soracte_bfa GRADE=1500 grade_design
+}
+
+grade() {
+    step grade_1500.design_files grade_design_files
+    step bfa_lane_1500.function grade_function bfa_lane &
+    step soracte_bfa_1500.function grade_function soracte_bfa &
+    step bfa_lane_1500.flow flow bfa_lane_1500
+    grade_checks bfa_lane &
+    step soracte_bfa_1500.flow flow soracte_bfa_1500
+    grade_checks soracte_bfa
+    wait
+}
+
 # FUNCTION
 # Both levels compile the same bench; each run takes four cores while the flow runs beside them.
 function_checks() {
@@ -174,6 +228,7 @@ step project.survivor_proof make --no-print-directory survivor-proof &
 step project.survivor_proof_fault make --no-print-directory survivor-proof-fault &
 step project.reset_hold_fault make --no-print-directory reset-hold-fault &
 step project.reset_moved_fault make --no-print-directory reset-moved-fault &
+grade &
 
 # LANE
 step bfa_lane.flow flow bfa_lane
