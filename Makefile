@@ -441,11 +441,12 @@ $(DIR)/equiv/passed: $(DIR)/equiv.key $(DIR)/final.odb
 $(DIR)/final.png: $(DIR)/final.odb
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl > $(DIR)/logs/image.log 2>&1
 
-# The picture in the documents is the routed top at 600 pixels, made from the final DEF.
+# The picture in the documents is the routed top at 600 pixels, made from the final DEF; a
+# grade's goes beside it.
 .PHONY: doc_picture
 doc_picture: $(DIR)/final.odb
-	IMAGE_WIDTH=600 IMAGE_OUT=doc/layout.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl \
-		> $(DIR)/logs/doc_picture.log 2>&1
+	IMAGE_WIDTH=600 IMAGE_OUT=doc/layout$(if $(GRADE),_$(GRADE)).png QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init flow/image.tcl > $(DIR)/logs/doc_picture.log 2>&1
 
 # FINAL SLACK
 # The final report's timing of every endpoint, for the slack correlation. FINAL_SLACK_OUT names

@@ -48,6 +48,18 @@ eco1_02 soracte_bfa_eco1 80d6e63 GDS       +27.2  0      +11.2  n/a      0     1
 rel_05  bfa_lane         13b0275 GDS       +29.7  0      +17.9  0        0     2,063     PASS, release
 rel_05  soracte_bfa      13b0275 GDS       +27.2  0      +11.2  7        0     12,229    PASS, release
 rel_05  soracte_bfa_eco1 13b0275 GDS       +27.2  0      +11.2  n/a      0     12,229    PASS, release
+gl_01   bfa_lane_1500    trial   GDS       +25.3  0      +16.4  n/a      n/a   n/a       not run
+gt_01   soracte_bfa_1500 trial   groute    -3.0   n/a    -4.0   62       n/a   n/a       not run
+gl_02   bfa_lane_1500    trial   GDS       +27.5  0      +17.5  n/a      n/a   n/a       not run
+gt_02   soracte_bfa_1500 trial   groute    -43.5  n/a    +7.0   51       n/a   n/a       not run
+gl_03   bfa_lane_1500    trial   GDS       +24.1  0      +16.8  n/a      n/a   n/a       not run
+gt_03   soracte_bfa_1500 trial   groute    -16.2  n/a    +2.7   n/a      n/a   n/a       not run
+gl_04   bfa_lane_1500    trial   GDS       +25.1  0      +5.7   n/a      n/a   n/a       not run
+gt_04   soracte_bfa_1500 trial   GDS       -12.1  -15.7  +10.1  34       n/a   n/a       not run
+gl_05   bfa_lane_1500    8e5dd8b GDS       +25.1  0      +6.0   2        0     2,107     PASS
+gt_05   soracte_bfa_1500 trial   GDS       -1.6   n/a    +10.0  n/a      n/a   n/a       not run
+gl_06   bfa_lane_1500    trial   GDS       +25.3  0      +8.0   n/a      n/a   n/a       not run
+gt_06   soracte_bfa_1500 8e5dd8b GDS       +10.4  0      +11.2  30       0     12,201    PASS
 ======= ================ ======= ========= ====== ====== ====== ======== ===== ========= ===================
 
 Rows ``eco1_a`` to ``eco1_02`` are revision 1, the metal-only change of release 1.2's top
@@ -98,3 +110,10 @@ signoff/soracte_bfa.toml --only size``) gave 52,126 and 52,349, and with the lan
 swapped between the two builds each top synthesis gave the other commit's netlist byte for
 byte. Synthesis repeats exactly on the same inputs. The record "Synthesized cell count of the
 top" holds the runs and shows how far the count moves with the view.
+
+The rows ``gl_01`` to ``gl_06`` and ``gt_01`` to ``gt_06`` are the closure trials of the speed
+grade 1500 (record "Speed grade 1500: closure"). Trials ran on working trees before the grade's
+settings were committed, so their commit reads ``trial``; ``gl_05`` and ``gt_06`` are the kept
+settings of ``8e5dd8b`` and carry sign-off's figures. A trial routed only to global route gives
+the flow's slack there. ``gl_06`` kept ``gl_05``'s lane for the top and tried one more lane
+setting, which the record describes.

@@ -13,6 +13,20 @@ bfa_lane,setup_slack_ns,0.029685
 bfa_lane,synth_cells,11271
 bfa_lane,timed_endpoints,7794
 bfa_lane,wire_length_um,67209.9
+bfa_lane_1500,bench_frame_cycles,165661
+bfa_lane_1500,bench_max_latency,22
+bfa_lane_1500,cell_area_um2,2107.06
+bfa_lane_1500,core_area_um2,3004.06
+bfa_lane_1500,die_area_um2,3245.51
+bfa_lane_1500,excepted_endpoints,0
+bfa_lane_1500,exceptions,1
+bfa_lane_1500,hold_slack_ns,0.006036
+bfa_lane_1500,period_ns,0.666
+bfa_lane_1500,power_mw,12.3512
+bfa_lane_1500,setup_slack_ns,0.02513
+bfa_lane_1500,synth_cells,11902
+bfa_lane_1500,timed_endpoints,7794
+bfa_lane_1500,wire_length_um,68437.6
 soracte_bfa,bench_frame_cycles,165661
 soracte_bfa,bench_max_latency,22
 soracte_bfa,cell_area_um2,12229.3
@@ -27,6 +41,20 @@ soracte_bfa,setup_slack_ns,0.02718
 soracte_bfa,synth_cells,51462
 soracte_bfa,timed_endpoints,77438
 soracte_bfa,wire_length_um,721516
+soracte_bfa_1500,bench_frame_cycles,165661
+soracte_bfa_1500,bench_max_latency,22
+soracte_bfa_1500,cell_area_um2,12200.6
+soracte_bfa_1500,core_area_um2,41467.3
+soracte_bfa_1500,die_area_um2,55532.3
+soracte_bfa_1500,excepted_endpoints,0
+soracte_bfa_1500,exceptions,1
+soracte_bfa_1500,hold_slack_ns,0.011192
+soracte_bfa_1500,period_ns,0.666
+soracte_bfa_1500,power_mw,175.149
+soracte_bfa_1500,setup_slack_ns,0.010408
+soracte_bfa_1500,synth_cells,52701
+soracte_bfa_1500,timed_endpoints,77446
+soracte_bfa_1500,wire_length_um,716529
 soracte_bfa_eco1,bench_frame_cycles,165661
 soracte_bfa_eco1,bench_max_latency,22
 soracte_bfa_eco1,cell_area_um2,12229.3

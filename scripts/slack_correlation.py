@@ -70,10 +70,11 @@ def check_layout(level, layout, folder):
     if not report.is_file():
         raise CannotRun(f"no sign-off report {report}")
     inputs = json.loads(report.read_text()).get("inputs", {})
+    folder_name = pathlib.PurePath(layout).parent.name
     judged = [digest for name, digest in inputs.items()
-              if pathlib.PurePath(name).name == "final.def" and pathlib.PurePath(name).parent.name == level]
+              if pathlib.PurePath(name).name == "final.def" and pathlib.PurePath(name).parent.name == folder_name]
     if len(judged) != 1:
-        raise CannotRun(f"{report} lists no final.def of {level}")
+        raise CannotRun(f"{report} lists no final.def of {level} in {folder_name}")
     if hashlib.sha256(pathlib.Path(layout).read_bytes()).hexdigest() != judged[0]:
         raise CannotRun(f"sign-off's run in {folder} judged another layout than {layout}")
 
