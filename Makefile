@@ -888,7 +888,8 @@ endif
 # The deck runs on a draw of windows. The union of the draws given (sign-off output folders of
 # drc runs with their own --seed) over the top's GDS, with what the never-drawn windows hold.
 ifeq ($(LEVEL),)
-DRC_DRAWS ?= $(BUILD)/signoff/soracte_bfa $(patsubst %/,%,$(sort $(wildcard $(BUILD)/drc_draws/seed*/)))
+DRC_DRAWS ?= $(BUILD)/signoff/soracte_bfa$(GRADE_SUFFIX) \
+	$(patsubst %/,%,$(sort $(wildcard $(BUILD)/drc_draws$(GRADE_SUFFIX)/seed*/)))
 .PHONY: drc-windows drc-windows-fault
 drc-windows:
 	@mkdir -p $(CHECKS_DIR)

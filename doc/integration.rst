@@ -410,6 +410,37 @@ marks each spare as ``used`` or ``free``.
 table under Test gives revision 1's chains. Scan patterns of release 1.2 do
 not fit revision 1.
 
+Speed grade 1500
+----------------
+
+The grade 1500 is revision 1 at 666 ps (``core_clk``) and 1,332 ps
+(``axi_clk``), for the same slot: the same module names, release 1.2's
+outline, and every pin where release 1.2 has it, which the read-back compares
+pin by pin with release 1.2's LEF. Its cells, wires, spares and scan chains
+are its own, laid out anew at both levels, so its netlists, parasitics, spare
+tables and scan patterns are not revision 1's. ``make handoff GRADE=1500``
+collects its views into ``build/handoff_1500/`` and reads them back. The
+collected SDC begins with ``set ::CORE_PERIOD_PS 666``, which sets the
+grade's period, and is otherwise the SDC of the released top. Its Liberty
+views are written at 666 ps and read back within 1.2 ps of the block at every
+corner.
+
+=========================================== ===================================
+figure                                      grade 1500
+=========================================== ===================================
+``core_clk`` registers, mean arrival        238.3 ps SS, 153.5 ps FF
+``core_clk`` against ``axi_clk``            +1.8 ps SS, +6.3 ps FF
+``core_clk`` insertion, all registers       189.7 to 272.2 ps SS
+port registers, farthest from the mean      +16.1 ps SS, +17.3 ps FF
+scan chains                                 16, the longest 1,453 flops
+free spares, farthest row point             14.15 um
+=========================================== ===================================
+
+The figures come from flat timing and the spare table of the grade's build
+(``make GRADE=1500 clock-skew spare-tables scan-report``). Each lane's four
+chains run in columns from the lane's north edge, so a chain enters its lane
+beside its scan input.
+
 Clocks and resets
 -----------------
 

@@ -257,6 +257,20 @@ bit 3, the hold stretched, bit 3 cleared by data bit 2, the set taken from
 ``stall_q`` alone). The bench caught all nine; the lost core reset on
 ``stall_held_q`` only in ``stalled``.
 
+Speed grade 1500
+----------------
+
+The grade runs revision 1's bench and model unchanged, in the grade's own copy
+of the patched sources. Every run gets ``+period_ns=0.666``, so the bench
+drives and samples at 666 ps and sign-off's power check finds the workload at
+the SDC's period. Cycle counts do not depend on the period: the workload gives
+165,661 cycles a frame and 22 cycles of latency, as in revision 1. Sign-off of
+the grade (runs gl_05 and gt_06) passed the bench on the RTL (15 of 15 items at
+the top, 5 of 5 in the lane through the top), gatesim on both levels'
+synthesized and routed netlists, 100% of lines and branches, and mutants at
+100% (lane) and 100% and 95% of control mutants (top), the same survivor as
+revision 1's.
+
 Random start state
 ------------------
 
