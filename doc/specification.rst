@@ -255,29 +255,29 @@ Micro-architecture
 Units
 ~~~~~
 
-================== ============================================================
-module             function
-================== ============================================================
-``soracte_bfa``    top: ports, lanes, units
-``bfa_reset_tree`` port register and register tree of one reset
-``bfa_clock_gate`` wrapper of the kit's integrated clock gate, test enable from
-                   ``scan_en``
+=================== ============================================================
+module              function
+=================== ============================================================
+``soracte_bfa``     top: ports, lanes, units
+``bfa_reset_tree``  port register and register tree of one reset
+``bfa_clock_gate``  wrapper of the kit's integrated clock gate, test enable from
+                    ``scan_en``
 ``bfa_sram_256x64`` wrapper of one SRAM macro
-``bfa_loader``     prior stream in, quad assembly, writes to both rings, region
-                   count
-``bfa_emb_ring``   four embedding macros, read-over-write arbitration, read
-                   data registers
-``bfa_dispatch``   current stream in, header check, tile and beat sequence,
-                   window reads, window store, lane feed, ``cur_ready``
-                   schedule and credits
-``bfa_lane``       correlation, argmax and subpixel fit of one cell every five
-                   cycles
-``bfa_gather``     gather position, bank addresses and weights, feature-ring
-                   arbitration, read data registers, x interpolation per
-                   macro group, transport, y interpolation and rounding
-``bfa_outq``       12-entry output queue and the output registers
-``bfa_regs``       AXI4-Lite registers on ``axi_clk``
-================== ============================================================
+``bfa_loader``      prior stream in, quad assembly, writes to both rings, region
+                    count
+``bfa_emb_ring``    four embedding macros, read-over-write arbitration, read
+                    data registers
+``bfa_dispatch``    current stream in, header check, tile and beat sequence,
+                    window reads, window store, lane feed, ``cur_ready``
+                    schedule and credits
+``bfa_lane``        correlation, argmax and subpixel fit of one cell every five
+                    cycles
+``bfa_gather``      gather position, bank addresses and weights, feature-ring
+                    arbitration, read data registers, x interpolation per
+                    macro group, transport, y interpolation and rounding
+``bfa_outq``        12-entry output queue and the output registers
+``bfa_regs``        AXI4-Lite registers on ``axi_clk``
+=================== ============================================================
 
 Internal reset
 ~~~~~~~~~~~~~~

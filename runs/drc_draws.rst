@@ -99,3 +99,36 @@ only one changed net, ``spare_c001_hi``, the tie-high net of cluster 001, which 
 again when two NAND2 gates of that cluster left it; the first four seeds missed it and seed 4
 drew it. Over the six draws 256 of the 570 windows were drawn at least once, as for release
 1.2 after the same seeds.
+
+Speed grade 1500
+----------------
+
+The grade's top is a layout of its own, so it got the ten draws of release 1.2: the draw of
+its sign-off run (seed 0, run gt_06) and seeds 1 to 9 on its GDS as built from ``8e5dd8b``,
+each with ``--only drc -j 3`` (32 to 42 minutes each, two to four side by side beside the
+release run and CI trials)::
+
+    signoff run signoff/soracte_bfa_1500.toml --only drc --seed N -j 3 --out build/drc_draws_1500/seedN
+
+``make GRADE=1500 drc-windows`` placed the clips (build of ``9e161c5``, whose top's DEF and
+GDS equal gt_06's):
+
+=========== ======= ===== ===== ======== ====== ======
+draw        windows new   union unplaced judged status
+=========== ======= ===== ===== ======== ====== ======
+seed 0      113     113   113   1        0      pass
+seed 1      114     64    177   0        0      pass
+seed 2      114     30    207   0        0      pass
+seed 3      114     23    230   0        0      pass
+seed 4      113     18    248   1        0      pass
+seed 5      113     9     257   1        0      pass
+seed 6      113     5     262   1        0      pass
+seed 7      114     4     266   0        0      pass
+seed 8      112     6     272   2        0      pass
+seed 9      114     6     278   0        0      pass
+=========== ======= ===== ===== ======== ====== ======
+
+The draws covered 278 of the 570 windows, as many as release 1.2's ten, with no judged
+marker (a lower bound: six clips could not be placed). Of the 292 windows never drawn, 92
+are empty and 200 hold shapes: 149 touch an SRAM, 49 a lane, 6 standard cells and 2 only
+wires and the grid.

@@ -19,17 +19,16 @@ SS and hold at FF in ``func``, at global route (GR) and after routing and the ro
 Lane
 ----
 
-========= ======================================================== ============ ============
-trial     change                                                   final        scan_in
-                                                                   setup / hold setup arcs
-========= ======================================================== ============ ============
-lane 1    synthesis at 666 ps, release 1.2's lane settings          +25.3 / +16.4 not read
-lane 2    stages timed as sign-off times them (joint inputs off)    +27.5 / +17.5 43, 58
-lane 3    scan chains start beside their inputs on the north edge   +24.1 / +16.8 47, 42
-lane 4    inputs padded for hold to 5 ps below the 20 ps margin     +25.1 / +5.7  17, 34, 54
-lane 5    input hold padding from global route on (kept)            +25.2 / +4.9  17, 12, 34, 35
-lane 6    input hold padding only on extracted wires                +25.3 / +8.0  17, 12, 35, 49
-========= ======================================================== ============ ============
+====== ======================================================= ================== ==================
+trial  change                                                  final setup / hold scan_in setup arcs
+====== ======================================================= ================== ==================
+lane 1 synthesis at 666 ps, release 1.2's lane settings        +25.3 / +16.4      not read
+lane 2 stages timed as sign-off times them (joint inputs off)  +27.5 / +17.5      43, 58
+lane 3 scan chains start beside their inputs on the north edge +24.1 / +16.8      47, 42
+lane 4 inputs padded for hold to 5 ps below the 20 ps margin   +25.1 / +5.7       17, 34, 54
+lane 5 input hold padding from global route on (kept)          +25.2 / +4.9       17, 12, 34, 35
+lane 6 input hold padding only on extracted wires              +25.3 / +8.0       17, 12, 35, 49
+====== ======================================================= ================== ==================
 
 The arcs are the setup arcs of ``scan_in[0]`` to ``scan_in[3]`` in the lane's slow view, in ps,
 at the view's third slew and load point; the top reads them. Synthesis gave 11,902 cells and
@@ -58,21 +57,16 @@ release 1.2), die 3,245.5 um2.
 Top
 ---
 
-========= ================================================== ============= ============ ========
-trial     change                                             GR            final        overflow
-                                                             setup / hold  setup / hold (GR)
-========= ================================================== ============= ============ ========
-top 1     synthesis at 666 ps on lane 1's views, port hold    -3.0 / -4.0   not routed   62
-          margin 12 cut to 2 ps
-top 2     lane 2's views, port inputs padded from global      -43.5 / +7.0  not routed   51
-          route on
-top 3     lane 3's views, large clock gates (ICGx8DC,         -16.2 / +2.7  not routed   not kept
-          ICGx6p67DC) barred
-top 4     lane 4's views                                      -42.9 / +6.2  -12.1 / +10.1 34
-top 5     lane 5's views                                      -7.6 / -1.1   -1.6 / +10.0  not kept
-top 6     every clock gate of the DC kind barred, port        -2.9 / +5.4   +14.2 / +11.2 30
-          inputs padded only on extracted wires (kept)
-========= ================================================== ============= ============ ========
+===== ========================================================================================= =============== ================== ===========
+trial change                                                                                    GR setup / hold final setup / hold GR overflow
+===== ========================================================================================= =============== ================== ===========
+top 1 synthesis at 666 ps on lane 1's views, port hold margin 12 cut to 2 ps                    -3.0 / -4.0     not routed         62
+top 2 lane 2's views, port inputs padded from global route on                                   -43.5 / +7.0    not routed         51
+top 3 lane 3's views, large clock gates (ICGx8DC, ICGx6p67DC) barred                            -16.2 / +2.7    not routed         not kept
+top 4 lane 4's views                                                                            -42.9 / +6.2    -12.1 / +10.1      34
+top 5 lane 5's views                                                                            -7.6 / -1.1     -1.6 / +10.0       not kept
+top 6 every clock gate of the DC kind barred, port inputs padded only on extracted wires (kept) -2.9 / +5.4     +14.2 / +11.2      30
+===== ========================================================================================= =============== ================== ===========
 
 Synthesis of the top at 666 ps met the clock by its own estimate with 0 ps to spare (52,723
 cells in top 6, 53,075 in top 1). The first trial's worst paths were ``scan_in[0]`` into lane 0

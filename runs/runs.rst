@@ -60,6 +60,11 @@ gl_05   bfa_lane_1500    8e5dd8b GDS       +25.1  0      +6.0   2        0     2
 gt_05   soracte_bfa_1500 trial   GDS       -1.6   n/a    +10.0  n/a      n/a   n/a       not run
 gl_06   bfa_lane_1500    trial   GDS       +25.3  0      +8.0   n/a      n/a   n/a       not run
 gt_06   soracte_bfa_1500 8e5dd8b GDS       +10.4  0      +11.2  30       0     12,201    PASS
+rel_06  bfa_lane         db240f4 GDS       +29.7  0      +17.9  0        0     2,063     PASS, release
+rel_06  soracte_bfa      db240f4 GDS       +27.2  0      +11.2  7        0     12,229    PASS, release
+rel_06  soracte_bfa_eco1 db240f4 GDS       +27.2  0      +11.2  n/a      0     12,229    PASS, release
+rel_06  bfa_lane_1500    db240f4 GDS       +25.1  0      +6.0   2        0     2,107     PASS, release
+rel_06  soracte_bfa_1500 db240f4 GDS       +10.4  0      +11.2  30       0     12,201    PASS, release
 ======= ================ ======= ========= ====== ====== ====== ======== ===== ========= ===================
 
 Rows ``eco1_a`` to ``eco1_02`` are revision 1, the metal-only change of release 1.2's top
