@@ -18,7 +18,8 @@ density between them. The floorplan note has the placement and congestion pictur
 
 ![layout of the grade 1500](doc/layout_1500.png)
 
-The top of the grade 1500 (`soracte_bfa_1500`), on release 1.2's outline and pins.
+The top of the grade 1500 (`soracte_bfa_1500`), on release 1.2's outline and pins
+(`make LEVEL=soracte_bfa GRADE=1500 doc_picture`).
 
 ## Targets and results
 
@@ -107,6 +108,11 @@ Closed:
   sign-off's, and its final slack within 3 ps of sign-off's.
 - Release 1.2 and revision 1 signed off with the release bars and nothing pending
   (release run 05), with revision 1's hand-off views read back within every allowance.
+- Release 1.4 (`db240f4`): all five configurations signed off with the release bars and
+  nothing pending, rebuilt byte for byte from a clean clone, with every project check,
+  simulation, proof and read-back step passing (runs/release_06.rst, 152 minutes).
+  CI passed on fresh clones with an empty home folder of `9e161c5` (62 of 62 steps, 25
+  minutes, beside the release run) and of `0afb352` (62 of 62, 20 minutes).
 - The speed grade 1500 closed by synthesis and layout alone at both levels and signed off
   (record "Speed grade 1500: closure", runs gl_05 and gt_06), its hand-off views read
   back within every allowance (Liberty at 666 ps within 1.2 ps of the block), its LEF
