@@ -17,8 +17,8 @@ include tools/tools.mk
 ifeq ($(LEVEL),)
 
 # LEVELS
-.PHONY: all $(LEVELS) soracte_bfa_eco1 $(GRADE_LEVELS) soracte_bfa_lp ci clean
-all: $(LEVELS) soracte_bfa_eco1 $(GRADE_LEVELS) soracte_bfa_lp
+.PHONY: all $(LEVELS) soracte_bfa_eco1 $(GRADE_LEVELS) soracte_bfa_lp soracte_bfa_1500_lp ci clean
+all: $(LEVELS) soracte_bfa_eco1 $(GRADE_LEVELS) soracte_bfa_lp soracte_bfa_1500_lp
 
 bfa_lane:
 	$(MAKE) LEVEL=bfa_lane GRADE= VARIANT= final views base_views image
@@ -42,6 +42,11 @@ bfa_lane_1500:
 
 soracte_bfa_1500: bfa_lane_1500
 	$(MAKE) LEVEL=soracte_bfa GRADE=1500 final image grade_design
+
+# The grade's top with each SRAM clocked through a clock gate of its own, on the grade's lane: the
+# top synthesized and laid out anew in a folder of its own
+soracte_bfa_1500_lp: bfa_lane_1500
+	$(MAKE) LEVEL=soracte_bfa GRADE=1500 VARIANT=lp final image grade_design
 
 # CHECKS
 ci:
@@ -103,16 +108,17 @@ signoff: soracte_bfa soracte_bfa_eco1 $(GRADE_LEVELS) soracte_bfa_lp
 .PHONY: grade-checks
 grade-checks:
 	@test -n "$(GRADE)" || { echo "grade-checks: no GRADE given" >&2; exit 1; }
-	$(MAKE) -k -j 4 project-checks notch-report scan-report clock-report spare-tables slack-correlation
+	$(MAKE) -k -j 4 project-checks notch-report scan-report clock-report spare-tables slack-correlation dc-gates
 
 # LOW-POWER CHECKS
 # The low-power top through the project's own checks beside release 1.2's lane, with its own
 # sign-off report for the IR sum and the power by part, its SRAM clocks and paths, and its chain,
-# clock, notch and spare tables.
+# clock, notch and spare tables. With GRADE=1500 the grade's low-power top beside the grade's
+# lane, with the check of its DC clock gates.
 .PHONY: lp-checks
 lp-checks:
-	$(MAKE) -k -j 4 VARIANT=lp project-checks notch-report scan-report clock-report spare-tables \
-		slack-correlation macro-paths port-paths power-parts
+	$(MAKE) -k -j 4 GRADE=$(GRADE) VARIANT=lp project-checks notch-report scan-report clock-report spare-tables \
+		slack-correlation macro-paths port-paths power-parts $(if $(GRADE),dc-gates)
 
 # REVISION 1 PICTURE
 # doc/eco1_corner.png: the south-west corner of revision 1's top, with the used spares in red,
@@ -187,7 +193,8 @@ lanes-bench:
 	scripts/lanes_bench.sh 3 $(BUILD)/lanes_bench
 
 clean:
-	rm -rf $(BUILD)/bfa_lane $(BUILD)/soracte_bfa $(BUILD)/soracte_bfa_eco1 $(addprefix $(BUILD)/,$(GRADE_LEVELS))
+	rm -rf $(BUILD)/bfa_lane $(BUILD)/soracte_bfa $(BUILD)/soracte_bfa_eco1 $(addprefix $(BUILD)/,$(GRADE_LEVELS)) \
+		$(BUILD)/soracte_bfa_lp $(BUILD)/soracte_bfa_1500_lp
 
 else
 
@@ -197,7 +204,8 @@ else
 # synthesized and laid out anew at 709 ps on release 1.2's lane, with its own flow settings.
 # GRADE=1500 is revision 1 at the 1.5 GHz grade, synthesized and laid out anew at each level:
 # its patched sources, its period in the constraints (CORE_PERIOD_PS), the grade's own flow
-# settings after the level's, and at the top the grade lane's views.
+# settings after the level's, and at the top the grade lane's views. GRADE=1500 VARIANT=lp is the
+# low-power change in the grade, with the grade's settings and then the low-power top's.
 VARIANT ?=
 GRADE ?=
 ifneq ($(GRADE),)
@@ -209,7 +217,7 @@ ifneq ($(filter-out eco1 lp,$(VARIANT)),)
 $(error no variant $(VARIANT))
 endif
 LANE_BUILD := $(BUILD)/bfa_lane$(if $(GRADE),_$(GRADE))
-DIR := $(BUILD)/$(LEVEL)$(if $(VARIANT),_$(VARIANT))$(if $(GRADE),_$(GRADE))
+DIR := $(BUILD)/$(LEVEL)$(if $(GRADE),_$(GRADE))$(if $(VARIANT),_$(VARIANT))
 DESIGN_FILE := $(if $(filter soracte_bfa,$(LEVEL)),design.json,designs/$(LEVEL).json)
 ifeq ($(VARIANT)$(GRADE),)
 RTL ?= $(shell $(PYTHON) scripts/design_files.py $(DESIGN_FILE))
@@ -263,13 +271,17 @@ export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS BLOCK_LEFS SLOW_LIB
 # The grade's period and flow settings; a released level has neither.
 export CORE_PERIOD_PS := $(if $(GRADE),$(GRADE_PERIOD_$(GRADE)))
 # The low-power variant's settings take the same place, and its stages time as the grade's do.
-export FLOW_GRADE_SETTINGS := $(if $(GRADE),flow/grade$(GRADE)_$(LEVEL).tcl,$(if $(filter lp,$(VARIANT)),flow/lp_$(LEVEL).tcl))
+export FLOW_GRADE_SETTINGS := $(if $(GRADE),flow/grade$(GRADE)$(if $(filter lp,$(VARIANT)),_lp)_$(LEVEL).tcl,\
+	$(if $(filter lp,$(VARIANT)),flow/lp_$(LEVEL).tcl))
+# The low-power grade's settings file reads the grade's and the low-power top's.
+FLOW_SETTINGS_READ := $(if $(GRADE),$(if $(filter lp,$(VARIANT)),flow/grade$(GRADE)_$(LEVEL).tcl flow/lp_$(LEVEL).tcl))
 export FLOW_STAGE_TIMING := $(if $(GRADE)$(filter lp,$(VARIANT)),$(STAGE_TIMING))
 GRADE_KEY := $(if $(GRADE),"GRADE=$(GRADE) CORE_PERIOD_PS=$(CORE_PERIOD_PS)")
 
 PNR_STAGES := floorplan place cts repair groute droute eco spares final
 FLOW_COMMON := flow/common.tcl $(SETTINGS) $(LEVEL_SCRIPTS) $(SDC) flow/platform.mk tools/tools.mk \
-	$(FLOW_GRADE_SETTINGS) $(FLOW_STAGE_TIMING) $(if $(FLOW_GRADE_SETTINGS),$(sort $(wildcard $(basename $(FLOW_GRADE_SETTINGS))_*.tcl)))
+	$(FLOW_GRADE_SETTINGS) $(FLOW_SETTINGS_READ) $(FLOW_STAGE_TIMING) \
+	$(if $(FLOW_GRADE_SETTINGS),$(sort $(wildcard $(basename $(FLOW_GRADE_SETTINGS))_*.tcl)))
 SETUP := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS) \
 	$(BASE_SLOW_LIBS) $(BASE_FAST_LIBS)
 
@@ -399,10 +411,13 @@ endif
 # LOW-POWER VARIANT
 # The sign-off command's design file, on the RTL with both patches, the bench and model of
 # revision 1, and the bench's directed run of the stalled flag.
+# In the grade, the grade's design file serves.
 ifeq ($(VARIANT),lp)
+ifeq ($(GRADE),)
 LP_RUNS := "+test=stalled +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
 $(DIR)/design.json: design.json $(ECO_SOURCES)/patched scripts/eco_design.py
 	$(PYTHON) scripts/eco_design.py design.json $(ECO_SOURCES) $(LP_RUNS) > $@
+endif
 
 .PHONY: lp_design
 lp_design: $(DIR)/design.json
@@ -682,6 +697,31 @@ clock-slew-fault: $(CHECKS_DIR)/flat/func_FF.txt
 	$(call expect_fail,clock_slew,$(PYTHON) scripts/flat_check.py clocks --macro-slew-limit 60 \
 		$(FAULTS_DIR)/slow/func_FF.txt,rises in 100.0 ps)
 
+# DC CLOCK GATES
+# The grade bars clock gates of the DC kind in synthesis and repair. In the grade's low-power top
+# the clock tree stage sizes the 20 SRAM gates itself, ICGx8DC among its choices, so every DC gate
+# of the routed netlist must be an SRAM gate, one that drives SRAM clock pins alone. The fault run
+# gives one x2 or x3 gate the DC gate's master.
+DC_SRAM_GATES := $(if $(filter lp,$(VARIANT)),20,0)
+dc_gates_run = $(PYTHON) scripts/dc_gates.py --top soracte_bfa --sram fakeram_256x64 --sram-gates $(DC_SRAM_GATES) $(1)
+
+.PHONY: dc-gates dc-gates-fault
+dc-gates:
+	$(call dc_gates_run,$(TOP_DIR)/final.v)
+
+dc-gates-fault:
+	@mkdir -p $(FAULTS_DIR)
+	$(PYTHON) scripts/plant_fault.py dc_gate $(TOP_DIR)/final.v $(FAULTS_DIR)/dc_gate.v
+	$(call expect_fail,dc_gates,$(call dc_gates_run,$(FAULTS_DIR)/dc_gate.v),is of the DC kind and drives no SRAM)
+
+# HOLD BUFFERS
+# The hold buffers of the top's routed ECO and of all its stages, split by where they sit: on
+# SRAM inputs, on paths from the input ports and elsewhere, with the pins they feed.
+.PHONY: hold-buffers
+hold-buffers:
+	$(PYTHON) scripts/hold_buffers.py --top soracte_bfa --sram fakeram_256x64 --before $(TOP_DIR)/droute.def \
+		--after $(TOP_DIR)/eco.def --netlist $(TOP_DIR)/final.v --label $(notdir $(TOP_DIR))
+
 # SURVIVOR PROOF
 # The proof that a beat job starts in the cycle after its slot, on the RTL alone. Its fault run
 # lengthens a staging-pair job to six reads in a copy of the RTL. The surviving mutant itself
@@ -750,12 +790,12 @@ macro_clock_run = $(PYTHON) scripts/macro_clock_check.py --design $(TOP_DIR)/des
 .PHONY: macro-clock-check macro-clock-check-fault macro-clock-check-netlist
 macro-clock-check:
 	@test "$(VARIANT)" = lp || { echo "macro-clock-check: no VARIANT=lp given" >&2; exit 1; }
-	$(MAKE) LEVEL=soracte_bfa GRADE= VARIANT=lp lp_design
+	$(MAKE) LEVEL=soracte_bfa GRADE=$(GRADE) VARIANT=lp lp_design
 	$(call macro_clock_run,$(MACRO_CLOCK_DIR)/rtl)
 
 macro-clock-check-fault:
 	@test "$(VARIANT)" = lp || { echo "macro-clock-check-fault: no VARIANT=lp given" >&2; exit 1; }
-	$(MAKE) LEVEL=soracte_bfa GRADE= VARIANT=lp lp_design
+	$(MAKE) LEVEL=soracte_bfa GRADE=$(GRADE) VARIANT=lp lp_design
 	@rm -rf $(MACRO_CLOCK_FAULT)
 	@mkdir -p $(MACRO_CLOCK_FAULT)/gather $(MACRO_CLOCK_FAULT)/ring $(MACRO_CLOCK_FAULT)/open
 	$(PYTHON) scripts/plant_fault.py late_macro_gate $(TOP_DIR)/src/rtl/bfa_gather_north.sv \
@@ -776,7 +816,7 @@ macro-clock-check-fault:
 # The same runs on the low-power top's routed netlist and the lane's netlist
 macro-clock-check-netlist:
 	@test "$(VARIANT)" = lp || { echo "macro-clock-check-netlist: no VARIANT=lp given" >&2; exit 1; }
-	$(MAKE) LEVEL=soracte_bfa GRADE= VARIANT=lp lp_design
+	$(MAKE) LEVEL=soracte_bfa GRADE=$(GRADE) VARIANT=lp lp_design
 	$(call macro_clock_run,$(MACRO_CLOCK_DIR)/netlist,--netlist $(TOP_DIR)/final.v --block $(LANE_DIR)/final.v)
 
 # POWER BY PART
@@ -808,8 +848,9 @@ SPARE_LEFS_soracte_bfa_eco1 := $(SPARE_LEFS_soracte_bfa)
 SPARE_LEFS_bfa_lane_1500 := $(CELL_LEFS)
 SPARE_LEFS_soracte_bfa_1500 := $(CELL_LEFS) $(SRAM_LEFS) $(BUILD)/bfa_lane_1500/views/bfa_lane.lef
 SPARE_LEFS_soracte_bfa_lp := $(SPARE_LEFS_soracte_bfa)
-SPARE_TABLES := $(addprefix spare-table-,$(if $(GRADE),bfa_lane_$(GRADE) soracte_bfa_$(GRADE),\
-	$(if $(VARIANT),soracte_bfa_$(VARIANT),$(LEVELS) soracte_bfa_eco1)))
+SPARE_LEFS_soracte_bfa_1500_lp := $(SPARE_LEFS_soracte_bfa_1500)
+SPARE_TABLES := $(addprefix spare-table-,$(if $(VARIANT),soracte_bfa$(TOP_SUFFIX),\
+	$(if $(GRADE),bfa_lane_$(GRADE) soracte_bfa_$(GRADE),$(LEVELS) soracte_bfa_eco1)))
 SPARE_TABLE_FAULTS := $(addprefix spare-table-fault-,$(LEVELS) soracte_bfa_eco1)
 
 # Spares that revision 1 wires (flow/eco1_netlist.tcl). They are marked as used in its table,
@@ -822,12 +863,12 @@ SPARE_USED_soracte_bfa_eco1 := --used $(ECO1_USED_SPARES)
 # spare_run: level, DEF, extra arguments
 spare_run = $(PYTHON) scripts/spare_table.py --def $(2) --lef $(SPARE_LEFS_$(1)) $(3)
 
-.PHONY: spare-tables spare-tables-fault $(addprefix spare-table-,$(LEVELS) soracte_bfa_eco1 $(GRADE_LEVELS) soracte_bfa_lp) \
+.PHONY: spare-tables spare-tables-fault $(addprefix spare-table-,$(LEVELS) soracte_bfa_eco1 $(GRADE_LEVELS) soracte_bfa_lp soracte_bfa_1500_lp) \
 	$(SPARE_TABLE_FAULTS)
 spare-tables: $(SPARE_TABLES)
 spare-tables-fault: $(SPARE_TABLE_FAULTS)
 
-$(addprefix spare-table-,$(LEVELS) soracte_bfa_eco1 $(GRADE_LEVELS) soracte_bfa_lp): spare-table-%:
+$(addprefix spare-table-,$(LEVELS) soracte_bfa_eco1 $(GRADE_LEVELS) soracte_bfa_lp soracte_bfa_1500_lp): spare-table-%:
 	@mkdir -p $(SPARES_DIR)
 	$(call spare_run,$*,$(BUILD)/$*/final.def,--out $(SPARES_DIR)/$*_spares.csv $(SPARE_USED_$*))
 
@@ -1132,9 +1173,9 @@ endif
 ifeq ($(LEVEL),)
 HANDOFF := $(BUILD)/handoff$(TOP_SUFFIX)
 # Release 1.3 hands off revision 1 of the top, the metal-only change of release 1.2's layout,
-# GRADE=1500 the speed grade's top and VARIANT=lp the low-power top. The grade's constraints
+# GRADE=1500 the speed grade's top, VARIANT=lp the low-power top and both the grade's low-power top. The grade's constraints
 # name its period.
-HANDOFF_LEVEL := $(if $(GRADE),soracte_bfa_$(GRADE),$(if $(VARIANT),soracte_bfa_$(VARIANT),soracte_bfa_eco1))
+HANDOFF_LEVEL := $(if $(GRADE)$(VARIANT),soracte_bfa$(TOP_SUFFIX),soracte_bfa_eco1)
 HANDOFF_TOP_DIR ?= $(BUILD)/$(HANDOFF_LEVEL)
 READBACK := $(HANDOFF)/readback
 CORNERS := slow typical fast

@@ -79,6 +79,16 @@ proc tighten_port_hold {stage} {
                 [get_ports $patterns]
         } else {
             set_input_delay -min [expr {-$margin}] {*}$reference [get_ports $patterns]
+            # port_hold_group_margins gives some of the ports a margin of their own at some stages:
+            # a dict of port patterns and a dict of stages and margins.
+            if {[info exists ::port_hold_group_margins]} {
+                dict for {group margins} $::port_hold_group_margins {
+                    set ports [get_ports -quiet $group]
+                    if {[dict exists $margins $stage] && [llength $ports] > 0} {
+                        set_input_delay -min [expr {-[dict get $margins $stage]}] {*}$reference $ports
+                    }
+                }
+            }
         }
     }
 }

@@ -302,6 +302,74 @@ foreach {sram gate root} $sram_gates {
 }
 
 
+# LANE CLOCK LAG
+# Where lane_clock_lag is set, in ps at the slow corner for every lane, or as a dict of lane
+# instances and their lags, each lane's clock pin is fed through a chain of lane_clock_lag_buffer
+# cells beside the pin until it arrives at least that much later than the tree gave it. The lanes' registers are then clocked later against the top's, which
+# the top's port inputs into the lanes take as setup margin and the lanes' outputs into the top
+# give up. The tree builder balances a lane from its view's insertion delay and takes no
+# latency asked for at a pin, so the chain goes in after the tree, ahead of timing repair.
+proc lane_clock_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$iterm isInputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+if {[info exists lane_clock_lag]} {
+    set_propagated_clock [all_clocks]
+    set lag_master [[ord::get_db] findMaster $lane_clock_lag_buffer]
+    set lag_index 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $lane_master} continue
+        # The database escapes the brackets of the instance's name.
+        set lane [string map {\\ ""} [$inst getName]]
+        if {[llength $lane_clock_lag] == 1} {
+            set lag $lane_clock_lag
+        } elseif {[dict exists $lane_clock_lag $lane]} {
+            set lag [dict get $lane_clock_lag $lane]
+        } else {
+            error "cts: lane_clock_lag names no lag for $lane"
+        }
+        set iterm [lane_clock_pin $inst]
+        if {$iterm eq "NULL"} {
+            error "cts: [$inst getName] has no clock pin on a clock net"
+        }
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        estimate_parasitics -placement
+        set before [get_property $pin arrival_max_rise]
+        lassign [pin_center $iterm] x y
+        set added 0
+        set arrival $before
+        while {$arrival - $before < $lag} {
+            if {$added == 8} {
+                error [format "cts: 8 buffers delay %s by %.1f ps, short of %.1f ps" \
+                    [$inst getName] [expr {$arrival - $before}] $lag]
+            }
+            set net [$iterm getNet]
+            set buffer [odb::dbInst_create $block $lag_master lane_clock_lag_$lag_index]
+            set output [odb::dbNet_create $block lane_clock_lagged_$lag_index]
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $output
+            $iterm disconnect
+            $iterm connect $output
+            $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+            $buffer setPlacementStatus PLACED
+            incr lag_index
+            incr added
+            estimate_parasitics -placement
+            set arrival [get_property $pin arrival_max_rise]
+        }
+        puts [format "cts: %s/%s lags %.1f ps at the slow corner behind %d %s, for an aim of %.1f ps" \
+            [$inst getName] [[$iterm getMTerm] getName] [expr {$arrival - $before}] $added \
+            $lane_clock_lag_buffer $lag]
+    }
+}
+
 # CLOCK PAIR
 # The two clocks of a synchronous pair must reach their registers together, but the short
 # tree of the slower clock arrives well ahead of the other's. Its port net gets a chain of

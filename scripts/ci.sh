@@ -204,53 +204,75 @@ grade_design_files() {
 
 grade() {
     step grade_1500.design_files grade_design_files
+    lp_function_steps soracte_bfa_1500_lp &
     step bfa_lane_1500.function grade_function bfa_lane &
     step soracte_bfa_1500.function grade_function soracte_bfa &
     step bfa_lane_1500.flow flow bfa_lane_1500
     grade_checks bfa_lane &
+    lp_layout soracte_bfa_1500_lp &
     step soracte_bfa_1500.flow flow soracte_bfa_1500
     grade_checks soracte_bfa
     wait
 }
 
-# LOW-POWER TOP
-# Revision 1's top with a clock gate at each SRAM, in a build folder of its own, around release
-# 1.2's lane. Its design file comes first, since its function runs, the macro clock check and
-# its flow read the same patched copy.
+# LOW-POWER TOPS
+# Revision 1's top with a clock gate at each SRAM, each in a build folder of its own:
+# soracte_bfa_lp around release 1.2's lane, soracte_bfa_1500_lp at the grade's period around the
+# grade's lane. A configuration's design file comes first, since its function runs, the macro
+# clock check and its flow read the same patched copy.
+lp_grade() {
+    [[ $1 == soracte_bfa_1500_lp ]] && echo 1500
+    return 0
+}
+
 lp_built() {
-    local dir=build/soracte_bfa_lp
+    local config=$1
+    shift
+    local dir=build/$config
     local options=()
     local file
     for file in synth.v floorplan.odb place.odb cts.odb repair.odb groute.odb droute.odb eco.odb spares.odb final.odb \
         final.gds; do
         options+=(-o "$dir/$file")
     done
-    make --no-print-directory LEVEL=soracte_bfa VARIANT=lp "${options[@]}" "$@"
+    make --no-print-directory LEVEL=soracte_bfa GRADE="$(lp_grade "$config")" VARIANT=lp "${options[@]}" "$@"
 }
 
 lp_function() {
-    signoff_step "$out/soracte_bfa_lp.function.signoff" signoff/soracte_bfa_lp.toml \
-        --only lock,design,bench -j 4 --out "$out/soracte_bfa_lp.function"
+    local config=$1
+    signoff_step "$out/$config.function.signoff" "signoff/$config.toml" \
+        --only lock,design,bench -j 4 --out "$out/$config.function"
 }
 
 lp_function_steps() {
-    step soracte_bfa_lp.design_file make --no-print-directory LEVEL=soracte_bfa VARIANT=lp lp_design || return
-    step soracte_bfa_lp.function lp_function &
-    step soracte_bfa_lp.macro_clock make --no-print-directory VARIANT=lp macro-clock-check &
-    step soracte_bfa_lp.macro_clock_fault make --no-print-directory VARIANT=lp macro-clock-check-fault &
+    local config=$1
+    local grade
+    grade=$(lp_grade "$config")
+    step "$config.design_file" make --no-print-directory LEVEL=soracte_bfa GRADE="$grade" VARIANT=lp lp_design || return
+    step "$config.function" lp_function "$config" &
+    step "$config.macro_clock" make --no-print-directory GRADE="$grade" VARIANT=lp macro-clock-check &
+    step "$config.macro_clock_fault" make --no-print-directory GRADE="$grade" VARIANT=lp macro-clock-check-fault &
     wait
 }
 
-# The layout starts once the lane's is built.
+# The layout starts once its lane's is built. The grade's low-power top also gets the check of
+# its DC clock gates and that check's fault run.
 lp_layout() {
-    step soracte_bfa_lp.flow flow soracte_bfa_lp
-    need build/soracte_bfa_lp/final.def build/soracte_bfa_lp/final.v || return 1
-    step soracte_bfa_lp.early early soracte_bfa_lp &
-    step soracte_bfa_lp.check lp_built check &
-    step soracte_bfa_lp.equiv lp_built equiv &
-    step soracte_bfa_lp.scan_sim lp_built scan_sim &
-    step soracte_bfa_lp.reset_sim lp_built reset_sim &
-    step soracte_bfa_lp.macro_clock_netlist make --no-print-directory VARIANT=lp macro-clock-check-netlist &
+    local config=$1
+    local grade
+    grade=$(lp_grade "$config")
+    step "$config.flow" flow "$config"
+    need "build/$config/final.def" "build/$config/final.v" || return 1
+    step "$config.early" early "$config" &
+    step "$config.check" lp_built "$config" check &
+    step "$config.equiv" lp_built "$config" equiv &
+    step "$config.scan_sim" lp_built "$config" scan_sim &
+    step "$config.reset_sim" lp_built "$config" reset_sim &
+    step "$config.macro_clock_netlist" make --no-print-directory GRADE="$grade" VARIANT=lp macro-clock-check-netlist &
+    if [[ -n $grade ]]; then
+        step "$config.dc_gates" make --no-print-directory GRADE="$grade" VARIANT=lp dc-gates &
+        step "$config.dc_gates_fault" make --no-print-directory GRADE="$grade" VARIANT=lp dc-gates-fault &
+    fi
     wait
 }
 
@@ -270,11 +292,11 @@ step project.survivor_proof_fault make --no-print-directory survivor-proof-fault
 step project.reset_hold_fault make --no-print-directory reset-hold-fault &
 step project.reset_moved_fault make --no-print-directory reset-moved-fault &
 grade &
-lp_function_steps &
+lp_function_steps soracte_bfa_lp &
 
 # LANE
 step bfa_lane.flow flow bfa_lane
-lp_layout &
+lp_layout soracte_bfa_lp &
 lane_jobs=()
 step bfa_lane.early early bfa_lane &
 lane_jobs+=($!)

@@ -197,6 +197,15 @@ def open_macro_gate(source, target):
     open(target, "w").write(head + marker + gates)
 
 
+def dc_gate(source, target):
+    """Gives the first clock gate of an x2 or x3 kind the DC gate's master, x8."""
+    text, count = re.subn(r"\bICGx[23]_ASAP7_75t_(SL|L|R)\b", lambda m: f"ICGx8DC_ASAP7_75t_{m.group(1)}",
+                          open(source).read(), count=1)
+    if not count:
+        sys.exit(f"plant_fault: no x2 or x3 clock gate in {source}")
+    open(target, "w").write(text)
+
+
 def sram_master(source, target, master):
     text, count = re.subn(r"^(\s*-\s+\S+\s+)fakeram_256x64\b", lambda m: m.group(1) + master, open(source).read(),
                           count=1, flags=re.M)
@@ -392,6 +401,7 @@ FAULTS = {
     "stream_closed_early": stream_closed_early,
     "late_macro_gate": late_macro_gate,
     "open_macro_gate": open_macro_gate,
+    "dc_gate": dc_gate,
     "sram_master": sram_master,
     "doc_group": doc_group,
     "pin_table_pitch": pin_table_pitch,
