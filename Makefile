@@ -53,54 +53,24 @@ ci:
 	scripts/ci.sh
 
 # SIGN-OFF
-# Every level from the committed files to GDS, then the sign-off command at each level, the
-# scan and reset simulations and the project's own checks, the frozen clock tree, the spare
-# tables and the notch report among them. Every step runs, and the target
-# fails at the end unless every level gave SIGNOFF PASS and every other step passed. The
-# top's run takes most of the machine's memory, so the levels are judged one at a time.
+# Every configuration from the committed files to GDS, two layouts at a time with their pinned
+# thread count, release 1.2's top's views, then the
+# sign-off command at each configuration, each followed by its scan and reset simulations,
+# proofs, macro clock runs and the project's own checks, the frozen clock tree, the spare tables
+# and the notch report among them (scripts/signoff_all.sh). A top's levels check needs its lane's
+# passing run, so both lanes are judged first, side by side, and then the five tops at most two
+# at a time, with half of SIGNOFF_CORES each. Every step runs, and the target fails at the end
+# unless every configuration gave SIGNOFF PASS and every other step passed.
 # SIGNOFF_RELEASE=1 applies the release bars, which compare the figures with runs/signoff.csv
 # in place of writing them.
-SIGNOFF_CORES ?= 4
+SIGNOFF_CORES ?= 14
 SIGNOFF_RELEASE ?= 0
 SIGNOFF_MODE_FLAG := $(if $(filter 1,$(SIGNOFF_RELEASE)),--release,--record)
-SIGNOFF_CONFIGS := $(LEVELS) soracte_bfa_eco1 $(GRADE_LEVELS) soracte_bfa_lp
 .PHONY: signoff
-signoff: soracte_bfa soracte_bfa_eco1 $(GRADE_LEVELS) soracte_bfa_lp
+signoff:
+	$(MAKE) -j 2 soracte_bfa soracte_bfa_eco1 $(GRADE_LEVELS) soracte_bfa_lp soracte_bfa_1500_lp
 	$(MAKE) LEVEL=soracte_bfa views
-	@failed=""; \
-	for level in $(SIGNOFF_CONFIGS); do \
-		signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_MODE_FLAG) > $(BUILD)/signoff_$$level.log 2>&1 || true; \
-		tail -3 $(BUILD)/signoff_$$level.log; \
-		tail -1 $(BUILD)/signoff_$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
-	done; \
-	for level in $(LEVELS); do \
-		$(MAKE) LEVEL=$$level scan_sim || failed="$$failed $$level.scan_sim"; \
-	done; \
-	$(MAKE) LEVEL=soracte_bfa VARIANT=eco1 scan_sim || failed="$$failed soracte_bfa_eco1.scan_sim"; \
-	$(MAKE) LEVEL=soracte_bfa reset_sim || failed="$$failed reset_sim"; \
-	$(MAKE) LEVEL=soracte_bfa VARIANT=eco1 reset_sim || failed="$$failed soracte_bfa_eco1.reset_sim"; \
-	$(MAKE) LEVEL=soracte_bfa VARIANT=eco1 equiv || failed="$$failed soracte_bfa_eco1.equiv"; \
-	$(MAKE) -k -j 4 project-checks || failed="$$failed project-checks"; \
-	$(MAKE) eco1-checks || failed="$$failed eco1-checks"; \
-	for check in spare-tables notch-report; do \
-		$(MAKE) $$check || failed="$$failed $$check"; \
-	done; \
-	for grade in $(GRADES); do \
-		for level in bfa_lane soracte_bfa; do \
-			$(MAKE) LEVEL=$$level GRADE=$$grade scan_sim || failed="$$failed $${level}_$$grade.scan_sim"; \
-			$(MAKE) LEVEL=$$level GRADE=$$grade equiv || failed="$$failed $${level}_$$grade.equiv"; \
-		done; \
-		$(MAKE) LEVEL=soracte_bfa GRADE=$$grade reset_sim || failed="$$failed soracte_bfa_$$grade.reset_sim"; \
-		$(MAKE) GRADE=$$grade grade-checks || failed="$$failed grade_$$grade.checks"; \
-	done; \
-	for target in scan_sim reset_sim equiv; do \
-		$(MAKE) LEVEL=soracte_bfa VARIANT=lp $$target || failed="$$failed soracte_bfa_lp.$$target"; \
-	done; \
-	for target in macro-clock-check macro-clock-check-netlist; do \
-		$(MAKE) VARIANT=lp $$target || failed="$$failed soracte_bfa_lp.$$target"; \
-	done; \
-	$(MAKE) lp-checks || failed="$$failed lp-checks"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed" >&2; exit 1; fi
+	BUILD=$(BUILD) MAKE="$(MAKE)" scripts/signoff_all.sh $(SIGNOFF_CORES) $(SIGNOFF_MODE_FLAG)
 
 # GRADE CHECKS
 # A speed grade's levels through the project's own checks, with the grade's sign-off reports
