@@ -241,8 +241,8 @@ export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS BLOCK_LEFS SLOW_LIB
 # The grade's period and flow settings; a released level has neither.
 export CORE_PERIOD_PS := $(if $(GRADE),$(GRADE_PERIOD_$(GRADE)))
 # The low-power variant's settings take the same place, and its stages time as the grade's do.
-export FLOW_GRADE_SETTINGS := $(if $(GRADE),flow/grade$(GRADE)$(if $(filter lp,$(VARIANT)),_lp)_$(LEVEL).tcl,\
-	$(if $(filter lp,$(VARIANT)),flow/lp_$(LEVEL).tcl))
+export FLOW_GRADE_SETTINGS := $(strip $(if $(GRADE),flow/grade$(GRADE)$(if $(filter lp,$(VARIANT)),_lp)_$(LEVEL).tcl,\
+	$(if $(filter lp,$(VARIANT)),flow/lp_$(LEVEL).tcl)))
 # The low-power grade's settings file reads the grade's and the low-power top's.
 FLOW_SETTINGS_READ := $(if $(GRADE),$(if $(filter lp,$(VARIANT)),flow/grade$(GRADE)_$(LEVEL).tcl flow/lp_$(LEVEL).tcl))
 export FLOW_STAGE_TIMING := $(if $(GRADE)$(filter lp,$(VARIANT)),$(STAGE_TIMING))
