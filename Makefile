@@ -38,10 +38,10 @@ soracte_bfa_lp: bfa_lane
 
 # The 1.5 GHz grade of revision 1: both levels laid out anew in folders of their own
 bfa_lane_1500:
-	$(MAKE) LEVEL=bfa_lane GRADE=1500 final views base_views image grade_design
+	$(MAKE) LEVEL=bfa_lane GRADE=1500 VARIANT= final views base_views image grade_design
 
 soracte_bfa_1500: bfa_lane_1500
-	$(MAKE) LEVEL=soracte_bfa GRADE=1500 final image grade_design
+	$(MAKE) LEVEL=soracte_bfa GRADE=1500 VARIANT= final image grade_design
 
 # The grade's top with each SRAM clocked through a clock gate of its own, on the grade's lane: the
 # top synthesized and laid out anew in a folder of its own

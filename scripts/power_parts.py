@@ -9,7 +9,7 @@ import tomllib
 
 # NAME RULES
 # Leaf instance names as the flow's steps write them, matched on the last part of the name.
-CLOCK_NAMES = re.compile(r"^(clkbuf_.*|clkload\d+|sram_clock_buffer_\d+|sram_gate_tap_\d+|\w+_delay_buffer_\d+)$")
+CLOCK_NAMES = re.compile(r"^(clkbuf_.*|clkload\d+|sram_clock_buffer_\d+|sram_gate_tap_\d+|lane_clock_lag_\d+|\w+_delay_buffer_\d+)$")
 HOLD_NAMES = re.compile(r"^hold\d+$")
 REPAIR_NAMES = re.compile(r"^(rebuffer|load_slew|max_cap|max_length|wire|split)\d+$")
 PORT_NAMES = re.compile(r"^(input|output)\d+$")
@@ -348,7 +348,8 @@ def power_parts(args):
          "the SRAMs' rows of power/instances.tsv less their clock pins"),
         ("lanes", lane_mw, lane_text),
         ("top clock tree and clock gates", parts["clock"],
-         f"{counts['clock']} cells: ICG*, clkbuf_*, clkload*, sram_clock_buffer_*, sram_gate_tap_*, *_delay_buffer_*"),
+         f"{counts['clock']} cells: ICG*, clkbuf_*, clkload*, sram_clock_buffer_*, sram_gate_tap_*, lane_clock_lag_*, "
+         "*_delay_buffer_*"),
         ("top registers", parts["registers"], f"{counts['registers']} cells: DFF*, SDF*, DHL*, DLL*"),
         ("top hold and repair buffers", buffers,
          f"{counts['hold'] + counts['repair'] + counts['port']} buffers and inverters, named as listed below"),
