@@ -8,76 +8,80 @@ routing. Overflow is the global router's count of tracks over capacity, DRC the 
 router's violations, and area the placed standard-cell area. ``signoff.csv`` holds the
 figures of the last whole sign-off run of each level, as that run wrote them.
 
-======= ================ ======= ========= ====== ====== ====== ======== ===== ========= ===================
-run     level            commit  stage     setup  TNS    hold   overflow DRC   area um2  sign-off
-======= ================ ======= ========= ====== ====== ====== ======== ===== ========= ===================
-lane_01 bfa_lane         538e73c GDS       +27.7  0      +14.1  0        0     2,059     FAIL, gatesim
-lane_02 bfa_lane         19fe52f GDS       +28.1  0      +17.5  0        0     2,028     PASS
-top_01  soracte_bfa      96f13fd GDS       +7.2   0      +8.7   201      0     n/a       not run
-top_02  soracte_bfa      ff76852 GDS       +27.0  0      +1.9   172      0     n/a       not run
-top_03  soracte_bfa      207e420 GDS       +25.3  0      0.0    41       0     n/a       not run
-top_03b soracte_bfa      8df7f3c GDS       +17    0      +7.6   6        0     n/a       not run
-top_04  soracte_bfa      fb7a37c GDS       +23.1  0      +4.5   5        0     11,794    FAIL, 4 checks
-lane_03 bfa_lane         137e717 GDS       +28.1  0      +17.5  0        0     2,028     PASS
-top_05  soracte_bfa      137e717 GDS       +31.5  0      +9.5   10       0     11,944    FAIL, levels
-top_06  soracte_bfa      137e717 GDS       +31.5  0      +9.5   10       0     11,944    PASS
-lane_04 bfa_lane         d96d5ec GDS       +29.8  0      +17.9  0        0     2,035     PASS
-top_07  soracte_bfa      d96d5ec GDS       +22.6  0      +7.9   16       0     11,739    PASS
-lane_05 bfa_lane         58ee1c6 GDS       +29.7  0      +17.9  0        0     2,063     OPEN, tool row
-top_08  soracte_bfa      58ee1c6 GDS       +11.0  0      +8.6   19       0     11,994    OPEN, tool row
-rel_03  bfa_lane         58ee1c6 GDS       +29.7  0      +17.9  0        0     2,063     FAIL, frozen
-rel_03  soracte_bfa      58ee1c6 GDS       +11.0  0      +8.6   19       0     11,994    FAIL, frozen
-lane_06 bfa_lane         143c7f2 GDS       +29.7  0      +17.9  0        0     2,063     PASS
-top_09  soracte_bfa      143c7f2 GDS       +11.0  0      +8.6   19       0     11,994    PASS
-top_10a soracte_bfa      a92b2fd GDS       +32.8  0      +7.0   6        0     n/a       slack only
-top_10b soracte_bfa      34190ef GDS       +32.4  0      +9.5   6        0     12,094    FAIL, levels
-top_10c soracte_bfa      n/a     GDS       +20.8  0      +11.8  n/a      0     n/a       not run
-top_10d soracte_bfa      n/a     GDS       +26.2  0      +11.2  7        0     n/a       slack only
-lane_07 bfa_lane         3349841 GDS       +29.7  0      +17.9  0        0     2,063     PASS
-top_11  soracte_bfa      3349841 GDS       +27.2  0      +11.2  7        0     12,229    PASS
-rel_04  bfa_lane         4f3be6c GDS       +29.7  0      +17.9  0        0     2,063     PASS, release
-rel_04  soracte_bfa      4f3be6c GDS       +27.2  0      +11.2  7        0     12,229    PASS, release
-rel_04b bfa_lane         8ef6d57 GDS       +29.7  0      +17.9  0        0     2,063     PASS, release
-rel_04b soracte_bfa      8ef6d57 GDS       +27.2  0      +11.2  7        0     12,229    PASS, release
-eco1_a  soracte_bfa_eco1 n/a     GDS       +27.0  0      +11.2  n/a      0     12,229    frozen only, FAIL
-eco1_b  soracte_bfa_eco1 002a686 GDS       +27.0  0      +11.2  n/a      0     12,229    frozen only, FAIL
-eco1_c  soracte_bfa_eco1 n/a     route     -100.1 -401.0 -3.8   n/a      9,030 12,229    not run
-eco1_t  soracte_bfa_eco1 n/a     GDS       n/a    n/a    n/a    n/a      0     12,229    frozen, equiv PASS
-eco1_01 soracte_bfa_eco1 80d6e63 GDS       +27.2  0      +11.2  n/a      0     12,229    FAIL, levels
-eco1_02 soracte_bfa_eco1 80d6e63 GDS       +27.2  0      +11.2  n/a      0     12,229    PASS
-rel_05  bfa_lane         13b0275 GDS       +29.7  0      +17.9  0        0     2,063     PASS, release
-rel_05  soracte_bfa      13b0275 GDS       +27.2  0      +11.2  7        0     12,229    PASS, release
-rel_05  soracte_bfa_eco1 13b0275 GDS       +27.2  0      +11.2  n/a      0     12,229    PASS, release
-gl_01   bfa_lane_1500    trial   GDS       +25.3  0      +16.4  n/a      n/a   n/a       not run
-gt_01   soracte_bfa_1500 trial   groute    -3.0   n/a    -4.0   62       n/a   n/a       not run
-gl_02   bfa_lane_1500    trial   GDS       +27.5  0      +17.5  n/a      n/a   n/a       not run
-gt_02   soracte_bfa_1500 trial   groute    -43.5  n/a    +7.0   51       n/a   n/a       not run
-gl_03   bfa_lane_1500    trial   GDS       +24.1  0      +16.8  n/a      n/a   n/a       not run
-gt_03   soracte_bfa_1500 trial   groute    -16.2  n/a    +2.7   n/a      n/a   n/a       not run
-gl_04   bfa_lane_1500    trial   GDS       +25.1  0      +5.7   n/a      n/a   n/a       not run
-gt_04   soracte_bfa_1500 trial   GDS       -12.1  -15.7  +10.1  34       n/a   n/a       not run
-gl_05   bfa_lane_1500    8e5dd8b GDS       +25.1  0      +6.0   2        0     2,107     PASS
-gt_05   soracte_bfa_1500 trial   GDS       -1.6   n/a    +10.0  n/a      n/a   n/a       not run
-gl_06   bfa_lane_1500    trial   GDS       +25.3  0      +8.0   n/a      n/a   n/a       not run
-gt_06   soracte_bfa_1500 8e5dd8b GDS       +10.4  0      +11.2  30       0     12,201    PASS
-rel_06  bfa_lane         db240f4 GDS       +29.7  0      +17.9  0        0     2,063     PASS, release
-rel_06  soracte_bfa      db240f4 GDS       +27.2  0      +11.2  7        0     12,229    PASS, release
-rel_06  soracte_bfa_eco1 db240f4 GDS       +27.2  0      +11.2  n/a      0     12,229    PASS, release
-rel_06  bfa_lane_1500    db240f4 GDS       +25.1  0      +6.0   2        0     2,107     PASS, release
-rel_06  soracte_bfa_1500 db240f4 GDS       +10.4  0      +11.2  30       0     12,201    PASS, release
-lp_01   soracte_bfa_lp   trial   GDS       +22.9  0      +11.1  n/a      n/a   n/a       not run
-lp_02   soracte_bfa_lp   trial   GDS       +23.8  0      +11.1  9        0     n/a       FAIL, clocks (part)
-lp_03   soracte_bfa_lp   trial   GDS       +13.6  0      +10.0  6        0     n/a       not run
-lp_04   soracte_bfa_lp   trial   GDS       +18.6  0      +10.8  8        0     n/a       not run
-lp_05   soracte_bfa_lp   trial   GDS       -45.3  -525.0 +10.4  6        n/a   n/a       not run
-lp_06   soracte_bfa_lp   0e739b0 GDS       +25.4  0      +10.0  10       0     12,102    PASS
-rel_07  bfa_lane         60009ac GDS       +29.7  0      +17.9  0        0     2,063     PASS, release
-rel_07  soracte_bfa      60009ac GDS       +27.2  0      +11.2  7        0     12,229    PASS, release
-rel_07  soracte_bfa_eco1 60009ac GDS       +27.2  0      +11.2  n/a      0     12,229    PASS, release
-rel_07  bfa_lane_1500    60009ac GDS       +25.1  0      +6.0   2        0     2,107     PASS, release
-rel_07  soracte_bfa_1500 60009ac GDS       +10.4  0      +11.2  30       0     12,201    PASS, release
-rel_07  soracte_bfa_lp   60009ac GDS       +25.4  0      +10.0  10       0     12,102    PASS, release
-======= ================ ======= ========= ====== ====== ====== ======== ===== ========= ===================
+======= =================== ======= ========= ====== ====== ====== ======== ===== ========= ===================
+run     level               commit  stage     setup  TNS    hold   overflow DRC   area um2  sign-off
+======= =================== ======= ========= ====== ====== ====== ======== ===== ========= ===================
+lane_01 bfa_lane            538e73c GDS       +27.7  0      +14.1  0        0     2,059     FAIL, gatesim
+lane_02 bfa_lane            19fe52f GDS       +28.1  0      +17.5  0        0     2,028     PASS
+top_01  soracte_bfa         96f13fd GDS       +7.2   0      +8.7   201      0     n/a       not run
+top_02  soracte_bfa         ff76852 GDS       +27.0  0      +1.9   172      0     n/a       not run
+top_03  soracte_bfa         207e420 GDS       +25.3  0      0.0    41       0     n/a       not run
+top_03b soracte_bfa         8df7f3c GDS       +17    0      +7.6   6        0     n/a       not run
+top_04  soracte_bfa         fb7a37c GDS       +23.1  0      +4.5   5        0     11,794    FAIL, 4 checks
+lane_03 bfa_lane            137e717 GDS       +28.1  0      +17.5  0        0     2,028     PASS
+top_05  soracte_bfa         137e717 GDS       +31.5  0      +9.5   10       0     11,944    FAIL, levels
+top_06  soracte_bfa         137e717 GDS       +31.5  0      +9.5   10       0     11,944    PASS
+lane_04 bfa_lane            d96d5ec GDS       +29.8  0      +17.9  0        0     2,035     PASS
+top_07  soracte_bfa         d96d5ec GDS       +22.6  0      +7.9   16       0     11,739    PASS
+lane_05 bfa_lane            58ee1c6 GDS       +29.7  0      +17.9  0        0     2,063     OPEN, tool row
+top_08  soracte_bfa         58ee1c6 GDS       +11.0  0      +8.6   19       0     11,994    OPEN, tool row
+rel_03  bfa_lane            58ee1c6 GDS       +29.7  0      +17.9  0        0     2,063     FAIL, frozen
+rel_03  soracte_bfa         58ee1c6 GDS       +11.0  0      +8.6   19       0     11,994    FAIL, frozen
+lane_06 bfa_lane            143c7f2 GDS       +29.7  0      +17.9  0        0     2,063     PASS
+top_09  soracte_bfa         143c7f2 GDS       +11.0  0      +8.6   19       0     11,994    PASS
+top_10a soracte_bfa         a92b2fd GDS       +32.8  0      +7.0   6        0     n/a       slack only
+top_10b soracte_bfa         34190ef GDS       +32.4  0      +9.5   6        0     12,094    FAIL, levels
+top_10c soracte_bfa         n/a     GDS       +20.8  0      +11.8  n/a      0     n/a       not run
+top_10d soracte_bfa         n/a     GDS       +26.2  0      +11.2  7        0     n/a       slack only
+lane_07 bfa_lane            3349841 GDS       +29.7  0      +17.9  0        0     2,063     PASS
+top_11  soracte_bfa         3349841 GDS       +27.2  0      +11.2  7        0     12,229    PASS
+rel_04  bfa_lane            4f3be6c GDS       +29.7  0      +17.9  0        0     2,063     PASS, release
+rel_04  soracte_bfa         4f3be6c GDS       +27.2  0      +11.2  7        0     12,229    PASS, release
+rel_04b bfa_lane            8ef6d57 GDS       +29.7  0      +17.9  0        0     2,063     PASS, release
+rel_04b soracte_bfa         8ef6d57 GDS       +27.2  0      +11.2  7        0     12,229    PASS, release
+eco1_a  soracte_bfa_eco1    n/a     GDS       +27.0  0      +11.2  n/a      0     12,229    frozen only, FAIL
+eco1_b  soracte_bfa_eco1    002a686 GDS       +27.0  0      +11.2  n/a      0     12,229    frozen only, FAIL
+eco1_c  soracte_bfa_eco1    n/a     route     -100.1 -401.0 -3.8   n/a      9,030 12,229    not run
+eco1_t  soracte_bfa_eco1    n/a     GDS       n/a    n/a    n/a    n/a      0     12,229    frozen, equiv PASS
+eco1_01 soracte_bfa_eco1    80d6e63 GDS       +27.2  0      +11.2  n/a      0     12,229    FAIL, levels
+eco1_02 soracte_bfa_eco1    80d6e63 GDS       +27.2  0      +11.2  n/a      0     12,229    PASS
+rel_05  bfa_lane            13b0275 GDS       +29.7  0      +17.9  0        0     2,063     PASS, release
+rel_05  soracte_bfa         13b0275 GDS       +27.2  0      +11.2  7        0     12,229    PASS, release
+rel_05  soracte_bfa_eco1    13b0275 GDS       +27.2  0      +11.2  n/a      0     12,229    PASS, release
+gl_01   bfa_lane_1500       trial   GDS       +25.3  0      +16.4  n/a      n/a   n/a       not run
+gt_01   soracte_bfa_1500    trial   groute    -3.0   n/a    -4.0   62       n/a   n/a       not run
+gl_02   bfa_lane_1500       trial   GDS       +27.5  0      +17.5  n/a      n/a   n/a       not run
+gt_02   soracte_bfa_1500    trial   groute    -43.5  n/a    +7.0   51       n/a   n/a       not run
+gl_03   bfa_lane_1500       trial   GDS       +24.1  0      +16.8  n/a      n/a   n/a       not run
+gt_03   soracte_bfa_1500    trial   groute    -16.2  n/a    +2.7   n/a      n/a   n/a       not run
+gl_04   bfa_lane_1500       trial   GDS       +25.1  0      +5.7   n/a      n/a   n/a       not run
+gt_04   soracte_bfa_1500    trial   GDS       -12.1  -15.7  +10.1  34       n/a   n/a       not run
+gl_05   bfa_lane_1500       8e5dd8b GDS       +25.1  0      +6.0   2        0     2,107     PASS
+gt_05   soracte_bfa_1500    trial   GDS       -1.6   n/a    +10.0  n/a      n/a   n/a       not run
+gl_06   bfa_lane_1500       trial   GDS       +25.3  0      +8.0   n/a      n/a   n/a       not run
+gt_06   soracte_bfa_1500    8e5dd8b GDS       +10.4  0      +11.2  30       0     12,201    PASS
+rel_06  bfa_lane            db240f4 GDS       +29.7  0      +17.9  0        0     2,063     PASS, release
+rel_06  soracte_bfa         db240f4 GDS       +27.2  0      +11.2  7        0     12,229    PASS, release
+rel_06  soracte_bfa_eco1    db240f4 GDS       +27.2  0      +11.2  n/a      0     12,229    PASS, release
+rel_06  bfa_lane_1500       db240f4 GDS       +25.1  0      +6.0   2        0     2,107     PASS, release
+rel_06  soracte_bfa_1500    db240f4 GDS       +10.4  0      +11.2  30       0     12,201    PASS, release
+lp_01   soracte_bfa_lp      trial   GDS       +22.9  0      +11.1  n/a      n/a   n/a       not run
+lp_02   soracte_bfa_lp      trial   GDS       +23.8  0      +11.1  9        0     n/a       FAIL, clocks (part)
+lp_03   soracte_bfa_lp      trial   GDS       +13.6  0      +10.0  6        0     n/a       not run
+lp_04   soracte_bfa_lp      trial   GDS       +18.6  0      +10.8  8        0     n/a       not run
+lp_05   soracte_bfa_lp      trial   GDS       -45.3  -525.0 +10.4  6        n/a   n/a       not run
+lp_06   soracte_bfa_lp      0e739b0 GDS       +25.4  0      +10.0  10       0     12,102    PASS
+rel_07  bfa_lane            60009ac GDS       +29.7  0      +17.9  0        0     2,063     PASS, release
+rel_07  soracte_bfa         60009ac GDS       +27.2  0      +11.2  7        0     12,229    PASS, release
+rel_07  soracte_bfa_eco1    60009ac GDS       +27.2  0      +11.2  n/a      0     12,229    PASS, release
+rel_07  bfa_lane_1500       60009ac GDS       +25.1  0      +6.0   2        0     2,107     PASS, release
+rel_07  soracte_bfa_1500    60009ac GDS       +10.4  0      +11.2  30       0     12,201    PASS, release
+rel_07  soracte_bfa_lp      60009ac GDS       +25.4  0      +10.0  10       0     12,102    PASS, release
+lpg_01  soracte_bfa_1500_lp trial   final     -15.2  -33.4  +10.5  n/a      n/a   n/a       not run
+lpg_02  soracte_bfa_1500_lp trial   GDS       +8.3   0      +4.3   53       0     n/a       not run
+lpg_03  soracte_bfa_1500_lp trial   spares    n/a    n/a    n/a    n/a      n/a   n/a       not run
+lpg_04  soracte_bfa_1500_lp 1a8d70f GDS       +8.3   0      +4.4   53       0     12,160    PASS
+======= =================== ======= ========= ====== ====== ====== ======== ===== ========= ===================
 
 Rows ``eco1_a`` to ``eco1_02`` are revision 1, the metal-only change of release 1.2's top
 (``eco1.rst``). Their slacks up to ``eco1_c`` are the flow's final report, and the area is
@@ -142,4 +146,9 @@ sign-off's ``power``, ``ir``, ``slack``, ``clocks`` and ``electrical`` checks al
 only the port skew at SS. ``lp_05`` stopped on its negative slack at the final stage.
 Rows ``rel_07`` are release run 07 of release 1.5 (``release_07.rst``), which judged all six
 configurations with the release bars; its first start, stopped while building, gave no row.
+
+The rows ``lpg_01`` to ``lpg_04`` are the layout trials of the low-power grade top (record
+"Low-power grade: layout trials"). ``lpg_01`` stopped on its negative slack at the final stage,
+and both runs of ``lpg_03`` stopped at the spare stage, which found no room for a flop by the
+west edge. ``lpg_04`` is the kept layout of ``1a8d70f`` and carries sign-off's figures.
 
