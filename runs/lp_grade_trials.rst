@@ -12,18 +12,18 @@ Each trial is a full flow run to the final stage on 8 threads, about 5 minutes. 
 flow's, setup at SS and hold at FF in ``func``. Global route (GR) is the flow's estimate after
 its repair. Hold buffers are those that the routed ECO added (``make hold-buffers``).
 
-====== ============================================= ============ ============ ============ ========= ====
-trial  change                                        GR setup /   final setup  flat setup   ECO hold  kept
-                                                     hold (ps)    / hold (ps)  (ps)         buffers
-====== ============================================= ============ ============ ============ ========= ====
-lpg_01 both settings files and nothing else          -40.0 / -2.7 -15.2 / +10.5 -15.3        4,420     no
-lpg_02 lanes' clock pins lag 22 ps at SS (two        -18.0 / 0.0  +8.3 / +4.3  +3.9         4,005     no
+====== ============================================= ============ ============== ============ ========= ====
+trial  change                                        GR setup /   final setup    flat setup   ECO hold  kept
+                                                     hold (ps)    / hold (ps)    (ps)         buffers
+====== ============================================= ============ ============== ============ ========= ====
+lpg_01 both settings files and nothing else          -40.0 / -2.7 -15.2 / +10.5  -15.3        4,420     no
+lpg_02 lanes' clock pins lag 22 ps at SS (two        -18.0 / 0.0  +8.3 / +4.3    +3.9         4,005     no
        buffers, 29 ps); the prior stream's routed
        ECO hold margin 12 ps lower
-lpg_03 lane 0 lags 40 ps (three buffers, 44 ps),     n/a          stopped at   n/a          4,207     no
-       ``out_ready`` with the prior stream's margin                the spares
-lpg_04 lpg_02's settings in the committed flow       -18.0 / 0.0  +8.3 / +4.3  +3.9         4,005     yes
-====== ============================================= ============ ============ ============ ========= ====
+lpg_03 lane 0 lags 40 ps (three buffers, 44 ps),     n/a          stopped at     n/a          4,207     no
+       ``out_ready`` with the prior stream's margin               the spares
+lpg_04 lpg_02's settings in the committed flow       -18.0 / 0.0  +8.3 / +4.3    +3.9         4,005     yes
+====== ============================================= ============ ============== ============ ========= ====
 
 Trials
 ------
