@@ -402,3 +402,55 @@ at 709 ps with a clock gate of its own at each SRAM, laid out anew on release
        part.
      - locked goal ``power_mw``; sign-off power 134.5 mW, goal met
      - covered
+
+Low-power speed grade
+---------------------
+
+The findings L1 and L2 below are on the low-power grade top (the grade 1500
+top with a clock gate at each SRAM, laid out anew around the grade lane on
+release 1.2's floorplan) and on the release run that signs it off with the
+other configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - L1
+     - The grade bars every ``ICG*DC_*`` gate, yet 12 SRAM clock pins need
+       ``ICGx8DC``, the only x8 gate. An ``ICGx5`` gives 57 ps at the pin
+       without wire, which goes over the 60 ps limit once wire is added, and
+       a buffer behind the gate cost 45.3 ps of setup in trial 5 of the
+       low-power top. Lifting the bar would let repair put a DC gate on the
+       window-store gate of ``cur_valid`` again (-41.9 ps in trial 2 of the
+       grade). A ``dont_use`` also does not stop the clock tree stage, which
+       swaps the gate masters itself.
+     - serious
+     - The bar stays for synthesis and repair. A clock gate of the DC kind
+       may only be an SRAM gate, one whose output drives SRAM clock pins
+       alone (specification, Low-power speed grade), and the routed netlist
+       is checked for it.
+     - ``make GRADE=1500 VARIANT=lp dc-gates`` (89 clock gates, 12 of the
+       DC kind, all of them SRAM gates) and ``dc-gates-fault``, which must
+       see the check fail on a small gate given ``ICGx8DC``, both in CI
+     - covered
+   * - L2
+     - A top signed off at the same time as its lane, or after its lane's
+       run has left ``build/signoff``, finds no passing lane run. Its levels
+       check and the project's IR sum then fail, and ``make signoff`` exits
+       with 1. Run one after the other, the seven configurations take about
+       four hours.
+     - serious
+     - ``make signoff`` builds every configuration two layouts at a time,
+       then ``scripts/signoff_all.sh`` judges both lanes side by side and
+       the five tops after them, at most two at a time with half of
+       ``SIGNOFF_CORES`` each. Each run is followed by the checks that read
+       its run folder. The target exits 1 unless all seven give SIGNOFF
+       PASS and every check passes.
+     - release run 08 (record "Release run 08")
+     - open until release run 08

@@ -551,6 +551,96 @@ enables meet hold at FF. The chip must time the block's views with the
 low-power top's own arrivals, not with those given under Timing with the
 Liberty views.
 
+Low-power speed grade
+---------------------
+
+The low-power grade top ``soracte_bfa_1500_lp`` is the grade 1500 top with a
+clock gate at each SRAM (specification, Low-power speed grade). It is made
+for the same slot as release 1.2, with the same module names, outline and
+notch, and every LEF pin where release 1.2 has it, in the same order. Its
+lane is the grade lane ``bfa_lane_1500`` (Speed grade 1500), which is not
+laid out again. The top's cells, wires, spares and scan chains are its own,
+so its netlist, parasitics, spare table and scan patterns are neither the
+grade top's nor the low-power top's. Its spare table counts 83
+clusters and 1,328 spares, 1.18% of the standard-cell area, with every row
+point within 13.39 um of a cluster (``make GRADE=1500 lp-checks``).
+
+``make handoff GRADE=1500 VARIANT=lp`` collects its views and reads them
+back with the steps of Hand-off views. That read-back is pending, so no
+read-back figure is given here. In particular, how close the Liberty views
+come to the block has not yet been measured.
+
+Clocks
+~~~~~~
+
+``core_clk`` runs at 666 ps and ``axi_clk`` at 1,332 ps, with the budgets of
+the grade. The gates are those of the low-power top (SRAM clocking), with
+``ICGx8DC`` at the north row and at ``u_feat_b2_s0``, ``b2_s1``, ``b3_s0``
+and ``b3_s1``, and ``ICGx5`` at the other eight macros. Each lane's clock pin
+lags the tree by two ``BUFx4f`` buffers, 29.2 ps at SS on the clock tree
+stage's estimate (specification, Low-power speed grade).
+
+================================================= ================================
+figure                                            low-power grade top
+================================================= ================================
+port skew of ``core_clk``, sign-off (limit        13.4 ps SS, 14.0 ps TT,
+33.3 ps)                                          15.3 ps FF
+port skew of ``axi_clk``, sign-off                0.5 to 0.6 ps
+``core_clk`` mean arrival against ``axi_clk``     -3.5 ps SS, +3.8 ps FF
+``core_clk`` register clock spread at SS          50.1 ps (grade top 49.8 ps)
+SRAM clock slew at SS                             36.7 to 53.3 ps (grade top 54.6
+                                                  to 81.6 ps)
+SRAM clock lead at FF over its input registers    +18.1 to +47.0 ps (grade top
+                                                  -10.3 to +32.0 ps)
+================================================= ================================
+
+The port skews are from the sign-off run with ``--record`` on the layout of
+trial lpg_04. The offset between the two clocks, the spread and the slew
+are from ``make GRADE=1500 lp-checks``, and the lead is from ``make
+GRADE=1500 VARIANT=lp macro-paths`` on the flow's parasitics. The chip must time the block with this top's own
+arrivals, not with those given under Timing with the Liberty views.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The sign-off run finds a static drop of 1.76% on ``VDD`` and 1.57% on
+``VSS`` in the top (limit 2%). With ``bfa_lane_1500`` the sum is 2.34% and
+2.17% (limit 3%, ``make GRADE=1500 lp-checks``), so the chip must leave the
+block the same 3% as under Power grid.
+
+``make power-parts`` splits the sign-off run's workload power (TT) as below.
+Before is the grade top's sign-off run, after the run on lpg_04.
+
+=============================== =============== ===============
+part                            before (mW)     after (mW)
+=============================== =============== ===============
+SRAM clock pins                 80.8            48.2
+SRAM fixed share, 1.2 mW each   24.0            24.0
+SRAM other pins and leakage     4.0             3.7
+two lanes                       24.7            24.7
+top clock tree and clock gates  7.9             8.2
+top registers                   17.3            17.3
+top hold and repair buffers     7.9             7.8
+top other logic                 8.5             8.5
+total                           175.1           142.5
+=============================== =============== ===============
+
+Only the SRAM clock pins moved by more than 0.5 mW. The clock row after
+the change includes the four lane clock lag buffers. The plan's figure for
+each part is in the specification (Low-power speed grade).
+
+Every power and IR figure of this top is an estimate, as for the low-power
+top. The kit's typical-only SRAM model charges the clock pin on every edge,
+while a compiled SRAM gates its internal clock with its enable, so on
+silicon the saving would be smaller than the table shows.
+
+Scan chains
+~~~~~~~~~~~
+
+The top has 16 scan chains with 21,871 scan flops. The longest chain takes
+1,453 shift cycles, 14.53 us at 100 MHz (``make GRADE=1500 lp-checks``, its
+scan report).
+
 Clocks and resets
 -----------------
 

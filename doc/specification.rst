@@ -660,6 +660,115 @@ Sign-off's clock slew check covers register clock pins only. The flat timing
 sessions of the project's checks hold the low-power top's SRAM clock pins to
 60 ps.
 
+Low-power speed grade
+---------------------
+
+The low-power grade top ``soracte_bfa_1500_lp`` is the grade 1500 top with
+the SRAM clock gates of the low-power top. It is revision 1 (``ID``
+0x5BFA0112) at 666 ps (``core_clk``) and 1,332 ps (``axi_clk``), with the
+port budgets of Speed grade 1500. ``make soracte_bfa_1500_lp`` applies
+revision 1's patch and then ``eco/macro_clock_gates.patch`` to a copy of the
+sources in ``build/soracte_bfa_1500_lp/src``. The modules keep the names
+``soracte_bfa`` and ``bfa_lane``. The top is synthesized on the base views of
+the grade lane ``bfa_lane_1500`` and laid out anew around it, with release
+1.2's outline, floorplan, macro placement and orientation, and every pin
+where release 1.2 has it, in the same order. The lane is not laid out again.
+
+The flow settings (``flow/grade1500_lp_soracte_bfa.tcl``) read the grade
+settings first and the low-power settings after them. The ports are
+therefore padded as in the grade, and the SRAM gates, their tap buffers and
+the taps are chosen as in the low-power top (Low-power top). Two settings
+are added for this top alone, the lane clock lag and the prior stream hold
+margin.
+
+SRAM gates
+~~~~~~~~~~
+
+The clock tree stage sizes the twenty gates as in the low-power top. It
+keeps 8 ``ICGx5`` (the four embedding macros and ``u_feat_b2_s2``,
+``b2_s3``, ``b3_s2`` and ``b3_s3``) and 12 ``ICGx8DC`` (the eight north
+macros and ``u_feat_b2_s0``, ``b2_s1``, ``b3_s0`` and ``b3_s1``).
+
+The grade bars clock gates of the DC kind in synthesis and repair. The bar
+does not reach the clock tree stage, which swaps the gate masters in the
+database itself, and the twelve ``ICGx8DC`` gates are needed at their pins
+(Design review, Low-power speed grade). The rule for this top is therefore
+that a clock gate of the DC kind may only be an SRAM gate, a gate whose
+output drives SRAM clock pins and nothing else.
+
+Lane clock lag
+~~~~~~~~~~~~~~
+
+The SRAM gate taps leave the top's registers clocked about 21 ps later
+against the lanes' clock pins than in the grade top. At SS their mean
+arrival is 259.7 ps, against 238.3 ps in the grade top. The port budgets
+count from that mean, so a port that feeds a lane loses what the mean
+gains. In the first layout trial ``scan_in`` into lane 0 missed setup by
+12.8 ps (record "Low-power grade: layout trials").
+
+Each lane's clock pin is therefore fed through ``BUFx4f`` clock buffers after
+the tree until it arrives at least 22 ps later at SS. Two buffers do this at
+both lanes, 29.2 ps on the clock tree stage's estimate.
+
+Prior stream hold margin
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the routed ECO the prior stream's inputs take a port hold margin 12 ps
+lower than the other ports (-10 ps instead of 2 ps). The ECO pads on the
+routed stage's parasitics, on which the wires of the buffers that it adds
+count nothing, so it padded these inputs too far. In the first trial they
+ended with 32 to 37 ps of hold at FF behind three to five buffers and only
++0.8 ps of setup at SS.
+
+Targets and sign-off
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off configuration is ``signoff/soracte_bfa_1500_lp.toml``, with its
+limits locked in ``signoff/soracte_bfa_1500_lp.limits.toml``. Its run with
+``--record`` on the layout of trial lpg_04 gave SIGNOFF PASS with 30 checks
+passed. ``make GRADE=1500 lp-checks`` passed every project check. The table
+marks the figures of the project checks.
+
+=============================== ================= ===========================================
+figure                          goal or limit     result
+=============================== ================= ===========================================
+setup at SS                     at least 0        +8.3 ps (``scan_in[2]`` into lane 0)
+hold at SS and FF               at least 0        +29.3 ps SS, +4.4 ps FF (``prior_data[258]``)
+port skew of ``core_clk``       at most 33.3 ps   13.4 ps SS, 14.0 ps TT, 15.3 ps FF
+power, workload at TT           at most 148.8 mW  142.5 mW
+IR drop of the top              at most 2%        1.76% VDD, 1.57% VSS
+IR drop with ``bfa_lane_1500``  at most 3%        2.34% VDD, 2.17% VSS (project checks)
+flat setup SS and hold FF       at least 0        +3.9 and +8.2 ps (project checks)
+SRAM clock slew at SS           at most 60 ps     36.7 to 53.3 ps (project checks)
+frame cycles                    at most 167,000   165,661
+latency                         at most 25 cycles 22 cycles
+=============================== ================= ===========================================
+
+The shift mode has the same worst hold at FF. The run checked DRC on its own
+draw (seed 0). Further draws are in the record "DRC draws".
+
+Power against the plan
+~~~~~~~~~~~~~~~~~~~~~~
+
+Behind its gate an SRAM clock pin draws 2.681 mW at an embedding macro and
+2.345 mW at a feature macro. ``make power-parts`` splits the sign-off total
+as below, and every part is within 5 mW of the plan. The integration notes
+(Low-power speed grade) split the rest of the top.
+
+=============================== ========= =========== =========
+part, TT, workload (mW)         grade top plan        result
+=============================== ========= =========== =========
+SRAM clock pins                 80.8      about 48    48.2
+SRAM fixed share                24.0      24.0        24.0
+two lanes                       24.7      24.7        24.7
+rest of the top                 45.6      about 45.5  45.5
+total                           175.1     about 142.5 142.5
+=============================== ========= =========== =========
+
+As in the low-power top, the saving rests on the kit's typical-only SRAM
+model, which charges the clock pin on every edge. A compiled SRAM gates its
+internal clock with its enable, so on silicon the saving would be smaller.
+
 Open items
 ----------
 

@@ -384,6 +384,71 @@ Limits of the check
   only under this bench.
 - Only the pins of ``fakeram_256x64`` are checked.
 
+Low-power speed grade
+---------------------
+
+The low-power grade top runs revision 1's bench and model unchanged, on the
+RTL with both patches in its own copy of the sources. As in Speed grade
+1500, every run gets ``+period_ns=0.666`` from the design file of the
+configuration. The SRAM gating is that of the low-power top, so the macro
+clock checker and its faults (Low-power top) apply without change.
+
+Runs and results
+~~~~~~~~~~~~~~~~
+
+The runs below passed in this build. The sign-off items are from the run of
+``signoff/soracte_bfa_1500_lp.toml`` with ``--record`` on the layout of trial
+lpg_04.
+
+========================================================== ============================================
+run                                                        result
+========================================================== ============================================
+``make GRADE=1500 VARIANT=lp macro-clock-check``           every run on the patched RTL passes
+``make GRADE=1500 VARIANT=lp macro-clock-check-netlist``   every run on the routed netlists of the top
+                                                           and ``bfa_lane_1500`` passes
+``make GRADE=1500 VARIANT=lp macro-clock-check-fault``     every faulty copy fails as it must
+``make LEVEL=soracte_bfa GRADE=1500 VARIANT=lp equiv``     routed netlist equivalent to the patched RTL
+``make LEVEL=soracte_bfa GRADE=1500 VARIANT=lp scan_sim``  scan shift on the routed netlists passes
+``make LEVEL=soracte_bfa GRADE=1500 VARIANT=lp reset_sim`` reset run on the routed netlists passes
+``make GRADE=1500 VARIANT=lp dc-gates``                    PASS, 89 clock gates, 20 SRAM gates, 12 of
+                                                           the DC kind, all of them SRAM gates
+``make GRADE=1500 VARIANT=lp dc-gates-fault``              the check fails on the planted gate, as it
+                                                           must
+sign-off ``equiv`` and ``rtl``                             PASS
+sign-off bench and gatesim                                 PASS
+sign-off mutants                                           PASS, 2 of 2 items, survivor 90 (control) as
+                                                           in the released tops
+========================================================== ============================================
+
+The surviving mutant is mutant 90 of the released tops (Mutants).
+
+DC clock gates
+~~~~~~~~~~~~~~
+
+``make GRADE=1500 VARIANT=lp dc-gates`` (``scripts/dc_gates.py``) lists every
+clock gate of the DC kind in the routed netlist and fails on one that is not
+an SRAM gate. This is the rule of the specification (Low-power speed grade).
+``dc-gates-fault`` gives one x2 or x3 clock gate the ``ICGx8DC``
+master in a copy of the netlist. It passes only where the check then fails
+on that gate, with the message that the gate "is of the DC kind and drives
+no SRAM clock pin alone". ``make GRADE=1500 grade-checks`` runs the same
+check on the grade top, which has 69 clock gates, none of the DC kind.
+
+CI
+~~
+
+CI runs the low-power grade top through these steps:
+
+- sign-off's lock, design and bench checks on the patched RTL,
+- the macro clock check on the RTL and its fault run,
+- the flow to the final layout, and then the early sign-off run, the layout
+  check, the equivalence proof, the scan and reset runs and the macro clock
+  check on the routed netlists,
+- ``dc-gates`` and its fault run.
+
+Full sign-off and ``make GRADE=1500 lp-checks`` are not part of CI. The
+limits of the macro clock check (Low-power top) hold here too.
+
 Random start state
 ------------------
 
