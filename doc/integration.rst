@@ -566,9 +566,13 @@ clusters and 1,328 spares, 1.18% of the standard-cell area, with every row
 point within 13.39 um of a cluster (``make GRADE=1500 lp-checks``).
 
 ``make handoff GRADE=1500 VARIANT=lp`` collects its views and reads them
-back with the steps of Hand-off views. That read-back is pending, so no
-read-back figure is given here. In particular, how close the Liberty views
-come to the block has not yet been measured.
+back with the steps of Hand-off views, and every step passed on the build of
+lpg_04. The LEF's 887 pins equal release 1.2's, and the Liberty views at
+666 ps give the worst slack of every port group within 1.8 ps of the block
+at every corner (the step allows 5 ps). The largest difference is the prior
+stream's hold at the slow corner, which the view reads 1.8 ps better than the
+block, where the block has 39.0 ps. Its setup reads 0.4 to 0.5 ps worse in
+the views at every corner.
 
 Clocks
 ~~~~~~

@@ -1,6 +1,105 @@
 Soracte-BFA release notes
 =========================
 
+Release 1.6
+-----------
+
+Release 1.6 adds the low-power grade top ``soracte_bfa_1500_lp`` beside the six released
+configurations: revision 1's top at 666 ps in which each of the twenty SRAMs is clocked
+through a clock gate of its own, around the grade's lane, with revision 1's function (``ID``
+0x5BFA0112), cycles and latency. It fits the same slot as release 1.2, with the same outline,
+floorplan, macro placement and pins in the same order. The six released configurations
+rebuild byte for byte. Release 1.6 is commit ``79b9f6d``, on which CI passed on a
+fresh clone with an empty home folder (86 steps, 29 minutes). Release run 08, ``make signoff
+SIGNOFF_RELEASE=1`` on a clean clone of it with the locked limits beside it, was under way
+when these notes were written.
+
+- The flow reads the grade's settings and then the low-power top's. The grade's bar on clock
+  gates of the DC kind holds for synthesis and repair, and the clock tree stage sizes the SRAM
+  gates itself (8 ``ICGx5``, 12 ``ICGx8DC``). ``make dc-gates`` lists every DC gate of the
+  routed netlist and fails on one that is not an SRAM gate (finding L1). CI runs it and its
+  fault run.
+- The SRAM gates' taps left the top's registers clocked about 21 ps later against the lanes
+  than in the grade's top, and ``scan_in`` into lane 0 missed setup by 12.8 ps. Each lane's
+  clock pin now lags 29 ps behind two clock buffers. The routed ECO had padded the prior
+  stream's inputs well past their hold need, on parasitics that leave out its own new wires,
+  so their ECO margin is 12 ps lower (record "Low-power grade: layout trials").
+- ``make signoff`` builds every configuration two at a time, judges both lanes and then the
+  five tops two at a time with half of ``SIGNOFF_CORES`` each, runs each configuration's
+  checks on its own run folder, and exits with the status of every run (finding L2).
+- ``make hold-buffers`` splits the hold buffers of a top's routed ECO and of all its stages
+  by where they sit.
+
+======================================= ===================== ==================
+figure                                  low-power grade top   grade top (1.4)
+======================================= ===================== ==================
+power, workload                         142.5 mW (goal 148.8) 175.1 mW
+SRAM clock pins                         48.2 mW               80.8 mW
+setup, top, SS                          +8.3 ps               +10.4 ps
+hold, top, SS / FF                      +29.3 / +4.4 ps       +32.2 / +11.2 ps
+flat setup / hold                       +3.9 / +8.2 ps        +6.8 / +11.2 ps
+port skew, top                          15.3 ps               20.4 ps
+core_clk against axi_clk, SS / FF       -3.5 / +3.8 ps        +1.8 / +6.3 ps
+IR drop, top / top + lane               1.76% / 2.34%         1.79% / 2.39%
+SLVT share                              11.5%                 11.4%
+L utilization, start / routed           61.4% / 71.8%         61.4% / n/a
+SRAM clock slew at SS                   36.7 to 53.3 ps       54.6 to 81.6 ps
+SRAM lead at FF                         18.1 to 47.0 ps       -10.3 to 32.0 ps
+routed ECO hold buffers                 4,005                 4,070
+spares, share / farthest row point      1.18% / 13.39 um      n/a
+Liberty read-back, largest difference   1.8 ps                1.2 ps
+======================================= ===================== ==================
+
+The low-power grade top's figures come from its sign-off run with ``--record`` (run lpg_04)
+and ``make GRADE=1500 lp-checks``, ``macro-paths``, ``hold-buffers`` and ``handoff`` on that
+build; the grade top's from its sign-off run gt_06 and the same targets on its build. Power
+and IR drop are estimates on the kit's SRAM model, which charges the clock pin on every edge,
+so on silicon the saving would be smaller.
+
+Open items of release 1.6:
+
+- The low-power grade top's flat setup is +3.9 ps against the grade's +6.8 ps. The path is
+  ``scan_in[2]`` into a scan flop of lane 0, which flat timing reads 4.4 ps worse than the
+  lane's view. Lane 0's outputs keep +51.3 ps, but a third lane clock buffer crowded the rows
+  by the west edge and the spare stage failed (trial lpg_03).
+- The routed ECO still pads ports on parasitics without its own new wires. The prior stream's
+  lower margin is a correction measured on this layout.
+- DRC draws of the low-power top beyond its first three (207 of 570 windows) and of the
+  low-power grade top beyond its sign-off run's own draw were under way when these notes
+  were written (record "DRC draws").
+- The north SRAMs' clock pins sit 44 um above the nearest row, so in both low-power tops their
+  gates stand below the macros (50 to 54 ps at SS against the 60 ps held). A wide-wire rule on
+  that wire was not kept by the router. Release 1.2's SRAM clock pins reach 84.5 ps and the
+  grade top's 81.6 ps at SS, against the macro's own 227 ps; sign-off's slew check covers
+  register clock pins only, and the project's measurement holds only the low-power tops to
+  60 ps.
+- Every power figure rests on the kit's SRAM model. A compiled SRAM gates its own clock by its
+  enable, so the low-power tops would save less on silicon. The macro clock checker runs
+  without delays.
+- Grade: the flow's final slack reads the grade top's port paths up to 3.9 ps above sign-off
+  (aim 1 ps), since the layout tool takes the budgets from another register near the mean
+  arrival; the low-power grade top's reads within 0.2 ps. The grade top's registers spread
+  49.8 ps in clock arrival. Global route ends with 30 tracks of overflow in the grade top and
+  53 in the low-power grade top, and detailed routing leaves no violation in either. The
+  grade's scan chains are its own, so no pattern of release 1.2 or revision 1 fits.
+- Release 1.2: the top registers' clock skew is 47.0 ps (33.6 ps in release 1.0), the latest
+  behind the window store's clock gates, and a bound on the tree's skew did not narrow it
+  (top run 10). The flow reads the frozen lane's worst setup up to 3.0 ps below sign-off
+  (the layout tool delays gates with two inputs on one net). Global route ends with 7 tracks
+  of overflow at the lane corners. Ten DRC draws covered 278 of 570 windows; the 200 never
+  drawn that hold shapes lie over the SRAMs (144), the lanes (47), top cells beside them (7)
+  and the notch pins' ends (2). Revision 1's six draws covered 256, and all seven windows
+  that its wires cross.
+- ``LANES`` = 1 misses the latency bound and the throughput goal by design, and ``LANES`` = 3
+  has passed the bench in simulation only.
+- Power, IR drop, the SRAMs' clock arrival and every Liberty arc through an SRAM or a lane
+  rest on the typical-only SRAM model or on an abstract, and are estimates.
+- Revision 1 spent spare clusters 000 and 001 (no flop left, 5 and 9 gates), mapped its cones
+  onto the spares by hand (judged by the proofs, the bench and the scan and reset runs), got
+  no sign-off mutant in its new logic (nine planted by hand were caught), and changed chains
+  8 and 15, so release 1.2's scan patterns do not fit it. Our endpoint report finds no shift
+  path into ``stall_held_q``'s scan input, which sign-off times and passes.
+
 Release 1.5
 -----------
 
