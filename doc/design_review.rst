@@ -452,5 +452,6 @@ other configurations.
        ``SIGNOFF_CORES`` each. Each run is followed by the checks that read
        its run folder. The target exits 1 unless all seven give SIGNOFF
        PASS and every check passes.
-     - release run 08 (record "Release run 08")
-     - open until release run 08
+     - release run 08 (record "Release run 08"): ``make signoff
+       SIGNOFF_RELEASE=1`` alone exited 0 with SIGNOFF PASS at all seven
+     - covered

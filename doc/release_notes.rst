@@ -10,9 +10,12 @@ through a clock gate of its own, around the grade's lane, with revision 1's func
 0x5BFA0112), cycles and latency. It fits the same slot as release 1.2, with the same outline,
 floorplan, macro placement and pins in the same order. The six released configurations
 rebuild byte for byte. Release 1.6 is commit ``79b9f6d``, on which CI passed on a
-fresh clone with an empty home folder (86 steps, 29 minutes). Release run 08, ``make signoff
-SIGNOFF_RELEASE=1`` on a clean clone of it with the locked limits beside it, was under way
-when these notes were written.
+fresh clone with an empty home folder (86 steps, 29 minutes). Release run 08 (record "Release run 08"),
+``make signoff SIGNOFF_RELEASE=1`` on a clean clone of it with the locked limits beside it,
+rebuilt all seven configurations byte for byte, gave SIGNOFF PASS at each with the release
+bars and nothing pending, passed every simulation, proof and project check, and exited 0 in
+150 minutes. The hand-offs of revision 1, the grade and both low-power tops read back on
+every step.
 
 - The flow reads the grade's settings and then the low-power top's. The grade's bar on clock
   gates of the DC kind holds for synthesis and repair, and the clock tree stage sizes the SRAM
@@ -64,9 +67,10 @@ Open items of release 1.6:
   by the west edge and the spare stage failed (trial lpg_03).
 - The routed ECO still pads ports on parasitics without its own new wires. The prior stream's
   lower margin is a correction measured on this layout.
-- DRC draws of the low-power top beyond its first three (207 of 570 windows) and of the
-  low-power grade top beyond its sign-off run's own draw were under way when these notes
-  were written (record "DRC draws").
+- DRC draws: ten draws of the low-power top cover 281 of its 570 windows with no judged
+  marker. The low-power grade top has only its sign-off run's draw, 114 windows, against
+  release 1.2's 278; its further draws could not run beside the release run for memory
+  (record "DRC draws").
 - The north SRAMs' clock pins sit 44 um above the nearest row, so in both low-power tops their
   gates stand below the macros (50 to 54 ps at SS against the 60 ps held). A wide-wire rule on
   that wire was not kept by the router. Release 1.2's SRAM clock pins reach 84.5 ps and the

@@ -154,6 +154,43 @@ seed 2      114     29    207   0        0      pass
 
 The three draws covered 207 of the 570 windows with no judged marker, against 208 after the
 first three draws of release 1.2 and 278 after all ten. Seeds 3 and 4 were started and
-stopped after 20 minutes to give the release run the machine, so the low-power top falls
-short of release 1.2's ten draws by 71 windows. Of the 271 never-drawn windows that hold
-shapes, 192 touch an SRAM, 64 a lane, 56 standard cells and 2 only wires and the grid.
+stopped after 20 minutes to give release run 07 the machine.
+
+Release 1.6 added seeds 3 to 8 on the same GDS (byte for byte that of ``0e739b0``), two to four
+at a time with ``--only drc -j 3``, 40 to 60 minutes each beside the low-power grade top's
+trials, and seed 9 at low priority beside release run 08. The union of the ten draws from
+``make VARIANT=lp drc-windows``:
+
+=========== ======= ===== ===== ======== ====== ======
+draw        windows new   union unplaced judged status
+=========== ======= ===== ===== ======== ====== ======
+seed 0      114     114   114   0        0      pass
+seed 1      114     64    178   0        0      pass
+seed 2      114     29    207   0        0      pass
+seed 3      113     23    230   1        0      pass
+seed 4      113     17    247   1        0      pass
+seed 5      114     9     256   0        0      pass
+seed 6      113     5     261   1        0      pass
+seed 7      114     6     267   0        0      pass
+seed 8      112     6     273   2        0      pass
+seed 9      114     8     281   0        0      pass
+=========== ======= ===== ===== ======== ====== ======
+
+The ten draws covered 281 of the 570 windows with no judged marker, against 278 for release
+1.2's ten. Five clips could not be placed, so the union is a lower bound. Of the 197
+never-drawn windows that hold shapes, 147 touch an SRAM, 48 a lane, 6 standard cells and 2
+only wires and the grid.
+
+Low-power grade top
+-------------------
+
+The low-power grade top is a layout of its own. Its sign-off run (seed 0, run lpg_04) drew 114
+of its 570 windows with no judged marker (``make GRADE=1500 VARIANT=lp drc-windows``). Seeds 1
+to 4 were started on its GDS beside the trials and the release run and did not finish: the
+first start ended when the disk filled, and the second was stopped after 35 minutes, 25%
+through, when sign-off of the low-power top beside it was killed for want of memory (record
+"Release run 08"). A draw at ``-j 3`` holds about 3 GB, and two tops' sign-off runs took about
+29 GB of the machine's 47. No further draw was made, since the release run needed that memory for
+the rest of the working time, so the low-power grade top has 114 windows
+drawn against release 1.2's 278. Of its 363 never-drawn windows that hold shapes, 213 touch an
+SRAM, 136 standard cells, 82 a lane and 2 only wires and the grid.

@@ -81,6 +81,19 @@ lpg_01  soracte_bfa_1500_lp trial   final     -15.2  -33.4  +10.5  n/a      n/a 
 lpg_02  soracte_bfa_1500_lp trial   GDS       +8.3   0      +4.3   53       0     n/a       not run
 lpg_03  soracte_bfa_1500_lp trial   spares    n/a    n/a    n/a    n/a      n/a   n/a       not run
 lpg_04  soracte_bfa_1500_lp 1a8d70f GDS       +8.3   0      +4.4   53       0     12,160    PASS
+rel_08a all seven           79b9f6d build     n/a    n/a    n/a    n/a      n/a   n/a       not run, disk full
+rel_08b bfa_lane            79b9f6d GDS       +29.7  0      +17.9  0        0     2,063     PASS, release
+rel_08b bfa_lane_1500       79b9f6d GDS       +25.1  0      +6.0   2        0     2,107     PASS, release
+rel_08b soracte_bfa_lp      79b9f6d GDS       n/a    n/a    n/a    10       0     12,102    FAIL, killed
+rel_08b soracte_bfa_1500_lp 79b9f6d GDS       n/a    n/a    n/a    53       0     12,160    stopped
+rel_08b soracte_bfa_1500    79b9f6d GDS       n/a    n/a    n/a    30       0     12,201    stopped
+rel_08  bfa_lane            79b9f6d GDS       +29.7  0      +17.9  0        0     2,063     PASS, release
+rel_08  bfa_lane_1500       79b9f6d GDS       +25.1  0      +6.0   2        0     2,107     PASS, release
+rel_08  soracte_bfa_lp      79b9f6d GDS       +25.4  0      +10.0  10       0     12,102    PASS, release
+rel_08  soracte_bfa_1500_lp 79b9f6d GDS       +8.3   0      +4.4   53       0     12,160    PASS, release
+rel_08  soracte_bfa_1500    79b9f6d GDS       +10.4  0      +11.2  30       0     12,201    PASS, release
+rel_08  soracte_bfa_eco1    79b9f6d GDS       +27.2  0      +11.2  n/a      0     12,229    PASS, release
+rel_08  soracte_bfa         79b9f6d GDS       +27.2  0      +11.2  7        0     12,229    PASS, release
 ======= =================== ======= ========= ====== ====== ====== ======== ===== ========= ===================
 
 Rows ``eco1_a`` to ``eco1_02`` are revision 1, the metal-only change of release 1.2's top
@@ -151,4 +164,7 @@ The rows ``lpg_01`` to ``lpg_04`` are the layout trials of the low-power grade t
 "Low-power grade: layout trials"). ``lpg_01`` stopped on its negative slack at the final stage,
 and both runs of ``lpg_03`` stopped at the spare stage, which found no room for a flop by the
 west edge. ``lpg_04`` is the kept layout of ``1a8d70f`` and carries sign-off's figures.
+Rows ``rel_08a``, ``rel_08b`` and ``rel_08`` are the three starts of release run 08
+(``release_08.rst``): the first stopped in its build when the disk filled, the second lost the
+low-power top's run to the out-of-memory handler and was stopped, and the third passed.
 

@@ -84,11 +84,15 @@ with an empty home folder (86 of 86 steps, 29 minutes, beside DRC draws at low p
 Closed:
 
 - Specification, interface, floorplan, integration and verification notes, and the review
-  table (R1 to R11, C1 to C4, E1 to E10, P1 to P4 and L1 covered).
+  table (R1 to R11, C1 to C4, E1 to E10, P1 to P4, L1 and L2 covered).
 - Bit-exact model and self-checking bench on RTL and netlists, coverage and mutants above
   their goals, the top's surviving mutant proved.
 - Releases 1.2 to 1.5 signed off with the release bars and rebuilt byte for byte
   (release notes).
+- Release 1.6: `make signoff SIGNOFF_RELEASE=1` alone on a clean clone of `79b9f6d`, with
+  the lock beside it, gave SIGNOFF PASS at all seven configurations, passed every check and
+  exited 0 in 150 minutes, rebuilding every layout byte for byte (record "Release run 08",
+  finding L2 covered; two earlier starts failed on disk room and memory).
 - The low-power grade top (record "Low-power grade: layout trials"): 142.5 mW against
   175.1 mW, SRAM clock pins 48.2 mW against 80.8 mW, 4,005 routed-ECO hold buffers against
   the grade's 4,070, every SRAM clock within 53.3 ps at SS, only SRAM gates of the DC
@@ -96,12 +100,11 @@ Closed:
 
 Open:
 
-- Release run 08, `make signoff SIGNOFF_RELEASE=1` on a clean clone of `79b9f6d` for all
-  seven configurations (finding L2), was still running at this commit.
 - The low-power grade top's flat setup is +3.9 ps against the grade's +6.8 ps: lane 0's scan
   inputs bind, and a third lane clock buffer crowded the west rows (record, lpg_03).
-- DRC draws of the low-power top cover 207 of 570 windows and the low-power grade top only
-  its sign-off draw, against release 1.2's 278 (record "DRC draws").
+- DRC draws: the low-power top's ten cover 281 of 570 windows with no judged marker, but the
+  low-power grade top has only its sign-off draw, 114 windows, against 278 asked (record
+  "DRC draws").
 - The low-power tops' north SRAM gates stand 44 um below their pins (52 to 54 ps at SS).
   Release 1.2's SRAM clocks reach 84.5 ps and the grade top's 81.6 ps, judged by no limit.
 - Grade: the flow reads port paths up to 3.9 ps above sign-off, global route ends with 30
