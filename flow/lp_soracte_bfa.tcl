@@ -27,3 +27,11 @@ set macro_tap_buffer BUFx12f_ASAP7_75t_SL
 set port_hold_margin 2
 set port_hold_deferred {repair groute}
 set port_hold_group_margins {{prior_valid prior_data[*]} {eco -6}}
+
+# SRAM CLOCK WIRES
+# The project holds the SRAM clock pins to 60 ps at the slow corner. Where a routed gate's net
+# still reaches over 58 ps, 2 ps under that limit, the routed ECO routes it again with the clock
+# layers raised to M6-M7 (flow/eco.tcl). In revision 1's low-power top on the restored notch, one
+# north SRAM's wire ran 34 um of its 45 um on M5 and gave 60.6 ps; routed again, 58.0 ps.
+set macro_clock_reroute_slew 58
+set macro_clock_reroute_layers M6-M7
