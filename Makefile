@@ -88,9 +88,9 @@ lp-checks:
 		slack-correlation macro-paths port-paths power-parts $(if $(GRADE),dc-gates)
 
 # AXI RESET BENCH FAULT
-# Each AXI reset case of the repair (eco/axi_reset.patch) in a run of its own, on a copy of the
-# 709 ps top's RTL whose register file is reset by the tree's leaf alone, as revision 1's is.
-# Each run must fail with its own message.
+# The first two AXI reset cases of the repair (eco/axi_reset.patch), each in a run of its own, on
+# a copy of the 709 ps top's RTL whose register file is reset by the tree's leaf alone, as
+# revision 1's is. Each run must fail with its own message.
 AXI_RESET_FAULT := $(BUILD)/checks/faults/axi_reset
 AXI_RESET_SOURCES := $(BUILD)/soracte_bfa/src
 AXI_RESET_RESPONSE_FAILS := axi_reset_response: s_axi_bvalid is 1
@@ -108,6 +108,25 @@ axi-reset-bench-fault:
 		axi_reset_response $(AXI_RESET_FAULT)/design.json,$(AXI_RESET_RESPONSE_FAILS))
 	$(call expect_fail,axi_reset_withdraw,scripts/planted_bench.sh $(AXI_RESET_FAULT)/rtl $(AXI_RESET_FAULT)/withdraw \
 		axi_reset_withdraw $(AXI_RESET_FAULT)/design.json,$(AXI_RESET_WITHDRAW_FAILS))
+
+# AXI RESET STATUS FAULT
+# The run of the three AXI reset cases on a copy of the 709 ps top's RTL whose STATUS register
+# leaves reset two axi_clk edges after the rest of the register file. The frame end that the
+# third case places four core cycles after the release then never reaches STATUS, and the run
+# must fail on that case's STATUS read.
+AXI_STATUS_FAULT := $(BUILD)/checks/faults/axi_reset_status
+AXI_STATUS_FAILS := axi_reset_status: STATUS reads
+.PHONY: axi-reset-status-fault
+axi-reset-status-fault:
+	$(MAKE) LEVEL=soracte_bfa GRADE= VARIANT= top_design
+	@rm -rf $(AXI_STATUS_FAULT)
+	@mkdir -p $(AXI_STATUS_FAULT)/rtl
+	cp $(AXI_RESET_SOURCES)/rtl/*.sv $(AXI_STATUS_FAULT)/rtl/
+	$(PYTHON) scripts/eco_design.py design.json $(AXI_RESET_SOURCES) $(call AXI_RESET_RUN,axi_reset_cases) \
+		> $(AXI_STATUS_FAULT)/design.json
+	$(PYTHON) scripts/plant_fault.py late_status_set $(AXI_RESET_SOURCES)/rtl/bfa_regs.sv $(AXI_STATUS_FAULT)/rtl/bfa_regs.sv
+	$(call expect_fail,axi_reset_status,scripts/planted_bench.sh $(AXI_STATUS_FAULT)/rtl $(AXI_STATUS_FAULT)/work \
+		axi_reset_cases $(AXI_STATUS_FAULT)/design.json,$(AXI_STATUS_FAILS))
 
 # THREE LANES
 # Every bench run of the 709 ps top's design file on its RTL at LANES = 3, a value that is not
@@ -321,7 +340,7 @@ $(DIR)/synth.key $(DIR)/equiv.key: | $(ECO_SOURCES)/patched
 endif
 
 # The top's directed bench runs beyond the frozen design file's: revision 1's stalled flag and
-# the two AXI reset cases of the repair. Sign-off takes at most 12 runs, so both cases share one.
+# the three AXI reset cases of the repair. Sign-off takes at most 12 runs, so the cases share one.
 TOP_RUNS := "+test=stalled +seed=11 +verilator+rand+reset+2 +verilator+seed+11" $(call AXI_RESET_RUN,axi_reset_cases)
 
 # SPEED GRADE

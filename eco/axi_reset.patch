@@ -164,7 +164,7 @@
      $finish;
    endfunction
  
-@@ -608,26 +617,33 @@
+@@ -608,26 +617,44 @@
        else begin
          if (frame_count >= frame_total)
            status_unknown(STATUS_OVERRUN);
@@ -194,17 +194,28 @@
  
 +  // The header takes GRID at the next core_clk edge. The register model keeps its contents
 +  // until axi_reset_end, but the register file holds the reset value from the first edge of
-+  // an AXI reset.
++  // an AXI reset. A GRID write accepted at the header's own edge is already in the register,
++  // while the model applies it only after the header in update.
 +  function automatic int header_grid_tiles();
++    logic [3:0] tiles_x_m1;
++    logic [3:0] tiles_y_m1;
 +    if (axi_in_reset && axi_reset_assert >= 0 && edge_count >= axi_reset_assert)
 +      return 256;
-+    return (int'(reg_tiles_x_m1) + 1) * (int'(reg_tiles_y_m1) + 1);
++    tiles_x_m1 = reg_tiles_x_m1;
++    tiles_y_m1 = reg_tiles_y_m1;
++    if (aw_fire && is_axi_edge(edge_count) && aw_address[11:2] == ADDR_GRID[11:2]) begin
++      if (aw_strobe[0])
++        tiles_x_m1 = aw_data[3:0];
++      if (aw_strobe[1])
++        tiles_y_m1 = aw_data[11:8];
++    end
++    return (int'(tiles_x_m1) + 1) * (int'(tiles_y_m1) + 1);
 +  endfunction
 +
    function automatic void drive_cur();
      bfa_tile tile;
      if (cur_valid && !cur_fire)
-@@ -731,16 +747,20 @@
+@@ -731,16 +758,20 @@
    endfunction
  
    // STATUS MODEL
@@ -230,7 +241,7 @@
      if (status_state[bit_index] != 1)
        status_state[bit_index] = 2;
    endfunction
-@@ -878,6 +898,11 @@
+@@ -878,6 +909,11 @@
      ar_first_cycle = 1'b0;
      drive_axi_requests();
  
@@ -242,7 +253,7 @@
      if (s_axi_bvalid === 1'b1 && bready_wait > 0) begin
        bready_wait--;
        s_axi_bready = 1'b0;
-@@ -1158,8 +1183,8 @@
+@@ -1158,8 +1194,8 @@
        axi_block_until++;
      counters_blur_until = core_reset_release + 8;
      access_base = axi_block_until;
@@ -253,7 +264,7 @@
    endtask
  
    function automatic void flush_after_core_reset();
-@@ -1208,16 +1233,13 @@
+@@ -1208,16 +1244,13 @@
      r_prev_waiting = 1'b0;
      reg_enable = 1'b1;
      enable_off_from = -1;
@@ -273,7 +284,7 @@
    endtask
  
    task automatic axi_reset(int axi_cycles = 4);
-@@ -1279,10 +1301,13 @@
+@@ -1279,10 +1312,13 @@
               bfa_tile::count_saturated);
      if (expect_queue.size() != 0)
        fail($sformatf("%0d expected beats never came out", expect_queue.size()));
@@ -288,7 +299,7 @@
      $finish(0);
    endtask
  
-@@ -1298,6 +1323,9 @@
+@@ -1298,6 +1334,9 @@
        "loader":       test_loader();
        "core_reset":   test_core_reset();
        "axi_reset":    test_axi_reset();
@@ -298,7 +309,7 @@
        "registers":    test_registers();
        "stalled":      test_stalled();
        default: begin
-@@ -1737,6 +1765,150 @@
+@@ -1737,6 +1776,221 @@
      status_check(3'b001, "after a frame following both resets");
    endtask
  
@@ -438,18 +449,89 @@
 +    status_check(3'b000, "after two tiles of a 16 x 16 frame");
 +  endtask
 +
-+  // Both AXI reset cases in one run, the response case first. The withdrawn write's case needs
-+  // no power-up of its own, since the reset it drives sets GRID back to 16 x 16.
++  // A 1 x 1 frame whose first header is taken at the edge that accepts its GRID write, and whose
++  // last cell is held by out_ready until the edge four core cycles after the one that samples
++  // s_axi_aresetn high. Its done event reaches STATUS at the first axi_clk edge after the
++  // register file leaves reset (release + 6), the earliest set that the STATUS model judges.
++  task automatic axi_reset_status_case();
++    logic [31:0] data;
++    bfa_tile     tile;
++    longint      planned;
++    int          guard;
++    set_frame(81, 1, 1);
++    tile = make_tile(0, 0, random_ego(), random_ego(), 1'b1);
++
++    // GRID write and header at one edge
++    wait_axi_drive_point();
++    planned = edge_count + 2 * axi_usual_latency;
++    start_write(ADDR_GRID, 32'h0000_0000);
++    wait_cycles(2 * axi_usual_latency - 2);
++    queue_tile(tile);
++    wait_header(tile);
++    wait_write_done();
++    if (aw_accept_edge != planned || last_header_edge != planned)
++      fail($sformatf("axi_reset_status: GRID write accepted at edge %0d and header taken at edge %0d, planned for %0d",
++                     aw_accept_edge, last_header_edge, planned));
++
++    // Last cell held
++    guard = 0;
++    while (cur_queue.size() != 0) begin
++      step();
++      guard++;
++      if (guard > 30000)
++        stop_run("axi_reset_status: the tile's current beats never all taken");
++    end
++    out_force_low = 1'b1;
++    wait_cycles(2 * LATENCY_BOUND);
++    guard = 0;
++    while (expect_queue.size() > 1) begin
++      out_force_low = 1'b0;
++      step();
++      out_force_low = 1'b1;
++      step();
++      guard++;
++      if (guard > 100)
++        stop_run("axi_reset_status: cells before the last never came out");
++    end
++    if (expect_queue.size() != 1 || !expect_queue[0].frame_end || out_valid !== 1'b1)
++      fail("axi_reset_status: the frame's last cell is not waiting before the AXI reset");
++
++    // Frame end at release + 4
++    axi_reset_begin();
++    wait_cycles(8);
++    axi_reset_end();
++    ready_low_first = edge_count + 1;
++    ready_low_last = axi_reset_release + 3;
++    out_force_low = 1'b0;
++    wait_cycles(8);
++    if (expect_queue.size() != 0 || last_output_edge != axi_reset_release + 4)
++      fail($sformatf("axi_reset_status: last cell taken at edge %0d, planned for %0d", last_output_edge,
++                     axi_reset_release + 4));
++
++    wait_cycles(BLUR + 4);
++    r_check = 1'b0;
++    axi_read(ADDR_STATUS, data);
++    r_check = 1'b1;
++    if (data[2:0] !== 3'b001)
++      fail($sformatf("axi_reset_status: STATUS reads %h after a frame end at release + 4, expected done alone",
++                     data));
++    status_check(3'b001, "after a frame end at AXI reset release + 4");
++  endtask
++
++  // The three AXI reset cases in one run, the response case first. The later cases need no
++  // power-up of their own, since the withdrawn write's reset sets GRID back to 16 x 16 and the
++  // STATUS case writes GRID itself.
 +  task automatic test_axi_reset_cases();
 +    test_axi_reset_response();
 +    watchdog_edges = 40000;
 +    axi_reset_withdraw_case();
++    axi_reset_status_case();
 +  endtask
 +
    // Register file: strobes, unmapped offsets, same-edge read and write, set against clear.
    task automatic test_registers();
      logic [31:0] data;
-@@ -2064,15 +2236,16 @@
+@@ -2064,15 +2318,16 @@
      fail("no stall cycle could be placed at a core reset");
    endtask
  

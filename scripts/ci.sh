@@ -274,6 +274,7 @@ step soracte_bfa.design_file make --no-print-directory LEVEL=soracte_bfa top_des
 step bfa_lane.function function_checks bfa_lane &
 step soracte_bfa.function function_checks soracte_bfa &
 step soracte_bfa.axi_reset_fault make --no-print-directory axi-reset-bench-fault &
+step soracte_bfa.axi_reset_status_fault make --no-print-directory axi-reset-status-fault &
 step soracte_bfa.three_lanes make --no-print-directory lanes-bench &
 step project.survivor_proof make --no-print-directory survivor-proof &
 step project.survivor_proof_fault make --no-print-directory survivor-proof-fault &

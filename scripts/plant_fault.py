@@ -176,6 +176,25 @@ def leaf_reset_only(source, target):
     open(target, "w").write(text.replace(old, "assign axi_regs_rst_n = axi_rst_n;"))
 
 
+def late_status_set(source, target):
+    """Holds STATUS in reset for two more axi_clk edges after the rest of the register file."""
+    text = open(source).read()
+    changes = [
+        ("  assign axi_regs_rst_n = axi_rst_n & axi_rst_pin_n;\n",
+         "  assign axi_regs_rst_n = axi_rst_n & axi_rst_pin_n;\n\n"
+         "  logic [1:0] status_rst_q;\n  logic       status_rst_n;\n\n"
+         "  always_ff @(posedge axi_clk)\n    status_rst_q <= {status_rst_q[0], axi_regs_rst_n};\n\n"
+         "  assign status_rst_n = axi_regs_rst_n & status_rst_q[1];\n"),
+        ("      status_q <= (status_q & ~status_clear) | {stall_held_q, event_held_q};\n",
+         "      status_q <= status_rst_n ? (status_q & ~status_clear) | {stall_held_q, event_held_q} : '0;\n"),
+    ]
+    for old, new in changes:
+        if text.count(old) != 1:
+            sys.exit(f"plant_fault: no single '{old.strip()}' in {source}")
+        text = text.replace(old, new)
+    open(target, "w").write(text)
+
+
 def late_macro_gate(source, target):
     """Feeds each macro's clock gate with its enable one cycle late, through a new register."""
     text = open(source).read()
@@ -409,6 +428,7 @@ FAULTS = {
     "lane_pipe_kept": lane_pipe_kept,
     "stream_closed_early": stream_closed_early,
     "leaf_reset_only": leaf_reset_only,
+    "late_status_set": late_status_set,
     "late_macro_gate": late_macro_gate,
     "open_macro_gate": open_macro_gate,
     "dc_gate": dc_gate,
