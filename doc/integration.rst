@@ -532,8 +532,8 @@ release 1.2's top, marked (1.3).
 =============================================== ======================= ===========================
 figure                                          low-power top           709 ps top or release 1.3
 =============================================== ======================= ===========================
-SRAM clock slew at SS                           36.7 to 60.6 ps, 1 of   54.7 to 82.8 ps, 12 of 20
-                                                20 pins over 60 ps      pins over 60 ps
+SRAM clock slew at SS                           36.7 to 58.0 ps, none   54.7 to 82.8 ps, 12 of 20
+                                                over 60 ps              pins over 60 ps
 SRAM clock lead at FF over its input registers  15.1 to 49.9 ps         -15.4 to 24.8 ps (1.3)
 SRAM clock lead at SS                           46.2 to 122.6 ps        -12.1 to 42.2 ps (1.3)
 hold buffers on worst SRAM input paths, summed  332                     1,730 (1.3)
@@ -546,11 +546,10 @@ port registers, farthest from the mean at SS    13.5 ps (flat timing)   11.4 ps 
 port skew, sign-off, SS                         12.9 ps                 13.1 ps
 =============================================== ======================= ===========================
 
-The SRAM clock slew fails the project's limit of 60 ps on this layout. The
-clock pin of ``u_gather.u_north.u_feat_b0_s3.u_macro`` rises in 60.6 ps at
-SS, so ``make VARIANT=lp clock-skew`` fails, while the other nineteen pins
-rise in 36.7 to 55.8 ps. Sign-off's own slew check covers register clock
-pins only and passed.
+Every SRAM clock pin meets the project's limit of 60 ps at SS. The slowest,
+``u_gather.u_north.u_feat_b0_s3.u_macro``, rises in 58.0 ps, since the routed
+ECO routed its gate's net again on the upper clock layers (60.6 ps before).
+Sign-off's own slew check covers register clock pins only.
 
 No hold buffer sits on the paths into ``ce_q`` and ``mem_ce``, and the gate
 enables meet hold at FF. The chip must time the block's views with the

@@ -214,7 +214,7 @@ run (``designs/bfa_lane.json``).
      - Interface, Registers
    * - 12
      - ``+test=axi_reset_cases``
-     - Both AXI reset cases of the repair, one after the other. First a write response and a read response are left waiting, then ``s_axi_aresetn`` is low after ``axi_clk`` edge 0 for the minimum four edges, with ``s_axi_bready`` and ``s_axi_rready`` random from the first reset edge. ``s_axi_bvalid`` and ``s_axi_rvalid`` must be low from the second edge that samples the reset, and no handshake may happen. A read started after edge 5 must be accepted at edge 9 exactly and a write started after edge 7 at edge 10, and ``GRID`` reads its reset value, then the written one. Then a ``GRID`` write whose readies are already high is withdrawn by an AXI reset before its accepting edge and must not take place, and no write response may come. A first-tile header at the ``core_clk`` edge after the reset's first edge copies 16 x 16, ``STATUS`` reads 0 after the first tile, and a second tile sets no ``overrun``.
+     - Both AXI reset cases of the repair, one after the other. First a write response and a read response are left waiting, then ``s_axi_aresetn`` is low after ``axi_clk`` edge 0 for the minimum four edges, with ``s_axi_bready`` and ``s_axi_rready`` random from the first reset edge. ``s_axi_bvalid`` and ``s_axi_rvalid`` must be low from the second edge that samples the reset, and no handshake may happen. A read started after edge 5 must be accepted at edge 9 exactly and a write started after edge 7 at edge 10, and ``GRID`` reads its reset value, then the written one. Then a ``GRID`` write whose readies are already high is withdrawn by an AXI reset before its accepting edge and must not take place, and no write response may come. A first-tile header at the ``core_clk`` edge after the reset's first edge copies 16 x 16, ``STATUS`` reads 0 after the first tile, and a second tile sets no ``overrun``. Last, a ``GRID`` write of 1 x 1 is accepted at the edge that takes a first-tile header, so the frame is one tile, and ``out_ready`` holds its last cell through an AXI reset until the ``core_clk`` edge four cycles after the release. ``done`` must then read 1 in ``STATUS``.
      - Interface, AXI reset alone, Handshakes and Registers; Specification, Frames
 
 Each run also takes ``+seed=N`` (run number N) and ``+verilator+rand+reset+2
@@ -279,17 +279,31 @@ The AXI reset repair patch, applied after revision 1's, also changes the
 bench. It models the register file in reset from the first ``axi_clk`` edge
 that samples ``s_axi_aresetn`` low (Interface, AXI reset alone), judges the
 AXI outputs of the reset edges in place of the usual handshake checks, and
-adds run 12. Sign-off takes at most twelve runs, so the two cases share it
-(``+test=axi_reset_cases``); the bench also runs each alone
+adds run 12. Sign-off takes at most twelve runs, so the three cases share it
+(``+test=axi_reset_cases``); the bench also runs the first two alone
 (``+test=axi_reset_response``, ``+test=axi_reset_withdraw``). On revision
 1's RTL, whose register file is reset by the tree's leaf alone, the repaired
 bench also fails run 9 (``axi_reset``).
+
+An event may be lost while the AXI logic is in reset. The model lets an event
+before ``core_clk`` edge release + 4 go unseen and wants every later one in
+``STATUS`` (release is the edge that samples ``s_axi_aresetn`` high). The
+third case ends its frame exactly at release + 4, and its ``done`` reaches
+``STATUS`` at the ``axi_clk`` edge at release + 6, the first after the
+register file leaves reset. Moved to release + 3 on a scratch copy of the
+bench, the clean RTL still set ``done``, so the model's bound is one edge
+cautious. The model also takes a ``GRID`` write accepted at a first-tile
+header's own edge into that header's copy, as the RTL does.
 
 ``make axi-reset-bench-fault`` copies the 709 ps top's patched RTL, resets
 its register file from the leaf alone, as revision 1's is, and runs each case
 alone on the copy, from a design file of its own. It passes only where each run fails with its own message:
 ``axi_reset_response: s_axi_bvalid is 1`` and ``axi_reset_withdraw: write
-response at axi_clk edge``. CI runs it.
+response at axi_clk edge``. ``make axi-reset-status-fault`` runs
+``axi_reset_cases`` on a copy whose ``STATUS`` register leaves reset two
+``axi_clk`` edges after the rest of the register file, so the frame end at
+release + 4 is lost. It passes only where the run fails with
+``axi_reset_status: STATUS reads``. CI runs both.
 
 Speed grade 1500
 ----------------

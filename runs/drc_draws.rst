@@ -194,3 +194,29 @@ through, when sign-off of the low-power top beside it was killed for want of mem
 the rest of the working time, so the low-power grade top has 114 windows
 drawn against release 1.2's 278. Of its 363 never-drawn windows that hold shapes, 213 touch an
 SRAM, 136 standard cells, 82 a lane and 2 only wires and the grid.
+
+Restored notch
+--------------
+
+Every top was laid out anew for the notch of 311 rows (record "AXI reset repair and restored
+notch: layout runs"). Beside the sign-off run's draw of each top (seed 0, 114 windows, no
+judged marker in any), we ran seeds 1 and 2 on the 709 ps top's GDS of run an_01, which
+release run 09 rebuilt byte for byte, each with ``--only drc -j 3`` at low priority beside two
+recording runs (45 minutes each, side by side)::
+
+    signoff run signoff/soracte_bfa.toml --only drc --seed N -j 3 --out build/drc_draws/seedN
+
+``make drc-windows`` placed the clips:
+
+=========== ======= ===== ===== ======== ====== ======
+draw        windows new   union unplaced judged status
+=========== ======= ===== ===== ======== ====== ======
+seed 0      114     114   114   0        0      pass
+seed 1      114     65    179   0        0      pass
+seed 2      114     30    209   0        0      pass
+=========== ======= ===== ===== ======== ====== ======
+
+The three draws covered 209 of the 570 windows with no judged marker, against 208 after the
+first three draws of release 1.2. Of the 269 never-drawn windows that hold shapes, 189 touch
+an SRAM, 65 a lane, 55 standard cells and 2 only wires and the grid. The other three tops have
+only their sign-off run's draw.
