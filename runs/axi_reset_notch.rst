@@ -35,7 +35,9 @@ an_01    soracte_bfa_1500_lp  repair and notch                -5.0 / 3.3  +8.7 /
 an_01    soracte_bfa_lp       repair and notch                n/a         -25.5, stopped  n/a      2,564     no
 an_02    soracte_bfa_lp       ports padded in the ECO only,   -13.4 / 7.3 +17.7 / +0.2    80       3,879     no
                               2 ps; prior stream at -10 ps
-an_03    soracte_bfa_lp       prior stream at -6 ps           -13.4 / 7.3 +19.2 / +5.7    80       3,918     yes
+an_03    soracte_bfa_lp       prior stream at -6 ps           -13.4 / 7.3 +19.2 / +5.7    80       3,918     no
+an_04    soracte_bfa_lp       one SRAM clock net routed again -13.4 / 7.3 +19.2 / +5.7    80       3,918     yes
+                              on M6-M7 in the ECO
 ======== ==================== =============================== =========== =============== ======== ========= ====
 
 - an_01 is the committed flow of ``6ef52bf``. Three tops met timing. The low-power top
@@ -56,6 +58,7 @@ an_03    soracte_bfa_lp       prior stream at -6 ps           -13.4 / 7.3 +19.2 
   reads +5.7 ps of hold at FF and +19.2 ps of setup, and sign-off passed (below). The
   low-power grade top reads the same file and keeps its own -10 ps; rebuilt with the changed
   file, it came out byte for byte as in an_01.
+- an_04 routes one SRAM clock net again in the routed ECO (below). Only that net changed.
 
 Overflow at the notch
 ---------------------
@@ -70,6 +73,47 @@ notch south pins (``out_feat[112:255]`` on M3) stand in the rest. The layout too
 ``global_route -grid_origin`` only moves the written guides, not the grid, so the grid cannot be
 aligned to the notch. The rest of the overflow lies where release 1.6's did, around x 50 to
 100 um and y 50 to 70 um, below the lanes' input corners.
+
+SRAM clock wire
+---------------
+
+The project's flat timing holds the low-power top's twenty SRAM clock pins to 60 ps at SS. On
+an_03 one pin missed it::
+
+    clock_skew: func_SS: 20 SRAM clock pins, rising slew 36.7 to 60.6 ps (u_gather.u_north.u_feat_b0_s3.u_macro), at most 60 ps
+
+The pin sits at the macro's top corner, 44 um above its gate (``ICGx8DC``, the largest) in
+the row under the north macros. The other north gates' nets climb to M7 next to the gate and
+run the 44 um there, and lose 3 ps of slew over the wire. This net ran 34 um on M5 before
+climbing, and lost 12 ps. In a scratch session on an_03's routed database, routing it again
+with the clock layers raised to M6-M7 gave 58.0 ps: the router still keeps 23 um on M5, as
+the M7 tracks above the gate are taken. Routing all twenty gate nets so made some of the
+others slower (``u_feat_b1_s0`` by 2.3 ps, to 56.7 ps), so the flow routes only the nets
+over the limit.
+
+The routed ECO (``flow/eco.tcl``) now reads each SRAM clock pin's slew at SS on the routed
+stage's extracted wires, where the settings give ``macro_clock_reroute_slew``, and routes
+each gate net over it again with ``macro_clock_reroute_layers``. The low-power tops set 58 ps
+(2 ps under the limit) and M6-M7. In an_04 the ECO printed::
+
+    eco: SRAM clock pin u_gather.u_north.u_feat_b0_s3.u_macro/clk 60.6 ps at slow, net _019493_ routed again on M6-M7
+
+and detailed routing ended with no violation. The low-power grade top has no pin over 58 ps
+and came out byte for byte as before, as did both lanes and the other two tops.
+
+========================================= ============== ==============
+figure (flat timing and macro paths)      an_03          an_04
+========================================= ============== ==============
+SRAM clock slew at SS, range              36.7 to 60.6   36.7 to 58.0
+``u_feat_b0_s3`` slew at SS / FF          60.6 / 49.9    58.0 / 47.0
+``u_feat_b0_s3`` clock arrival at SS      170.5          169.4
+``u_feat_b0_s3`` lead at FF               37.5           38.6
+flat setup at SS / hold at FF             +17.0 / +6.2   +17.0 / +6.2
+========================================= ============== ==============
+
+Slews, arrivals and slacks in ps. ``make VARIANT=lp clock-skew`` passes on an_04. Sign-off
+with ``--record`` on an_04 passed (29 checks, lock, antenna, rebuilt, faults and record not
+applicable) and wrote the same figures as an_03's run to ``runs/signoff.csv``.
 
 Sign-off
 --------

@@ -57,18 +57,18 @@ soracte_bfa_1500,timed_endpoints,77446
 soracte_bfa_1500,wire_length_um,718092
 soracte_bfa_1500_lp,bench_frame_cycles,165661
 soracte_bfa_1500_lp,bench_max_latency,22
-soracte_bfa_1500_lp,cell_area_um2,12159.5
+soracte_bfa_1500_lp,cell_area_um2,12100.9
 soracte_bfa_1500_lp,core_area_um2,41467.3
 soracte_bfa_1500_lp,die_area_um2,55532.3
 soracte_bfa_1500_lp,excepted_endpoints,0
 soracte_bfa_1500_lp,exceptions,1
-soracte_bfa_1500_lp,hold_slack_ns,0.004384
+soracte_bfa_1500_lp,hold_slack_ns,0.006231
 soracte_bfa_1500_lp,period_ns,0.666
-soracte_bfa_1500_lp,power_mw,142.536
-soracte_bfa_1500_lp,setup_slack_ns,0.008269
-soracte_bfa_1500_lp,synth_cells,53015
+soracte_bfa_1500_lp,power_mw,142.148
+soracte_bfa_1500_lp,setup_slack_ns,0.010031
+soracte_bfa_1500_lp,synth_cells,52562
 soracte_bfa_1500_lp,timed_endpoints,77486
-soracte_bfa_1500_lp,wire_length_um,712933
+soracte_bfa_1500_lp,wire_length_um,706556
 soracte_bfa_eco1,bench_frame_cycles,165661
 soracte_bfa_eco1,bench_max_latency,22
 soracte_bfa_eco1,cell_area_um2,12229.3
