@@ -24,7 +24,7 @@ top and revision 1's metal-only change of it (section Revision 1) are no
 longer built or delivered. All four tops were laid out anew for the notch of
 311 rows (record "AXI reset repair and restored notch: layout runs"): the
 709 ps top, the grade top and the low-power grade top in run an_01, and the
-low-power top in run an_03. The tables of these notes are made by ``make
+low-power top in run an_04. The tables of these notes are made by ``make
 integration-tables`` and the targets that each names, and are made again from
 every new layout. A figure that is still of a layout no longer built names
 that layout.
@@ -451,7 +451,7 @@ netlist, parasitics, spare table and scan patterns are not the 709 ps top's.
 and reads them back with the steps of Hand-off views. The Liberty views are
 written at 709 ps, and the collected SDC is the 709 ps top's SDC with no
 period line, so it times 709 ps as well. The results below are of the
-layout of run an_03.
+layout of run an_04, read back in release run 10.
 
 ======== =================================================================
 step     result
@@ -480,7 +480,7 @@ and the rows add up to sign-off's total. Before is the sign-off run of
 release 1.3, revision 1's metal-only change on release 1.2's top, which is no
 longer built. No split of the 709 ps top of run an_01 was made, and its
 sign-off total is 164.9 mW. After is the sign-off run of the layout of run
-an_03.
+an_04 in release run 10.
 
 =============================== =============================== ===============================
 part                            before (mW)                     after (mW)
@@ -524,7 +524,7 @@ Each gate is driven by a ``BUFx12f`` tap buffer of its own
 (``sram_gate_tap_N``) on the ungated tree. The gates open in shift, so the
 macros are clocked there as in the ungated tops. The figures below are from
 ``make VARIANT=lp macro-paths`` and ``clock-skew`` on the flow's parasitics
-of the layout of run an_03 and from its sign-off run. Beside them stand the
+of the layout of run an_04 and from its sign-off run. Beside them stand the
 709 ps top of run an_01 (its project checks and sign-off run) and, where no
 macro paths were read on that top, release 1.3, the metal-only change on
 release 1.2's top, marked (1.3).

@@ -1,6 +1,65 @@
 Soracte-BFA release notes
 =========================
 
+Release 1.8
+-----------
+
+Release 1.8 completes release 1.7. The low-power top's one SRAM clock net that missed the
+project's 60 ps slew limit is routed again in the routed ECO, and the bench judges a
+``STATUS`` event in the first cycles after an AXI reset. The four tops and both lanes are
+those of release 1.7 but for that net of ``soracte_bfa_lp``, and ``ID`` still reads
+0x5BFA0112. Release 1.8 is commit ``f133909``. Release run 10, ``make signoff
+SIGNOFF_RELEASE=1`` on a clean clone of it with the locked limits beside it, rebuilt all six
+layouts byte for byte equal to the main build and gave SIGNOFF PASS with the release bars at
+all six configurations, every scan, reset, equivalence, macro clock, crossing and project check
+passing (make target exit 0, 144 minutes). The four hand-offs read back on every step. CI
+passed on a fresh clone of ``4c87a8a`` (80 of 80 steps, 33 minutes); the later commit adds
+the recorded rows and a run record only.
+
+- The routed ECO routes an SRAM clock net again, with the clock layers raised to M6-M7, where
+  its pin's slew at SS exceeds ``macro_clock_reroute_slew`` on the routed stage's extracted
+  wires. The low-power tops set 58 ps. In ``soracte_bfa_lp`` the net of ``u_feat_b0_s3``,
+  which ran 34 of its 45 um on M5, now keeps 23 um there and its pin rises in 58.0 ps at SS
+  (was 60.6 ps). Its SRAM clock pins rise in 36.7 to 58.0 ps, those of the low-power grade
+  top, which needed no change, in 37.1 to 55.6 ps (record "AXI reset repair and restored
+  notch: layout runs", run an_04). Sign-off's figures of the low-power top are unchanged.
+- The bench run ``axi_reset_cases`` has a third case: a 1 x 1 frame whose ``GRID`` write is
+  accepted at the edge that takes its header, and whose last cell leaves four ``core_clk``
+  cycles after the AXI reset's release. ``done`` must read 1 in ``STATUS``. ``make
+  axi-reset-status-fault`` (in CI) sees the run fail on a register file whose ``STATUS``
+  leaves reset two ``axi_clk`` edges late. The model now takes a ``GRID`` write accepted at
+  a first-tile header's own edge into that header's copy, as the RTL does. The RTL is
+  unchanged.
+- ``soracte_bfa_1500`` and ``soracte_bfa_1500_lp`` are recorded on their own layouts, and
+  release run 10 judged them against those rows.
+- The 709 ps top has two more DRC draws: 209 of 570 windows drawn, no judged marker.
+
+=================== ======== =========== ============= ============= ========= ============= ========
+top                 verdict  setup (ps)  hold SS / FF  flat setup /  port skew IR top / sum   power
+                                                       hold (ps)     (ps)                    (mW)
+=================== ======== =========== ============= ============= ========= ============= ========
+soracte_bfa         PASS     +16.1       +26.0 / +10.3 +13.1 / +10.3 13.1      1.71 / 2.19%  164.9
+soracte_bfa_1500    PASS     +24.3       +29.9 / +5.5  +21.5 / +7.6  11.2      1.79 / 2.39%  174.6
+soracte_bfa_lp      PASS     +17.3       +29.2 / +4.0  +17.0 / +6.2  15.0      1.73 / 2.25%  134.3
+soracte_bfa_1500_lp PASS     +10.0       +28.2 / +6.2  +2.1 / +9.7   13.3      1.58 / 2.17%  142.1
+=================== ======== =========== ============= ============= ========= ============= ========
+
+Figures of release run 10. Open in release 1.8:
+
+- Global route overflow of 39 to 89 tracks, 35 gcell edges of each top in the row under the
+  notch's south edge (release 1.7). Detailed routing ends with no violation at every top.
+- DRC runs on draws of windows: three draws of the 709 ps top (209 windows), one of each other
+  top (114).
+- ``ID`` is unchanged, so software cannot tell a part of releases 1.7 and 1.8 from one of
+  releases 1.3 to 1.6.
+- A request whose valid is first sampled at the edge after the one that samples ARESETn high
+  is accepted one edge later than usual (interface, AXI reset alone).
+- The low-power grade top's flat setup is +2.1 ps.
+- Earlier opens of the lanes and of the low-power tops stand: the lane's flow report reads up
+  to 3.0 ps below sign-off, ``LANES`` = 1 misses its goals by design and ``LANES`` = 3 is
+  simulated only, the north SRAM gates stand 44 um below their pins, and power rests on the
+  kit's SRAM model.
+
 Release 1.7
 -----------
 

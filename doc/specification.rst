@@ -703,10 +703,13 @@ gives on the placement estimate, and keeps the one closest to the aims.
 
 Sign-off's clock slew check covers register clock pins only. The flat timing
 sessions of the project's checks hold the low-power top's SRAM clock pins to
-60 ps. The layout of run an_03 (record "AXI reset repair and restored notch:
-layout runs") fails that check. Its SRAM clock pins rise in 36.7 to 60.6 ps
-at SS, and the pin of ``u_gather.u_north.u_feat_b0_s3.u_macro``, behind an
-``ICGx8DC`` at the north row, takes the 60.6 ps.
+60 ps. The gate is sized on the placement estimate for 50 ps, which leaves
+10 ps to the routed wire. Where a routed net still exceeds 58 ps, the routed
+ECO routes it again with the clock layers raised to M6-M7. In the layout of
+run an_04 (record "AXI reset repair and restored notch: layout runs") the
+SRAM clock pins rise in 36.7 to 58.0 ps at SS. The slowest,
+``u_gather.u_north.u_feat_b0_s3.u_macro``, is behind an ``ICGx8DC`` at the
+north row and had 60.6 ps before its net was routed again.
 
 Low-power speed grade
 ---------------------

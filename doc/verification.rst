@@ -411,16 +411,15 @@ its draw takes them, and ``make LEVEL=soracte_bfa VARIANT=lp equiv`` proves
 the routed netlist equal to the patched RTL.
 
 ========================= ===================================================================
-item                      result (sign-off run with ``--record`` on the layout of run an_03)
+item                      result (release run 10, on the layout of run an_04)
 ========================= ===================================================================
-bench on the patched RTL  PASS, 16 of 16 items, revision 1's frame cycles (165,661) and
-                          latency (22)
+bench on the patched RTL  PASS, 16 of 16 items, with the three AXI reset cases, revision 1's
+                          frame cycles (165,661) and latency (22)
 gatesim, routed netlist   PASS, 24 of 24 items
 coverage                  lines 100% (767 of 767), branches 100% (300 of 300)
 mutants                   30 of 30 caught, 19 of 20 in control logic
 sign-off equivalence      ``equiv`` and ``rtl`` PASS, 6 of 6 items each
-our proof                 ``make LEVEL=soracte_bfa VARIANT=lp equiv``: equivalent on release
-                          1.6's layout (``ddd692d``)
+our proof                 ``make LEVEL=soracte_bfa VARIANT=lp equiv``: equivalent
 ========================= ===================================================================
 
 The one surviving control mutant is mutant 90 of release 1.2 and revision 1,

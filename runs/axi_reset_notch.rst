@@ -170,3 +170,39 @@ configurations passed. The make target exits 2 on the two failures above (05:30,
 minutes after the start). Then ``make handoff`` with no option, ``GRADE=1500``,
 ``VARIANT=lp`` and both collected and read back each top's views, every step of each passing
 (9 of 9 each, 05:30 to 05:40).
+
+After release run 09, ``soracte_bfa_1500`` was recorded on its new layout (``--record`` on the
+main build, SIGNOFF PASS, setup +24.3 ps), and a run with ``--release`` against those rows on
+the main build passed (31 checks). ``soracte_bfa_1500_lp`` was recorded on its layout, which is
+unchanged since an_01 (SIGNOFF PASS, setup +10.0 ps, hold +6.2 ps at FF, 142.1 mW), and
+``soracte_bfa_lp`` on an_04, with the same figures as an_03's run.
+
+Release run 10
+--------------
+
+``make signoff SIGNOFF_RELEASE=1`` on a clean clone of ``f133909``, with the locked limits
+beside it and an empty build folder and home, then ``make handoff`` for each top, from 08:46.
+The build took 20 minutes, the lanes 13, and each top about 45, two at a time. Every layout
+equalled the main build's byte for byte (GDS and DEF digests of all six), the low-power top's
+that of an_04.
+
+======================== ======== =========================================================
+configuration            verdict  notes
+======================== ======== =========================================================
+``bfa_lane``             PASS     28 checks
+``bfa_lane_1500``        PASS     28 checks
+``soracte_bfa_1500_lp``  PASS     31 checks
+``soracte_bfa_lp``       PASS     31 checks
+``soracte_bfa_1500``     PASS     31 checks; record 16 of 16 against its new rows
+``soracte_bfa``          PASS     31 checks
+======================== ======== =========================================================
+
+Every scan, reset, equivalence, macro clock, crossing and other project check of the six
+configurations passed, the low-power top's SRAM clock slew among them::
+
+    clock_skew: func_SS: 20 SRAM clock pins, rising slew 36.7 to 58.0 ps (u_gather.u_north.u_feat_b0_s3.u_macro), at most 60 ps
+
+The make target exited 0 at 11:10, 144 minutes after the start, with
+``signoff_all: every configuration gave SIGNOFF PASS and every check passed``. Then ``make
+handoff`` with no option, ``GRADE=1500``, ``VARIANT=lp`` and both collected and read back each
+top's views, every step of each passing (9 of 9 each, 11:10 to 11:20).

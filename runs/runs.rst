@@ -106,6 +106,13 @@ rel_09  soracte_bfa_1500_lp 1612dce GDS       +10.0  0      +6.2   78       0   
 rel_09  soracte_bfa_lp      1612dce GDS       +17.3  0      +4.0   80       0     12,082    PASS, release
 rel_09  soracte_bfa_1500    1612dce GDS       +24.3  0      +5.5   89       0     12,189    FAIL, record
 rel_09  soracte_bfa         1612dce GDS       +16.1  0      +10.3  39       0     12,121    PASS, release
+an_04   soracte_bfa_lp      b1debdb GDS       +17.3  0      +4.0   80       0     12,082    PASS
+rel_10  bfa_lane            f133909 GDS       +29.7  0      +17.9  0        0     2,063     PASS, release
+rel_10  bfa_lane_1500       f133909 GDS       +25.1  0      +6.0   2        0     2,107     PASS, release
+rel_10  soracte_bfa_1500_lp f133909 GDS       +10.0  0      +6.2   78       0     12,101    PASS, release
+rel_10  soracte_bfa_lp      f133909 GDS       +17.3  0      +4.0   80       0     12,082    PASS, release
+rel_10  soracte_bfa_1500    f133909 GDS       +24.3  0      +5.5   89       0     12,189    PASS, release
+rel_10  soracte_bfa         f133909 GDS       +16.1  0      +10.3  39       0     12,121    PASS, release
 ======= =================== ======= ========= ====== ====== ====== ======== ===== ========= ===================
 
 Rows ``eco1_a`` to ``eco1_02`` are revision 1, the metal-only change of release 1.2's top
@@ -188,4 +195,7 @@ sign-off's timing alone (``--only slack``), by 1.25 ps. The lanes were laid out 
 same result byte for byte and recorded again unchanged. The recording runs of the two grade
 tops (``an_01``, flow figures in their rows) were killed by the out-of-memory handler when
 release run 09 started beside them; release run 09 (``release`` rows, record "AXI reset repair
-and restored notch: layout runs") judged those layouts.
+and restored notch: layout runs") judged those layouts. ``an_04`` routes one SRAM clock net of
+the low-power top again in its routed ECO; release run 10 judged every configuration again,
+the low-power top on ``an_04`` and the others on layouts byte for byte those of release run
+09.

@@ -32,10 +32,10 @@ typical-only SRAM model.
 | top | period | verdict | setup | hold SS / FF | flat setup / hold | port skew | IR top / sum | power | run |
 |---|---|---|---|---|---|---|---|---|---|
 | goal | | PASS, release bars | 0 or more | 0 or more | 0 or more | 5% of period | 2% / 3% | lp tops | |
-| `soracte_bfa` | 709 ps | PASS | +16.1 ps | +26.0 / +10.3 ps | +13.1 / +10.3 ps | 13.1 ps | 1.71 / 2.19% | 164.9 mW | rel_09 |
-| `soracte_bfa_1500` | 666 ps | FAIL, record only | +24.3 ps | +29.9 / +5.5 ps | +21.5 / +7.6 ps | 11.2 ps | 1.79 / 2.39% | 174.6 mW | rel_09 |
-| `soracte_bfa_lp` | 709 ps | PASS | +17.3 ps | +29.2 / +4.0 ps | +17.0 / +6.2 ps | 15.0 ps | 1.73 / 2.25% | 134.3 mW (goal 140.8) | rel_09 |
-| `soracte_bfa_1500_lp` | 666 ps | PASS | +10.0 ps | +28.2 / +6.2 ps | +2.1 / +9.7 ps | 13.3 ps | 1.58 / 2.17% | 142.1 mW (goal 148.8) | rel_09 |
+| `soracte_bfa` | 709 ps | PASS | +16.1 ps | +26.0 / +10.3 ps | +13.1 / +10.3 ps | 13.1 ps | 1.71 / 2.19% | 164.9 mW | rel_10 |
+| `soracte_bfa_1500` | 666 ps | PASS | +24.3 ps | +29.9 / +5.5 ps | +21.5 / +7.6 ps | 11.2 ps | 1.79 / 2.39% | 174.6 mW | rel_10 |
+| `soracte_bfa_lp` | 709 ps | PASS | +17.3 ps | +29.2 / +4.0 ps | +17.0 / +6.2 ps | 15.0 ps | 1.73 / 2.25% | 134.3 mW (goal 140.8) | rel_10 |
+| `soracte_bfa_1500_lp` | 666 ps | PASS | +10.0 ps | +28.2 / +6.2 ps | +2.1 / +9.7 ps | 13.3 ps | 1.58 / 2.17% | 142.1 mW (goal 148.8) | rel_10 |
 
 | lane | period | verdict | setup | hold SS / FF | power | run |
 |---|---|---|---|---|---|---|
@@ -65,9 +65,9 @@ smaller than the kit's model shows.
   or both pick another top.
 - The test command is `make ci` (called by `.ci/run`). CI builds every configuration
   through detailed routing and runs the lock, design and bench checks, the AXI reset bench
-  fault (`make axi-reset-bench-fault`), early runs, layout checks, proofs, scan and reset
-  runs, spare tables, the macro clock check with its faults and the DC clock gate check with
-  its fault.
+  faults (`make axi-reset-bench-fault axi-reset-status-fault`), early runs, layout checks,
+  proofs, scan and reset runs, spare tables, the macro clock check with its faults and the DC
+  clock gate check with its fault.
 - Other targets: `worst-paths`, `port-paths`, `macro-paths`, `crossing-paths`, `power-parts`,
   `hold-buffers`, `dc-gates`, `drc-windows`, `slack-correlation`, `integration-tables`, with
   `GRADE=1500` or `VARIANT=lp` for another top.
@@ -81,27 +81,27 @@ is specific to them. `build/` may be a link to a cache folder.
 
 ## Closed and open
 
-Release 1.7 is `1612dce`; later commits change only documents and records. Release run 09
+Release 1.8 is `f133909`; later commits change only documents and records. Release run 10
 (record "AXI reset repair and restored notch: layout runs"), `make signoff SIGNOFF_RELEASE=1`
 on a clean clone of it with the locked limits beside it, rebuilt all six layouts byte for byte
-equal to the main build and gave SIGNOFF PASS with the release bars at both lanes,
-`soracte_bfa`, `soracte_bfa_lp` and `soracte_bfa_1500_lp`. `soracte_bfa_1500` passed 30 of
-its 31 checks and failed only the record bar: its setup slack, +24.3 ps, lies 13.9 ps from the
-+10.4 ps that release 1.6's layout recorded (the bar allows 13.3 ps), because its recording run
-on the new layout was killed by the out-of-memory handler. The make target therefore fails,
-as it does for the low-power top's own SRAM clock slew check (below). The four hand-offs
-read back on every step. CI passed on a fresh clone
-of `57db306` with an empty home folder (79 of 79 steps, 36 minutes); the commits after it
-change documents, records and `runs/signoff.csv` only.
+equal to the main build and gave SIGNOFF PASS with the release bars at all six
+configurations. Every scan, reset, equivalence, macro clock, crossing and project check passed,
+and the make target exited 0. The four hand-offs read back on every step.
+CI passed on a fresh clone of `4c87a8a` with an empty home folder (80 of 80 steps, 33
+minutes); the commits after it change documents, records and `runs/signoff.csv` only.
 
 Closed:
 
 - The AXI reset repair: BVALID and RVALID fall in the cycle after the first `axi_clk` edge
   that samples ARESETn low, and no request is taken or register written while it is low. The
-  bench's run `axi_reset_cases` checks both cases, and each case fails on the unrepaired
-  register file (`make axi-reset-bench-fault`, in CI).
+  bench's run `axi_reset_cases` checks both cases and a `STATUS` event four cycles after the
+  release. Each case fails on the unrepaired register file (`make axi-reset-bench-fault`) and
+  the `STATUS` case on a register file whose `STATUS` leaves reset late
+  (`make axi-reset-status-fault`), both in CI.
 - The notch restored to 45.07% of the height on every top, each laid out anew (record "AXI
   reset repair and restored notch: layout runs").
+- Every SRAM clock pin of the low-power tops rises within the project's 60 ps at SS (36.7 to
+  58.0 ps in `soracte_bfa_lp`): the routed ECO routes a gate's net over 58 ps again on M6-M7.
 - Specification, interface, floorplan, integration and verification notes, with the reset
   timing at the ports, the inputs not registered first and the allowed skew between the clock
   pins; the review table (R1 to R11, C1 to C4, E1 to E10, P1 to P4, L1 and L2 covered).
@@ -113,22 +113,14 @@ Open:
 - Global route ends with 39 to 89 tracks of overflow: 35 gcell edges in the row under the
   notch's south edge, which no longer lies on the router's 0.57 um gcell grid, and the rest
   where earlier layouts had it. Detailed routing ends with no violation.
-- DRC runs on draws of windows: each new layout has only its sign-off run's draw, 114 of 570
-  windows, with no judged marker.
+- DRC runs on draws of windows: the 709 ps top has three draws, 209 of 570 windows, and the
+  other tops only their sign-off run's draw, 114 windows, none with a judged marker
+  (runs/drc_draws.rst).
 - `ID` still reads 0x5BFA0112, so software cannot tell a repaired part from one of releases
   1.3 to 1.6.
-- `soracte_bfa_lp` misses the project's own 60 ps limit on SRAM clock pins at one pin:
-  `u_feat_b0_s3` rises in 60.6 ps at SS (`make VARIANT=lp clock-skew`). Sign-off limits the
-  register clock pins only and passes; the macro allows 227 ps. The north SRAM gates stand
-  44 um below their pins, and the ungated tops' SRAM clocks reach 82.8 ps at SS.
-- `soracte_bfa_1500` was then recorded on its new layout (`--record` on the main build, SIGNOFF
-  PASS, rows in `runs/signoff.csv`, commit after `1612dce`), but has no run with `--release`
-  against those rows yet;
-  `soracte_bfa_1500_lp`'s recorded figures are release 1.6's layout's, within the bars.
 - Flat setup of the low-power grade top is +2.1 ps.
-- Bench: a first-tile header at the edge that accepts a `GRID` write is modelled with the old
-  value (the RTL takes the new one; no run hits that edge), and the tighter `STATUS` windows
-  after an AXI reset were never seen to fail on a bad input.
+- The ungated tops' SRAM clock pins rise in up to 82.8 ps at SS, within the macro's 227 ps;
+  only the low-power tops are held to 60 ps.
 - `LANES` = 1 misses its goals by design; `LANES` = 3 is simulated only.
 - The lane's flow report reads up to 3.0 ps below sign-off.
 
