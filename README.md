@@ -87,8 +87,9 @@ on a clean clone of it with the locked limits beside it, rebuilt all six layouts
 equal to the main build and gave SIGNOFF PASS with the release bars at all six
 configurations. Every scan, reset, equivalence, macro clock, crossing and project check passed,
 and the make target exited 0. The four hand-offs read back on every step.
-CI passed on a fresh clone of `4c87a8a` with an empty home folder (80 of 80 steps, 33
-minutes); the commits after it change documents, records and `runs/signoff.csv` only.
+CI passed on fresh clones with an empty home folder of `4c87a8a` (80 of 80 steps, 33
+minutes) and of `2e23c07` (80 of 80, 28 minutes); the commits after it change documents
+only.
 
 Closed:
 
