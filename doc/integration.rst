@@ -26,8 +26,10 @@ longer built or delivered. All four tops were laid out anew for the notch of
 709 ps top, the grade top and the low-power grade top in run an_01, and the
 low-power top in run an_04. The tables of these notes are made by ``make
 integration-tables`` and the targets that each names, and are made again from
-every new layout. A figure that is still of a layout no longer built names
-that layout.
+every new layout. Every figure of a top in these notes is of its delivered
+layout. Release run 10, on a clean clone of release 1.8, rebuilt all six
+layouts byte for byte equal to those of the main build, and each section
+names the run or target that its figures come from.
 
 Hand-off views
 --------------
@@ -110,9 +112,6 @@ The largest differences are on the prior stream. Its setup slack reads
 1.3 ps less in the fast view than in the block, and its hold slack 0.9 ps more
 in the slow view, so the slow view is optimistic there by that much. Every
 other group agrees within 0.2 ps.
-Release 1.1's views had also counted a delay for gate inputs that share one
-net, which sign-off does not count, and the slow view then read 5.3 ps less
-setup slack on ``cur_valid`` than the block.
 
 The abstract's obstructions end at the notch's inside edges on every layer
 (Notch keep-out). The 290 output pins on those edges therefore face the free
@@ -132,15 +131,25 @@ arrival for hold, and an output budget moves the other way. Timed with ideal
 clocks, the views of the 709 ps top read from 2.3 ps less to 72.1 ps more
 slack than the block has. The SDC sources the sign-off helper for
 ``at_mean_arrival``, so a chip session without it needs the arrivals of the
-top that it times. The table gives those of the 709 ps top.
+top that it times. Each top has its own. The table gives them as the
+read-back of each top's hand-off found them in release run 10.
 
-======= ==================== ====================
-corner  core_clk early, late axi_clk early, late
-======= ==================== ====================
-slow    214.8, 251.9 ps      222.9, 257.1 ps
-typical 165.5, 192.9 ps      168.7, 193.4 ps
-fast    139.4, 161.9 ps      139.8, 159.1 ps
-======= ==================== ====================
+======================= ======= ==================== ====================
+top                     corner  core_clk early, late axi_clk early, late
+======================= ======= ==================== ====================
+``soracte_bfa``         slow    214.8, 251.9 ps      222.9, 257.1 ps
+``soracte_bfa``         typical 165.5, 192.9 ps      168.7, 193.4 ps
+``soracte_bfa``         fast    139.4, 161.9 ps      139.8, 159.1 ps
+``soracte_bfa_1500``    slow    222.8, 261.7 ps      236.8, 272.9 ps
+``soracte_bfa_1500``    typical 172.8, 199.7 ps      179.2, 205.4 ps
+``soracte_bfa_1500``    fast    145.8, 167.4 ps      148.5, 169.1 ps
+``soracte_bfa_lp``      slow    231.8, 274.5 ps      249.4, 287.4 ps
+``soracte_bfa_lp``      typical 177.4, 210.5 ps      188.8, 216.2 ps
+``soracte_bfa_lp``      fast    151.0, 174.0 ps      156.4, 178.0 ps
+``soracte_bfa_1500_lp`` slow    225.3, 266.4 ps      236.4, 272.5 ps
+``soracte_bfa_1500_lp`` typical 172.7, 205.6 ps      179.0, 205.1 ps
+``soracte_bfa_1500_lp`` fast    146.8, 172.3 ps      148.4, 168.9 ps
+======================= ======= ==================== ====================
 
 Outline and edges
 -----------------
@@ -149,8 +158,7 @@ The die is 298.08 x 186.30 um. The fusion block's notch, 119.232 x 83.97 um
 at the top right, holds no drawn shape of this block apart from the pins on
 its two inside edges, so the fusion block can take all of it. The aligned
 output pins sit on the two notch edges within 21 um of the inside corner at
-(178.848, 102.33). Releases 1.2 to 1.6 had a notch 83.70 um high, so on the
-notch edges their pins lie 0.27 um (south) and 0.288 um (west) higher. The prior
+(178.848, 102.33). The prior
 stream enters on the west edge; the current stream, AXI4-Lite, clocks, resets
 and scan sit on the south edge, AXI at the south-west. Signals use M1 to M7;
 the supply grid ends on M8 and M9 straps, which the chip grid joins from
@@ -179,9 +187,7 @@ The table was made by ``make notch-report``, which reads the blockages from
 the final DEF and every drawn shape in the notch from the final GDS with both
 lanes merged, and fails on any drawn shape with area inside the notch. A pin
 that ends on the edge adds no area. ``make notch-report-fault`` sees it fail
-on a copy of the GDS with a square of M2 just inside the notch. The layout of
-release 1.0 had wires and vias of four nets on M2, M3 and V2 up to 59 nm
-inside, in an 80 nm strip that its blockages left open along both edges.
+on a copy of the GDS with a square of M2 just inside the notch.
 
 ===== ========= =========== =========== ===================
 layer blockages from x (um) from y (um) drawn pieces inside
@@ -395,13 +401,10 @@ flop joins a chain, and otherwise stays tied.
 Revision 1
 ----------
 
-Release 1.3 handed off revision 1 as a metal-only change of release 1.2's top
-(``soracte_bfa_eco1``). Twelve spares of the two clusters nearest the
-register file carried the ``stalled`` bit and the revision field, routed on
-M1 to M6 with every cell and pin where release 1.2 has them, and the change
-put two flops into chains 8 and 15. It is no longer built or delivered, and
-its scripts run at commit ``8ecadfe``. Every delivered top is synthesized and
-laid out from revision 1's RTL with the AXI reset repair.
+Every delivered top is synthesized and laid out from revision 1's RTL with
+the AXI reset repair. The metal-only change that carried revision 1 on
+release 1.2's top (``soracte_bfa_eco1``) is no longer built or delivered; its
+scripts run at commit ``8ecadfe``, and the release notes describe it.
 
 Speed grade 1500
 ----------------
@@ -415,26 +418,70 @@ parasitics, spare tables and scan patterns are not the 709 ps top's. ``make
 handoff GRADE=1500`` collects its views into ``build/handoff_1500/`` and
 reads them back. The collected SDC begins with ``set ::CORE_PERIOD_PS 666``,
 which sets the grade's period, and is otherwise the SDC of the 709 ps top. Its Liberty
-views are written at 666 ps. On release 1.6's layout of this top they read
-back within 1.2 ps of the block at every corner.
+views are written at 666 ps. The results below are of the layout of run
+an_01, read back in release run 10, and every step passed.
+
+======== =================================================================
+step     result
+======== =================================================================
+LEF      298.080 x 186.300 um, 887 pins as in the layout, 885 signal pins
+         in the order of the 6 spans
+LEF pins all 887 pins equal to the 709 ps top's
+Liberty  worst slack of every port group within 2.6 ps of the block's
+         (the step allows 5 ps)
+netlists 104,453 instances of 227 Liberty cells, 93,660 physical-only
+         instances, 2 lanes from the lane's netlist
+SPEF     3 reads, 110,726 nets, no loaded driver without parasitics
+GDS      both lanes merged from ``bfa_lane_1500``'s GDS at their layout
+         points, the 20 SRAMs as empty references
+SRAM map 20 macros, equal to the collected file and to the notes' table
+spares   256 rows in the lane, 1,312 at the top, each against its DEF
+======== =================================================================
+
+The largest differences are on the prior stream's hold, which the typical and
+fast views read 2.6 ps better than the block (22.6 and 5.5 ps in the block),
+and on its setup, which the slow view reads 1.4 ps worse (24.9 ps in the
+block). At the fast corner the view is therefore optimistic by 2.6 ps on the
+prior stream's hold. Every other group agrees within 0.2 ps.
 
 =========================================== ===================================
 figure                                      grade 1500
 =========================================== ===================================
-``core_clk`` registers, mean arrival        238.3 ps SS, 153.5 ps FF
-``core_clk`` against ``axi_clk``            +1.8 ps SS, +6.3 ps FF
-``core_clk`` insertion, all registers       189.7 to 272.2 ps SS
-port registers, farthest from the mean      +16.1 ps SS, +17.3 ps FF
+``core_clk`` top registers, mean arrival    242.3 ps SS, 156.6 ps FF
+``core_clk`` against ``axi_clk``            -8.6 ps SS, +0.7 ps FF
+``core_clk`` insertion, registers and SRAMs 198.5 to 279.1 ps SS
+port registers, farthest from the mean,     -14.5 ps SS, -11.1 ps FF
+flat timing
+``core_clk`` port skew, sign-off            11.2 ps SS, 9.9 ps TT, 10.6 ps FF
 scan chains                                 16, the longest 1,453 flops
-free spares, farthest row point             14.15 um
+spares                                      82 clusters, 1,312 spares, 1.17% of
+                                            the cell area
+free spares, farthest row point             12.01 um
 =========================================== ===================================
 
-The figures come from flat timing and the spare table of release 1.6's
-layout of the grade top (``make GRADE=1500 clock-skew spare-tables
-scan-report``). The layout of run an_01 passed sign-off's slack and
-electrical checks, and its other figures are not yet in these notes. Each lane's four
-chains run in columns from the lane's north edge, so a chain enters its lane
-beside its scan input.
+The figures come from the grade top's checks in release run 10 (``make
+GRADE=1500 grade-checks``: its clock skew, spare table and scan report, with
+flat timing on the routed netlists of both levels) and from its sign-off run.
+A negative offset is a register clocked before the mean. The insertion, the mean arrivals at every
+corner and the port registers of sign-off are in the table below, which
+``make GRADE=1500 clock-report`` made.
+
+============ ====== ====== ======== ========= ======== =========== ============== ============= ==============
+clock        corner flops  min (ps) mean (ps) max (ps) spread (ps) SRAMs (ps)     sign-off mean port registers
+============ ====== ====== ======== ========= ======== =========== ============== ============= ==============
+``core_clk`` SS     21,785 226.7    246.2     279.1    52.4        198.5 to 260.9 242.3         11.2
+``core_clk`` TT     21,785 172.8    189.5     208.8    36.0        151.8 to 197.0 186.3         9.9
+``core_clk`` FF     21,785 144.3    159.5     177.9    33.5        126.7 to 163.4 156.6         10.6
+``axi_clk``  SS     86     254.2    254.8     255.4    1.2         none           254.8         0.7
+``axi_clk``  TT     86     191.6    192.3     192.9    1.3         none           192.3         0.7
+``axi_clk``  FF     86     158.0    158.8     159.4    1.4         none           158.8         0.8
+============ ====== ====== ======== ========= ======== =========== ============== ============= ==============
+
+The grade top's static drop at sign-off is 1.74% on ``VDD`` and 1.79% on
+``VSS`` (limit 2%), and with ``bfa_lane_1500`` 2.32% and 2.39% (limit 3%,
+the IR sum of the same checks), so the chip must leave the block the same 3%
+as under Power grid. Each lane's four chains run in columns from the lane's
+north edge, so a chain enters its lane beside its scan input.
 
 Low-power top
 -------------
@@ -476,37 +523,33 @@ Power by part
 ``make power-parts`` splits sign-off's workload power (TT) into the parts
 below. The share of the SRAM clock pins is measured in a power session of
 its own on the sign-off run's inputs with the twenty SRAM clock pins idle,
-and the rows add up to sign-off's total. Before is the sign-off run of
-release 1.3, revision 1's metal-only change on release 1.2's top, which is no
-longer built. No split of the 709 ps top of run an_01 was made, and its
-sign-off total is 164.9 mW. After is the sign-off run of the layout of run
-an_04 in release run 10.
+and the rows add up to sign-off's total. The split is of the sign-off run of
+the layout of run an_04 in release run 10. No split of the 709 ps top was
+made; its sign-off total in the same release run is 164.9 mW.
 
-=============================== =============================== ===============================
-part                            before (mW)                     after (mW)
-=============================== =============================== ===============================
-SRAM clock pins                 75.9                            45.3
-SRAM fixed share, 1.2 mW each   24.0                            24.0
-SRAM other pins and leakage     3.9                             3.6
-two lanes                       22.3                            22.3
-top clock tree and clock gates  7.8                             7.9
-top registers                   16.4                            16.2
-top hold and repair buffers     7.6 (hold 1.8, repair 5.5,      7.0 (hold 1.3, repair 5.4,
-                                port 0.3)                       port 0.3)
-top other logic                 7.9                             8.0
-total                           165.7                           134.3
-=============================== =============================== ===============================
+=============================== ===================================
+part                            low-power top (mW)
+=============================== ===================================
+SRAM clock pins                 45.3
+SRAM fixed share, 1.2 mW each   24.0
+SRAM other pins and leakage     3.6
+two lanes                       22.3
+top clock tree and clock gates  7.9
+top registers                   16.2
+top hold and repair buffers     7.0 (hold 1.3, repair 5.4, port 0.3)
+top other logic                 8.0
+total                           134.3
+=============================== ===================================
 
-Apart from the SRAM clock pins, only the hold and repair buffers moved by
-more than 0.5 mW (0.6 mW less). The top's own logic took 39.1 mW against
-the plan's estimate of about 41 mW.
+The top's own logic (the last four rows) takes 39.1 mW against the plan's
+estimate of about 41 mW.
 
 Every power figure of the low-power top, and the IR drop that follows from
 it, is an estimate. The SRAMs rest on the kit's typical-only model, which
 charges the clock pin on every edge whether the macro is enabled or not, and
 the activity comes from a run without cell delays. A compiled SRAM gates its
 own internal clock with its enable, so on silicon the saving would be
-smaller than the 31.4 mW above.
+smaller than the model gives.
 
 SRAM clocking
 ~~~~~~~~~~~~~
@@ -523,33 +566,34 @@ south band         4      ``ICGx5``               ``ce_q[b]``  66% of cycles
 Each gate is driven by a ``BUFx12f`` tap buffer of its own
 (``sram_gate_tap_N``) on the ungated tree. The gates open in shift, so the
 macros are clocked there as in the ungated tops. The figures below are from
-``make VARIANT=lp macro-paths`` and ``clock-skew`` on the flow's parasitics
-of the layout of run an_04 and from its sign-off run. Beside them stand the
-709 ps top of run an_01 (its project checks and sign-off run) and, where no
-macro paths were read on that top, release 1.3, the metal-only change on
-release 1.2's top, marked (1.3).
+``make lp-checks`` in release run 10 (its macro paths and clock
+skew on the flow's parasitics of the layout of run an_04) and from its
+sign-off run. The 709 ps top's figures beside them are from its own checks
+and sign-off run in the same release run. Its macro paths were not read, so
+the rows that only they give have no figure for it.
 
 =============================================== ======================= ===========================
-figure                                          low-power top           709 ps top or release 1.3
+figure                                          low-power top           709 ps top
 =============================================== ======================= ===========================
 SRAM clock slew at SS                           36.7 to 58.0 ps, none   54.7 to 82.8 ps, 12 of 20
                                                 over 60 ps              pins over 60 ps
-SRAM clock lead at FF over its input registers  15.1 to 49.9 ps         -15.4 to 24.8 ps (1.3)
-SRAM clock lead at SS                           46.2 to 122.6 ps        -12.1 to 42.2 ps (1.3)
-hold buffers on worst SRAM input paths, summed  332                     1,730 (1.3)
-SRAM inputs, setup at SS / hold at FF           +117.1 / +18.9 ps       +165.0 / +15.8 ps (1.3)
+SRAM clock lead at FF over its input registers  15.1 to 49.9 ps         not read
+SRAM clock lead at SS                           46.2 to 122.6 ps        not read
+hold buffers on worst SRAM input paths, summed  332                     not read
+SRAM inputs, setup at SS / hold at FF           +117.1 / +18.9 ps       not read
 gate enables, setup at SS / hold at FF          +150.1 / +112.1 ps      no gate
-paths into ``ce_q`` and ``mem_ce``, setup at SS +141.3 to +328.6 ps     +216.2 to +310.5 ps (1.3)
-paths into ``ce_q`` and ``mem_ce``, hold at FF  +57.6 to +107.9 ps      +68.3 to +105.2 ps (1.3)
+paths into ``ce_q`` and ``mem_ce``, setup at SS +141.3 to +328.6 ps     not read
+paths into ``ce_q`` and ``mem_ce``, hold at FF  +57.6 to +107.9 ps      not read
 port registers, farthest from the mean at SS    13.5 ps (flat timing)   11.4 ps (flat timing)
 ``core_clk`` mean arrival, sign-off, SS and FF  253.3 and 162.6 ps      233.4 and 150.7 ps
 port skew, sign-off, SS                         12.9 ps                 13.1 ps
 =============================================== ======================= ===========================
 
 Every SRAM clock pin meets the project's limit of 60 ps at SS. The slowest,
-``u_gather.u_north.u_feat_b0_s3.u_macro``, rises in 58.0 ps, since the routed
-ECO routed its gate's net again on the upper clock layers (60.6 ps before).
-Sign-off's own slew check covers register clock pins only.
+``u_gather.u_north.u_feat_b0_s3.u_macro``, rises in 58.0 ps; its gate's net is
+the one that the routed ECO routed again with the clock layers raised to
+M6-M7 (specification, Low-power top). Sign-off's own slew check covers
+register clock pins only.
 
 No hold buffer sits on the paths into ``ce_q`` and ``mem_ce``, and the gate
 enables meet hold at FF. The chip must time the block's views with the
@@ -568,20 +612,38 @@ laid out again. The top's cells, wires, spares and scan chains are its own,
 so its netlist, parasitics, spare table and scan patterns are neither the
 grade top's nor the low-power top's.
 
-The layout of run an_01 passed sign-off's slack and electrical checks. Every
-other figure of this section is still of release 1.6's layout of this top,
-whose notch was one row shorter. On that layout the spare table counts 83
-clusters and 1,328 spares, 1.18% of the standard-cell area, with every row
-point within 13.39 um of a cluster (``make GRADE=1500 lp-checks``).
+The delivered layout is that of run an_01 (record "AXI reset repair and
+restored notch: layout runs"). Its figures below are from release run 10:
+its sign-off run, ``make GRADE=1500 lp-checks`` on it and its hand-off.
+The spare table counts 83 clusters and 1,328 spares, 1.19% of the
+standard-cell area, with every row point within 11.18 um of a cluster.
 
-``make handoff GRADE=1500 VARIANT=lp`` collects its views and reads them
-back with the steps of Hand-off views, and every step passed on release
-1.6's layout. Its LEF's 887 pins equalled release 1.2's, and the Liberty views at
-666 ps give the worst slack of every port group within 1.8 ps of the block
-at every corner (the step allows 5 ps). The largest difference is the prior
-stream's hold at the slow corner, which the view reads 1.8 ps better than the
-block, where the block has 39.0 ps. Its setup reads 0.4 to 0.5 ps worse in
-the views at every corner.
+``make handoff GRADE=1500 VARIANT=lp`` collects its views into
+``build/handoff_1500_lp/`` and reads them back with the steps of Hand-off
+views. The Liberty views are written at 666 ps, and the collected SDC is that
+of the grade, with its period line. Every step passed.
+
+======== =================================================================
+step     result
+======== =================================================================
+LEF      298.080 x 186.300 um, 887 pins as in the layout, 885 signal pins
+         in the order of the 6 spans
+LEF pins all 887 pins equal to the 709 ps top's
+Liberty  worst slack of every port group within 0.8 ps of the block's
+         (the step allows 5 ps)
+netlists 102,724 instances of 224 Liberty cells, 99,220 physical-only
+         instances, 2 lanes from the lane's netlist
+SPEF     3 reads, 109,006 nets, no loaded driver without parasitics
+GDS      both lanes merged from ``bfa_lane_1500``'s GDS at their layout
+         points, the 20 SRAMs as empty references
+SRAM map 20 macros, equal to the collected file and to the notes' table
+spares   256 rows in the lane, 1,328 at the top, each against its DEF
+======== =================================================================
+
+The largest difference is the prior stream's setup, which the typical view
+reads 0.8 ps and the fast view 0.7 ps worse than the block (85.6 and 115.9 ps
+in the block). Every other group agrees within 0.2 ps. The prior stream's
+hold at the fast corner, 5.4 ps in the block, reads 0.1 ps worse in the view.
 
 Clocks
 ~~~~~~
@@ -590,70 +652,98 @@ Clocks
 the grade. The gates are those of the low-power top (SRAM clocking), with
 ``ICGx8DC`` at the north row and at ``u_feat_b2_s0``, ``b2_s1``, ``b3_s0``
 and ``b3_s1``, and ``ICGx5`` at the other eight macros. Each lane's clock pin
-lags the tree by two ``BUFx4f`` buffers, 29.2 ps at SS on the clock tree
-stage's estimate (specification, Low-power speed grade).
+lags the tree by two ``BUFx4f`` buffers, 32.8 ps (lane 0) and 30.1 ps (lane
+1) at SS on the clock tree stage's estimate (specification, Low-power speed
+grade).
 
 ================================================= ================================
 figure                                            low-power grade top
 ================================================= ================================
-port skew of ``core_clk``, sign-off (limit        13.4 ps SS, 14.0 ps TT,
-33.3 ps)                                          15.3 ps FF
-port skew of ``axi_clk``, sign-off                0.5 to 0.6 ps
-``core_clk`` mean arrival against ``axi_clk``     -3.5 ps SS, +3.8 ps FF
-``core_clk`` register clock spread at SS          50.1 ps (grade top 49.8 ps)
-SRAM clock slew at SS                             36.7 to 53.3 ps (grade top 54.6
-                                                  to 81.6 ps)
-SRAM clock lead at FF over its input registers    +18.1 to +47.0 ps (grade top
-                                                  -10.3 to +32.0 ps)
+port skew of ``core_clk``, sign-off (limit        13.3 ps SS, 11.4 ps TT,
+33.3 ps)                                          12.4 ps FF
+port skew of ``axi_clk``, sign-off                0.7 to 0.9 ps
+``core_clk`` top registers' mean arrival          245.8 ps SS, 159.6 ps FF
+lanes' registers' mean arrival                    282.2 ps SS, 185.2 ps FF
+``core_clk`` mean arrival against ``axi_clk``     -2.2 ps SS, +5.4 ps FF
+``core_clk`` register clock spread at SS          55.8 ps (grade top 52.4 ps)
+SRAM clock slew at SS                             37.1 to 55.6 ps, none over 60 ps
+                                                  (grade top 54.7 to 81.3 ps)
+SRAM clock lead at FF over its input registers    +23.5 to +54.2 ps
+SRAM clock lead at SS                             +37.0 to +113.9 ps
+hold buffers on worst SRAM input paths, summed    186
+SRAM inputs, setup at SS / hold at FF             +114.8 / +16.1 ps
+gate enables, setup at SS / hold at FF            +147.4 / +115.6 ps
+paths into ``ce_q`` and ``mem_ce``, setup at SS   +149.6 to +298.1 ps
+paths into ``ce_q`` and ``mem_ce``, hold at FF    +71.6 to +93.9 ps
 ================================================= ================================
 
-The port skews are from the sign-off run with ``--record`` on release 1.6's
-layout. The offset between the two clocks, the spread and the slew
-are from ``make GRADE=1500 lp-checks``, and the lead is from ``make
-GRADE=1500 VARIANT=lp macro-paths`` on the flow's parasitics. The chip must time the block with this top's own
-arrivals, not with those given under Timing with the Liberty views.
+The port skews are from the sign-off run. The arrivals, the offset between
+the two clocks, the spread and the slew are from flat timing on the routed
+netlists of both levels, and the lead and the paths from the macro paths on
+the flow's parasitics, all in ``make GRADE=1500 lp-checks``. The grade top's
+figures are from its own checks in release run 10 (Speed grade 1500); its
+macro paths were not read. The slowest SRAM clock pin is
+``u_gather.u_north.u_feat_b0_s1.u_macro``. No net of this top exceeded the
+routed ECO's bound of 58 ps, so none was routed again.
+
+The insertion at every corner, and the mean and port registers of sign-off,
+which sees each lane through its timing view, are in the table below (``make
+GRADE=1500 VARIANT=lp clock-report``). The chip must time the block with this
+top's own arrivals (Timing with the Liberty views), not with those of another
+top.
+
+============ ====== ====== ======== ========= ======== =========== ============== ============= ==============
+clock        corner flops  min (ps) mean (ps) max (ps) spread (ps) SRAMs (ps)     sign-off mean port registers
+============ ====== ====== ======== ========= ======== =========== ============== ============= ==============
+``core_clk`` SS     21,785 228.7    252.3     284.5    55.8        137.0 to 201.0 245.9         13.3
+``core_clk`` TT     21,785 173.7    194.3     221.3    47.6        112.1 to 154.4 189.2         11.4
+``core_clk`` FF     21,785 144.9    164.1     188.6    43.6        95.9 to 129.6  159.6         12.4
+``axi_clk``  SS     86     253.8    254.4     255.1    1.3         none           254.4         0.7
+``axi_clk``  TT     86     191.3    192.1     192.8    1.5         none           192.1         0.8
+``axi_clk``  FF     86     157.7    158.6     159.5    1.8         none           158.6         0.9
+============ ====== ====== ======== ========= ======== =========== ============== ============= ==============
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-Release 1.6's sign-off run found a static drop of 1.76% on ``VDD`` and 1.57% on
-``VSS`` in the top (limit 2%). With ``bfa_lane_1500`` the sum is 2.34% and
-2.17% (limit 3%, ``make GRADE=1500 lp-checks``), so the chip must leave the
-block the same 3% as under Power grid.
+The sign-off run finds a static drop of 1.58% on ``VDD`` and 1.57% on
+``VSS`` in the top (limit 2%). With ``bfa_lane_1500`` the sum is 2.15% and
+2.17% (limit 3%, the IR sum of ``make GRADE=1500 lp-checks``), so the chip
+must leave the block the same 3% as under Power grid.
 
 ``make power-parts`` splits the sign-off run's workload power (TT) as below.
-Before is the sign-off run of release 1.6's grade top, after that of
-release 1.6's low-power grade top.
+No split of the grade top was made; its sign-off total in the same release
+run is 174.6 mW.
 
-=============================== =============== ===============
-part                            before (mW)     after (mW)
-=============================== =============== ===============
-SRAM clock pins                 80.8            48.2
-SRAM fixed share, 1.2 mW each   24.0            24.0
-SRAM other pins and leakage     4.0             3.7
-two lanes                       24.7            24.7
-top clock tree and clock gates  7.9             8.2
-top registers                   17.3            17.3
-top hold and repair buffers     7.9             7.8
-top other logic                 8.5             8.5
-total                           175.1           142.5
-=============================== =============== ===============
+=============================== ===================================
+part                            low-power grade top (mW)
+=============================== ===================================
+SRAM clock pins                 48.2
+SRAM fixed share, 1.2 mW each   24.0
+SRAM other pins and leakage     3.7
+two lanes                       24.7
+top clock tree and clock gates  8.1
+top registers                   17.2
+top hold and repair buffers     7.7 (hold 1.5, repair 5.9, port 0.3)
+top other logic                 8.5
+total                           142.1
+=============================== ===================================
 
-Only the SRAM clock pins moved by more than 0.5 mW. The clock row after
-the change includes the four lane clock lag buffers. The plan's figure for
+The clock row includes the four lane clock lag buffers. The plan's figure for
 each part is in the specification (Low-power speed grade).
 
 Every power and IR figure of this top is an estimate, as for the low-power
 top. The kit's typical-only SRAM model charges the clock pin on every edge,
 while a compiled SRAM gates its internal clock with its enable, so on
-silicon the saving would be smaller than the table shows.
+silicon the saving would be smaller than the model gives.
 
 Scan chains
 ~~~~~~~~~~~
 
-Release 1.6's layout has 16 scan chains with 21,871 scan flops. The longest
-chain takes 1,453 shift cycles, 14.53 us at 100 MHz (``make GRADE=1500
-lp-checks``, its scan report).
+The layout has 16 scan chains with 21,871 scan flops, with the lengths and
+lane shares of the 709 ps top's chains (Test). The longest chain takes 1,453
+shift cycles, 14.53 us at 100 MHz (``make GRADE=1500 lp-checks``, its scan
+report), and the scan shift run of ``make signoff`` passed on all 16 chains.
 
 Clocks and resets
 -----------------

@@ -575,8 +575,9 @@ with 8 ps of uncertainty at FF. A port path into a register held at its pin
 budgeted as a window: setup at SS must fit in what is left above, and hold at FF needs the
 data to arrive after the capture register's clock offset from the mean, plus
 the uncertainty and the flop's hold time. Delay buffers that pad hold at FF
-take about 1.55 times as long at SS, the ratio of the clock tree's insertion
-at the two corners (237.4 ps against 153.6 ps), so each picosecond of hold
+take about 1.54 times as long at SS, the ratio of the clock tree's mean
+insertion at the two corners (246.2 ps against 159.5 ps in the grade top,
+flat timing in release run 10), so each picosecond of hold
 padding beyond need costs about 1.5 ps of setup. At the top the flow pads
 port inputs only to what flat timing needs. Flat timing takes the port
 reference from a register up to 10 ps earlier at FF than the top alone, and
@@ -707,9 +708,10 @@ sessions of the project's checks hold the low-power top's SRAM clock pins to
 10 ps to the routed wire. Where a routed net still exceeds 58 ps, the routed
 ECO routes it again with the clock layers raised to M6-M7. In the layout of
 run an_04 (record "AXI reset repair and restored notch: layout runs") the
-SRAM clock pins rise in 36.7 to 58.0 ps at SS. The slowest,
+SRAM clock pins rise in 36.7 to 58.0 ps at SS (release run 10). The slowest,
 ``u_gather.u_north.u_feat_b0_s3.u_macro``, is behind an ``ICGx8DC`` at the
-north row and had 60.6 ps before its net was routed again.
+north row, and its gate's net is the only one that the routed ECO routed
+again.
 
 Low-power speed grade
 ---------------------
@@ -752,16 +754,19 @@ output drives SRAM clock pins and nothing else.
 Lane clock lag
 ~~~~~~~~~~~~~~
 
-The SRAM gate taps leave the top's registers clocked about 21 ps later
-against the lanes' clock pins than in the grade top. At SS their mean
-arrival is 259.7 ps, against 238.3 ps in the grade top. The port budgets
-count from that mean, so a port that feeds a lane loses what the mean
-gains. In the first layout trial ``scan_in`` into lane 0 missed setup by
-12.8 ps (record "Low-power grade: layout trials").
+The SRAM gate taps leave the top's registers clocked later against the
+lanes' clock pins than in the grade top. The port budgets count from the top
+registers' mean arrival, so a port that feeds a lane loses what the mean
+gains, and in the first layout trial ``scan_in`` into lane 0 missed setup
+(record "Low-power grade: layout trials").
 
 Each lane's clock pin is therefore fed through ``BUFx4f`` clock buffers after
-the tree until it arrives at least 22 ps later at SS. Two buffers do this at
-both lanes, 29.2 ps on the clock tree stage's estimate.
+the tree until it arrives at least 22 ps later at SS. In the delivered layout
+two buffers do this at both lanes, 32.8 ps (lane 0) and 30.1 ps (lane 1) on
+the clock tree stage's estimate. In flat timing at SS the top's registers then
+arrive at 245.8 ps on average and the lanes' registers at 282.2 ps, against
+242.3 and 264.6 ps in the grade top (project checks of both tops in release
+run 10).
 
 Prior stream hold margin
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -769,58 +774,62 @@ Prior stream hold margin
 In the routed ECO the prior stream's inputs take a port hold margin 12 ps
 lower than the other ports (-10 ps instead of 2 ps). The ECO pads on the
 routed stage's parasitics, on which the wires of the buffers that it adds
-count nothing, so it padded these inputs too far. In the first trial they
-ended with 32 to 37 ps of hold at FF behind three to five buffers and only
-+0.8 ps of setup at SS.
+count nothing, so it padded these inputs too far in the first trial, at the
+cost of their setup (record "Low-power grade: layout trials"). In the
+delivered layout the prior stream has sign-off's worst setup at SS, +10.0 ps
+at ``prior_data[216]``, and its worst hold at FF, +6.2 ps at
+``prior_data[178]``.
 
 Targets and sign-off
 ~~~~~~~~~~~~~~~~~~~~
 
 The sign-off configuration is ``signoff/soracte_bfa_1500_lp.toml``, with its
-limits locked in ``signoff/soracte_bfa_1500_lp.limits.toml``. The layout of
-run an_01 (record "AXI reset repair and restored notch: layout runs") passed
-sign-off's slack and electrical checks. The figures below are still those of
-release 1.6's layout of this top, whose notch was one row shorter. Its run
-with ``--record`` gave SIGNOFF PASS with 30 checks passed, and ``make
-GRADE=1500 lp-checks`` passed every project check. The table marks the
-figures of the project checks.
+limits locked in ``signoff/soracte_bfa_1500_lp.limits.toml``. The delivered
+layout is that of run an_01 (record "AXI reset repair and restored notch:
+layout runs"). In release run 10 its sign-off with the release bars gave
+SIGNOFF PASS with 31 checks passed, among them the record (16 of 16 items)
+and the lock (3 of 3), and every project check of ``make GRADE=1500
+lp-checks`` passed. The table marks the figures of the project checks.
 
 =============================== ================= ===========================================
 figure                          goal or limit     result
 =============================== ================= ===========================================
-setup at SS                     at least 0        +8.3 ps (``scan_in[2]`` into lane 0)
-hold at SS and FF               at least 0        +29.3 ps SS, +4.4 ps FF (``prior_data[258]``)
-port skew of ``core_clk``       at most 33.3 ps   13.4 ps SS, 14.0 ps TT, 15.3 ps FF
-power, workload at TT           at most 148.8 mW  142.5 mW
-IR drop of the top              at most 2%        1.76% VDD, 1.57% VSS
-IR drop with ``bfa_lane_1500``  at most 3%        2.34% VDD, 2.17% VSS (project checks)
-flat setup SS and hold FF       at least 0        +3.9 and +8.2 ps (project checks)
-SRAM clock slew at SS           at most 60 ps     36.7 to 53.3 ps (project checks)
+setup at SS                     at least 0        +10.0 ps (``prior_data[216]``)
+hold at SS and FF               at least 0        +28.2 ps SS, +6.2 ps FF (``prior_data[178]``
+                                                  at FF)
+port skew of ``core_clk``       at most 33.3 ps   13.3 ps SS, 11.4 ps TT, 12.4 ps FF
+power, workload at TT           at most 148.8 mW  142.1 mW
+IR drop of the top              at most 2%        1.58% VDD, 1.57% VSS
+IR drop with ``bfa_lane_1500``  at most 3%        2.15% VDD, 2.17% VSS (project checks)
+flat setup SS and hold FF       at least 0        +2.1 and +9.7 ps (project checks)
+SRAM clock slew at SS           at most 60 ps     37.1 to 55.6 ps (project checks)
 frame cycles                    at most 167,000   165,661
 latency                         at most 25 cycles 22 cycles
 =============================== ================= ===========================================
 
-The shift mode has the same worst hold at FF. The run checked DRC on its own
-draw (seed 0). Further draws are in the record "DRC draws".
+The shift mode has the same worst hold at FF. Sign-off checked DRC on its own
+draw (seed 0, 114 of the 570 windows), and no further draw was made on this
+layout (record "DRC draws").
 
 Power against the plan
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Behind its gate an SRAM clock pin draws 2.681 mW at an embedding macro and
-2.345 mW at a feature macro. ``make power-parts`` split the sign-off totals
-of release 1.6's layouts of this top and of the grade top as below, and every
-part was within 5 mW of the plan. The integration notes (Low-power speed
-grade) split the rest of the top.
+2.345 mW at a feature macro. ``make power-parts`` split the sign-off total of
+the delivered layout in release run 10 as below, and every part is within
+5 mW of the plan. No split of the grade top was made; its sign-off total is
+174.6 mW. The integration notes (Low-power speed grade) split the rest of the
+top.
 
-=============================== ========= =========== =========
-part, TT, workload (mW)         grade top plan        result
-=============================== ========= =========== =========
-SRAM clock pins                 80.8      about 48    48.2
-SRAM fixed share                24.0      24.0        24.0
-two lanes                       24.7      24.7        24.7
-rest of the top                 45.6      about 45.5  45.5
-total                           175.1     about 142.5 142.5
-=============================== ========= =========== =========
+=============================== =========== =========
+part, TT, workload (mW)         plan        result
+=============================== =========== =========
+SRAM clock pins                 about 48    48.2
+SRAM fixed share                24.0        24.0
+two lanes                       24.7        24.7
+rest of the top                 about 45.5  45.2
+total                           about 142.5 142.1
+=============================== =========== =========
 
 As in the low-power top, the saving rests on the kit's typical-only SRAM
 model, which charges the clock pin on every edge. A compiled SRAM gates its

@@ -312,15 +312,36 @@ The grade runs the tops' bench and model unchanged, in the grade's own copy
 of the patched sources. Every run gets ``+period_ns=0.666``, so the bench
 drives and samples at 666 ps and sign-off's power check finds the workload at
 the SDC's period. Cycle counts do not depend on the period: the workload gives
-165,661 cycles a frame and 22 cycles of latency, as in revision 1. Sign-off of
-release 1.6's grade layouts (lane run gl_05 and top run gt_06) passed the
-bench on the RTL (15 of 15 items at the top, 5 of 5 in the lane through the
-top), gatesim on both levels' synthesized and routed netlists, 100% of lines
-and branches, and mutants at 100% (lane) and 100% and 95% of control mutants
-(top), the same survivor as revision 1's. The grade top's layout of run an_01
-(record "AXI reset repair and restored notch: layout runs") has passed
-sign-off's slack and electrical checks, and its verification figures are not
-yet in these notes.
+165,661 cycles a frame and 22 cycles of latency, as in revision 1. In release
+run 10, sign-off with the release bars of the delivered grade layouts (the
+lane of run gl_05, which is not laid out again, and the top of run an_01,
+record "AXI reset repair and restored notch: layout runs") passed at both
+levels:
+
+================== ===================================== =====================================
+item               ``bfa_lane_1500``                     ``soracte_bfa_1500``
+================== ===================================== =====================================
+verdict            SIGNOFF PASS, 28 checks               SIGNOFF PASS, 31 checks
+bench on the RTL   5 of 5 items                          16 of 16 items, with the three AXI
+                                                         reset cases
+gatesim            4 of 4 items, synthesized and routed  24 of 24 items, synthesized and
+                   netlists                              routed netlists
+coverage           lines 100% (120 of 120), branches     lines 100% (767 of 767), branches
+                   100% (28 of 28)                       100% (300 of 300)
+mutants            30 of 30 caught (2 others proved      30 of 30 caught, 19 of 20 in control
+                   equivalent), 20 of 20 in control      logic
+                   logic
+equivalence        ``equiv`` 5 of 5, ``rtl`` 6 of 6      ``equiv`` 6 of 6, ``rtl`` 6 of 6
+record and lock    16 of 16, 3 of 3                      16 of 16, 3 of 3
+================== ===================================== =====================================
+
+The top's one surviving control mutant is mutant 90, as in the other tops
+(Low-power top, Sign-off). The same release run passed the project's checks
+of both levels on these layouts: the proof that each level's routed netlist
+equals its RTL (``make GRADE=1500 equiv`` at both levels), the scan shift
+run of both levels, the reset run and the clock crossing slacks of the top,
+and ``make GRADE=1500 grade-checks`` (flat timing, clock skew, IR sum and the
+other project checks).
 
 Low-power top
 -------------
@@ -378,29 +399,30 @@ target                                            runs and what must happen
 Results
 ~~~~~~~
 
-====================================== ============= =========================================== ==========
-design                                 runs passed   macro clock edges                           time
-====================================== ============= =========================================== ==========
-patched RTL                            11 of 11      equal to the cycles with ``ce_in`` high in  9 to 11 s
-                                                     every run (workload 1,985,536)
-routed netlists                        11 of 11      the same counts as on the RTL               26 to 28 s
-north gather gates one cycle late      0 of 11       ``ce_high_gets_edge`` fails, ``BENCH FAIL``
-ring gates one cycle late              0 of 11       ``ce_high_gets_edge`` fails, ``BENCH FAIL``
-ring gates always enabled              0 of 11       ``edge_needs_ce`` fails, ``BENCH PASS``
-                                                     in all 11
-release 1.2's routed top               0 of 11       ``edge_needs_ce`` fails in every run
-                                                     (``registers``: 83,660 edges against 22,372
-                                                     cycles with ``ce_in`` high)
-====================================== ============= =========================================== ==========
+====================================== ============= =========================================== ==========================
+design                                 runs passed   macro clock edges                           time a run
+====================================== ============= =========================================== ==========================
+patched RTL                            12 of 12      equal to the cycles with ``ce_in`` high in  workload 7.2 s, others 1.0
+                                                     every run (workload 1,985,536)              to 1.4 s
+routed netlists                        12 of 12      the same counts as on the RTL               workload 21.8 s, others 3.2
+                                                                                                 to 4.2 s
+north gather gates one cycle late      0 of 12       ``ce_high_gets_edge`` fails, ``BENCH FAIL``
+ring gates one cycle late              0 of 12       ``ce_high_gets_edge`` fails, ``BENCH FAIL``
+ring gates always enabled              0 of 12       ``edge_needs_ce`` fails, ``BENCH PASS``
+                                                     in all 12 (``registers``: 33,292 edges
+                                                     against 22,372 cycles with ``ce_in`` high)
+====================================== ============= =========================================== ==========================
 
-The table is of release 1.5's layout and its 11 runs. With release 1.7's twelve runs,
-``axi_reset_cases`` included, ``make VARIANT=lp macro-clock-check`` passed 12 of 12 on the
-patched RTL.
-
-The times are for all eleven runs, two side by side. The row of release 1.2's
-routed top is a run of the script on that netlist outside make. The counts are summed
-over the twenty macros. Every run also counts 80 unknown cycles at power-up,
-four a macro, which are not judged.
+The rows of the patched RTL and the routed netlists are from release run 10,
+on the layout of run an_04 (``make VARIANT=lp macro-clock-check`` and
+``macro-clock-check-netlist``, run by ``make signoff``). The three faulty
+copies are of the same RTL and do not depend on the layout; their rows are
+from ``make VARIANT=lp macro-clock-check-fault`` in the CI run on a fresh
+clone of 2e23c07, whose RTL and layouts are release 1.8's. The counts are
+summed over the twenty macros. Every run also counts 80 unknown cycles at
+power-up, four a macro, which are not judged. The check was not run on the
+routed netlist of an ungated top of this release; the copy with the ring
+gates always enabled clocks those macros as the ungated tops do.
 
 Sign-off
 ~~~~~~~~
@@ -452,30 +474,37 @@ clock checker and its faults (Low-power top) apply without change.
 Runs and results
 ~~~~~~~~~~~~~~~~
 
-The runs below passed on release 1.6's layout of this top, whose notch was
-one row shorter, and the sign-off items are from its run of
-``signoff/soracte_bfa_1500_lp.toml`` with ``--record``. The layout of run
-an_01 has passed sign-off's slack and electrical checks, and the rest of the
-table is not yet repeated on it.
+The delivered layout is that of run an_01 (record "AXI reset repair and
+restored notch: layout runs"). Release run 10 ran the sign-off items and every
+run below except the two fault runs on it; the fault runs are from the CI run
+on a fresh clone of 2e23c07, which builds the same layout byte for byte. All
+passed.
 
 ========================================================== ============================================
 run                                                        result
 ========================================================== ============================================
-``make GRADE=1500 VARIANT=lp macro-clock-check``           every run on the patched RTL passes
-``make GRADE=1500 VARIANT=lp macro-clock-check-netlist``   every run on the routed netlists of the top
-                                                           and ``bfa_lane_1500`` passes
-``make GRADE=1500 VARIANT=lp macro-clock-check-fault``     every faulty copy fails as it must
+``make GRADE=1500 VARIANT=lp macro-clock-check``           12 of 12 runs on the patched RTL pass
+``make GRADE=1500 VARIANT=lp macro-clock-check-netlist``   12 of 12 runs on the routed netlists of the
+                                                           top and ``bfa_lane_1500`` pass, with the
+                                                           RTL's edge counts
+``make GRADE=1500 VARIANT=lp macro-clock-check-fault``     each of the three faulty copies fails in all
+                                                           12 runs, as it must
 ``make LEVEL=soracte_bfa GRADE=1500 VARIANT=lp equiv``     routed netlist equivalent to the patched RTL
-``make LEVEL=soracte_bfa GRADE=1500 VARIANT=lp scan_sim``  scan shift on the routed netlists passes
-``make LEVEL=soracte_bfa GRADE=1500 VARIANT=lp reset_sim`` reset run on the routed netlists passes
+``make LEVEL=soracte_bfa GRADE=1500 VARIANT=lp scan_sim``  16 chains, 21,871 of 21,871 scan flops
+                                                           shifted on the routed netlists
+``make LEVEL=soracte_bfa GRADE=1500 VARIANT=lp reset_sim`` 153 checks of 8 control outputs on the
+                                                           routed netlists, none unknown
 ``make GRADE=1500 VARIANT=lp dc-gates``                    PASS, 89 clock gates, 20 SRAM gates, 12 of
                                                            the DC kind, all of them SRAM gates
 ``make GRADE=1500 VARIANT=lp dc-gates-fault``              the check fails on the planted gate, as it
                                                            must
-sign-off ``equiv`` and ``rtl``                             PASS
-sign-off bench and gatesim                                 PASS
-sign-off mutants                                           PASS, 2 of 2 items, survivor 90 (control) as
-                                                           in the released tops
+sign-off verdict                                           SIGNOFF PASS, 31 checks, with the release
+                                                           bars; record 16 of 16, lock 3 of 3
+sign-off ``equiv`` and ``rtl``                             PASS, 6 of 6 items each
+sign-off bench and gatesim                                 PASS, 16 of 16 and 24 of 24 items
+sign-off coverage                                          lines 100% (767 of 767), branches 100% (300
+                                                           of 300)
+sign-off mutants                                           30 of 30 caught, 19 of 20 in control logic
 ========================================================== ============================================
 
 The surviving mutant is mutant 90 of the released tops (Mutants).
