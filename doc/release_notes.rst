@@ -13,8 +13,8 @@ SIGNOFF_RELEASE=1`` on a clean clone of it with the locked limits beside it, reb
 layouts byte for byte equal to the main build and gave SIGNOFF PASS with the release bars at
 all six configurations, every scan, reset, equivalence, macro clock, crossing and project check
 passing (make target exit 0, 144 minutes). The four hand-offs read back on every step. CI
-passed on a fresh clone of ``4c87a8a`` (80 of 80 steps, 33 minutes); the later commit adds
-the recorded rows and a run record only.
+passed on fresh clones of ``4c87a8a`` (80 of 80 steps, 33 minutes) and ``2e23c07`` (80 of 80,
+28 minutes); the commits after the release change documents and records only.
 
 - The routed ECO routes an SRAM clock net again, with the clock layers raised to M6-M7, where
   its pin's slew at SS exceeds ``macro_clock_reroute_slew`` on the routed stage's extracted
@@ -33,6 +33,16 @@ the recorded rows and a run record only.
 - ``soracte_bfa_1500`` and ``soracte_bfa_1500_lp`` are recorded on their own layouts, and
   release run 10 judged them against those rows.
 - The 709 ps top has two more DRC draws: 209 of 570 windows drawn, no judged marker.
+- The notes describe the delivered layouts only. The integration notes give the hand-off
+  read-back, clock tables, spare tables, IR drop and scan chains of ``soracte_bfa_1500`` and
+  ``soracte_bfa_1500_lp``, the macro paths and power by part of the low-power grade top and
+  each top's clock arrivals for timing with its Liberty views; the specification gives the
+  low-power grade top's sign-off table and power against the plan; the verification notes
+  give the sign-off items and project runs of both 1.5 GHz tops. All are release run 10's,
+  in place of figures of release 1.6's layouts. The grade top's Liberty views read the prior
+  stream's hold 2.6 ps better than the block at the fast corner, where the block has 5.5 ps
+  (the read-back allows 5 ps). Neither the grade top's power split nor the macro paths of
+  the two ungated tops were measured on their delivered layouts.
 
 =================== ======== =========== ============= ============= ========= ============= ========
 top                 verdict  setup (ps)  hold SS / FF  flat setup /  port skew IR top / sum   power

@@ -105,7 +105,10 @@ Closed:
   58.0 ps in `soracte_bfa_lp`): the routed ECO routes a gate's net over 58 ps again on M6-M7.
 - Specification, interface, floorplan, integration and verification notes, with the reset
   timing at the ports, the inputs not registered first and the allowed skew between the clock
-  pins; the review table (R1 to R11, C1 to C4, E1 to E10, P1 to P4, L1 and L2 covered).
+  pins; the review table (R1 to R11, C1 to C4, E1 to E10, P1 to P4, L1 and L2 covered). The
+  figures of the tops in the integration notes, and those of the 1.5 GHz tops in the
+  specification and verification notes, are of the delivered layouts (release run 10), with
+  each top's clock arrivals for timing with its Liberty views.
 - Bit-exact model and self-checking bench on RTL and netlists, coverage and mutants above
   their goals, the surviving mutant proved.
 
@@ -124,6 +127,8 @@ Open:
   only the low-power tops are held to 60 ps.
 - `LANES` = 1 misses its goals by design; `LANES` = 3 is simulated only.
 - The lane's flow report reads up to 3.0 ps below sign-off.
+- Not measured on the delivered layouts: the grade top's power split and the macro paths of
+  the two ungated tops (integration notes).
 
 The release notes (doc/release_notes.rst) give each release's figures and the detail of
 every open item; runs/runs.rst lists every layout run and names its record.
